@@ -1,0 +1,200 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : review findings of the mushroom-attn plan
+.. -----------------------------------------------------------------------------
+
+===========================
+mushroom-attn Design Review
+===========================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work, with only the requirements and
+the plan as input. Each finding was worked as a concrete case through the plan (ordinary
+operation, limits and errors, budgets), and the plan was fixed before the RTL
+was written. The findings are listed in the following table, with the
+testbench run or flow run that covers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each codes bank does 256 reads and 256 writes per block. The start
+       rule tested a full codes bank at the first K/V read, but the code
+       reads lag by 2 to 3 cycles, so the fill ended late and blocks came
+       every 257 to 259 cycles. A long K/V burst could also starve the
+       staging FIFO.
+     - serious
+     - The codes condition is tested against the first code read, with at
+       most ``CODE_LAG`` = 3 words unwritten and all of them staged. The fill has priority
+       on its bank, and the DMA keeps codes at one beat per four cycles
+       during the fill (Specification, section 4.3).
+     - test=workload, with codes beats at exactly that rate
+   * - R2
+     - With ``out_ready`` low for 300 cycles after a copy, the next block
+       could not stall, and its last marker copied over the waiting
+       result. The running sums had no copy and were cleared by the next
+       block.
+     - serious
+     - The copy waits while the shadow is busy, the accumulators and
+       running sums hold, and a block starts only with the shadow free.
+       The running sums get a shadow as well (Specification, section 5.3).
+     - test=backpressure
+   * - R3
+     - With one Q set per tile, the next block's Q could only be loaded
+       after the last key left T1, so a block took at least 263 cycles.
+     - serious
+     - Two Q sets per tile, the idle one loaded during the block and
+       switched by the first key (Specification, section 4.4).
+     - test=workload
+   * - R4
+     - At ROWS of 5 or 6 a key needs 40 or 48 code bits and 5 or 6 bias
+       replicas, which the 256x32 memory list cannot hold.
+     - minor
+     - The memory list is given per ROWS, with 64-bit codes macros at 5 or
+       6 (Specification, section 11).
+     - No run at ROWS = 4. The choice of ROWS follows the first synthesis.
+   * - R5
+     - Padding absent keys with the lowest bias fails when real scores lie
+       below -8177 (Q = -448 in every dimension, K = 1.0), because the pads
+       take the maximum and the row returns 0.
+     - serious
+     - A node count N (1 to 256) per job. Keys at or beyond N are not
+       processed, and each row keeps at least one key.
+     - test=nodes (N = 1, 200, 256), test=extremes (a row whose real scores
+       all lie below -8192)
+   * - R6
+     - With ``cfg_rst_n`` alone a held request was still performed, and
+       with ``core_rst_n`` alone an answered read was repeated after the
+       reset while ``reg_rdata`` could change, so no outcome could be
+       specified.
+     - serious
+     - Every ``reg_`` pin is registered on cfg_clk. No request is taken in
+       a cfg reset and none is answered in a core reset, and the outcome in
+       each phase is specified (Interface specification, section 6.4).
+     - test=core_reset, test=cfg_reset, test=both_resets
+   * - R7
+     - The 4 ns budget of the register port was not timed, because 74 of
+       its 76 pins met core_clk flops whose paths to cfg_clk are cut.
+     - serious
+     - As R6, cfg_clk flops on all ``reg_`` pins, and the held buses
+       cross with a maximum delay.
+     - Sign-off timing in func mode, ``reg_`` budgets on cfg_clk
+   * - R8
+     - Gate enables fell to 0 during reset, so gated flops got no edge and
+       kept X, and ``out_valid`` and ``ctl_done`` were unknown after reset.
+     - serious
+     - The synchronized reset is ORed into every gate enable, and valid,
+       marker and handshake flops are not gated.
+     - Four-state simulation after reset, test=both_resets
+   * - R9
+     - ``ld_ready`` launched in the band about 100 um from its pin left
+       little of the 600 ps budget for the route, and ``out_data`` from the
+       band was marginal against 500 ps.
+     - minor
+     - The first and last registers of both ports are placed at the channel
+       mouths next to their pins (Specification, section 6.4).
+     - Placed timing of the ``ld_`` and ``out_`` paths
+   * - R10
+     - A beat held until the running job ends (bias during a job, K/V for a
+       bank in use) blocked the codes behind it on the in-order port, and
+       the job could not end.
+     - serious
+     - ``ld_ready`` is low only for waits that end by themselves, and any
+       other such beat is a protocol error, taken, dropped and flagged.
+     - test=protocol
+
+One point was not taken up. Counting the full clock insertion delay against
+the port budgets is not needed, because the budgets are counted from the
+mean clock arrival at the port registers. Only the route and the skew are
+charged, and the placement of R9 covers them.
+
+2 Second review
+===============
+
+The changes to the start rule and to the register crossing were reviewed
+again in the same way. The cases found are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With short blocks and ``out_ready`` low, the start rule saw a free
+       shadow and no pending copy while two blocks were still in flight. A
+       third block started, and its first key cleared accumulators that
+       held a result waiting for the shadow.
+     - serious
+     - Start rule 4 also requires that at most one earlier block has
+       started and not yet been copied (Specification, section 5.2).
+     - test=short_blocks
+   * - C2
+     - A core reset asserted while the acknowledge of a performed read was
+       still crossing into cfg_clk changed the held read data, so
+       ``reg_rdata`` could take a changing value.
+     - serious
+     - The held buses are exempt from both resets, and an acknowledge that
+       the core has already raised is kept with its data until the cfg side
+       ends the handshake (Interface specification, section 6.4).
+     - test=core_reset
+
+3 Runs
+======
+
+The covering runs are the runs of the top-level testbench and the flow runs
+listed in the following table. Each testbench run is selected by its
+plusarg. The results of these runs are recorded in the run records in
+runs/, and this document claims none of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Purpose
+   * - test=workload
+     - Sustained workload, codes at one beat per four cycles, prints
+       ``FIGURE block_cycles`` and fails above 256
+   * - test=backpressure
+     - ``out_ready`` low for 300 to 600 cycles after a copy, all beats
+       compared
+   * - test=short_blocks
+     - N = 12 with ``out_ready`` held low, all beats compared
+   * - test=nodes
+     - N = 1, 200 and 256
+   * - test=extremes
+     - Extreme operand and bias values, NaN operands, and a row whose real
+       scores all lie below -8192 (R5)
+   * - test=protocol
+     - Error beats, the job completes and ERRORS matches
+   * - test=random
+     - Random load gaps and ``out_ready``
+   * - test=registers
+     - Every register, write-1-to-clear, reserved addresses, reads during a
+       job
+   * - test=core_reset
+     - ``core_rst_n`` alone at its minimum length, in traffic and in each
+       phase of a register transfer
+   * - test=cfg_reset
+     - ``cfg_rst_n`` alone at its minimum length, in each phase of a
+       register transfer
+   * - test=both_resets
+     - Both resets together and overlapping, from a random start state
+   * - Placed timing of ld\_ and out\_ paths
+     - R9 at the slow corner after placement and routing
+   * - Sign-off timing in func mode
+     - R7, all ``reg_`` paths timed on cfg_clk with no unconstrained
+       endpoint
+   * - Four-state simulation after reset
+     - R8, no control output unknown after reset

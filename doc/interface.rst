@@ -1,0 +1,843 @@
+.. -----------------------------------------------------------------------------
+.. interface.rst : ports, registers and port behaviour of mushroom-attn
+.. -----------------------------------------------------------------------------
+
+=====================================
+mushroom-attn Interface Specification
+=====================================
+
+1 Overview
+==========
+
+mushroom-attn is fed by a tagged 128-bit valid/ready load port and delivers
+its results on a 128-bit valid/ready output port. Jobs are queued with a
+start pulse, and a register port on its own clock sets the job sizes and
+reports status and errors. This document gives what is seen at these ports
+and at the registers. The data formats and the internal pipeline are given
+in the Specification.
+
+All outputs of the top and of the tile are driven by flops. Each figure
+here is for ROWS = 4 unless it is written as a formula.
+
+2 Ports
+=======
+
+2.1 Top ports
+-------------
+
+The ports of ``mushroom_attn`` are listed in the following table. The load,
+output and control ports are synchronous to core_clk, and the register port
+is synchronous to cfg_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 6 8 10 46
+
+   * - Group
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - Clocks
+     - core_clk
+     - in
+     - 1
+     -
+     - 850 MHz core clock
+   * -
+     - cfg_clk
+     - in
+     - 1
+     -
+     - 100 MHz register port clock, asynchronous to core_clk
+   * - Resets
+     - core_rst_n
+     - in
+     - 1
+     - async
+     - Core domain reset, active low
+   * -
+     - cfg_rst_n
+     - in
+     - 1
+     - async
+     - cfg domain reset, active low
+   * - Load port
+     - ld_valid
+     - in
+     - 1
+     - core
+     - A beat is offered
+   * -
+     - ld_tag
+     - in
+     - 3
+     - core
+     - Beat type (section 3.2)
+   * -
+     - ld_data
+     - in
+     - 128
+     - core
+     - Beat payload
+   * -
+     - ld_ready
+     - out
+     - 1
+     - core
+     - A beat is taken in a cycle with ld_valid and ld_ready high
+   * - Output port
+     - out_valid
+     - out
+     - 1
+     - core
+     - A result beat is offered
+   * -
+     - out_data
+     - out
+     - 128
+     - core
+     - Eight BF16 results
+   * -
+     - out_ready
+     - in
+     - 1
+     - core
+     - A beat is taken in a cycle with out_valid and out_ready high
+   * - Control
+     - ctl_start
+     - in
+     - 1
+     - core
+     - One-cycle pulse that queues a job
+   * -
+     - ctl_done
+     - out
+     - 1
+     - core
+     - One-cycle pulse after the last result beat of a job is taken
+   * -
+     - ctl_stall
+     - out
+     - 1
+     - core
+     - High while the next block of the queued work cannot start
+   * - Register port
+     - reg_req
+     - in
+     - 1
+     - cfg
+     - Four-phase request
+   * -
+     - reg_write
+     - in
+     - 1
+     - cfg
+     - 1 for a write, 0 for a read
+   * -
+     - reg_addr
+     - in
+     - 8
+     - cfg
+     - Byte address, bits 1:0 ignored
+   * -
+     - reg_wdata
+     - in
+     - 32
+     - cfg
+     - Write data
+   * -
+     - reg_ack
+     - out
+     - 1
+     - cfg
+     - Acknowledge
+   * -
+     - reg_rdata
+     - out
+     - 32
+     - cfg
+     - Read data, valid while reg_ack is high for a read
+   * - Scan
+     - scan_en
+     - in
+     - 1
+     -
+     - Shift enable and test enable of every clock gate
+   * -
+     - scan_in
+     - in
+     - 37
+     -
+     - Scan chain inputs (section 8)
+   * -
+     - scan_out
+     - out
+     - 37
+     -
+     - Scan chain outputs (section 8)
+
+2.2 Tile ports
+--------------
+
+The ports of the hardened tile ``attn_tile`` are listed in the following
+table for integrators of that block. All ports are synchronous to core_clk,
+and the widths are given for the parameter ROWS. Tile t holds dimensions
+4t to 4t+3, and dimension 4t+i of a 32-bit slice is in bits 8i+7:8i.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 12 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - core_clk
+     - in
+     - 1
+     - Clock
+   * - core_rst_n
+     - in
+     - 1
+     - Synchronous reset, active low, synchronized and registered by the top
+   * - scan_en
+     - in
+     - 1
+     - Shift enable and test enable of every clock gate
+   * - scan_in
+     - in
+     - 4
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 4
+     - Scan chain outputs
+   * - kv_valid
+     - in
+     - 1
+     - A processed key is on kv_k and kv_v
+   * - kv_first
+     - in
+     - 1
+     - The key is key 0 of a block (only with kv_valid)
+   * - kv_k
+     - in
+     - 32
+     - K slice of the key
+   * - kv_v
+     - in
+     - 32
+     - V slice of the key
+   * - q_valid
+     - in
+     - 1
+     - Write one row of the idle Q set
+   * - q_row
+     - in
+     - 3
+     - Row index, 0 to ROWS-1
+   * - q_data
+     - in
+     - 32
+     - Q slice of that row
+   * - ps_score
+     - out
+     - 39 * ROWS
+     - Partial score of row r in bits 39r+38:39r, two's complement, from
+       the T3 register
+   * - bc_weight
+     - in
+     - 16 * ROWS
+     - Weight p of row r in bits 16r+15:16r
+   * - bc_shift
+     - in
+     - 6 * ROWS
+     - Shift of row r in bits 6r+5:6r
+   * - bc_copy
+     - in
+     - 1
+     - Copy the accumulators to the shadow registers, aligned with bc_weight
+   * - acc_rd_valid
+     - in
+     - 1
+     - Shadow readout request
+   * - acc_rd_row
+     - in
+     - 3
+     - Row of the request
+   * - acc_rd_dim
+     - in
+     - 2
+     - Dimension within the tile, 0 to 3
+   * - acc_rd_data
+     - out
+     - 44
+     - Shadow accumulator of that row and dimension, two edges after the
+       request at the tile pins
+   * - nan_seen
+     - out
+     - 1
+     - Registered pulse, a NaN operand was used in this cycle
+
+A key without ``kv_valid`` is not processed, so the delay line carries a
+zero valid and the accumulators hold. The first key of a block switches the
+Q set at T1 and loads the accumulators at T13. With ``bc_copy`` at T13 the
+shadow takes the accumulator value from before that edge, and the copy may
+coincide with the first key of the next block. The top tracks the validity
+of the partial scores in its own pipeline, so ``ps_score`` has no valid.
+After reset Q set 0 is active and ``q_`` writes go to set 1. The tile reset
+clears the valid, marker and control flops and the Q set pointer, and the
+datapath registers have no reset.
+
+3 Load port
+===========
+
+3.1 Handshake
+-------------
+
+A beat is taken at a rising core_clk edge at which ``ld_valid`` and
+``ld_ready`` are both high. Each tag keeps its own beat counter, so beats of
+one tag come in the fixed order of section 3.2 while beats of different tags
+may interleave freely. A beat that is dropped as a protocol error does not
+advance any counter.
+
+3.2 Tags, beat order and lanes
+------------------------------
+
+The tags and their beats are listed in the following table. The lanes of the
+K, V and Q beats hold 16 dimensions with dimension 16h+i in bits 8i+7:8i,
+where h is the half given by the beat number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 20 28 37
+
+   * - Tag
+     - Name
+     - Beats
+     - Beat n holds
+     - Lane layout
+   * - 0
+     - K
+     - 512 per bank
+     - Key n>>1, dimensions 16(n&1) to 16(n&1)+15
+     - Dimension 16h+i in bits 8i+7:8i
+   * - 1
+     - V
+     - 512 per bank
+     - As for K
+     - As for K
+   * - 2
+     - Q
+     - 2 * ROWS per block
+     - Row n>>1, dimensions 16(n&1) to 16(n&1)+15
+     - As for K
+   * - 3
+     - codes
+     - 64 per block
+     - Keys 4n to 4n+3
+     - Key 4n+k in bits 32k+31:32k, and within it the code of row r in
+       bits 8r+7:8r
+   * - 4
+     - bias
+     - 64 per table
+     - Codes 4n to 4n+3
+     - Bias word of code 4n+k in bits 32k+31:32k
+   * - 5 to 7
+     - reserved
+     -
+     -
+     - Protocol error
+
+A code byte holds the edge type in bits 7:4 and the clipped shortest-path
+distance in bits 3:0, and it is the bias table address (0 to 255). A bias
+beat writes the same words to all bias replicas. The codes layout is
+defined for ROWS up to 4.
+
+K and V are always loaded for all 256 keys, whatever N is. K and V beats of
+one bank may interleave, and the bank becomes full when both counters reach
+512. The load pointer then moves to the other bank. Codes are always 64
+beats per block.
+
+3.3 Waits
+---------
+
+``ld_ready`` is low only in the cases below, and while it is low no beat of
+any tag is taken:
+
+1. While the core is in reset (section 6).
+2. While a Q beat waits for the Q switch of the last started block to reach
+   all tiles. This lasts a few cycles after each block start.
+3. While a codes beat waits for room in the staging FIFO (8 beats), which
+   is full until the codes bank of its block is released.
+
+Each of these waits ends without further action of the host.
+
+3.4 Protocol errors
+-------------------
+
+The beats in the following table are taken, dropped and flagged in a sticky
+bit of ERRORS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Beat
+     - Error bit
+   * - Tag 5, 6 or 7
+     - ERRORS.TAG
+   * - K or V while the bank under the load pointer is full
+     - ERRORS.KV
+   * - Q while the idle Q set already holds a complete block
+     - ERRORS.Q
+   * - codes while complete codes of two blocks that have not started are
+       already taken
+     - ERRORS.CODES
+   * - bias while a job is active
+     - ERRORS.BIAS
+
+4 Jobs and results
+==================
+
+4.1 Jobs
+--------
+
+A job runs one node tile (one K/V bank) against BLOCKS + 1 query blocks with
+NODES + 1 keys each. ``ctl_start`` queues a job, and the job takes the NODES
+and BLOCKS values held in the cycle of its ``ctl_start``. The k-th job since
+reset uses bank k mod 2, starting with bank A. Blocks are numbered from
+reset across jobs, and block b uses codes bank b mod 2.
+
+The queue holds at most two jobs. A job enters the queue with its
+``ctl_start`` and leaves it in the cycle in which its last block starts. A
+``ctl_start`` that finds two jobs in the queue is ignored and sets
+ERRORS.START. A job is active from the cycle of its ``ctl_start`` up to the
+cycle before its ``ctl_done`` pulse.
+
+A block of the job at the head of the queue starts when its bank is full,
+its Q and codes are loaded and the shadow registers are free, following the
+start rule of the Specification, section 5.2. The bank of a job is released
+for loading when its last block issues its last K/V read.
+
+4.2 Control outputs
+-------------------
+
+The control outputs are defined in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Behaviour
+   * - ctl_done
+     - High for one cycle, in the cycle after the edge that takes the last
+       result beat of a job's last block
+   * - ctl_stall
+     - High in each cycle in which the head of the queue has blocks left
+       to start and its next block cannot start for a reason other than
+       reset. It is low in the sustained workload.
+
+4.3 Output port
+---------------
+
+Each block gives 4 * ROWS beats, and blocks are delivered in the order in
+which they started. Beat 4r+g of a block holds row r, dimensions 8g to
+8g+7, with the BF16 result of dimension 8g+i in bits 16i+15:16i.
+``out_valid`` stays high until the beat is taken, and ``out_data`` is stable
+while it waits.
+
+5 Register port
+===============
+
+5.1 Protocol
+------------
+
+The register port uses a four-phase handshake, in which the host performs
+the following steps:
+
+1. It raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   stable.
+2. It waits for ``reg_ack`` to rise, and for a read it takes ``reg_rdata``.
+3. It drops ``reg_req``.
+4. It waits for ``reg_ack`` to fall before it raises ``reg_req`` again.
+
+Every ``reg_`` pin is registered in cfg_clk flops. Inside, the cfg side
+holds write, address and data and raises a request level. The core side
+synchronizes the request in two flops, performs the access once, loads its
+held read data register and raises an acknowledge level. The cfg side
+synchronizes the acknowledge in two flops, captures the read data into the
+``reg_rdata`` flops and raises ``reg_ack``. The request and acknowledge
+levels then fall in the same order. The held buses cross with a maximum
+delay of one core_clk period, are not reset by either reset, and stay
+stable until their handshake ends.
+
+``reg_rdata`` is stable while ``reg_ack`` is high. Its value at other times,
+and after a write, carries no meaning.
+
+5.2 Register map
+----------------
+
+The registers are 32 bits wide and live in the core_clk domain. They are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 14 56
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x4D410004
+     - 0x4D41_0000 with ROWS in bits 3:0
+   * - 0x04
+     - NODES
+     - RW
+     - 0x000000FF
+     - Bits 7:0 hold N-1 (reset N = 256)
+   * - 0x08
+     - BLOCKS
+     - RW
+     - 0x00000000
+     - Bits 15:0 hold the query blocks per job minus 1
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0x00000000
+     - Live state (table below)
+   * - 0x10
+     - ERRORS
+     - RW1C
+     - 0x00000000
+     - Sticky error bits (table below)
+   * - 0x14
+     - BLOCKS_DONE
+     - RO
+     - 0x00000000
+     - Blocks whose last result beat was taken since reset, wrapping
+
+Bits that are not listed read 0 and ignore writes. Addresses 0x18 to 0xFF
+read 0 and ignore writes, and a write to a read-only register is ignored.
+
+The STATUS bits are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bit
+     - Meaning
+   * - 0
+     - A job is active
+   * - 1
+     - Two jobs are in the queue
+   * - 2
+     - Bank A is full
+   * - 3
+     - Bank B is full
+   * - 4
+     - The shadow registers are busy
+   * - 5
+     - ctl_stall
+
+The ERRORS bits are listed in the following table. Writing 1 to a bit
+clears it, and writing 0 leaves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - TAG
+     - A beat with tag 5 to 7
+   * - 1
+     - KV
+     - A K or V beat for a full bank
+   * - 2
+     - Q
+     - A Q beat while the idle Q set holds a complete block
+   * - 3
+     - CODES
+     - A codes beat while complete codes of two unstarted blocks are taken
+   * - 4
+     - BIAS
+     - A bias beat while a job is active
+   * - 5
+     - START
+     - A ctl_start while two jobs are in the queue
+   * - 6
+     - NAN
+     - A NaN operand used in a processed key or a running block
+
+5.3 Access timing
+-----------------
+
+The core performs each access in one core cycle. A read returns the register
+value held at the start of that cycle, so an update at the same edge is seen
+by the next read. NODES and BLOCKS written during a job take effect at the
+next ``ctl_start``.
+
+6 Resets
+========
+
+6.1 Minimum length
+------------------
+
+Each reset pin is asynchronous and active low, and its clock must run while
+it is asserted. The minimum lengths are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Minimum low time
+     - Made up of
+   * - core_rst_n
+     - 4 core_clk cycles
+     - Two synchronizer stages, the register to the tiles, one cycle in
+       reset
+   * - cfg_rst_n
+     - 4 cfg_clk cycles
+     - Two synchronizer stages, the reset register, one cycle in reset
+
+A reset starts and ends inside the block two to three cycles of its clock
+after the pin edge. At the minimum length each flop of the domain, the tiles
+included, sees at least one active clock edge in reset.
+
+6.2 What each reset clears
+--------------------------
+
+The state cleared by each reset is listed in the following table. When both
+resets are asserted together, each clears its own domain as listed, and the
+registers return to their reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - core_rst_n
+     - Job queue, bank full flags and load pointer, beat counters, staging
+       FIFO, pipeline valids and markers, Q set pointer, running maxima,
+       shadow and output state, all registers (ERRORS, BLOCKS_DONE, NODES
+       and BLOCKS included)
+     - SRAM contents (the bias table stays usable, the K/V banks are marked
+       empty), held read data and an acknowledge already raised (section
+       6.4)
+   * - cfg_rst_n
+     - reg_ack, the request level and the input flops of the register port
+     - Held write, address and data buses
+
+After a core reset the next job uses bank A, the next block is block 0 and
+uses codes bank 0, and Q, codes and K/V must be loaded again. Results of
+blocks in flight are lost.
+
+6.3 Ports during reset
+----------------------
+
+No port accepts a transfer while the logic behind it is in reset. While the
+core is in reset ``ld_ready``, ``out_valid``, ``ctl_done`` and ``ctl_stall``
+are 0 from the first cycle of the reset, and ``ctl_start`` is ignored
+without an error. While the cfg side is in reset no request is taken and
+``reg_ack`` is 0. During a core reset ``reg_ack`` rises only for an access
+that the core performed before the reset (section 6.4). In the first cycle
+after a reset ends the ports work normally.
+
+6.4 Register transfer caught by a reset
+---------------------------------------
+
+A transfer passes through the phases in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Phase
+     - State of the transfer
+   * - A
+     - ``reg_req`` is high, and the request level is not raised yet
+   * - B
+     - The request level is raised, and the core has not performed the
+       access
+   * - C
+     - The core has performed the access, and ``reg_ack`` is not high yet
+   * - D
+     - ``reg_ack`` is high, and ``reg_req`` is still high
+   * - E
+     - ``reg_req`` is low, and the acknowledges are falling
+
+The outcome of a reset that takes effect in each phase is given in the
+following table. "Performed after" means that the access is performed once,
+in the first core cycle after the core reset ends, so a write keeps its
+value. "Cleared" means that a write was performed before the reset and the
+reset then returned the register to its reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 31 31 30
+
+   * - Phase
+     - core_rst_n alone
+     - cfg_rst_n alone
+     - Both
+   * - A
+     - Performed after, then acknowledged
+     - Not taken and not performed
+     - Not taken and not performed
+   * - B
+     - Performed after, then acknowledged
+     - Not acknowledged, performed at most once
+     - Not acknowledged, performed at most once. A write performed before
+       the core reset is cleared, and one performed after it keeps its
+       value.
+   * - C
+     - Acknowledged with the read data from before the reset, a write is
+       cleared
+     - Not acknowledged, performed once
+     - Not acknowledged, performed once, a write is cleared
+   * - D
+     - Completes normally, a write is cleared, ``reg_ack`` falls only after
+       the core reset ends
+     - ``reg_ack`` falls in the reset, performed once
+     - ``reg_ack`` falls in the reset, performed once, a write is cleared
+   * - E
+     - ``reg_ack`` falls only after the core reset ends
+     - ``reg_ack`` falls in the reset
+     - ``reg_ack`` falls in the reset
+
+In all cases an access is performed at most once, and exactly once when only
+the core reset caught it. A ``reg_req`` that is still high when a cfg reset
+ends is a new transfer. It is taken in the first cfg_clk cycle after the
+reset, but its request level is raised only after the core's acknowledge of
+any older transfer has fallen. A host that keeps ``reg_req`` high through a
+cfg reset can therefore have the access performed once for the lost transfer
+and once more for the new one. This repeats reads and NODES or BLOCKS writes
+harmlessly, and it repeats an ERRORS clear.
+
+7 Requests that meet
+====================
+
+7.1 Load port and control
+-------------------------
+
+The outcome wherever two requests can meet on one address or resource is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - K or V beat aimed at a bank in use (full)
+     - Dropped, ERRORS.KV
+   * - K or V beat in the cycles around the release of its bank
+     - Either dropped with ERRORS.KV or written. The release is not marked
+       at the ports, and the Integration Notes, section 4, give the order
+       that avoids it.
+   * - K and V beats of one bank, or beats of different tags, interleaved
+     - Free order, each tag follows its own counter
+   * - Q beat in the few cycles after a block start
+     - Waits with ``ld_ready`` low, then is written to the new idle set
+   * - Q beat for a block two ahead (idle set complete)
+     - Dropped, ERRORS.Q
+   * - Q beat in the cycles around the start of the block whose Q fills
+       the idle set
+     - Either dropped with ERRORS.Q or written after the wait
+   * - codes beat while the staging FIFO is full
+     - Waits with ``ld_ready`` low
+   * - codes beat for a block two ahead (complete codes of two unstarted
+       blocks taken)
+     - Dropped, ERRORS.CODES
+   * - Codes fill and code reads on one bank
+     - Never meet. A block starts only when at most 3 words of its fill
+       remain, all of them staged, and these are written before its first
+       code read.
+   * - bias beat while a job is active
+     - Dropped, ERRORS.BIAS
+   * - bias beat in the cycle of ``ctl_start``
+     - Dropped, ERRORS.BIAS, because the job is active from that cycle
+   * - bias beat in the cycle of ``ctl_done`` or later, with no other job
+       active
+     - Written
+   * - ``ctl_start`` with two jobs in the queue
+     - Ignored, ERRORS.START
+   * - ``ctl_start`` in the cycles around the start of the running job's
+       last block
+     - Either queued or ignored with ERRORS.START
+   * - ``ctl_start`` while the core is in reset
+     - Ignored, no error
+   * - Shadow copy while the shadow is busy (output backpressure)
+     - The copy waits, the accumulators and running sums hold, and no
+       further block starts. No result is lost or repeated, and the output
+       order is kept.
+
+The "cycles around" an internal event are the cycles in which a beat taken
+at the pins is still on its way to the logic that checks it. A host that
+follows the Integration Notes does not offer a beat in such a window.
+
+7.2 Registers
+-------------
+
+The outcome of register accesses that meet other activity is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - NODES or BLOCKS written while a job is queued or active
+     - The queued and active jobs keep their values, and the next
+       ``ctl_start`` takes the new value
+   * - NODES or BLOCKS written in the same core cycle as ``ctl_start``
+     - The job takes the value from before the write
+   * - Read during a job
+     - Value at the start of the core cycle in which the access is
+       performed
+   * - An ERRORS bit set and cleared in the same cycle
+     - The bit stays set
+   * - BLOCKS_DONE read in the cycle of an increment
+     - The value before the increment
+
+8 Scan ports
+============
+
+The scan chains are mapped onto ``scan_in`` and ``scan_out`` as given in the
+following table. The same index is used at both ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Index
+     - Clock
+     - Chain
+   * - 4t + c
+     - core_clk
+     - Chain c (0 to 3) of tile t (0 to 7)
+   * - 32 to 35
+     - core_clk
+     - Top logic
+   * - 36
+     - cfg_clk
+     - Register port, cfg side
+
+``scan_en`` selects shift and enables the clock gates. It must be 0 in
+functional operation. The chains invert, because the scan flops have only a
+QN output.

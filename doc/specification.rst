@@ -1,0 +1,869 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst : mushroom-attn block specification
+.. -----------------------------------------------------------------------------
+
+===========================
+mushroom-attn Specification
+===========================
+
+1 Design
+========
+
+mushroom-attn computes dense attention for one head over a node tile of up
+to 256 graph nodes, with a head dimension of 32 and a structural bias added
+to each score. Q, K and V arrive as FP8 E4M3 on a tagged load port, and the
+results leave as BF16 on an output port. The softmax scale and log2(e) are
+folded into Q upstream, so each weight is 2 raised to the biased score minus
+the row's running maximum.
+
+A query block of ROWS query rows is processed against the keys of one node
+tile at one key per cycle. A node tile holds N nodes (1 to 256). Keys at or
+beyond N are not processed, so each row has at least one key and a full
+tile takes 256 cycles per block. ROWS is the sizing parameter (section 11).
+Every figure in this document is for ROWS = 4 unless it is written as a
+formula.
+
+1.1 Levels and instances
+------------------------
+
+The design is hardened at two levels, which are listed in the following
+table. The cell counts are the planned estimates and will be replaced by the
+figures of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 12 44
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Contents
+   * - tile
+     - ``attn_tile``
+     - 8 (upper row R0, lower row MX)
+     - 26,000 each
+     - Two Q register sets, partial Q.K sums, V delay line, P.V
+       accumulators and their shadow copy for dimensions 4t to 4t+3
+   * - top
+     - ``mushroom_attn``
+     - 1
+     - 16,000 of its own
+     - Center, bias gather, load and output feeders, normalizer, register
+       port, reset logic and 14 SRAMs
+
+With the tiles included the design holds about 224,000 placed cells. One tile
+master serves all eight places, and the lower row uses mirrored instances.
+
+1.2 Data flow
+-------------
+
+In each cycle the top reads key j from the active K/V bank (512 bits) and
+sends each tile its 32-bit K slice and 32-bit V slice. Each tile forms ROWS
+partial scores over its four dimensions. The center sums the eight partial
+scores of each row, adds the structural bias selected by the codes of key j,
+updates the running maximum and computes the weight. Weight and shift are
+broadcast back to all tiles, where they meet V of key j at the end of the
+tile's delay line and are accumulated. At the end of a block the
+accumulators and the running sums are copied to shadow registers, and the
+normalizer divides and rounds them to BF16 while the next block runs.
+
+2 Pipeline
+==========
+
+2.1 Stage table
+---------------
+
+Slot s is the cycle whose clock edge issues the K/V SRAM read of key j. Each
+stage below is named by the edge that writes its register, as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Stage
+     - Edge
+     - Level
+     - Work
+   * - rd
+     - s
+     - top
+     - K/V read of key j in the active bank (four macros, 512 bits)
+   * - ln
+     - s+1
+     - top
+     - K/V slices registered in the band, launched towards the tiles
+   * - T0
+     - s+2
+     - tile
+     - K and V slices captured, with the valid and first markers
+   * - T1
+     - s+3
+     - tile
+     - Sign, exponent sum and 4x4 mantissa product of 16 pairs. The first
+       marker switches the Q set here.
+   * - T2
+     - s+4
+     - tile
+     - Products aligned to fixed point
+   * - T3
+     - s+5
+     - tile
+     - Four products of each row summed into the partial score register
+       (``ps_score``) at the inner edge
+   * - T4
+     - s+6
+     - top
+     - Partial scores captured in the center, bias words registered
+   * - T5
+     - s+7
+     - top
+     - Eight partial scores and the bias summed (x, 43 bits)
+   * - T6
+     - s+8
+     - top
+     - Running maximum, shift and exp2 argument
+   * - T7
+     - s+9
+     - top
+     - exp2 table read
+   * - T8
+     - s+10
+     - top
+     - exp2 interpolation and right shift, giving the weight p
+   * - T9
+     - s+11
+     - top
+     - Broadcast launch register and running sum update
+   * - T10
+     - s+12
+     - top
+     - Broadcast repeater registers in the band, one set per tile
+   * - T11
+     - s+13
+     - tile
+     - Weight and shift captured (``bc_`` inputs registered)
+   * - T12
+     - s+14
+     - tile
+     - Weight times V mantissa, aligned into a term
+   * - T13
+     - s+15
+     - tile
+     - Accumulator update, acc = (acc >>> shift) + term
+
+2.2 Round trip
+--------------
+
+The round trip is counted from the edge that captures a key slice in a tile
+(T0) to the edge that captures its weight and shift in every tile (T11). It
+is 11 cycles against the limit of 12 (parameter ``ROUND_TRIP``, legal up to
+12). V waits 11 cycles in the tile's delay line, so V of key j leaves the
+delay line in the cycle in which its weight and shift leave the T11
+registers. The valid and first markers travel with V. The spare cycle is
+kept for one more repeater stage if placed timing asks for it, and the stage
+count and the delay line length are set by the one parameter.
+
+The running maximum update at T6 is a one-cycle loop by definition. The loop
+holds only a 25-bit signed compare and a multiplexer, because the exp2
+argument and the shift are formed beside the compare (section 3.4).
+
+2.3 Bias gather
+---------------
+
+The bias gather is addressed by the key counter, not by data. The code read
+of key j is issued at edge s+3, which is ``CODE_LAG`` = 3 cycles after its
+K/V read. The code word is registered at s+4, and the ROWS bias replicas are
+read at s+5, replica r addressed by the code byte of row r. The bias words
+are registered at s+6 (T4) and are added to the partial scores at T5.
+
+2.4 Accumulation and shadow copy
+--------------------------------
+
+At T13 a valid key updates each accumulator. The first key of a block loads
+the term, and each later key adds the term to the rescaled accumulator.
+Without a valid key the accumulators hold. The shadow copy (``bc_copy``)
+travels with the broadcast, so at T13 the shadow takes the accumulator value
+from before that edge's update. The copy may therefore coincide with the
+first key of the next block. The center copies its running sums into a
+shadow of its at the same point of the key stream.
+
+3 Number formats
+================
+
+The reference model defines each bit of the data path as given in this
+section. The formats are summarized in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 16 20
+
+   * - Quantity
+     - Format
+     - LSB
+     - Where
+   * - Q, K, V operand
+     - FP8 E4M3, bias 7, subnormals, no infinity
+     - 2^-9
+     - load port
+   * - Product
+     - 37-bit two's complement, exact
+     - 2^-18
+     - tile T1 to T2
+   * - Partial score
+     - 39-bit two's complement, exact
+     - 2^-18
+     - tile T3
+   * - Bias
+     - 32-bit two's complement
+     - 2^-18
+     - bias table
+   * - Row score x
+     - 43-bit two's complement, exact
+     - 2^-18
+     - center T5
+   * - Running maximum m
+     - 25-bit signed integer
+     - 1
+     - center T6
+   * - Shift
+     - 6-bit unsigned, 63 clears
+     - 1
+     - center T6
+   * - Weight p
+     - 16-bit unsigned, 1 integer and 15 fraction bits
+     - 2^-15
+     - center T8
+   * - Running sum l
+     - 24-bit unsigned, 9 integer and 15 fraction bits
+     - 2^-15
+     - center T9
+   * - Accumulator
+     - 44-bit two's complement
+     - 2^-24
+     - tile T13
+   * - Result
+     - BF16
+     - 
+     - normalizer
+
+3.1 FP8 operand
+---------------
+
+An operand byte b has the sign s = b[7], the exponent field e = b[6:3] and
+the mantissa field m = b[2:0]. The integer mantissa and exponent are
+defined as follows::
+
+    M     = (e == 0) ? m : 8 + m          (0 .. 15)
+    E     = (e == 0) ? -9 : e - 10        (-9 .. 5)
+    value = (-1)^s * M * 2^E
+
+The largest magnitude is 448 (0.1111.110) and the smallest is 2^-9. The
+pattern S.1111.111 is NaN. A NaN operand is taken as zero, and ERRORS.NAN is
+set when it is used (section 3.9).
+
+3.2 Product and partial score
+-----------------------------
+
+For row r and dimension d the tile forms the product
+P = Mq * Mk (0 to 225), shifted left by Eq + Ek + 18 (0 to 28), with the
+sign sq XOR sk. The product is exact with an LSB of 2^-18, and its magnitude
+is below 2^36. The partial score S(t, r) of tile t is the sum of the four
+signed products of its dimensions, held exactly in 39 bits.
+
+3.3 Row score and bias
+----------------------
+
+The center forms x(r) as the sum of S(t, r) over the eight tiles plus the
+sign-extended bias word of row r. x is exact in 43 bits with an LSB of 2^-18.
+The bias covers -8192 to 8192 - 2^-18. The integer and fraction parts are
+defined as follows::
+
+    floor(x) = x >>> 18        (arithmetic, 25-bit signed)
+    frac(x)  = x[17:0]         (unsigned, LSB 2^-18)
+
+3.4 Running maximum, shift and exp2 argument
+--------------------------------------------
+
+Each row keeps a running maximum m, which is empty at the start of a block.
+Keys are taken in key order j = 0 to N-1, and each key is handled as
+follows::
+
+    fl = floor(x)
+    j == 0:  newmax = 1            m' = fl
+             shift  = 0
+    j >  0:  newmax = (fl > m)     (signed compare)
+             m'     = newmax ? fl : m
+             shift  = newmax ? min(fl - m, 63) : 0
+    f = x[17:0]
+    k = newmax ? 0 : min(m - fl, 63)
+
+The weight of the key is 2^(f * 2^-18) * 2^-k.
+
+3.5 exp2
+--------
+
+The exp2 table has 65 entries, generated in double precision as follows::
+
+    TAB[i] = floor(2^(i/64) * 2^20 + 0.5)      i = 0 .. 64
+
+TAB[0] is 1048576 and TAB[64] is 2097152. All entries fit 22 bits, and the
+entries below i = 64 are below 2^21. The table is the generated module
+``attn_exp2_table``, which is committed with its generator. The fraction f
+is split into the index i = f[17:12] and the remainder r = f[11:0], and the
+weight is formed with truncation as follows::
+
+    y = TAB[i] + floor((TAB[i+1] - TAB[i]) * r / 4096)     (2^20 <= y < 2^21)
+    p = (5 + k >= 22) ? 0 : floor(y / 2^(5 + k))
+
+p is at most 65535, and it is at least 2^15 for the key that sets the
+maximum.
+
+3.6 Running sum
+---------------
+
+The running sum of each row is updated with a logical right shift and
+truncation::
+
+    j == 0:  l = p
+    j >  0:  l = ((shift == 63) ? 0 : l >> shift) + p
+
+l cannot overflow because each p is below 2 and a block has at most 256
+keys. l is at least 2^15 at the end of a block.
+
+3.7 Accumulator
+---------------
+
+For row r and dimension d each key gives an exact term, and a NaN V gives a
+term of zero::
+
+    term = (-1)^sv * (p * Mv) << (Ev + 9)          (LSB 2^-24)
+    j == 0:  acc = term
+    j >  0:  acc = ((shift == 63) ? 0 : acc >>> shift) + term
+
+The product p * Mv has at most 20 bits and the shift is 0 to 14, so the
+magnitude of a term is below 2^34. The arithmetic shift truncates towards
+minus infinity. Note that a shift of 44 to 62 leaves 0 or -1, not 0. The
+accumulator cannot overflow 44 bits.
+
+3.8 Result
+----------
+
+At the end of a block each row and dimension gives the result
+acc / l * 2^-9, rounded to BF16 with round to nearest, ties to even. The
+rounding is defined on the exact rational value::
+
+    acc == 0:  result = 0x0000          (+0, never -0)
+    otherwise: sign = (acc < 0)
+               q    = |acc| / (l * 2^9)
+               E    = floor(log2(q))
+               mant = round_half_even(q / 2^(E - 7))   (128 .. 256)
+               mant == 256:  mant = 128, E = E + 1
+               result = {sign, (E + 127)[7:0], mant[6:0]}
+
+No overflow and no subnormal result can occur, because l is at least 2^15
+and the accumulator is bounded as in section 3.7.
+
+3.9 NaN status
+--------------
+
+ERRORS.NAN is set when a NaN operand is used. A Q NaN is used when its block
+runs, and a K or V NaN is used when its key is processed (j < N). NaN
+operands in keys at or beyond N, or in a Q set of a block that never starts,
+do not set the bit.
+
+4 Memories
+==========
+
+4.1 Memory list
+---------------
+
+All 14 SRAMs stand in the top's central band, each behind the wrapper
+``attn_sram_256x128`` or ``attn_sram_256x32``. They are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 28 32
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Use
+   * - K/V
+     - fakeram_256x128
+     - 8
+     - 16 dimensions of one key
+     - Banks A and B, each with K 0-15, K 16-31, V 0-15 and V 16-31
+   * - Codes
+     - fakeram7_256x32
+     - 2
+     - The codes of key j, row r in bits 8r+7:8r
+     - One bank per query block, alternating
+   * - Bias
+     - fakeram7_256x32
+     - 4
+     - Bias word of one code
+     - One replica per row, all written with the same word
+
+The macros' shipped Verilog models OR each write into the array, so the
+testbench uses the project's models, which read before they write. The
+macros' Liberty exists only for the typical corner, so they carry a 10%
+timing derate and any figure that rests on them is an estimate.
+
+4.2 K/V banks
+-------------
+
+A K/V bank holds all 256 keys of a node tile whatever N is, and takes 1,024
+load beats. Loads go to the bank under the load pointer, which starts at
+bank A and moves to the other bank when the current bank becomes full. A
+job reads its bank for each of its blocks and releases it when its last block
+issues its last K/V read. Loading the next node tile is hidden when a node
+tile serves enough query blocks. The planned workload has 64 blocks per node
+tile (every node of the tile as a query), which gives 16,384 cycles for 1,024
+load beats.
+
+4.3 Codes banks
+---------------
+
+Block b reads codes bank b mod 2. The codes banks are the tightest resource
+of the design, because in each block one bank takes 256 reads and the
+other takes 256 writes. The timing of a bank with blocks starting every 256
+cycles is as follows, where block b starts (issues its first K/V read) in
+cycle S:
+
+1. Block b reads its codes bank in cycles S+3 to S+258 (``CODE_LAG`` after
+   its K/V reads).
+2. The bank is released after the read in S+258, and the fill for block b+2
+   writes it from cycle S+259, one word per cycle.
+3. Block b+2 starts in cycle S+512, and its first code read is in S+515.
+   The fill has then had 253 cycles, so 3 words remain, and they are written
+   in cycles S+512 to S+514.
+
+Because a single-port bank is read in each cycle from a block's first code
+read onwards, a word that is not written by then cannot be written later.
+This is the reason for start rule 3 (section 5.2), which lets at most
+``CODE_LAG`` = 3 words remain unwritten at a block start and requires them
+to be in the staging FIFO already. The fill has priority on its bank and writes one word per
+cycle without bubbles while the FIFO holds data. A codes beat carries four
+words, so the fill consumes one beat every four cycles. The staging FIFO
+holds 8 beats. Each block takes 64 codes beats whatever N is, so the codes
+fill also limits short node tiles to one block per 256 cycles.
+
+4.4 Q sets
+----------
+
+Each tile holds two Q sets. Q beats always write the idle set, and the
+active set toggles when the first key of a block reaches T1. After reset
+set 0 is active, so the Q of the first block is written to set 1. A Q set is
+complete when all 2 * ROWS beats of its block have been written into all
+tiles.
+
+4.5 Bias tables
+---------------
+
+The bias table has 256 entries, one per code byte, and is written to all
+replicas together. It is loaded only between jobs and is kept through a core
+reset.
+
+5 Flow control
+==============
+
+5.1 Jobs
+--------
+
+A job is one node tile (one K/V bank) against a number of query blocks.
+``ctl_start`` queues a job and samples the NODES and BLOCKS registers. The
+k-th job since reset uses K/V bank k mod 2, and blocks are numbered from
+reset across jobs. The queue holds at most two jobs, the running job whose
+blocks are starting and one more. A job leaves the queue when its last
+block starts, and it stays active until its ``ctl_done``. The port
+behaviour is given in the Interface specification, section 4.
+
+5.2 Block start rule
+--------------------
+
+A block starts in a cycle only when all of the following hold:
+
+1. Its job is at the head of the queue, has blocks left, and its K/V bank is
+   full.
+2. Its Q is complete in the idle Q set of all tiles.
+3. At most ``CODE_LAG`` words of its codes bank remain unwritten, and these
+   are already in the staging FIFO (all 64 codes beats of the block have
+   been taken).
+4. The shadow registers are free, because the normalizer has read all
+   entries of the previous copy, and at most one earlier block has started
+   and not yet been copied.
+5. The core is not in reset.
+
+Once started, a block issues keys 0 to N-1 on consecutive cycles and does not
+stall. ``ctl_stall`` is high in each cycle in which the head of the queue
+has blocks left to start and one of rules 1 to 4 fails. The sustained
+workload (N = 256, codes beats at one per four cycles, ``out_ready`` high)
+starts a block every 256 cycles.
+
+5.3 Shadow copy and backpressure
+--------------------------------
+
+The center issues the copy for the oldest uncopied block at T9, once that
+block's last key has passed T9 and the shadow is free. The copy moves all
+tile accumulators and the center's running sums of that block into the
+shadows at the same point of the key stream. While the shadow is busy the
+copy waits, and the accumulators keep the result because rule 4 keeps the
+next block from starting. Output backpressure therefore delays blocks but
+does not overwrite a result. Once ``out_ready`` returns, the rate recovers
+within one block.
+
+The normalizer reads the shadow row by row (row 0 dimensions 0 to 31, then
+row 1) at one result per cycle at most, and frees the shadow after its last
+read. It stalls without loss while the output feeder is full.
+
+5.4 Load port waits and protocol errors
+---------------------------------------
+
+``ld_ready`` is held low only for waits that the running work ends by
+itself. These are a Q beat in the few cycles after a block start, until the
+Q switch has reached all tiles, and a codes beat while the staging FIFO is
+full. A beat that could only be taken after a later load is a protocol
+error. It is taken, dropped and flagged in a sticky bit of ERRORS, so the
+in-order load port cannot deadlock. The waits and the error cases are given
+in the Interface specification, sections 3.3 and 3.4.
+
+6 Floorplan
+===========
+
+6.1 Outline and arrangement
+---------------------------
+
+The die is near square, with an aspect ratio within 1:1.25. Four tiles
+stand above and four below a central band of SRAMs and center logic. Tiles 0
+and 1 are upper left, 2 and 3 lower left, 4 and 5 upper right and 6 and 7
+lower right, so dimensions 0 to 15 lie in the west half and 16 to 31 in the
+east half. The upper row is placed in R0 and the lower row in MX, so the
+inner edge of each tile faces the band.
+
+6.2 Main sizes
+--------------
+
+The sizes below are estimates of the plan. The first synthesis will correct
+them, and the outline is fixed at RTL freeze.
+
+The tile area follows from its cell estimate. At an average of about
+0.143 um\ :sup:`2` per cell (a mix of scan flops of 0.36 um\ :sup:`2` and
+small logic cells), 26,000 cells take about 3,720 um\ :sup:`2`, and at 58%
+utilization the tile core is about 6,410 um\ :sup:`2`.
+
+The band height follows from the K/V macros. A fakeram_256x128 macro is
+16.72 um wide and 84 um tall, with all pins on one long side in M4. The
+macros stand upright in the band, and 8 um above and below them holds the
+keep-outs and the band registers next to the tile edges, which gives a band
+of 100 um. The macros block only M1 to M4, so the long buses of the band
+cross them on M5 to M7.
+
+The channel width follows from the load port, which is the widest bus that
+runs between two tiles. Its 133 signals rise from the south pins through the
+channel between tiles 3 and 6. A 10 um channel gives 208 tracks on M5
+(48 nm pitch) and 156 on M7 (64 nm pitch), so the port takes about 37% of
+the vertical tracks and leaves room for power straps and the port register
+set at the channel mouth. The planned channel of 10 um keeps 2 um of margin
+to the limit of 12 um.
+
+The die size follows from a square outline. With tile width w, tile height
+h, three channels of 10 um across and the band of 100 um, the condition
+4w + 30 = 2h + 100 with w * h = 6,410 um\ :sup:`2` gives a tile of about
+66 x 97 um and a core of about 294 x 294 um. A margin of about 5 um on each
+side for the pins and the outer power straps gives a die near
+305 x 305 um.
+
+The tile pins fit the inner edge. A tile has 409 pins at ROWS = 4, and the
+66 um inner edge gives 1,375 tracks at the M5 pitch, so the pins take about
+30% of the tracks.
+
+6.3 Band contents
+-----------------
+
+From west to east the band holds:
+
+1. The register port, the crossing and the reset logic.
+2. The four K/V macros of dimensions 0 to 15.
+3. The center logic with the six 256x32 macros (two codes banks and four
+   bias replicas).
+4. The four K/V macros of dimensions 16 to 31.
+
+The macro pin edges face routing channels, with room for hold buffers in
+front of them. The broadcast repeaters (T10) are placed one set at each tile
+column.
+
+6.4 Pins
+--------
+
+The top's pins are placed on the edges listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Group
+     - Edge
+     - Note
+   * - Load port
+     - south, middle
+     - Rises through the channel between tiles 3 and 6
+   * - Output port
+     - north, middle
+     - Leaves through the channel between tiles 1 and 4
+   * - Clocks, resets, control, register port
+     - west
+     - Next to the register port and reset logic of the band
+   * - Scan
+     - east
+     - All tile chains are brought to this edge
+
+The first and last registers of the load and output ports, including
+``ld_ready`` and ``out_valid``, are placed at the channel mouths next to
+their pins. All tile pins stand on the inner edge, with the score and
+broadcast pins in its middle and the ``kv_``, ``q_``, ``acc_``, scan and
+remaining pins beside them.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks and modes
+--------------------
+
+The design has two clocks, listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - func
+     - shift
+     - Domain
+   * - core_clk
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - Tiles, center, feeders, registers, core side of the crossing
+   * - cfg_clk
+     - 10 ns (100 MHz)
+     - 10 ns
+     - cfg side of the register port
+
+The clocks are asynchronous to each other. The modes are func and shift,
+and in shift ``scan_en`` is 1. The register crossing is described in the
+Interface specification, section 5.
+
+7.2 Clock gating
+----------------
+
+Clock gates are ICGx1_ASAP7_75t_L cells behind ``attn_clock_gate``, with
+``scan_en`` on the test enable. The tile gates its accumulators, shadow
+registers, Q registers and datapath pipeline. The top gates the clocks of
+each K/V bank, the normalizer and the center datapath. The synchronized
+reset is ORed into every gate enable, and valid, marker and handshake flops
+are not gated, so all flops see an edge during reset.
+
+7.3 Clock tree
+--------------
+
+The top's tree runs from the west pin along a trunk to the middle of the
+band, then branches to the eight tile clock pins, the band registers and the
+14 SRAM clock pins. The insertion delay from the top clock pin to any flop
+or SRAM clock pin is at most 595 ps, and the skew is at most 100 ps. The
+insertion delay budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Planned
+     - Limit
+   * - Top pin to tile clock pin
+     - about 250 ps
+     -
+   * - Tile clock pin to tile flops
+     - at most 250 ps
+     -
+   * - Top pin to any flop or SRAM clock pin
+     - at most 500 ps
+     - 595 ps
+
+The SRAM clock pins are planned about 40 ps ahead of the band registers, so
+the macros' 50 ps hold time needs few buffers. The tile latency is taken
+from the tile's timing views at each corner.
+
+7.4 Resets
+----------
+
+Both reset pins are asynchronous and active low. Each passes a two-stage
+synchronizer clocked in its own domain and then acts synchronously. The core
+reset reaches each tile through one more pipeline register, so the tiles see
+it in the same cycle as the top. The minimum lengths, the state that each
+reset clears and the behaviour of the ports are given in the Interface
+specification, section 6.
+
+8 Power
+=======
+
+The design has one supply (VDD, VSS). The tile grid uses M1 to M6 with its
+supply pins on M6 straps. The top has a mesh on M8 and M9, M7 straps down to
+the tiles' M6 pins and the band's grid, and M5 straps across the macros' M4
+rails. Signal routing uses M1 to M6 in the tiles and M1 to M7 at the top.
+
+The static drop limit of 3% per rail is shared between the levels because
+their drops add, as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Level
+     - Static drop limit
+   * - attn_tile
+     - 1.0%
+   * - mushroom_attn
+     - 2.0%
+
+IR analysis takes 3.5 mW per fakeram_256x128 and 1.5 mW per fakeram7_256x32,
+which is 37 mW of macro power at ROWS = 4. The standard cell activity comes
+from the sustained workload run of the testbench.
+
+9 Test
+======
+
+Scan is full. Flops are replaced by scan flops after the floorplan and
+stitched by location after the first global placement. The ASAP7 scan flop
+has only a QN output, so the chains invert. No scan flop has an asynchronous
+reset, which the synchronous resets allow. The chains are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Chains
+     - Count
+     - Clock
+     - scan_in and scan_out index
+   * - Tile t, chain c
+     - 32
+     - core_clk
+     - 4t + c (0 to 31)
+   * - Top logic
+     - 4
+     - core_clk
+     - 32 to 35
+   * - Register port, cfg side
+     - 1
+     - cfg_clk
+     - 36
+
+The top therefore has 37 scan inputs, 37 scan outputs and ``scan_en``. The
+RTL drives ``scan_out`` to 0, and the flow stitches the chains. A lockup
+latch is placed where a chain crosses a clock domain or a tile boundary and
+hold timing asks for one. No chain ends on the first stage of a
+synchronizer.
+
+10 Timing targets
+=================
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and at
+the slow and fast corners for hold, with extracted parasitics. The targets
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Clock uncertainty, setup
+     - 35 ps
+   * - Clock uncertainty, hold
+     - 8 ps
+   * - OCV derate, cells and nets, early and late
+     - 5%
+   * - Derate on the SRAM macros
+     - 10%
+   * - Load port (ld\_), external delay
+     - 600 ps on core_clk
+   * - Output port (out\_), external delay
+     - 500 ps on core_clk
+   * - Control (ctl\_), external delay
+     - 450 ps on core_clk
+   * - Register port (reg\_), external delay
+     - 4 ns on cfg_clk
+   * - Every port in shift mode
+     - 4 ns
+   * - Reset pins and crossing buses, maximum delay
+     - 1.176 ns
+   * - SLVT cells, per level and in total
+     - at most 28%
+   * - Tile utilization
+     - 58%
+   * - Channels between tiles
+     - at most 12 um
+   * - Outline aspect ratio
+     - within 1:1.25
+
+The port budgets are counted from the mean clock arrival at the port
+registers. Input and output budgets are the same for each group, with a
+minimum delay of 0. Port drivers are modelled as BUFx2_ASAP7_75t_R
+(BUFx4_ASAP7_75t_R on the clocks) with a load of 10 fF. The reset pins and
+the held buses of the register crossing are bounded by the maximum delay of
+one core_clk period. Their hold checks are not applied, because these paths
+are asynchronous.
+
+11 Sizing parameter ROWS
+========================
+
+ROWS is the number of query rows per block. It is planned at 4, and 2 to 6
+are legal. The value will be fixed after the first synthesis, and the
+throughput scales with it. The RTL is parameterized by ROWS, and the ID
+register reports it (Interface specification, section 5.2).
+
+The memory list depends on ROWS, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 15 15
+
+   * - ROWS
+     - Codes banks
+     - Bias replicas
+     - K/V
+     - SRAMs
+   * - 2
+     - 2 x fakeram7_256x32
+     - 2 x fakeram7_256x32
+     - 8
+     - 12
+   * - 3
+     - 2 x fakeram7_256x32
+     - 3 x fakeram7_256x32
+     - 8
+     - 13
+   * - 4
+     - 2 x fakeram7_256x32
+     - 4 x fakeram7_256x32
+     - 8
+     - 14
+   * - 5
+     - 2 x fakeram_256x64
+     - 5 x fakeram7_256x32
+     - 8
+     - 15
+   * - 6
+     - 2 x fakeram_256x64
+     - 6 x fakeram7_256x32
+     - 8
+     - 16
+
+At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks use
+the 64-bit macro. The codes beat layout of the Interface specification,
+section 3.2, is defined for ROWS up to 4 only, and a wider layout must be
+defined before a value of 5 or 6 is chosen.
