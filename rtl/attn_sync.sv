@@ -1,0 +1,21 @@
+// -----------------------------------------------------------------------------
+// attn_sync.sv : two-flop synchronizer
+// -----------------------------------------------------------------------------
+
+module attn_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // The first stage feeds only the second and has no reset, as the crossing check expects
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
