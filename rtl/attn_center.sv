@@ -120,8 +120,8 @@ module attn_center #(
 
   // a second block never reaches T9 while an older copy waits
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   stage_valid[10] |-> (!copy_pending || copy_issue));
+                   !stage_valid[10] || (!copy_pending || copy_issue));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   shadow_release |-> shadow_busy);
+                   !shadow_release || shadow_busy);
 
 endmodule

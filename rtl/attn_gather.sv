@@ -208,8 +208,8 @@ module attn_gather #(
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
                    !(bias_write_valid && code_word_valid));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   block_start |-> (fill_lead != 2'd0));
+                   !block_start || (fill_lead != 2'd0));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   code_read_valid |-> !(fill_write_valid && (fill_write_bank == code_read_bank)));
+                   !code_read_valid || !(fill_write_valid && (fill_write_bank == code_read_bank)));
 
 endmodule

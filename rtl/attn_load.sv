@@ -18,6 +18,7 @@ module attn_load #(
   input  logic [1:0]   kv_bank_full,
   input  logic         job_running,
   input  logic         block_start,
+  input  logic         next_job_ready,
   output logic         kv_bank_loaded,
   output logic         kv_bank_loaded_id,
 
@@ -62,6 +63,10 @@ module attn_load #(
   // Q beats wait this long after a block start, so that the first key has
   // switched the Q set in every tile before the idle set is written again.
   localparam int QUERY_HOLD     = 4;
+  // A Q or codes beat with no room waits this long for the next block to be
+  // ready by itself before it is dropped, which covers the few cycles that a
+  // ctl_start or a bank's last K/V beat needs to reach the sequencer.
+  localparam int SETTLE_CYCLES  = 8;
 
   // ---------------------------------------------------------------------------
   // Pin registers (placed at the south channel mouth)
@@ -197,11 +202,17 @@ module attn_load #(
   logic        query_wait;
   logic [1:0]  codes_ahead;
   logic [1:0]  codes_taken;
+  logic        next_ready;
+  logic        blocked;
+  logic        settled;
+  logic [3:0]  settle_count;
 
   assign is_value    = (head_tag == TAG_VALUE);
   assign count_full  = is_value ? value_count[9] : key_count[9];
   assign query_wait  = block_start || (query_hold != 3'd0);
   assign codes_ahead = codes_taken - {1'b0, block_start};
+  assign next_ready  = next_job_ready && q_complete && (codes_taken != 2'd0);
+  assign settled     = (settle_count == 4'(SETTLE_CYCLES - 1));
 
   always_comb begin
     pop        = 1'b0;
@@ -228,18 +239,21 @@ module attn_load #(
         end
         TAG_QUERY: begin
           if (!query_wait) begin
-            pop = 1'b1;
-            if (q_complete) begin
-              drop_query = 1'b1;
-            end else begin
+            if (!q_complete) begin
+              pop        = 1'b1;
               query_take = 1'b1;
+            end else if (!next_ready && settled) begin
+              pop        = 1'b1;
+              drop_query = 1'b1;
             end
           end
         end
         TAG_CODES: begin
           if (codes_ahead == 2'd2) begin
-            pop        = 1'b1;
-            drop_codes = 1'b1;
+            if (!next_ready && settled) begin
+              pop        = 1'b1;
+              drop_codes = 1'b1;
+            end
           end else if (staging_count != 4'(STAGING_DEPTH)) begin
             pop        = 1'b1;
             codes_take = 1'b1;
@@ -260,6 +274,21 @@ module attn_load #(
           drop_tag = 1'b1;
         end
       endcase
+    end
+  end
+
+  // settle count of a beat that has no room
+  assign blocked = head_valid && !next_ready &&
+                   (((head_tag == TAG_QUERY) && q_complete && !query_wait) ||
+                    ((head_tag == TAG_CODES) && (codes_ahead == 2'd2)));
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      settle_count <= 4'd0;
+    end else if (!blocked || pop) begin
+      settle_count <= 4'd0;
+    end else begin
+      settle_count <= settle_count + 4'd1;
     end
   end
 
@@ -446,11 +475,11 @@ module attn_load #(
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
                    buffer_count <= 2'(BUFFER_DEPTH));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   mouth_valid |-> ((buffer_count < 2'(BUFFER_DEPTH)) || pop));
+                   !mouth_valid || ((buffer_count < 2'(BUFFER_DEPTH)) || pop));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   codes_pop |-> codes_head_valid);
+                   !codes_pop || codes_head_valid);
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   kv_take |-> !kv_bank_full[load_bank]);
+                   !kv_take || !kv_bank_full[load_bank]);
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) codes_taken <= 2'd2);
 
 endmodule

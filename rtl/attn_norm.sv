@@ -193,6 +193,6 @@ module attn_norm #(
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) credits <= 5'(CREDITS));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) reading |-> shadow_busy);
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !reading || shadow_busy);
 
 endmodule

@@ -30,6 +30,7 @@ module attn_seq (
   input  logic        copy_issued,
   input  logic        block_done,
   output logic        block_start,
+  output logic        next_job_ready,
 
   output logic        read_valid,
   output logic        read_bank,
@@ -52,6 +53,8 @@ module attn_seq (
   logic [1:0]  job_bank;
   logic [7:0]  job_nodes_m1   [2];
   logic [1:0]  job_more;
+  logic [1:0]  job_final;
+  logic [1:0]  job_closing;
   logic [15:0] job_start_left [2];
   logic [15:0] job_done_left  [2];
   logic        job_head;
@@ -89,6 +92,8 @@ module attn_seq (
   logic [1:0]  job_bank_next;
   logic [7:0]  job_nodes_m1_next   [2];
   logic [1:0]  job_more_next;
+  logic [1:0]  job_final_next;
+  logic [1:0]  job_closing_next;
   logic [15:0] job_start_left_next [2];
   logic [15:0] job_done_left_next  [2];
   logic        job_head_next;
@@ -125,7 +130,7 @@ module attn_seq (
                                    input logic [1:0] pending, input logic just_started,
                                    input logic in_reset);
     return valid[slot] && more[slot] && bank_full[bank[slot]] && q_done && codes_done &&
-           !busy && (pending <= 2'd1) && !just_started && !in_reset;
+           ((pending == 2'd0) || (!busy && (pending == 2'd1))) && !just_started && !in_reset;
   endfunction
 
   // present decision
@@ -139,7 +144,7 @@ module attn_seq (
   assign queue_full  = &job_valid;
   assign push        = ctl_start_seen && !queue_full;
   assign push_slot   = job_valid[job_head] ? ~job_head : job_head;
-  assign done_now    = block_done && job_valid[job_head] && (job_done_left[job_head] == 16'd0);
+  assign done_now    = block_done && job_valid[job_head] && job_closing[job_head];
 
   // bank release at the last read of a job
   assign release_now = read_valid && request_last && request_job_last;
@@ -149,24 +154,28 @@ module attn_seq (
     job_bank_next       = job_bank;
     job_nodes_m1_next   = job_nodes_m1;
     job_more_next       = job_more;
+    job_final_next      = job_final;
+    job_closing_next    = job_closing;
     job_start_left_next = job_start_left;
     job_done_left_next  = job_done_left;
     job_head_next       = job_head;
     job_parity_next     = job_parity;
 
-    // block completion, oldest job first
+    // block completion, oldest job first; job_closing marks its last block
     if (block_done && job_valid[job_head]) begin
       job_done_left_next[job_head] = job_done_left[job_head] - 16'd1;
+      job_closing_next[job_head]   = (job_done_left[job_head] == 16'd1);
     end
     if (done_now) begin
       job_valid_next[job_head] = 1'b0;
       job_head_next            = ~job_head;
     end
 
-    // block start
+    // block start; job_final marks a job whose next block is its last
     if (start) begin
       job_start_left_next[start_slot] = job_start_left[start_slot] - 16'd1;
-      job_more_next[start_slot]       = (job_start_left[start_slot] != 16'd0);
+      job_more_next[start_slot]       = !job_final[start_slot];
+      job_final_next[start_slot]      = (job_start_left[start_slot] == 16'd1);
     end
 
     // new job
@@ -176,7 +185,9 @@ module attn_seq (
       job_nodes_m1_next[push_slot]   = nodes_m1;
       job_more_next[push_slot]       = 1'b1;
       job_start_left_next[push_slot] = blocks_m1;
+      job_final_next[push_slot]      = (blocks_m1 == 16'd0);
       job_done_left_next[push_slot]  = blocks_m1;
+      job_closing_next[push_slot]    = (blocks_m1 == 16'd0);
       job_parity_next                = ~job_parity;
     end
   end
@@ -232,6 +243,17 @@ module attn_seq (
     end
   end
 
+  // Next block's job queued with its bank full: with its Q and codes taken it
+  // will start without further load beats, so later Q and codes beats wait.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      next_job_ready <= 1'b0;
+    end else begin
+      next_job_ready <= job_valid_next[start_slot_next] && job_more_next[start_slot_next] &&
+                        kv_bank_full_next[job_bank_next[start_slot_next]];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       error_start <= 1'b0;
@@ -268,6 +290,8 @@ module attn_seq (
     job_bank       <= job_bank_next;
     job_nodes_m1   <= job_nodes_m1_next;
     job_start_left <= job_start_left_next;
+    job_final      <= job_final_next;
+    job_closing    <= job_closing_next;
     job_done_left  <= job_done_left_next;
   end
 
@@ -303,11 +327,11 @@ module attn_seq (
       issue_key          <= 8'd1;
       issue_nodes_m1     <= job_nodes_m1[start_slot];
       issue_bank         <= job_bank[start_slot];
-      issue_job_last     <= (job_start_left[start_slot] == 16'd0);
+      issue_job_last     <= job_final[start_slot];
       issue_codes_bank   <= codes_parity;
       read_addr          <= 8'd0;
       read_bank          <= job_bank[start_slot];
-      request_job_last   <= (job_start_left[start_slot] == 16'd0);
+      request_job_last   <= job_final[start_slot];
       request_codes_bank <= codes_parity;
     end else begin
       issue_key          <= issue_key + 8'd1;
@@ -353,14 +377,14 @@ module attn_seq (
   // ---------------------------------------------------------------------------
 
   // a block starts only with its bank loaded and never while keys are issued
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) start |-> !issue_active);
+  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !start || !issue_active);
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   read_valid |-> kv_bank_full[read_bank]);
+                   !read_valid || kv_bank_full[read_bank]);
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) uncopied <= 2'd2);
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   copy_issued |-> (uncopied != 2'd0));
+                   !copy_issued || (uncopied != 2'd0));
   assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
-                   kv_bank_loaded |-> !kv_bank_full[kv_bank_loaded_id]);
+                   !kv_bank_loaded || !kv_bank_full[kv_bank_loaded_id]);
 
   // ctl_stall shows the decision of its own cycle
   assert property (@(posedge core_clk) disable iff ((core_rst !== 1'b0) || (core_rst_sync !== 1'b0))

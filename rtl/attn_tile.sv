@@ -64,7 +64,7 @@ module attn_tile #(
   end
 
   // kv_first comes only with kv_valid
-  assert property (@(posedge core_clk) !core_rst_n || !key_first || key_valid);
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !key_first || key_valid);
 
   // ---------------------------------------------------------------------------
   // Query load

@@ -78,6 +78,6 @@ module attn_tile_qstore #(
   end
 
   // Row index within range
-  assert property (@(posedge clk) !rst_n || !write_valid || (write_row < 3'(ROWS)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (write_row < 3'(ROWS)));
 
 endmodule

@@ -127,6 +127,7 @@ module mushroom_attn #(
   logic       shadow_busy_next;
   logic       bc_copy_launch;
   logic       block_start;
+  logic       next_job_ready;
   logic       read_valid;
   logic       read_bank;
   logic [7:0] read_addr;
@@ -161,6 +162,7 @@ module mushroom_attn #(
     .copy_issued       (bc_copy_launch),
     .block_done        (block_done),
     .block_start       (block_start),
+    .next_job_ready    (next_job_ready),
     .read_valid        (read_valid),
     .read_bank         (read_bank),
     .read_addr         (read_addr),
@@ -212,6 +214,7 @@ module mushroom_attn #(
     .kv_bank_full      (kv_bank_full),
     .job_running       (job_running),
     .block_start       (block_start),
+    .next_job_ready    (next_job_ready),
     .kv_bank_loaded    (kv_bank_loaded),
     .kv_bank_loaded_id (kv_bank_loaded_id),
     .kv_write_valid    (kv_write_valid),
