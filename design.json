@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

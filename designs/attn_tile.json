@@ -48,7 +48,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ design  = "designs/attn_tile.json"
 
 [files]
 synth = "build/attn_tile/synth.v"
-def   = "build/attn_tile/final.def"
+def   = "build/attn_tile/place.def"
 gds   = "build/attn_tile/final.gds"
 
 [[mode]]
@@ -17,6 +17,30 @@ sdc  = ["constraints/attn_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/attn_tile.shift.sdc"]
+
+# Port budgets: 45% of the period outside the tile, from band registers one
+# wire hop away; the derivation is in the tile constraints
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.529]
+output_ns = [0.0, 0.529]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "core_clk"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
 
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/mushroom_attn/synth.v"
-def   = "build/mushroom_attn/final.def"
+def   = "build/mushroom_attn/place.def"
 gds   = "build/mushroom_attn/final.gds"
 
 [[mode]]
@@ -17,6 +17,14 @@ sdc  = ["constraints/mushroom_attn.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mushroom_attn.shift.sdc"]
+
+# Scan ports carry no data in func mode; their chain ends keep the control
+# budget on core_clk
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 
 # Memories and the hardened tile
 [[macro]]

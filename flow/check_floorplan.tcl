@@ -1,0 +1,253 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+# Environment: LEVEL (tile or top) and STAGE (a saved database). Every miss is
+# listed, and the script ends with an error if there is one.
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/common/libraries.tcl
+
+set stage    $::env(STAGE)
+set failures {}
+read_db $build_dir/$stage.odb
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc fail {text} { lappend ::failures $text }
+
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+
+# Standard cells, taps included, over the core, less the macros' area where
+# there are macros. The target holds within one point.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![string match FILLER* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set used [expr {$cell_area / $core_area}]
+if {[info exists utilization] && abs($used - $utilization) > 0.01} {
+  fail [format "utilization %.2f%%, target %.0f%% within one point" [expr {100 * $used}] [expr {100 * $utilization}]]
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set ratio  [expr {max($width, $height) / min($width, $height)}]
+if {[info exists aspect] && abs($height / $width - $aspect) > 0.05 * $aspect} {
+  fail [format "outline %.2f x %.2f um, aspect %.3f against %.3f" $width $height [expr {$height / $width}] $aspect]
+}
+if {[info exists max_aspect] && $ratio > $max_aspect} {
+  fail [format "outline %.2f x %.2f um, aspect 1:%.3f over 1:%.2f" $width $height $ratio $max_aspect]
+}
+
+# Keep-out between core and die edge
+if {[info exists core_margin]} {
+  foreach {name gap} [list west [expr {[$core xMin] - [$die xMin]}] south [expr {[$core yMin] - [$die yMin]}] \
+                           east [expr {[$die xMax] - [$core xMax]}] north [expr {[$die yMax] - [$core yMax]}]] {
+    if {abs([um $gap] - $core_margin) > 0.001} {
+      fail [format "core margin on the %s edge is %.3f um, not %.3f" $name [um $gap] $core_margin]
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set tech [ord::get_db_tech]
+lassign [split $signal_layers -] lowest highest
+if {[$block getMinRoutingLayer] != [[$tech findLayer $lowest] getRoutingLevel] ||
+    [$block getMaxRoutingLayer] != [[$tech findLayer $highest] getRoutingLevel]} {
+  fail "signal routing is set to levels [$block getMinRoutingLayer]-[$block getMaxRoutingLayer], not $signal_layers"
+}
+set highest_level [[$tech findLayer $highest] getRoutingLevel]
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+proc edge_of {box} {
+  global die
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+
+if {[info exists pin_groups]} {
+  # Every signal pin lies on the edge and layer that its group names, and the
+  # groups follow each other in the listed order.
+  set group_index 0
+  set spans {}
+  foreach group $pin_groups {
+    set lowest_x  {}
+    set highest_x {}
+    foreach pattern [lrange $group 0 end] {
+      foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set edge  [edge_of $box]
+            if {$edge ne $pin_edge || $layer ne $pin_layer} {
+              fail "pin $name is on the $edge edge in $layer, not on the $pin_edge edge in $pin_layer"
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {$lowest_x eq "" || $x < $lowest_x} { set lowest_x $x }
+            if {$highest_x eq "" || $x > $highest_x} { set highest_x $x }
+          }
+        }
+      }
+    }
+    lappend spans [list $lowest_x $highest_x]
+    incr group_index
+  }
+  for {set g 1} {$g < [llength $spans]} {incr g} {
+    if {[lindex $spans $g 0] <= [lindex $spans [expr {$g - 1}] 1]} {
+      fail "pin group [lindex $pin_groups $g] overlaps the group before it"
+    }
+  }
+
+  # The middle groups hold the middle of the edge.
+  if {[info exists middle_groups]} {
+    set first [lindex $spans [lindex $middle_groups 0] 0]
+    set last  [lindex $spans [lindex $middle_groups end] 1]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+    if {$first > $centre || $last < $centre} {
+      fail "the score and broadcast pins do not straddle the middle of the $pin_edge edge"
+    }
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne $grid_pin_layer} {
+        fail "supply pin [$bterm getName] has a shape in [[$box getTechLayer] getName], not $grid_pin_layer"
+      }
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Each chain is traced from its input through SI and QN to its output, also
+# through the buffers and inverters that repair put on the way. Every flop
+# must be a scan flop and lie on exactly one chain.
+proc scan_reach {net} {
+  set flops {}
+  set ports {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  list $flops $ports
+}
+
+set on_chain [dict create]
+set lengths  [dict create]
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out clock
+  set net [[$block findBTerm $scan_in] getNet]
+  set count 0
+  set last ""
+  while 1 {
+    if {$net eq "NULL"} { fail "chain $scan_in is open after $count flops"; break }
+    lassign [scan_reach $net] next ports
+    if {$scan_out in $ports && ![llength $next]} break
+    if {[llength $next] != 1} {
+      fail "chain $scan_in meets [llength $next] scan inputs and ports {$ports} after $count flops"
+      break
+    }
+    set last [lindex $next 0]
+    if {[dict exists $on_chain [$last getName]]} {
+      fail "flop [$last getName] is on two chains"
+      break
+    }
+    dict set on_chain [$last getName] $scan_in
+    incr count
+    set net [[$last findITerm QN] getNet]
+  }
+  dict lappend lengths $clock $count
+  if {$last ne ""} {
+    foreach pattern $chain_end_exclude {
+      if {[string match $pattern [$last getName]]} { fail "chain $scan_in ends on [$last getName]" }
+    }
+  }
+}
+dict for {clock counts} $lengths {
+  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+  if {$spread > 1} { fail "chains of $clock hold $counts flops, not within one" }
+}
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr flops
+    if {![regexp {^SDFH} $master]} { fail "flop [$inst getName] is a $master, not a scan flop" }
+    if {![dict exists $on_chain [$inst getName]]} { fail "flop [$inst getName] is on no chain" }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Level rules
+# -----------------------------------------------------------------------------
+
+if {[file exists flow/$::env(LEVEL)/check_floorplan.tcl]} {
+  source flow/$::env(LEVEL)/check_floorplan.tcl
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+set report $build_dir/$stage.floorplan_check.rpt
+set handle [open $report w]
+puts $handle [format "utilization_pct %.2f" [expr {100 * $used}]]
+puts $handle [format "outline_um      %.3f x %.3f" $width $height]
+puts $handle [format "scan_flops      %d in chains of %s" $flops [dict values $lengths]]
+foreach failure $failures { puts $handle "FAIL $failure" }
+puts $handle "[llength $failures] failures"
+close $handle
+puts [exec cat $report]
+if {[llength $failures]} { exit 1 }

@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# place.tcl : repair and detailed placement
+# -----------------------------------------------------------------------------
+
+# Environment: LEVEL (tile or top).
+
+source flow/$::env(LEVEL)/settings.tcl
+source flow/common/libraries.tcl
+
+read_db $build_dir/gplace.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Electrical repair
+# -----------------------------------------------------------------------------
+
+if {[info exists output_buffers] && $output_buffers} {
+  buffer_ports -outputs
+}
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Setup repair
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+write_db  $build_dir/place.odb
+write_def $build_dir/place.def
+
+set stage place
+source flow/common/placed_report.tcl

@@ -1,0 +1,184 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl : top outline, tiles, band macros, pins and taps
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+
+read_verilog $build_dir/synth.v
+link_design $design
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# Macros by master and by their RTL hierarchy name (the database keeps the
+# escapes of the netlist, which are dropped before comparing)
+proc macro {name} {
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} { error "floorplan.tcl: $name names [llength $found] macros" }
+  return [lindex $found 0]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set tile_master [[ord::get_db] findMaster attn_tile]
+set tile_width  [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+
+set column_x [list $edge_margin]
+foreach gap [list $side_channel $middle_channel $side_channel] {
+  lappend column_x [snap_down [expr {[lindex $column_x end] + $tile_width + $gap}] $macro_step_x]
+}
+set die_width  [snap_up [expr {[lindex $column_x end] + $tile_width + $edge_margin}] $macro_step_x]
+set die_height [snap_up [expr {2 * $edge_margin + 2 * $tile_height + $band_height}] $macro_step_y]
+
+puts [format "floorplan.tcl: tile %.3f x %.3f um, die %.3f x %.3f um" \
+  $tile_width $tile_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $edge_margin $edge_margin \
+                   [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
+
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# Tiles
+# -----------------------------------------------------------------------------
+
+set band_bottom [expr {$edge_margin + $tile_height}]
+set band_top    [expr {$band_bottom + $band_height}]
+set row_y [dict create upper $band_top lower $edge_margin]
+
+foreach {row orientation tiles} $tile_rows {
+  foreach tile $tiles x $column_x {
+    place [macro "g_tile\[$tile\].u_tile"] $x [dict get $row_y $row] $orientation
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Band macros
+# -----------------------------------------------------------------------------
+
+set kv_master   [[ord::get_db] findMaster fakeram_256x128]
+set kv_width    [um [$kv_master getWidth]]
+set kv_height   [um [$kv_master getHeight]]
+set small_width [um [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
+set small_height [um [[[ord::get_db] findMaster fakeram7_256x32] getHeight]]
+set macro_y [snap [expr {$band_bottom + ($band_height - $kv_height) / 2}] $macro_step_y]
+
+# K/V pairs: the first of each pair at the channel's west side, the second
+# at its east side, and the next pair back to back with it
+proc kv_group {group x} {
+  global kv_width kv_channel macro_y macro_step_x
+  foreach {first second} $group {
+    place [macro [lindex $first 0]]  $x $macro_y [lindex $first 1]
+    set x [snap [expr {$x + $kv_width + $kv_channel}] $macro_step_x]
+    place [macro [lindex $second 0]] $x $macro_y [lindex $second 1]
+    set x [snap [expr {$x + $kv_width}] $macro_step_x]
+  }
+  return $x
+}
+
+set west_start [snap [expr {$edge_margin + $port_logic_width}] $macro_step_x]
+set west_end   [kv_group $kv_west $west_start]
+set east_width [expr {4 * $kv_width + 2 * $kv_channel}]
+set east_start [snap [expr {$die_width - $edge_margin - $macro_halo - $east_width}] $macro_step_x]
+kv_group $kv_east $east_start
+
+# Center: codes column, center logic, first bias column, its channel, second
+# bias column, centred between the K/V groups
+set center_width [expr {3 * $small_width + $center_logic_width + $center_channel}]
+set room [expr {$east_start - $west_end}]
+if {$center_width + 4 * $macro_halo > $room} {
+  error "floorplan.tcl: the center needs $center_width um and has $room um"
+}
+set x [snap [expr {$west_end + ($room - $center_width) / 2}] $macro_step_x]
+foreach column $center_columns gap [list $center_logic_width $center_channel 0] {
+  lassign $column orientation instances
+  set y $macro_y
+  foreach pattern $instances {
+    place [macro $pattern] $x $y $orientation
+    set y [expr {$y + $small_height}]
+  }
+  set x [snap [expr {$x + $small_width + $gap}] $macro_step_x]
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# The load and output ports stand in the mouths of the middle channels.
+set mouth_west [expr {[lindex $column_x 1] + $tile_width}]
+set mouth_east [lindex $column_x 2]
+foreach {edge ports} $pin_sides {
+  if {$edge in {south north}} {
+    set region [format "%s:%.3f-%.3f" [dict get {south bottom north top} $edge] $mouth_west $mouth_east]
+  } else {
+    set region [dict get {west left:* east right:*} $edge]
+  }
+  set_io_pin_constraint -pin_names [lmap port [get_ports $ports] { get_full_name $port }] -region $region
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+source flow/common/scan_swap.tcl
+
+# The constraints name registers, so they are read once the swap has made
+# the scan flops.
+read_sdc $sdc_func
+
+# -----------------------------------------------------------------------------
+# Register guides
+# -----------------------------------------------------------------------------
+
+# A guide holds the registers that its patterns name inside one box. The
+# placer keeps every other cell out of the box, so a guide suits only a
+# small group of registers whose logic lies elsewhere.
+proc guide {name patterns x0 y0 x1 y1} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+                            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set registers [get_cells $patterns]
+  foreach cell $registers { $group addInst [$block findInst [get_full_name $cell]] }
+  puts [format "floorplan.tcl: %d registers held in %s (%.1f %.1f %.1f %.1f)" \
+    [llength $registers] $name $x0 $y0 $x1 $y1]
+}
+
+# Load and output port registers at the mouths of their channels
+foreach {name edge patterns} $mouth_registers {
+  set y0 [expr {$edge eq "south" ? $edge_margin : $die_height - $edge_margin - $mouth_depth}]
+  guide $name $patterns [expr {$mouth_west + $macro_halo}] $y0 \
+    [expr {$mouth_east - $macro_halo}] [expr {$y0 + $mouth_depth}]
+}
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

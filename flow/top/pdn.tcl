@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl : top grid from M1 to the M9 mesh
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+
+read_db $build_dir/floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
+
+# -----------------------------------------------------------------------------
+# Macro grids
+# -----------------------------------------------------------------------------
+
+# Tiles: their M6 straps are the supply pins and meet the M7 straps above.
+define_pdn_grid -name tiles -macro -cells attn_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
+
+# SRAMs: M5 straps across their M4 rails, up to the band's M6 straps.
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} \
+  -voltage_domains CORE -halo $sram_grid_halo
+lassign $sram_straps layer width spacing pitch offset
+add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db  $build_dir/pdn.odb
+write_def $build_dir/pdn.def
