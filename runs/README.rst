@@ -1,0 +1,52 @@
+==========
+Run record
+==========
+
+Each run that decided something has a short record in this folder. The
+table below lists them in order. WNS and TNS are setup slack at the slow
+corner, hold is the worst hold slack at the fast corner, and area is the
+standard-cell area. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `rows_trial <rows_trial.rst>`_
+     - 933ab16
+     - both
+     - synthesis
+     - 2 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 2,827 (tile)
+   * - `first_placement <first_placement.rst>`_
+     - 3e586eb
+     - tile
+     - placement
+     - 0 (worst +69)
+     - 0
+     - -
+     - -
+     - -
+     - 3,360
+   * - `first_placement <first_placement.rst>`_
+     - 3e586eb
+     - top
+     - placement
+     - 0 (worst +92)
+     - 0
+     - -
+     - -
+     - -
+     - 6,053
