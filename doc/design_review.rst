@@ -36,6 +36,7 @@ testbench run or flow run that covers each of them.
        on its bank, and the DMA keeps codes at one beat per four cycles
        during the fill (Specification, section 4.3).
      - test=workload, with codes beats at exactly that rate
+       (FIGURE block_cycles 256 in the first bench run)
    * - R2
      - With ``out_ready`` low for 300 cycles after a copy, the next block
        could not stall, and its last marker copied over the waiting
@@ -45,21 +46,22 @@ testbench run or flow run that covers each of them.
      - The copy waits while the shadow is busy, the accumulators and
        running sums hold, and a block starts only with the shadow free.
        The running sums get a shadow as well (Specification, section 5.3).
-     - test=backpressure
+     - test=backpressure, test=short_blocks
    * - R3
      - With one Q set per tile, the next block's Q could only be loaded
        after the last key left T1, so a block took at least 263 cycles.
      - serious
      - Two Q sets per tile, the idle one loaded during the block and
        switched by the first key (Specification, section 4.4).
-     - test=workload
+     - test=workload (FIGURE block_cycles 256 in the first bench run)
    * - R4
      - At ROWS of 5 or 6 a key needs 40 or 48 code bits and 5 or 6 bias
        replicas, which the 256x32 memory list cannot hold.
      - minor
      - The memory list is given per ROWS, with 64-bit codes macros at 5 or
        6 (Specification, section 11).
-     - No run at ROWS = 4. The choice of ROWS follows the first synthesis.
+     - Not run. ROWS is fixed at 4 after the trial synthesis in the run
+       record rows_trial, so the case does not arise.
    * - R5
      - Padding absent keys with the lowest bias fails when real scores lie
        below -8177 (Q = -448 in every dimension, K = 1.0), because the pads
@@ -119,7 +121,9 @@ charged, and the placement of R9 covers them.
 ===============
 
 The changes to the start rule and to the register crossing were reviewed
-again in the same way. The cases found are listed in the following table.
+again in the same way, which gave cases C1 and C2. Case C3 was found later,
+while the testbench and the reference model were built. The cases are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +140,11 @@ again in the same way. The cases found are listed in the following table.
        third block started, and its first key cleared accumulators that
        held a result waiting for the shadow.
      - serious
-     - Start rule 4 also requires that at most one earlier block has
-       started and not yet been copied (Specification, section 5.2).
+     - Start rule 4 lets a block start when no earlier block has started
+       without being copied, or when exactly one has and the shadow
+       registers are free. With one uncopied block the shadow is then free,
+       so that block's copy cannot wait, and a third block can never clear
+       a waiting result (Specification, section 5.2).
      - test=short_blocks
    * - C2
      - A core reset asserted while the acknowledge of a performed read was
@@ -148,14 +155,25 @@ again in the same way. The cases found are listed in the following table.
        the core has already raised is kept with its data until the cfg side
        ends the handshake (Interface specification, section 6.4).
      - test=core_reset
+   * - C3
+     - Under output backpressure the next block waited for the shadow. A Q
+       beat for the block after next, or a codes beat for a third unstarted
+       block, was then dropped as a protocol error, although the wait would
+       have ended by itself, and the job never finished.
+     - serious
+     - Such a beat waits with ``ld_ready`` low while the next block is
+       ready by itself, and it is dropped only if the next block is still
+       not ready by itself 8 cycles after the beat reached the head of the
+       port's buffer (Interface specification, section 3.3).
+     - test=short_blocks, test=backpressure
 
 3 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs
 listed in the following table. Each testbench run is selected by its
-plusarg. The results of these runs are recorded in the run records in
-runs/, and this document claims none of them.
+plusarg. This document quotes one result, the ``block_cycles`` figure of the
+first bench run, and claims none of the others.
 
 .. list-table::
    :header-rows: 1

@@ -45,12 +45,15 @@ After a core reset the K/V banks are empty, and K/V, Q and codes must be
 loaded again before the next ``ctl_start``. The bias table survives a core
 reset and need not be reloaded. The next job after a core reset uses bank A.
 
-A register transfer caught by a cfg reset gets no acknowledge, and it may
-or may not have been performed. The host repeats it after the reset if it
-still needs it. A transfer caught by a core reset alone is completed, but a
-write performed before the reset is lost, so the host writes NODES and
-BLOCKS again after a core reset. The outcome in each phase of a
-transfer is given in the Interface specification, section 6.4.
+A register transfer caught by a cfg reset may or may not have been
+performed, and it is acknowledged only if ``reg_ack`` had reached the host.
+The host drops ``reg_req`` during a cfg reset and repeats the transfer
+afterwards if it still needs it. A ``reg_req`` held high through the reset
+counts as a new request, so a write can then be performed twice. A transfer
+caught by a core reset alone is completed, but a write performed before the
+reset is lost, so the host writes NODES and BLOCKS again after a core reset.
+The outcome at each point of a transfer is given in the Interface
+specification, section 6.4.
 
 4 Load port
 ===========
@@ -60,8 +63,8 @@ transfer is given in the Interface specification, section 6.4.
 
 The DMA must offer the beats of a tag in the order of the Interface
 specification, section 3.2. Tags may interleave, but the following order
-for each job keeps the block running at full rate and, while results drain
-(section 4.4), avoids the protocol errors:
+for each job keeps the blocks running at full rate and avoids the protocol
+errors under any output backpressure (section 4.4):
 
 1. The 1,024 K and V beats of the job's bank, in any interleaving of K and V.
 2. The job's ``ctl_start``.
@@ -84,30 +87,33 @@ The K and V of the next node tile are loaded into the other bank while the
 current job runs. The bank may be loaded once the job that used it before
 has ended, which the host sees as that job's ``ctl_done``. K or V beats for
 a bank that is still in use are dropped with ERRORS.KV. The next job's
-``ctl_start`` is given after its bank is loaded, and at most two jobs are
-queued. The host gives the ``ctl_start`` of job k+2 only after the
-``ctl_done`` of job k.
+``ctl_start`` is given after its bank is loaded. A job stays in the queue
+until its ``ctl_done`` and the queue holds two jobs, so the host gives the
+``ctl_start`` of job k+2 only after the ``ctl_done`` of job k.
 
 4.4 Q of the next block
 -----------------------
 
-Q beats of block b+1 must not reach the port before block b has started,
-because the tile holds only the active and the idle Q set. No port marks a
-block start. In the order of section 4.1 the codes beats of block b+1 wait
-for their bank, which block b-1 reads until just after block b starts, so
-the Q beats behind them arrive after that start. This pacing holds while results drain.
-When ``out_ready`` is held low for long, block b waits for the shadow
-registers while the codes bank of block b+1 is already free, so the DMA must
-then hold back the Q of block b+1 until the last result beat of block b-1
-has been taken and a few cycles have passed.
+The tile holds only the active and the idle Q set, so the Q of block b+1
+can be written only after block b has started. The DMA need not track block
+starts. When ``out_ready`` is held low, block b waits for the shadow
+registers, and the Q beats of block b+1 and the codes beats of block b+2
+wait at the port with ``ld_ready`` low. They are taken once block b starts.
+
+This wait holds only while block b is ready by itself, that is, its job's
+``ctl_start`` has been given, its bank is full and its Q and codes beats are
+all taken (Interface specification, section 3.3). The order of section 4.1
+ensures this. A Q beat of block b+1 or a codes beat of block b+2 that finds
+block b not ready by itself is dropped as a protocol error after 8 cycles.
 
 4.5 Bias tables
 ---------------
 
-The bias table (64 beats) is loaded only while no job is active, that is
-before a ``ctl_start`` and after the ``ctl_done`` of the last job. A bias
-beat in the cycle of a ``ctl_start`` or while a job is active is dropped
-with ERRORS.BIAS.
+The bias table (64 beats) is loaded only while no job is in the queue,
+that is before a ``ctl_start`` and after the ``ctl_done`` of the last job. A
+bias beat in the cycle of a ``ctl_start`` or while a job is in the queue is
+dropped with ERRORS.BIAS. Each bias beat takes four cycles to write, so the
+port takes a stream of bias beats at one beat every four cycles.
 
 5 Output port
 =============
@@ -125,7 +131,8 @@ The host follows the four-phase handshake of the Interface specification,
 section 5.1, and raises ``reg_req`` again only after ``reg_ack`` has fallen.
 All ``reg_`` pins are registered in the block, and the port budget is given
 in the Specification, section 10. A transfer takes a few cfg_clk
-cycles for the two synchronizers in each direction. ERRORS is sticky and is
+cycles for the two synchronizers in each direction. ``reg_rdata`` keeps the
+data of the last read after a write. ERRORS is sticky and is
 cleared by writing 1 to its bits. BLOCKS_DONE counts completed blocks and
 can be polled for progress.
 

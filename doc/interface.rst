@@ -122,7 +122,7 @@ is synchronous to cfg_clk.
      - out
      - 1
      - core
-     - High while the next block of the queued work cannot start
+     - High while no block issues keys and the next block cannot start
    * - Register port
      - reg_req
      - in
@@ -353,33 +353,51 @@ where h is the half given by the beat number.
 
 A code byte holds the edge type in bits 7:4 and the clipped shortest-path
 distance in bits 3:0, and it is the bias table address (0 to 255). A bias
-beat writes the same words to all bias replicas. The codes layout is
-defined for ROWS up to 4.
+beat writes the same words to all bias replicas, one word per cycle on four
+consecutive cycles. The codes layout is defined for ROWS up to 4.
 
 K and V are always loaded for all 256 keys, whatever N is. K and V beats of
 one bank may interleave, and the bank becomes full when both counters reach
-512. The load pointer then moves to the other bank. Codes are always 64
-beats per block.
+512. The load pointer then moves to the other bank. A 513th K (or V) beat for
+one bank is dropped with ERRORS.KV. Codes are always 64 beats per block.
 
 3.3 Waits
 ---------
 
-``ld_ready`` is low only in the cases below, and while it is low no beat of
-any tag is taken:
+Behind the pin registers the port has a buffer of three beats. A beat that
+waits holds the head of this buffer, and ``ld_ready`` falls once the beats
+behind it have filled the buffer. While ``ld_ready`` is low no beat of any
+tag is taken.
 
-1. While the core is in reset (section 6).
-2. While a Q beat waits for the Q switch of the last started block to reach
-   all tiles. This lasts a few cycles after each block start.
-3. While a codes beat waits for room in the staging FIFO (8 beats), which
-   is full until the codes bank of its block is released.
+The next block to start is ready by itself when its job is queued by
+``ctl_start``, its K/V bank is full, its Q is complete in the idle Q set and
+all 64 of its codes beats are taken. A beat waits in the following cases:
 
-Each of these waits ends without further action of the host.
+1. Every beat, while the core is in reset (section 6).
+2. A Q beat, while the Q switch of the last started block reaches all
+   tiles. This lasts a few cycles after each block start.
+3. A codes beat, while the staging FIFO (8 beats) is full. It stays full
+   until the codes bank of its block is released.
+4. A bias beat, for the four cycles in which it writes its words. When
+   beats follow it back to back, the two beats behind it are taken and
+   ``ld_ready`` is then low for three cycles. A stream of bias beats is
+   taken at one beat every four cycles.
+5. A Q beat that finds the next block's complete Q in the idle set, or a
+   codes beat that finds complete codes of two unstarted blocks already
+   taken, while the next block is ready by itself.
+
+Each of these waits ends without further action of the host. The beat of
+case 5 is dropped as a protocol error only if the next block is still not
+ready by itself 8 cycles after the beat reached the head of the buffer
+(section 3.4). Under any output backpressure a stream in the order of the
+Integration Notes, section 4.1, therefore never loses a beat.
 
 3.4 Protocol errors
 -------------------
 
 The beats in the following table are taken, dropped and flagged in a sticky
-bit of ERRORS.
+bit of ERRORS. All but the Q and codes beats are dropped as soon as they
+reach the head of the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -389,15 +407,22 @@ bit of ERRORS.
      - Error bit
    * - Tag 5, 6 or 7
      - ERRORS.TAG
-   * - K or V while the bank under the load pointer is full
+   * - K or V while the bank under the load pointer is full, and the 513th
+       K (or V) beat for one bank
      - ERRORS.KV
-   * - Q while the idle Q set already holds a complete block
+   * - Q while the idle Q set holds the next block's complete Q, and the next
+       block is still not ready by itself 8 cycles after the beat reached
+       the head of the buffer
      - ERRORS.Q
-   * - codes while complete codes of two blocks that have not started are
-       already taken
+   * - codes while complete codes of two unstarted blocks are already
+       taken, and the next block is still not ready by itself 8 cycles
+       after the beat reached the head of the buffer
      - ERRORS.CODES
-   * - bias while a job is active
+   * - bias while a job is in the queue
      - ERRORS.BIAS
+
+A bias beat whose first word has been written is finished, even if a job is
+queued during its four cycles.
 
 4 Jobs and results
 ==================
@@ -411,16 +436,19 @@ and BLOCKS values held in the cycle of its ``ctl_start``. The k-th job since
 reset uses bank k mod 2, starting with bank A. Blocks are numbered from
 reset across jobs, and block b uses codes bank b mod 2.
 
-The queue holds at most two jobs. A job enters the queue with its
-``ctl_start`` and leaves it in the cycle in which its last block starts. A
-``ctl_start`` that finds two jobs in the queue is ignored and sets
-ERRORS.START. A job is active from the cycle of its ``ctl_start`` up to the
-cycle before its ``ctl_done`` pulse.
+The queue holds two jobs. A job stays in the queue from its ``ctl_start``
+until its ``ctl_done``, and it leaves the queue at the edge that raises
+``ctl_done``. A ``ctl_start`` that finds two jobs in the queue is ignored and
+sets ERRORS.START. STATUS bit 0 is 1 while any job is in the queue, and bit 1
+while two are.
 
-A block of the job at the head of the queue starts when its bank is full,
-its Q and codes are loaded and the shadow registers are free, following the
-start rule of the Specification, section 5.2. The bank of a job is released
-for loading when its last block issues its last K/V read.
+The next block to start belongs to the oldest job that still has blocks to
+start. It starts when its bank is full, its Q and codes are loaded and the
+shadow registers allow it, following the start rule of the Specification,
+section 5.2. The bank of a job is released when its last block issues its
+last K/V read, and K or V beats for it are dropped with ERRORS.KV up to that
+point. A host loads a bank again only after the ``ctl_done`` of the job that
+used it, because the release is not marked at the ports.
 
 4.2 Control outputs
 -------------------
@@ -434,12 +462,13 @@ The control outputs are defined in the following table.
    * - Output
      - Behaviour
    * - ctl_done
-     - High for one cycle, in the cycle after the edge that takes the last
-       result beat of a job's last block
+     - High for one cycle, in the second cycle after the edge that takes the
+       last result beat of a job's last block
    * - ctl_stall
-     - High in each cycle in which the head of the queue has blocks left
-       to start and its next block cannot start for a reason other than
-       reset. It is low in the sustained workload.
+     - High in a cycle when no block is issuing keys, a job in the queue has
+       blocks left to start, and the start rule fails. It does not rise while
+       a block is issuing keys, even if the next block's codes are still
+       arriving. It is low in the sustained workload.
 
 4.3 Output port
 ---------------
@@ -475,8 +504,9 @@ levels then fall in the same order. The held buses cross with a maximum
 delay of one core_clk period, are not reset by either reset, and stay
 stable until their handshake ends.
 
-``reg_rdata`` is stable while ``reg_ack`` is high. Its value at other times,
-and after a write, carries no meaning.
+``reg_rdata`` is loaded only by a read and is stable while ``reg_ack`` is
+high. After a write transfer it keeps the data of the last read, and the cfg
+reset clears it to 0.
 
 5.2 Register map
 ----------------
@@ -536,7 +566,7 @@ The STATUS bits are listed in the following table.
    * - Bit
      - Meaning
    * - 0
-     - A job is active
+     - At least one job is in the queue
    * - 1
      - Two jobs are in the queue
    * - 2
@@ -563,16 +593,16 @@ clears it, and writing 0 leaves it.
      - A beat with tag 5 to 7
    * - 1
      - KV
-     - A K or V beat for a full bank
+     - A K or V beat for a full bank, or a 513th K or V beat for one bank
    * - 2
      - Q
-     - A Q beat while the idle Q set holds a complete block
+     - A Q beat dropped after its wait for the next block (section 3.4)
    * - 3
      - CODES
-     - A codes beat while complete codes of two unstarted blocks are taken
+     - A codes beat dropped after its wait for the next block (section 3.4)
    * - 4
      - BIAS
-     - A bias beat while a job is active
+     - A bias beat while a job is in the queue
    * - 5
      - START
      - A ctl_start while two jobs are in the queue
@@ -639,7 +669,8 @@ registers return to their reset values.
        empty), held read data and an acknowledge already raised (section
        6.4)
    * - cfg_rst_n
-     - reg_ack, the request level and the input flops of the register port
+     - reg_ack, reg_rdata (to 0), the request level and the input flops of
+       the register port
      - Held write, address and data buses
 
 After a core reset the next job uses bank A, the next block is block 0 and
@@ -660,73 +691,79 @@ after a reset ends the ports work normally.
 6.4 Register transfer caught by a reset
 ---------------------------------------
 
-A transfer passes through the phases in the following table.
+The outcome of a transfer caught by a reset depends on how far the transfer
+had gone. It is counted as rel, the number of cycles from the cycle in which
+``reg_req`` rose to the first cycle of the internal reset (section 6.1), in
+that reset's own clock. A write that the core performed before a core reset is
+returned to its reset value by that reset.
+
+The outcomes are listed in the following table. Neighbouring ranges share
+their end values, because the exact boundary moves with the phase between
+the two clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 16 10 34 40
 
-   * - Phase
+   * - Reset
+     - rel
      - State of the transfer
-   * - A
-     - ``reg_req`` is high, and the request level is not raised yet
-   * - B
-     - The request level is raised, and the core has not performed the
-       access
-   * - C
-     - The core has performed the access, and ``reg_ack`` is not high yet
-   * - D
-     - ``reg_ack`` is high, and ``reg_req`` is still high
-   * - E
-     - ``reg_req`` is low, and the acknowledges are falling
+     - Outcome
+   * - core_rst_n alone
+     - 0 to 16
+     - Request not yet seen by the core
+     - Performed once after the reset, acknowledged
+   * -
+     - 17 to 20
+     - Seen by the core, not yet performed
+     - Performed once in the first core cycle after the reset,
+       acknowledged
+   * -
+     - 20 to 51
+     - Performed, acknowledge not yet at the host
+     - Performed once before the reset, acknowledged. The acknowledge and
+       the read data are kept, and a write is then cleared by the reset.
+   * -
+     - 51 and later
+     - Acknowledged or ended
+     - Performed once, acknowledged
+   * - cfg_rst_n alone
+     - 1 to 3
+     - Request level not yet raised
+     - Not performed, no acknowledge
+   * -
+     - 4 to 6
+     - Request level raised
+     - Performed once, no acknowledge
+   * -
+     - 7 to 15
+     - ``reg_ack`` has reached the host
+     - Performed once, acknowledged, then ``reg_ack`` falls with the reset
+   * - Both, at minimum length
+     - 1 to 3
+     - As for cfg_rst_n alone
+     - Not performed, no acknowledge
+   * -
+     - 4 to 6
+     - As for cfg_rst_n alone
+     - Performed once, no acknowledge
+   * -
+     - 7 and later
+     - As for cfg_rst_n alone
+     - Performed once, acknowledged
 
-The outcome of a reset that takes effect in each phase is given in the
-following table. "Performed after" means that the access is performed once,
-in the first core cycle after the core reset ends, so a write keeps its
-value. "Cleared" means that a write was performed before the reset and the
-reset then returned the register to its reset value.
+The table comes from a simulation of the register port alone, with the
+phases of the two clocks drifting against each other, and not from a proof.
+In the same simulation, with both resets held longer than the minimum, a
+transfer caught at rel 4 or 5 was not performed in most runs and was
+performed once without acknowledge in the others.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 31 31 30
-
-   * - Phase
-     - core_rst_n alone
-     - cfg_rst_n alone
-     - Both
-   * - A
-     - Performed after, then acknowledged
-     - Not taken and not performed
-     - Not taken and not performed
-   * - B
-     - Performed after, then acknowledged
-     - Not acknowledged, performed at most once
-     - Not acknowledged, performed at most once. A write performed before
-       the core reset is cleared, and one performed after it keeps its
-       value.
-   * - C
-     - Acknowledged with the read data from before the reset, a write is
-       cleared
-     - Not acknowledged, performed once
-     - Not acknowledged, performed once, a write is cleared
-   * - D
-     - Completes normally, a write is cleared, ``reg_ack`` falls only after
-       the core reset ends
-     - ``reg_ack`` falls in the reset, performed once
-     - ``reg_ack`` falls in the reset, performed once, a write is cleared
-   * - E
-     - ``reg_ack`` falls only after the core reset ends
-     - ``reg_ack`` falls in the reset
-     - ``reg_ack`` falls in the reset
-
-In all cases an access is performed at most once, and exactly once when only
-the core reset caught it. A ``reg_req`` that is still high when a cfg reset
-ends is a new transfer. It is taken in the first cfg_clk cycle after the
-reset, but its request level is raised only after the core's acknowledge of
-any older transfer has fallen. A host that keeps ``reg_req`` high through a
-cfg reset can therefore have the access performed once for the lost transfer
-and once more for the new one. This repeats reads and NODES or BLOCKS writes
-harmlessly, and it repeats an ERRORS clear.
+A ``reg_req`` that is still high when a cfg reset ends is a new request. It
+is taken in the first cfg_clk cycle after the reset, but its request level
+is raised only after the core's acknowledge of any older transfer has
+fallen. A write can therefore be performed twice, once for the lost
+transfer and once for the new one. A host that needs an access performed at
+most once must drop ``reg_req`` during a cfg reset.
 
 7 Requests that meet
 ====================
@@ -747,38 +784,49 @@ given in the following table.
      - Dropped, ERRORS.KV
    * - K or V beat in the cycles around the release of its bank
      - Either dropped with ERRORS.KV or written. The release is not marked
-       at the ports, and the Integration Notes, section 4, give the order
+       at the ports, and the Integration Notes, section 4.3, give the order
        that avoids it.
    * - K and V beats of one bank, or beats of different tags, interleaved
      - Free order, each tag follows its own counter
    * - Q beat in the few cycles after a block start
      - Waits with ``ld_ready`` low, then is written to the new idle set
-   * - Q beat for a block two ahead (idle set complete)
+   * - Q beat for the block after next (idle set complete), with the next
+       block ready by itself
+     - Waits with ``ld_ready`` low until the next block starts, then is
+       written to the new idle set
+   * - Q beat for the block after next, with the next block not ready by
+       itself 8 cycles after the beat reached the head of the buffer
      - Dropped, ERRORS.Q
-   * - Q beat in the cycles around the start of the block whose Q fills
-       the idle set
-     - Either dropped with ERRORS.Q or written after the wait
    * - codes beat while the staging FIFO is full
      - Waits with ``ld_ready`` low
-   * - codes beat for a block two ahead (complete codes of two unstarted
-       blocks taken)
+   * - codes beat for a third unstarted block, with the next block ready by
+       itself
+     - Waits with ``ld_ready`` low until the next block starts
+   * - codes beat for a third unstarted block, with the next block not
+       ready by itself 8 cycles after the beat reached the head of the
+       buffer
      - Dropped, ERRORS.CODES
+   * - Q or codes beat in the few cycles in which the ``ctl_start`` or the
+       last K/V beat of the next block's job is still on its way to the
+       sequencer
+     - Waits, because the 8 cycles cover that way
    * - Codes fill and code reads on one bank
      - Never meet. A block starts only when at most 3 words of its fill
        remain, all of them staged, and these are written before its first
        code read.
-   * - bias beat while a job is active
+   * - bias beat while a job is in the queue
      - Dropped, ERRORS.BIAS
    * - bias beat in the cycle of ``ctl_start``
-     - Dropped, ERRORS.BIAS, because the job is active from that cycle
-   * - bias beat in the cycle of ``ctl_done`` or later, with no other job
-       active
+     - Dropped, ERRORS.BIAS, because the job is in the queue before the
+       beat reaches the head of the buffer
+   * - bias beat in the cycle of the last ``ctl_done`` or later
      - Written
    * - ``ctl_start`` with two jobs in the queue
      - Ignored, ERRORS.START
-   * - ``ctl_start`` in the cycles around the start of the running job's
-       last block
-     - Either queued or ignored with ERRORS.START
+   * - ``ctl_start`` with two jobs in the queue, in the cycle before the
+       oldest job's ``ctl_done`` or later
+     - Queued, because that job leaves the queue at the edge that raises
+       ``ctl_done``
    * - ``ctl_start`` while the core is in reset
      - Ignored, no error
    * - Shadow copy while the shadow is busy (output backpressure)
@@ -802,8 +850,8 @@ following table.
 
    * - Case
      - Outcome
-   * - NODES or BLOCKS written while a job is queued or active
-     - The queued and active jobs keep their values, and the next
+   * - NODES or BLOCKS written while a job is in the queue
+     - The jobs in the queue keep their values, and the next
        ``ctl_start`` takes the new value
    * - NODES or BLOCKS written in the same core cycle as ``ctl_start``
      - The job takes the value from before the write

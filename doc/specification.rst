@@ -17,18 +17,17 @@ folded into Q upstream, so each weight is 2 raised to the biased score minus
 the row's running maximum.
 
 A query block of ROWS query rows is processed against the keys of one node
-tile at one key per cycle. A node tile holds N nodes (1 to 256). Keys at or
-beyond N are not processed, so each row has at least one key and a full
-tile takes 256 cycles per block. ROWS is the sizing parameter (section 11).
-Every figure in this document is for ROWS = 4 unless it is written as a
-formula.
+tile at one key per cycle. ROWS is fixed at 4 (section 11). A node tile holds
+N nodes (1 to 256). Keys at or beyond N are not processed, so each row has at
+least one key and a full tile takes 256 cycles per block. Every figure in
+this document is for ROWS = 4 unless it is written as a formula.
 
 1.1 Levels and instances
 ------------------------
 
 The design is hardened at two levels, which are listed in the following
-table. The cell counts are the planned estimates and will be replaced by the
-figures of the first synthesis.
+table. The cell counts are those reported by synthesis in the run record
+first placement.
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +36,26 @@ figures of the first synthesis.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells
      - Contents
    * - tile
      - ``attn_tile``
      - 8 (upper row R0, lower row MX)
-     - 26,000 each
+     - 21,012 each
      - Two Q register sets, partial Q.K sums, V delay line, P.V
        accumulators and their shadow copy for dimensions 4t to 4t+3
    * - top
      - ``mushroom_attn``
      - 1
-     - 16,000 of its own
+     - 23,285 of its own
      - Center, bias gather, load and output feeders, normalizer, register
        port, reset logic and 14 SRAMs
 
-With the tiles included the design holds about 224,000 placed cells. One tile
-master serves all eight places, and the lower row uses mirrored instances.
+With the tiles included the design holds 191,381 cells after synthesis,
+against the plan's estimate of 224,000. The top's own logic lies above the
+plan's estimate of 16,000, as discussed in the run record first placement.
+One tile master serves all eight places, and the lower row uses mirrored
+instances.
 
 1.2 Data flow
 -------------
@@ -465,8 +467,9 @@ tiles.
 ---------------
 
 The bias table has 256 entries, one per code byte, and is written to all
-replicas together. It is loaded only between jobs and is kept through a core
-reset.
+replicas together. A bias beat writes its four words on four consecutive
+cycles. The table is loaded only while no job is in the queue and is kept
+through a core reset.
 
 5 Flow control
 ==============
@@ -477,32 +480,37 @@ reset.
 A job is one node tile (one K/V bank) against a number of query blocks.
 ``ctl_start`` queues a job and samples the NODES and BLOCKS registers. The
 k-th job since reset uses K/V bank k mod 2, and blocks are numbered from
-reset across jobs. The queue holds at most two jobs, the running job whose
-blocks are starting and one more. A job leaves the queue when its last
-block starts, and it stays active until its ``ctl_done``. The port
-behaviour is given in the Interface specification, section 4.
+reset across jobs. The queue holds two jobs. A job stays in the queue from
+its ``ctl_start`` until its ``ctl_done``, so a job whose blocks have all
+started keeps its place while its results drain. The next block to start
+belongs to the oldest job in the queue that still has blocks to start. The
+port behaviour is given in the Interface specification, section 4.
 
 5.2 Block start rule
 --------------------
 
 A block starts in a cycle only when all of the following hold:
 
-1. Its job is at the head of the queue, has blocks left, and its K/V bank is
-   full.
+1. Its job is the oldest job in the queue with blocks left to start, and
+   its K/V bank is full.
 2. Its Q is complete in the idle Q set of all tiles.
 3. At most ``CODE_LAG`` words of its codes bank remain unwritten, and these
    are already in the staging FIFO (all 64 codes beats of the block have
    been taken).
-4. The shadow registers are free, because the normalizer has read all
-   entries of the previous copy, and at most one earlier block has started
-   and not yet been copied.
-5. The core is not in reset.
+4. No earlier block has started without being copied, or exactly one has
+   and the shadow registers are free. The shadow is free once the
+   normalizer has read all entries of the previous copy.
+5. No block is issuing keys, and no block started in the previous cycle.
+6. The core is not in reset.
 
 Once started, a block issues keys 0 to N-1 on consecutive cycles and does not
-stall. ``ctl_stall`` is high in each cycle in which the head of the queue
-has blocks left to start and one of rules 1 to 4 fails. The sustained
-workload (N = 256, codes beats at one per four cycles, ``out_ready`` high)
-starts a block every 256 cycles.
+stall. Rule 5 matters only for N = 1, because a longer block issues keys in
+the cycle after its start. ``ctl_stall`` is high in a cycle when no block is
+issuing keys, a job in the queue has blocks left to start, and the start
+rule fails. It does not rise while a block is issuing keys, even if the next
+block's codes are still arriving. The sustained workload (N = 256, codes
+beats at one per four cycles, ``out_ready`` high) starts a block every 256
+cycles.
 
 5.3 Shadow copy and backpressure
 --------------------------------
@@ -512,9 +520,11 @@ block's last key has passed T9 and the shadow is free. The copy moves all
 tile accumulators and the center's running sums of that block into the
 shadows at the same point of the key stream. While the shadow is busy the
 copy waits, and the accumulators keep the result because rule 4 keeps the
-next block from starting. Output backpressure therefore delays blocks but
-does not overwrite a result. Once ``out_ready`` returns, the rate recovers
-within one block.
+next block from starting. A block that starts with one uncopied block ahead
+of it finds the shadow free, so the copy of that earlier block cannot wait,
+and a third block can never clear a result that waits for the shadow.
+Output backpressure therefore delays blocks but does not overwrite a result.
+Once ``out_ready`` returns, the rate recovers within one block.
 
 The normalizer reads the shadow row by row (row 0 dimensions 0 to 31, then
 row 1) at one result per cycle at most, and frees the shadow after its last
@@ -524,12 +534,28 @@ read. It stalls without loss while the output feeder is full.
 ---------------------------------------
 
 ``ld_ready`` is held low only for waits that the running work ends by
-itself. These are a Q beat in the few cycles after a block start, until the
-Q switch has reached all tiles, and a codes beat while the staging FIFO is
-full. A beat that could only be taken after a later load is a protocol
-error. It is taken, dropped and flagged in a sticky bit of ERRORS, so the
-in-order load port cannot deadlock. The waits and the error cases are given
-in the Interface specification, sections 3.3 and 3.4.
+itself. The next block to start is called ready by itself when its job is
+queued, its K/V bank is full, its Q is complete in the idle Q set and all 64
+of its codes beats are taken. It then starts without any further load beat.
+The waits are the following:
+
+1. A Q beat in the few cycles after a block start, until the Q switch has
+   reached all tiles.
+2. A codes beat while the staging FIFO is full.
+3. The cycles in which a bias beat writes its words.
+4. A Q beat that finds the next block's complete Q in the idle set, or a
+   codes beat that finds complete codes of two unstarted blocks taken,
+   while the next block is ready by itself.
+
+Such a Q or codes beat is dropped only if the next block is still not ready
+by itself 8 cycles after the beat reached the head of the port's buffer.
+The 8 cycles cover the way of a ``ctl_start`` or a bank's last K/V beat to
+the sequencer. Under any output backpressure a well-ordered stream therefore
+never loses a beat. Any other beat that could only be taken after a later
+load is a protocol error. It is taken, dropped and flagged in a sticky bit of
+ERRORS at once, so the in-order load port cannot deadlock. The waits and the
+error cases are given in the Interface specification, sections 3.3 and
+3.4.
 
 6 Floorplan
 ===========
@@ -547,39 +573,45 @@ inner edge of each tile faces the band.
 6.2 Main sizes
 --------------
 
-The sizes below are estimates of the plan. The first synthesis will correct
-them, and the outline is fixed at RTL freeze.
+The sizes below were measured on the first placed layouts of both levels,
+in the run record first placement.
 
-The tile area follows from its cell estimate. At an average of about
-0.143 um\ :sup:`2` per cell (a mix of scan flops of 0.36 um\ :sup:`2` and
-small logic cells), 26,000 cells take about 3,720 um\ :sup:`2`, and at 58%
-utilization the tile core is about 6,410 um\ :sup:`2`.
+The tile area follows from its cell count. Synthesis gives 21,012 cells of
+2,960 um\ :sup:`2`, an average of 0.141 um\ :sup:`2` per cell. With every
+flop swapped for its scan twin the cells take 3,240 um\ :sup:`2`, and taps
+and placement repair bring the placed tile to 3,360 um\ :sup:`2`. At 58.3%
+utilization the tile core is 62.586 x 92.070 um (5,762 um\ :sup:`2`), and a
+margin of 1.08 um on every side gives the tile outline of
+64.746 x 94.230 um (6,101 um\ :sup:`2`). The core is 1.47 times as tall as it
+is wide, which keeps the die near square.
 
 The band height follows from the K/V macros. A fakeram_256x128 macro is
 16.72 um wide and 84 um tall, with all pins on one long side in M4. The
-macros stand upright in the band, and 8 um above and below them holds the
-keep-outs and the band registers next to the tile edges, which gives a band
-of 100 um. The macros block only M1 to M4, so the long buses of the band
-cross them on M5 to M7.
+macros stand upright in the band, and about 8 um above and below them holds
+the keep-outs and the band registers next to the tile edges, which gives a
+band of 100.44 um. The macros block only M1 to M4, so the long buses of the
+band cross them on M5 to M7.
 
 The channel width follows from the load port, which is the widest bus that
 runs between two tiles. Its 133 signals rise from the south pins through the
-channel between tiles 3 and 6. A 10 um channel gives 208 tracks on M5
-(48 nm pitch) and 156 on M7 (64 nm pitch), so the port takes about 37% of
-the vertical tracks and leaves room for power straps and the port register
-set at the channel mouth. The planned channel of 10 um keeps 2 um of margin
-to the limit of 12 um.
+channel between tiles 3 and 6. The middle channels are 11.7 um wide
+(11.718 um after the columns are snapped to the macro step), which gives 244
+tracks on M5 (48 nm pitch) and 183 on M7 (64 nm pitch). The port takes about
+31% of these vertical tracks and leaves room for power straps and the port
+register set at the channel mouth. The middle channels keep 0.28 um of margin
+to the limit of 12 um. The side channels, between tiles 0 and 1, 2 and 3, 4
+and 5, and 6 and 7, carry only the power grid and are 1.782 um wide.
 
-The die size follows from a square outline. With tile width w, tile height
-h, three channels of 10 um across and the band of 100 um, the condition
-4w + 30 = 2h + 100 with w * h = 6,410 um\ :sup:`2` gives a tile of about
-66 x 97 um and a core of about 294 x 294 um. A margin of about 5 um on each
-side for the pins and the outer power straps gives a die near
-305 x 305 um.
+The die size follows from the tiles, the channels and the band, with an edge
+margin of 2.16 um for the pins and the outer power straps. The width is
+2 x 2.16 + 4 x 64.746 + 2 x 1.782 + 11.718 = 278.586 um, rounded up to
+278.640 um on the 0.432 um macro step. The height is
+2 x 2.16 + 2 x 94.230 + 100.44 = 293.22 um, rounded up to 293.760 um on the
+2.16 um step. The die of 278.640 x 293.760 um has an aspect ratio of 1.054.
 
 The tile pins fit the inner edge. A tile has 409 pins at ROWS = 4, and the
-66 um inner edge gives 1,375 tracks at the M5 pitch, so the pins take about
-30% of the tracks.
+64.746 um inner edge gives 1,348 tracks at the M5 pitch, so the pins take
+about 30% of the tracks.
 
 6.3 Band contents
 -----------------
@@ -714,7 +746,7 @@ supply pins on M6 straps. The top has a mesh on M8 and M9, M7 straps down to
 the tiles' M6 pins and the band's grid, and M5 straps across the macros' M4
 rails. Signal routing uses M1 to M6 in the tiles and M1 to M7 at the top.
 
-The static drop limit of 3% per rail is shared between the levels because
+The static drop limit of 3% per rail is split between the levels because
 their drops add, as listed in the following table.
 
 .. list-table::
@@ -729,7 +761,8 @@ their drops add, as listed in the following table.
      - 2.0%
 
 IR analysis takes 3.5 mW per fakeram_256x128 and 1.5 mW per fakeram7_256x32,
-which is 37 mW of macro power at ROWS = 4. The standard cell activity comes
+which is 37 mW of macro power. These powers are estimates, because the SRAM
+models exist only for the typical corner. The standard cell activity comes
 from the sustained workload run of the testbench.
 
 9 Test
@@ -821,12 +854,36 @@ are asynchronous.
 11 Sizing parameter ROWS
 ========================
 
-ROWS is the number of query rows per block. It is planned at 4, and 2 to 6
-are legal. The value will be fixed after the first synthesis, and the
-throughput scales with it. The RTL is parameterized by ROWS, and the ID
-register reports it (Interface specification, section 5.2).
+ROWS is the number of query rows per block, and the throughput scales with
+it. It is fixed at 4. The RTL is parameterized by ROWS, and the ID register
+reports it (Interface specification, section 5.2).
 
-The memory list depends on ROWS, as given in the following table.
+The value was chosen by trial synthesis of the tile, recorded in the run
+record rows_trial. Its cell counts are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20
+
+   * - ROWS
+     - Tile cells
+   * - 2
+     - 12,301
+   * - 4
+     - 23,335
+   * - 5
+     - 28,931
+   * - 6
+     - 33,639
+
+ROWS = 4 lies nearest to the plan's tile estimate of 26,000 cells. These
+counts come from an earlier synthesis run than those of section 1.1, so the
+tile count at ROWS = 4 differs between the two. The memory list of section
+4.1 is the one for ROWS = 4, with 8 K/V macros (fakeram_256x128), 2 codes
+banks and 4 bias replicas (fakeram7_256x32), 14 SRAMs in all.
+
+The rule for other values is kept as background. It is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +920,6 @@ The memory list depends on ROWS, as given in the following table.
      - 8
      - 16
 
-At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks use
-the 64-bit macro. The codes beat layout of the Interface specification,
-section 3.2, is defined for ROWS up to 4 only, and a wider layout must be
-defined before a value of 5 or 6 is chosen.
+At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks would
+use the 64-bit macro. The codes beat layout of the Interface specification,
+section 3.2, is defined for ROWS up to 4 only.

@@ -27,7 +27,7 @@ The placed figures of each level are given in the following table (from
      - mushroom_attn
    * - Cells after synthesis
      - 21,012 (3,846 registers)
-     - 23,307, of which 22 are tiles and SRAMs
+     - 23,307, of which 22 are tiles and SRAMs (23,285 of its own)
    * - Cells after placement (no taps)
      - 22,629
      - 41,697
@@ -40,6 +40,9 @@ The placed figures of each level are given in the following table (from
    * - Outline (um)
      - 64.746 x 94.230
      - 278.640 x 293.760 (aspect 1.054)
+   * - Channels between tiles
+     - -
+     - 11.7 um in the middle columns, 1.8 um at the sides
    * - Utilization
      - 58.30% of the core
      - 35.1% of the core outside macros

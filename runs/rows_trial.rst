@@ -62,6 +62,11 @@ would bring the top nearer only by moving the tile far from its plan. The
 memory list of the specification therefore stands as planned (8 K/V
 macros, 2 codes macros and 4 bias replicas).
 
+The flow's own synthesis script later gave 21,012 cells for the same tile
+at ROWS = 4 (run record first_placement), because it keeps every register
+one to one with the RTL and reads the full constraint set; the comparison
+above used one script for all values of ROWS, so the choice holds.
+
 The top's figure at ROWS = 5 and 6 was not synthesized, so the totals in
 those rows are estimates. The design was neither padded nor cut to reach
 a count.
