@@ -20,7 +20,7 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - Overflow
      - DRC
      - Area (um2)
-   * - `rows_trial <rows_trial.rst>`_
+   * - `rows_trial <rows_trial.rst>`__
      - 933ab16
      - both
      - synthesis
@@ -30,7 +30,7 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - 2,827 (tile)
-   * - `first_placement <first_placement.rst>`_
+   * - `first_placement <first_placement.rst>`__
      - 3e586eb
      - tile
      - placement
@@ -40,7 +40,7 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - 3,360
-   * - `first_placement <first_placement.rst>`_
+   * - `first_placement <first_placement.rst>`__
      - 3e586eb
      - top
      - placement
