@@ -429,9 +429,9 @@ module mushroom_attn #(
       .copy_out   (bc_copy)
     );
 
-    attn_tile #(
-      .ROWS (ROWS)
-    ) u_tile (
+    // The tile is a hardened block built at its own default ROWS, which must
+    // equal the top's, so it is instantiated without a parameter override.
+    attn_tile u_tile (
       .core_clk     (core_clk),
       .core_rst_n   (tile_rst_n[tile]),
       .scan_en      (scan_en),
