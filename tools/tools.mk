@@ -19,6 +19,27 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) $(2) > $(1) 2>&1
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1
 
 # -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+EQUIV_BUDGET ?= 1200
+
+# $(call equivalence,WORDS): words are key=value pairs of tools/equivalence.tcl
+equivalence = tclsh tools/equivalence.tcl threads=$(THREADS) budget=$(EQUIV_BUDGET) $(1)
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# $(call simulate,LOG,TOP,WORDS): compile and run the bench TOP in four
+# states; words are source files and plusargs. Specify blocks are off, so
+# the kit's cell models run with zero delay.
+simulate = poppy sim -nospecify --top $(2) $(3) > $(1) 2>&1
+
+# $(call sim_parameter,NAME,VALUE): a parameter of the bench
+sim_parameter = -G $(1)=$(2)
+
+# -----------------------------------------------------------------------------
 # Versions
 # -----------------------------------------------------------------------------
 
