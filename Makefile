@@ -27,6 +27,9 @@ TOP_RTL  := $(call design_files,$(TOP_DESIGN))
 
 LIBRARIES := flow/common/libraries.tcl
 
+# Python with the KLayout module, for the GDS merge
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 # -----------------------------------------------------------------------------
 # Content stamps
 # -----------------------------------------------------------------------------
@@ -76,8 +79,39 @@ $(TILE)/place.inputs: $(TILE)/gplace.odb flow/common/place.tcl flow/tile/setting
 $(TILE)/place.odb: $(TILE)/place.inputs
 	LEVEL=tile $(call layout,$(TILE)/place.log,flow/common/place.tcl)
 
+$(TILE)/netlist.inputs: $(TILE)/place.odb flow/common/write_netlist.tcl flow/tile/settings.tcl \
+    $(LIBRARIES) FORCE
+	$(stamp)
+$(TILE)/place.v $(TILE)/place_noscan.v $(TILE)/place_noscan.ports &: $(TILE)/netlist.inputs
+	LEVEL=tile $(call layout,$(TILE)/netlist.log,flow/common/write_netlist.tcl)
+
+CORNERS := flow/common/corners.tcl
+
+$(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/tile/settings.tcl $(CORNERS) \
+    flow/common/placed_report.tcl flow/common/clock_report.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/cts.odb: $(TILE)/cts.inputs
+	$(call layout,$(TILE)/cts.log,flow/tile/cts.tcl)
+
+$(TILE)/grt.inputs: $(TILE)/cts.odb flow/common/grt.tcl flow/tile/settings.tcl $(CORNERS) \
+    flow/common/clock_report.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/grt.odb: $(TILE)/grt.inputs
+	LEVEL=tile $(call layout,$(TILE)/grt.log,flow/common/grt.tcl)
+
+$(TILE)/route.inputs: $(TILE)/grt.odb flow/common/route.tcl flow/tile/settings.tcl $(CORNERS) \
+    flow/common/clock_report.tcl $(TILE_SDC) FORCE
+	$(stamp)
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/route.inputs
+	LEVEL=tile $(call layout,$(TILE)/route.log,flow/common/route.tcl)
+
+$(TILE)/gds.inputs: $(TILE)/final.def flow/common/gds.py FORCE
+	$(stamp)
+$(TILE)/final.gds: $(TILE)/gds.inputs
+	$(GDS_PYTHON) flow/common/gds.py $(TILE)/final.def $@ > $(TILE)/gds.log 2>&1
+
 # Views for the top, from the latest tile database
-TILE_VIEW_STAGE ?= place
+TILE_VIEW_STAGE ?= final
 TILE_CORNERS    := SS TT FF
 
 $(TILE)/views.inputs: $(TILE)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl flow/tile/settings.tcl \
@@ -125,6 +159,12 @@ $(TOP)/place.inputs: $(TOP)/gplace.odb flow/common/place.tcl flow/top/settings.t
 $(TOP)/place.odb: $(TOP)/place.inputs
 	LEVEL=top $(call layout,$(TOP)/place.log,flow/common/place.tcl)
 
+$(TOP)/netlist.inputs: $(TOP)/place.odb $(TILE_VIEWS) flow/common/write_netlist.tcl \
+    flow/top/settings.tcl $(LIBRARIES) FORCE
+	$(stamp)
+$(TOP)/place.v $(TOP)/place_noscan.v $(TOP)/place_noscan.ports &: $(TOP)/netlist.inputs
+	LEVEL=top $(call layout,$(TOP)/netlist.log,flow/common/write_netlist.tcl)
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -146,20 +186,201 @@ check-top: $(TOP)/place.odb
 	$(call check,top,$(TOP),place)
 
 # -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The placed netlist after scan stitching against the RTL, with scan_en held
+# low. The top keeps the tile as a black box compared at its pins.
+.PHONY: equiv-tile equiv-top
+equiv-tile: $(TILE)/place_noscan.v $(TILE)/synth.v
+	$(call equivalence,design=$(TILE_DESIGN) netlist=$(TILE)/place_noscan.v \
+	  ports=$(TILE)/place_noscan.ports stages=$(TILE)/synth_stages out=$(TILE)/equiv)
+equiv-top: $(TOP)/place_noscan.v $(TOP)/synth.v
+	$(call equivalence,design=$(TOP_DESIGN) netlist=$(TOP)/place_noscan.v \
+	  ports=$(TOP)/place_noscan.ports stages=$(TOP)/synth_stages out=$(TOP)/equiv blackbox=attn_tile)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_OUT      := build/signoff_ci
+CI_CHECKS   := lock,design,bench,mutants
+CI_GENERATE := build/ci_generated
+
+# $(call timed,LABEL,COMMAND): one step of ci, with its elapsed time
+timed = start=$$(date +%s); echo "ci: $(1)"; \
+  $(2) || { echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+
+# The generators write to fixed paths below the folder they run in, so they
+# run in a scratch folder and their output is compared with the checkout.
+.PHONY: ci ci-generated
+ci-generated:
+	rm -rf $(CI_GENERATE)
+	mkdir -p $(CI_GENERATE)
+	cd $(CI_GENERATE) && python3 $(CURDIR)/model/gen_exp2_table.py && python3 $(CURDIR)/model/gen_cases.py
+	cmp rtl/attn_exp2_table.sv $(CI_GENERATE)/rtl/attn_exp2_table.sv
+	diff -r -x README.rst tests/cases $(CI_GENERATE)/tests/cases
+
+ci:
+	@mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/start
+	@$(call timed,model,python3 model/test_model.py)
+	@$(call timed,generated files,$(MAKE) --no-print-directory ci-generated)
+	@$(call timed,top function,signoff run -j $(THREADS) signoff/mushroom_attn.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function)
+	@$(call timed,tile function,signoff run -j $(THREADS) signoff/attn_tile.toml --only $(CI_CHECKS) --out $(CI_OUT)/tile_function)
+	@$(call timed,tile flow,$(MAKE) --no-print-directory ci-flow)
+	@$(call timed,tile equivalence,$(MAKE) --no-print-directory equiv-tile)
+	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile_early)
+	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
+	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
+	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place views tile top ci-flow versions
+.PHONY: synth floorplan place views tile top ci-flow versions tile-cts tile-route tile-gds
 
-synth:     $(TILE)/synth.v $(TOP)/synth.v
-floorplan: $(TILE)/floorplan.odb $(TOP)/floorplan.odb
-place:     $(TILE)/place.odb $(TOP)/place.odb
-views:     $(TILE_VIEWS)
-tile:      $(TILE)/place.odb $(TILE_VIEWS)
-top:       $(TOP)/place.odb
+synth:      $(TILE)/synth.v $(TOP)/synth.v
+floorplan:  $(TILE)/floorplan.odb $(TOP)/floorplan.odb
+place:      $(TILE)/place.odb $(TOP)/place.odb
+views:      $(TILE_VIEWS)
+tile-cts:   $(TILE)/cts.odb
+tile-route: $(TILE)/final.odb
+tile-gds:   $(TILE)/final.gds
+tile:       $(TILE)/final.gds $(TILE_VIEWS)
+top:        $(TOP)/place.odb
 
 # The tile flow through placement, held to its constraints and targets
 ci-flow: check-tile
 
 versions:
 	@$(TOOL_VERSIONS)
+
+# -----------------------------------------------------------------------------
+# Project checks
+# -----------------------------------------------------------------------------
+
+# The checks read the routed netlists and the parasitics that sign-off
+# extracts, and the final databases. CHECK_SOURCE=placed takes the placed
+# databases instead, with netlists written from them and parasitics
+# estimated from the placement.
+CHECKS       := build/checks
+SIGNOFF_OUT  ?= build/signoff
+CHECK_SOURCE ?= routed
+PLACED       := $(CHECKS)/placed
+KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v
+
+ifeq ($(CHECK_SOURCE),placed)
+CHECK_STAGE  := place
+TOP_NETLIST  := $(PLACED)/top.v
+TILE_NETLIST := $(PLACED)/tile.v
+check_spef    = TOP_SPEF=$(PLACED)/top.spef TILE_SPEF=$(PLACED)/tile.spef
+else
+CHECK_STAGE  := final
+TOP_NETLIST  := $(SIGNOFF_OUT)/mushroom_attn/layout/final.v
+TILE_NETLIST := $(SIGNOFF_OUT)/attn_tile/layout/final.v
+check_spef    = TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(1).spef \
+  TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(1).spef
+endif
+
+# $(call verdict,NAME,SUMMARY): the last line of a summary, and the status
+verdict = echo "$(1): $$( [ $$status = 0 ] && echo PASS || echo FAIL )" >> $(2); cat $(2); exit $$status
+
+.PHONY: placed-netlists flat-timing own-checks floorplan-targets scan-shift reset-x
+
+# Netlists and parasitic estimates of the placed databases. The databases
+# are read only, so this never starts a layout stage.
+placed-netlists:
+	mkdir -p $(PLACED)
+	LEVEL=tile STAGE=place OUT=$(PLACED) BUILD_DIR=$(TILE) \
+	  $(call layout,$(PLACED)/estimate_tile.log,flow/flat_estimate.tcl)
+	LEVEL=top STAGE=place OUT=$(PLACED) BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views \
+	  $(call layout,$(PLACED)/estimate_top.log,flow/flat_estimate.tcl)
+
+# Run-time copy of the kit's cell models under the names of the LVT and SLVT
+# cells, which the kit models only as RVT
+$(CHECKS)/cells.v: $(wildcard $(KIT_CELLS)/*.v)
+	mkdir -p $(@D)
+	for flavor in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v $(KIT_CELLS)/empty.v; \
+	done > $@
+
+# Flat timing at SS and FF
+flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
+	mkdir -p $(CHECKS)/flat
+	rm -f $(CHECKS)/flat_timing_*.rpt $(CHECKS)/flat_timing.summary
+	status=0; \
+	for corner in SS FF; do \
+	  report=$(CHECKS)/flat_timing_$$corner.rpt; \
+	  CORNER=$$corner SOURCE=$(CHECK_SOURCE) REPORT=$$report \
+	  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) $(call check_spef,$$corner) \
+	    $(call layout,$(CHECKS)/flat/flat_timing_$$corner.log,flow/flat_timing.tcl) || status=1; \
+	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$corner: no report, see $(CHECKS)/flat/flat_timing_$$corner.log"; status=1; fi \
+	    >> $(CHECKS)/flat_timing.summary; \
+	done; \
+	$(call verdict,flat timing,$(CHECKS)/flat_timing.summary)
+
+own-checks:
+	status=0; \
+	for check in floorplan-targets scan-shift reset-x; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	cat $(CHECKS)/floorplan_targets.summary $(CHECKS)/scan_shift.summary $(CHECKS)/reset_x.summary \
+	  > $(CHECKS)/own_checks.summary || status=1; \
+	$(call verdict,own checks,$(CHECKS)/own_checks.summary)
+
+# SLVT share per level and in total, tile utilization, channels and aspect
+floorplan-targets:
+	mkdir -p $(CHECKS)/floorplan
+	rm -f $(CHECKS)/floorplan_*.rpt $(CHECKS)/floorplan_targets.summary
+	status=0; \
+	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile.rpt \
+	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
+	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views \
+	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
+	  $(call layout,$(CHECKS)/floorplan/top.log,flow/check_floorplan.tcl) || status=1; \
+	for level in tile top; do \
+	  report=$(CHECKS)/floorplan_$$level.rpt; \
+	  echo "$$level ($(CHECK_STAGE))"; \
+	  if [ -s $$report ]; then cat $$report; else echo "FAIL no report, see $(CHECKS)/floorplan/$$level.log"; status=1; fi; \
+	done >> $(CHECKS)/floorplan_targets.summary; \
+	$(call verdict,floorplan targets,$(CHECKS)/floorplan_targets.summary)
+
+# Scan shift through every chain of each level's netlist
+scan-shift: $(CHECKS)/cells.v $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
+	mkdir -p $(CHECKS)/scan
+	rm -f $(CHECKS)/scan/*.log $(CHECKS)/scan_shift.summary
+	status=0; \
+	python3 tb/scan/chain_lengths.py tile $(TILE)/gplace.log > $(CHECKS)/scan/tile_chains.txt || status=1; \
+	python3 tb/scan/chain_lengths.py top $(TILE)/gplace.log $(TOP)/gplace.log > $(CHECKS)/scan/top_chains.txt || status=1; \
+	$(call simulate,$(CHECKS)/scan/tile.log,scan_shift_tb,$(call sim_parameter,CHAINS,4) \
+	  $(CHECKS)/cells.v $(TILE_NETLIST) tb/scan/attn_tile_scan_dut.sv tb/scan/scan_shift_tb.sv \
+	  +chains=$(CHECKS)/scan/tile_chains.txt) || status=1; \
+	$(call simulate,$(CHECKS)/scan/top.log,scan_shift_tb,$(call sim_parameter,CHAINS,37) \
+	  $(CHECKS)/cells.v $(MACRO_MODELS) $(TILE_NETLIST) $(TOP_NETLIST) tb/scan/mushroom_attn_scan_dut.sv \
+	  tb/scan/scan_shift_tb.sv +chains=$(CHECKS)/scan/top_chains.txt) || status=1; \
+	for level in tile top; do \
+	  echo "$$level ($(CHECK_SOURCE) netlist)"; \
+	  grep -h "scan_shift_tb:" $(CHECKS)/scan/$$level.log | grep -v " PASS$$" || true; \
+	  grep -h "all [0-9]* chains PASS" $(CHECKS)/scan/$$level.log || { echo "FAIL see $(CHECKS)/scan/$$level.log"; status=1; }; \
+	done >> $(CHECKS)/scan_shift.summary; \
+	$(call verdict,scan shift,$(CHECKS)/scan_shift.summary)
+
+# Control outputs after both resets at their minimum length, on the RTL and
+# on the synthesized netlists
+reset-x: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/reset
+	rm -f $(CHECKS)/reset/*.log $(CHECKS)/reset_x.summary
+	status=0; \
+	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(TOP_RTL) $(MACRO_MODELS) \
+	  tb/reset/reset_x_tb.sv) || status=1; \
+	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(TOP)/synth.v \
+	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv) || status=1; \
+	for run in rtl synth; do \
+	  echo "$$run"; \
+	  grep -h "reset_x_tb: at " $(CHECKS)/reset/$$run.log | head -3 || true; \
+	  grep -h "PASS$$" $(CHECKS)/reset/$$run.log || { echo "FAIL see $(CHECKS)/reset/$$run.log"; status=1; }; \
+	done >> $(CHECKS)/reset_x.summary; \
+	$(call verdict,reset x,$(CHECKS)/reset_x.summary)

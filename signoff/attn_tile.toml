@@ -7,8 +7,18 @@ design  = "designs/attn_tile.json"
 
 [files]
 synth = "build/attn_tile/synth.v"
-def   = "build/attn_tile/place.def"
+def   = "build/attn_tile/final.def"
 gds   = "build/attn_tile/final.gds"
+
+# The tile is tested where it stands, in the top's bench, which reads the
+# SRAMs through their models.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
 
 [[mode]]
 name = "func"

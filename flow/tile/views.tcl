@@ -11,14 +11,21 @@ set corner $::env(CORNER)
 source flow/common/libraries.tcl
 
 read_db $build_dir/$::env(VIEW_STAGE).odb
-
-set port_drivers 0
-read_sdc $sdc_func
 source $platform/setRC.tcl
+
+# A database from the tree on is timed with its propagated clock. The
+# constraints follow the wires, since the port budgets count from the mean
+# clock arrival.
+set port_drivers 0
+if {$::env(VIEW_STAGE) ni {gplace place}} {
+  set ::clock_tree_built 1
+}
 
 if {[[ord::get_db_block] designIsRouted]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_sdc $sdc_func
 } else {
+  read_sdc $sdc_func
   estimate_parasitics -placement
 }
 
