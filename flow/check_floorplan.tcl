@@ -2,8 +2,9 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # -----------------------------------------------------------------------------
 
-# Environment: LEVEL (tile or top) and STAGE (a saved database). Every miss is
-# listed, and the script ends with an error if there is one.
+# Environment: LEVEL (tile or top), STAGE (a saved database) and optionally
+# REPORT, in place of the report beside the database. Every miss is listed,
+# and the script ends with an error if there is one.
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/libraries.tcl
@@ -43,6 +44,27 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set used [expr {$cell_area / $core_area}]
 if {[info exists utilization] && abs($used - $utilization) > 0.01} {
   fail [format "utilization %.2f%%, target %.0f%% within one point" [expr {100 * $used}] [expr {100 * $utilization}]]
+}
+
+# -----------------------------------------------------------------------------
+# Threshold flavors
+# -----------------------------------------------------------------------------
+
+# Share of SLVT among the standard cells of this level, taps and fill left
+# out. The top's rules add the tiles for the total.
+set max_slvt    0.28
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+if {!$logic_cells} { fail "no standard cells found" }
+set slvt_share [expr {$slvt_cells / double(max($logic_cells, 1))}]
+if {$slvt_share > $max_slvt} {
+  fail [format "SLVT is %.2f%% of cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $max_slvt}]]
 }
 
 # -----------------------------------------------------------------------------
@@ -242,9 +264,17 @@ if {[file exists flow/$::env(LEVEL)/check_floorplan.tcl]} {
 # -----------------------------------------------------------------------------
 
 set report $build_dir/$stage.floorplan_check.rpt
+if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 set handle [open $report w]
 puts $handle [format "utilization_pct %.2f" [expr {100 * $used}]]
-puts $handle [format "outline_um      %.3f x %.3f" $width $height]
+puts $handle [format "slvt_cells      %d of %d (%.2f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]
+puts $handle [format "outline_um      %.3f x %.3f, aspect 1:%.3f" $width $height $ratio]
+if {[info exists widest_channel]} {
+  puts $handle [format "channel_um      %.3f widest" $widest_channel]
+}
+if {[info exists total_share]} {
+  puts $handle [format "slvt_total      %d of %d (%.2f%%)" $total_slvt $total_cells [expr {100 * $total_share}]]
+}
 puts $handle [format "scan_flops      %d in chains of %s" $flops [dict values $lengths]]
 foreach failure $failures { puts $handle "FAIL $failure" }
 puts $handle "[llength $failures] failures"

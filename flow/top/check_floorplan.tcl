@@ -61,6 +61,7 @@ foreach {row orientation numbers} $tile_rows {
 # Channels between tiles
 # -----------------------------------------------------------------------------
 
+set widest_channel 0.0
 foreach a $tiles {
   foreach b $tiles {
     set boxa [$a getBBox]
@@ -74,6 +75,7 @@ foreach a $tiles {
       if {[$boxc xMin] >= [$boxa xMax] && [$boxc xMax] <= [$boxb xMin] &&
           [$boxc yMin] < [$boxa yMax] && [$boxa yMin] < [$boxc yMax]} { set between 1 }
     }
+    if {!$between && $gap > $widest_channel} { set widest_channel $gap }
     if {!$between && $gap > $max_channel} {
       fail [format "channel between %s and %s is %.3f um, over %.1f" [plain $a] [plain $b] $gap $max_channel]
     }
@@ -93,6 +95,28 @@ foreach {name edge patterns} $mouth_registers {
     lassign [$inst getLocation] x y
     if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
       fail "register [plain $inst] lies outside the $name"
+    }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# SLVT share with the tiles
+# -----------------------------------------------------------------------------
+
+# TILE_REPORT is the tile's own report from this script, whose counts each
+# tile instance adds once.
+if {[info exists ::env(TILE_REPORT)]} {
+  set handle [open $::env(TILE_REPORT)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {slvt_cells\s+(\d+) of (\d+)} $text -> tile_slvt tile_cells]} {
+    fail "$::env(TILE_REPORT) holds no SLVT count"
+  } else {
+    set total_slvt  [expr {$slvt_cells + [llength $tiles] * $tile_slvt}]
+    set total_cells [expr {$logic_cells + [llength $tiles] * $tile_cells}]
+    set total_share [expr {$total_slvt / double($total_cells)}]
+    if {$total_share > $max_slvt} {
+      fail [format "SLVT is %.2f%% of all cells, over %.0f%%" [expr {100 * $total_share}] [expr {100 * $max_slvt}]]
     }
   }
 }

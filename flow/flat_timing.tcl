@@ -1,0 +1,275 @@
+# -----------------------------------------------------------------------------
+# flat_timing.tcl : timing of the whole hierarchy, flat
+# -----------------------------------------------------------------------------
+
+# Environment: CORNER (SS or FF), SOURCE (routed or placed), TOP_NETLIST,
+# TILE_NETLIST, TOP_SPEF, TILE_SPEF and REPORT. Every miss is listed, and the
+# script ends with an error if there is one.
+
+set corner   $::env(CORNER)
+set source   $::env(SOURCE)
+set report   $::env(REPORT)
+set failures {}
+
+proc fail {text} { lappend ::failures $text }
+
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
+  if {![file readable $::env($name)]} { error "flat_timing.tcl: $name $::env($name) is missing" }
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+# The netlists are linked from Liberty alone. With LEF read, the link
+# flattens the tiles into one block, and read_spef -path no longer finds them.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavor {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier mushroom_attn
+
+set tiles [get_cells -quiet -filter "ref_name == attn_tile" *]
+if {[llength $tiles] != 8} { error "flat_timing.tcl: [llength $tiles] tile instances linked, not 8" }
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+read_spef $::env(TOP_SPEF)
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+
+# A driver without parasitics is a failure unless it is a tie cell or its
+# net has no load, as at unused outputs of adders.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "flat_timing.tcl: the parasitic annotation report is unreadable"
+}
+set bare 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { error "flat_timing.tcl: unannotated driver $name is not in the design" }
+  if {[get_property $pin is_port] == 0 && [string match TIE* [get_property [get_property $pin instance] ref_name]]} continue
+  set loads 0
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other direction] eq "input"} { incr loads }
+  }
+  if {$loads} { incr bare; puts "flat_timing.tcl: no parasitics on the net of $name" }
+}
+if {$bare} { fail "$bare drivers with loads have no parasitics" }
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The routed netlists carry the clock trees, so clocks are propagated. The
+# placed ones have none, and their clocks stay ideal for the slacks.
+set ::clock_tree_built [expr {$source eq "routed"}]
+read_sdc constraints/mushroom_attn.func.sdc
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns  [sta::total_negative_slack -min]
+if {$setup_wns < 0} { fail [format "setup WNS %.1f ps" $setup_wns] }
+if {$hold_wns < 0}  { fail [format "hold WNS %.1f ps" $hold_wns] }
+
+# -----------------------------------------------------------------------------
+# Round trip
+# -----------------------------------------------------------------------------
+
+# Registers of each stage of the pipeline table, by their names in the RTL.
+# A tile stage is looked for in every tile, a top stage in the top alone.
+set stages {
+  T0  tile {key_data key_valid key_first value_data}
+  T1  tile {g_row[*].u_score.product g_row[*].u_score.product_shift u_qstore.active_set}
+  T2  tile {g_row[*].u_score.aligned}
+  T3  tile {g_row[*].u_score.score}
+  T4  top  {u_center.g_row[*].u_row.partial_captured u_gather.bias_word}
+  T5  top  {u_center.g_row[*].u_row.score}
+  T6  top  {u_center.g_row[*].u_row.maximum u_center.g_row[*].u_row.fraction
+            u_center.g_row[*].u_row.down_shift u_center.g_row[*].u_row.rescale}
+  T7  top  {u_center.g_row[*].u_row.base u_center.g_row[*].u_row.interpolation
+            u_center.g_row[*].u_row.down_shift_t7 u_center.g_row[*].u_row.rescale_t7}
+  T8  top  {u_center.g_row[*].u_row.probability u_center.g_row[*].u_row.rescale_t8}
+  T9  top  {u_center.g_row[*].u_row.weight u_center.g_row[*].u_row.shift
+            u_center.g_row[*].u_row.running_sum u_center.bc_copy}
+  T10 top  {g_tile[*].u_repeat.weight_out g_tile[*].u_repeat.shift_out g_tile[*].u_repeat.copy_out}
+  T11 tile {g_row[*].u_accum.weight g_row[*].u_accum.shift copy_captured}
+}
+
+# Register names carry their bit index and the mapped flop's suffix, as in
+# key_data[3]$_DFF_P_.
+proc stage_regexp {level names} {
+  set alternatives {}
+  foreach name $names {
+    set escaped [regsub -all {[\[\].$]} $name {\\&}]
+    lappend alternatives [string map [list {\[*\]} {\[\d+\]}] $escaped]
+  }
+  set prefix [expr {$level eq "tile" ? {g_tile\[\d\]\.u_tile/} : ""}]
+  return "^${prefix}([join $alternatives |])(\\\[\\d+\\\])*(\\\$\[^/\]*)?/D\$"
+}
+
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  lappend data_pins [list [string map {\\ {}} [get_full_name $pin]] $pin]
+}
+
+# Longest route in a path report, its endpoint and the number of paths. A
+# line that is not understood stops the script.
+proc longest_route {text} {
+  set route    0.0
+  set route_to ""
+  set paths    0
+  set inside   0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {!$inside} {
+      if {[regexp {^"endpoint": "(.*)",$} $line -> endpoint]} continue
+      if {$line eq {"source_path": [}} {
+        set inside 1
+        set delay  0.0
+        set last   {}
+        continue
+      }
+      if {[regexp {^"slack": } $line]} {
+        incr paths
+        if {$delay > $route} { set route $delay; set route_to $endpoint }
+      }
+      continue
+    }
+    switch -regexp -matchvar match -- $line {
+      {^\{$} { set point [dict create driver 0] }
+      {^"arrival": ([-+0-9.e]+),?$} { dict set point arrival [expr {[lindex $match 1] * 1e12}] }
+      {^"capacitance": } { dict set point driver 1 }
+      {^"(instance|cell|verilog_src|pin|net|slew)": } {}
+      {^\},?$} {
+        if {[llength $last] && [dict get $last driver] && ![dict get $point driver]} {
+          set delay [expr {$delay + [dict get $point arrival] - [dict get $last arrival]}]
+        }
+        set last $point
+      }
+      {^\],?$} { set inside 0 }
+      default { error "flat_timing.tcl: path report line not understood: $line" }
+    }
+  }
+  list $route $route_to $paths
+}
+
+set rows {}
+foreach {stage level names} $stages {
+  set pattern [stage_regexp $level $names]
+  set pins {}
+  set found_tiles [dict create]
+  foreach entry $data_pins {
+    lassign $entry name pin
+    if {[regexp $pattern $name]} {
+      lappend pins $pin
+      if {[regexp {^g_tile\[(\d)\]} $name -> tile]} { dict set found_tiles $tile 1 }
+    }
+  }
+  if {![llength $pins]} { fail "$stage: no register matches"; continue }
+  if {$level eq "tile" && [dict size $found_tiles] != 8} {
+    fail "$stage: registers found in [dict size $found_tiles] tiles, not 8"
+  }
+
+  # Registers loaded with a constant have no path and an infinite slack.
+  set setup 1e30
+  set hold  1e30
+  set timed 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack < 1e20} { incr timed }
+    set setup [expr {min($setup, $slack)}]
+    set hold  [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  if {$setup > 1e20 || $hold > 1e20} { fail "$stage: unconstrained"; continue }
+  if {$setup < 0} { fail [format "%s: setup slack %.1f ps" $stage $setup] }
+  if {$hold < 0}  { fail [format "%s: hold slack %.1f ps" $stage $hold] }
+
+  # The route of a path is the sum of its net delays, from each driver (the
+  # points that carry a load capacitance) to the next pin. Every endpoint's
+  # worst setup path is taken from the report in JSON.
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max -group_path_count [llength $pins] \
+    -endpoint_path_count 1 -format json
+  lassign [longest_route [sta::redirect_string_end]] route route_to paths
+  if {$paths != $timed} { fail "$stage: $paths paths reported for $timed timed registers" }
+  lappend rows [list $stage [llength $pins] $setup $hold $route $route_to]
+}
+
+# -----------------------------------------------------------------------------
+# Insertion delay and skew
+# -----------------------------------------------------------------------------
+
+# Measured from the clock pin to every flop and SRAM clock pin with the late
+# derate, and the skew as the spread of those arrivals. Clock gates are not
+# sinks. On the placed netlists this is the unbuffered clock net.
+set max_insertion 595.0
+set max_skew      100.0
+set_propagated_clock [all_clocks]
+
+set origin [get_property [get_ports core_clk] arrival_max_rise]
+set earliest 1e30
+set latest   -1e30
+set sinks    0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [get_property $pin instance]
+  if {[get_property $inst is_clock_gate]} continue
+  set arrival [expr {[get_property $pin arrival_max_rise] - $origin}]
+  if {$arrival < $earliest} { set earliest $arrival; set earliest_pin [get_full_name $pin] }
+  if {$arrival > $latest}   { set latest $arrival;   set latest_pin   [get_full_name $pin] }
+  incr sinks
+}
+if {!$sinks} { error "flat_timing.tcl: core_clk reaches no register" }
+set skew [expr {$latest - $earliest}]
+if {$latest > $max_insertion} { fail [format "insertion delay %.1f ps over %.0f" $latest $max_insertion] }
+if {$skew > $max_skew}        { fail [format "skew %.1f ps over %.0f" $skew $max_skew] }
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+set handle [open $report w]
+puts $handle [expr {$source eq "routed"
+  ? "source      routed netlists with extracted parasitics, clocks propagated"
+  : "source      placed netlists with parasitics estimated from placement, ideal clocks, no clock tree"}]
+puts $handle "corner      $corner"
+puts $handle [format "setup       WNS %8.1f ps  TNS %10.1f ps" $setup_wns $setup_tns]
+puts $handle [format "hold        WNS %8.1f ps  TNS %10.1f ps" $hold_wns $hold_tns]
+puts $handle [format "insertion   %8.1f ps at %s (limit %.0f)" $latest $latest_pin $max_insertion]
+puts $handle [format "earliest    %8.1f ps at %s" $earliest $earliest_pin]
+puts $handle [format "skew        %8.1f ps over %d sinks (limit %.0f)" $skew $sinks $max_skew]
+puts $handle ""
+puts $handle [format "%-5s %9s %10s %10s %10s  %s" stage registers setup_ps hold_ps route_ps "longest route ends at"]
+foreach row $rows {
+  lassign $row stage count setup hold route route_to
+  puts $handle [format "%-5s %9d %10.1f %10.1f %10.1f  %s" $stage $count $setup $hold $route $route_to]
+}
+puts $handle ""
+foreach failure $failures { puts $handle "FAIL $failure" }
+puts $handle "[llength $failures] failures"
+close $handle
+puts [exec cat $report]
+if {[llength $failures]} { exit 1 }
