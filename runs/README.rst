@@ -50,3 +50,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - 6,053
+   * - `tile_route <tile_route.rst>`__
+     - bf3088b
+     - tile
+     - routed, GDS
+     - 0 (worst +52.7)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 3,573
