@@ -118,10 +118,23 @@ module attn_center #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a second block never reaches T9 while an older copy waits
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !stage_valid[10] || (!copy_pending || copy_issue));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !shadow_release || shadow_busy);
 
 endmodule

@@ -147,6 +147,19 @@ module attn_gather #(
     fill_write_data <= codes_head_data[32*fill_count[1:0] +: 32];
   end
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Codes banks
   // ---------------------------------------------------------------------------
@@ -169,8 +182,9 @@ module attn_gather #(
       .rdata (codes_rdata[bank])
     );
 
+
     // a code read never meets a fill write on the same bank
-    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(fill_here && read_here));
+    assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) !(fill_here && read_here));
   end
 
   // ---------------------------------------------------------------------------
@@ -205,11 +219,12 @@ module attn_gather #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !(bias_write_valid && code_word_valid));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !block_start || (fill_lead != 2'd0));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !code_read_valid || !(fill_write_valid && (fill_write_bank == code_read_bank)));
 
 endmodule

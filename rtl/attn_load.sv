@@ -472,14 +472,27 @@ module attn_load #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    buffer_count <= 2'(BUFFER_DEPTH));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !mouth_valid || ((buffer_count < 2'(BUFFER_DEPTH)) || pop));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !codes_pop || codes_head_valid);
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !kv_take || !kv_bank_full[load_bank]);
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) codes_taken <= 2'd2);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) codes_taken <= 2'd2);
 
 endmodule

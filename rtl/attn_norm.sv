@@ -192,7 +192,20 @@ module attn_norm #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) credits <= 5'(CREDITS));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !reading || shadow_busy);
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) credits <= 5'(CREDITS));
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) !reading || shadow_busy);
 
 endmodule

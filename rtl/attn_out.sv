@@ -167,9 +167,22 @@ module attn_out (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !(beat_ready && (queue_count == 2'(QUEUE_DEPTH)) && !send));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !(send_valid && skid_valid && !head_load));
 
 endmodule

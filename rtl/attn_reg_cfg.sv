@@ -117,12 +117,25 @@ module attn_reg_cfg (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge cfg_clk) begin
+    reset_held <= cfg_rst;
+    if (cfg_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // held bus and read data load only between transfers
   always_ff @(posedge cfg_clk) begin
-    if (cfg_req | ack_seen) begin
+    if (reset_seen && (cfg_req | ack_seen)) begin
       held_stable : assert (~start);
     end
-    if (reg_ack) begin
+    if (reset_seen && reg_ack) begin
       read_data_stable : assert (~answer);
     end
   end

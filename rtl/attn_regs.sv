@@ -147,11 +147,24 @@ module attn_regs #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (core_ack) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_seen && core_ack) begin
       read_data_held : assert (~access);
     end
-    if (core_rst) begin
+    if (reset_seen && core_rst) begin
       no_access_in_reset : assert (~access);
     end
   end

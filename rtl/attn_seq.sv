@@ -376,18 +376,31 @@ module attn_seq (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a block starts only with its bank loaded and never while keys are issued
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !start || !issue_active);
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) !start || !issue_active);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !read_valid || kv_bank_full[read_bank]);
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) uncopied <= 2'd2);
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) uncopied <= 2'd2);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !copy_issued || (uncopied != 2'd0));
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0)
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0))
                    !kv_bank_loaded || !kv_bank_full[kv_bank_loaded_id]);
 
   // ctl_stall shows the decision of its own cycle
-  assert property (@(posedge core_clk) disable iff ((core_rst !== 1'b0) || (core_rst_sync !== 1'b0))
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0) || (core_rst_sync !== 1'b0))
                    ctl_stall == (job_valid[start_slot] && job_more[start_slot] && !issue_active &&
                                  !start_ok));
 

@@ -63,8 +63,19 @@ module attn_tile #(
     value_data <= kv_v;
   end
 
+  // checks start after two cycles of reset; the flags feed only assertions
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= !core_rst_n;
+    if (!core_rst_n && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // kv_first comes only with kv_valid
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !key_first || key_valid);
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst_n !== 1'b1)) !key_first || key_valid);
 
   // ---------------------------------------------------------------------------
   // Query load

@@ -77,7 +77,18 @@ module attn_tile_qstore #(
     assign query[32*row +: 32] = current_set ? set1 : set0;
   end
 
+  // checks start after two cycles of reset; the flags feed only assertions
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= !rst_n;
+    if (!rst_n && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Row index within range
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write_valid || (write_row < 3'(ROWS)));
+  assert property (@(posedge clk) disable iff (!reset_seen || (rst_n !== 1'b1)) !write_valid || (write_row < 3'(ROWS)));
 
 endmodule

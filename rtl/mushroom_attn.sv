@@ -246,6 +246,19 @@ module mushroom_attn #(
   // K/V banks
   // ---------------------------------------------------------------------------
 
+  // A random power-up state is not judged: the checks start with the first
+  // reset held for two cycles. The flags have start values and feed only
+  // assertions, so synthesis drops them.
+  bit reset_held = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    reset_held <= core_rst;
+    if (core_rst && reset_held) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Bank b holds K dims 0-15, K dims 16-31, V dims 0-15 and V dims 16-31.
   logic [127:0] bank_rdata [2][4];
 
@@ -282,8 +295,9 @@ module mushroom_attn #(
       );
     end
 
+
     // no K/V write to a bank while it is read
-    assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(bank_read && bank_write));
+    assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) !(bank_read && bank_write));
   end
 
   // ---------------------------------------------------------------------------
@@ -485,6 +499,7 @@ module mushroom_attn #(
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0) !(bc_copy_launch && !shadow_busy));
+
+  assert property (@(posedge core_clk) disable iff (!reset_seen || (core_rst !== 1'b0)) !(bc_copy_launch && !shadow_busy));
 
 endmodule
