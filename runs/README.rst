@@ -60,3 +60,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,573
+   * - `tile_signoff <tile_signoff.rst>`__
+     - bf3088b
+     - tile
+     - sign-off, SIGNOFF PASS
+     - 0 (worst +52.7)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 3,573
