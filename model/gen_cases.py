@@ -2,6 +2,7 @@
 # gen_cases.py : writes the testbench cases from the reference model
 # -----------------------------------------------------------------------------
 
+import bisect
 import copy
 import pathlib
 import random
@@ -10,7 +11,8 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from attn_model import (  # noqa: E402
-    BIAS_BITS, CODES, DIMS, ERROR_BIAS, ERROR_CODES, ERROR_KV, ERROR_Q, ERROR_START, ERROR_TAG, KEYS,
+    BIAS_BITS, CODES, DIMS, ERROR_BIAS, ERROR_CODES, ERROR_KV, ERROR_NAN, ERROR_Q, ERROR_START, ERROR_TAG,
+    EXP2_TABLE, KEYS,
     OP_END, OP_LOAD, OP_READ, OP_START, OP_WAIT, OP_WRITE, REG_BLOCKS, REG_BLOCKS_DONE, REG_ERRORS,
     REG_ID, REG_NODES, REG_STATUS, ROWS, SCORE_FRAC, TAG_BIAS, TAG_CODES, TAG_K, TAG_Q, TAG_V, Command,
     LoadPort, StreamError, bias_beats, codes_beats, fp8_from_float, kv_beats, q_beats,
@@ -29,6 +31,9 @@ ZERO_NEG    = 0x80
 BIAS_MIN    = -(1 << (BIAS_BITS - 1))
 BIAS_MAX    = (1 << (BIAS_BITS - 1)) - 1
 SPACER_MAX  = 12
+
+# One bit of the NaN pattern flipped, 0x7E (448) last
+NEAR_NAN    = [NAN_POS ^ (1 << bit) for bit in (1, 2, 3, 4, 5, 6, 0)]
 
 # Extra cycles the builder keeps on every proved block start, against latencies above the model's bounds
 STREAM_MARGIN = 32
@@ -313,8 +318,161 @@ def case_extremes():
     builder.start()
     q_list, codes_list = block_beats(job1[2], job1[3])
     builder.stream(codes_list, q_list, [])
+
+    # ERRORS.NAN of jobs 0 and 1 cleared, so that each later job shows its own source
+    builder.wait_all()
+    clear_nan(builder)
+
+    # jobs 2 and 3: every operand decoder sees the near-NaN encodings, and no NaN
+    for turn in (0, 3):
+        keys, values = near_nan_bank(rng)
+        queries = [near_nan_rows(rng, turn + block) for block in range(3)]
+        run_job(builder, keys, values, queries, [random_codes(rng) for _ in range(3)])
+        builder.read(REG_ERRORS)
+
+    # job 4: NaN in V only, with small K so that every key keeps some weight
+    keys = [normal_bytes(rng, DIMS, 0.25, 2.0) for _ in range(KEYS)]
+    values = [normal_bytes(rng, DIMS, 4.0, 16.0) for _ in range(KEYS)]
+    for dim in range(DIMS):
+        for number, key in enumerate((8 * dim + 1, 8 * dim + 4, 8 * dim + 6)):
+            values[key][dim] = NAN_NEG if number % 2 else NAN_POS
+    queries = [[normal_bytes(rng, DIMS, 1.0, 4.0) for _ in range(ROWS)]]
+    run_job(builder, keys, values, queries, [random_codes(rng)])
+    clear_nan(builder)
+
+    # job 5: NaN in K only, against the last near-NaN Q set
+    keys = [normal_bytes(rng, DIMS, 1.0, 4.0) for _ in range(KEYS)]
+    for dim in range(DIMS):
+        keys[8 * dim + 2][dim] = NAN_POS
+        keys[8 * dim + 5][dim] = NAN_NEG
+    values = [normal_bytes(rng, DIMS, 4.0, 16.0) for _ in range(KEYS)]
+    run_job(builder, keys, values, [near_nan_rows(rng, 6)], [random_codes(rng)])
+    clear_nan(builder)
+
+    # job 6: NaN in Q only, weights resolved to one LSB
+    table, codes, values = weight_probe_block()
+    builder.load(bias_beats(table))
+    keys = [normal_bytes(rng, DIMS, 2.0, 8.0) for _ in range(KEYS)]
+    queries = [[rng.choice([NAN_POS, NAN_NEG]) for _ in range(DIMS)] for _ in range(ROWS)]
+    run_job(builder, keys, values, [queries], [codes])
     closing_reads(builder)
     return builder
+
+
+def run_job(builder, keys, values, queries, codes):
+    """K/V loaded with no job running, then one job of N = 256 that runs to its end."""
+    builder.stream([], [], kv_beats(keys, values))
+    builder.configure(KEYS, len(queries))
+    builder.start()
+    q_list, codes_list = block_beats(queries, codes)
+    builder.stream(codes_list, q_list, [])
+    builder.wait_all()
+
+
+def clear_nan(builder):
+    builder.read(REG_ERRORS)
+    builder.write(REG_ERRORS, ERROR_NAN)
+    builder.read(REG_ERRORS)
+
+
+def near_nan_rows(rng, turn):
+    """Q rows of near-NaN encodings; over seven turns each place takes all seven."""
+    return [[NEAR_NAN[(turn + row + dim) % len(NEAR_NAN)] | rng.choice([0x00, 0x80]) for dim in range(DIMS)]
+            for row in range(ROWS)]
+
+
+def near_nan_bank(rng):
+    """K and V with every near-NaN encoding of either sign in every dimension."""
+    keys = [normal_bytes(rng, DIMS, 2.0, 8.0) for _ in range(KEYS)]
+    values = [normal_bytes(rng, DIMS, 4.0, 16.0) for _ in range(KEYS)]
+    signed = NEAR_NAN + [byte | 0x80 for byte in NEAR_NAN]
+    for dim in range(DIMS):
+        for number, byte in enumerate(signed):
+            keys[(8 * dim + 17 * number) % KEYS][dim] = byte
+            values[(8 * dim + 19 * number + 5) % KEYS][dim] = byte
+    return keys, values
+
+
+# -----------------------------------------------------------------------------
+# Weight probes
+# -----------------------------------------------------------------------------
+
+# With Q = NaN every score is its bias, a fraction below 1, so every key has
+# shift 0 and p = y >> 5. Each probe sits on the edge of a 32-wide bucket of y,
+# where one LSB of error in the table or the interpolation moves p. Its partner
+# lies mid-bucket at another table index with p_partner * Mb == p_probe * Ma,
+# so V = +Ma and -Mb cancel exactly and every result is +0. The four pairs of a
+# dimension are scaled 16 apart so that their errors cannot cancel.
+
+PAIR_EXPONENTS = (-8, -4, 0, 4)
+
+
+def exp2_y(fraction):
+    index, remainder = fraction >> 12, fraction & 0xFFF
+    return EXP2_TABLE[index] + ((EXP2_TABLE[index + 1] - EXP2_TABLE[index]) * remainder >> 12)
+
+
+def fp8_exact(mantissa, exponent, negative):
+    return (0x80 if negative else 0) | (exponent + 10) << 3 | (mantissa - 8)
+
+
+def weight_probe_pairs():
+    y_values = [exp2_y(fraction) for fraction in range(1 << SCORE_FRAC)]
+    used = set()
+
+    def partner(probe):
+        weight = y_values[probe] >> 5
+        for mantissa_a in range(8, 16):
+            for mantissa_b in range(8, 16):
+                if mantissa_a == mantissa_b or weight * mantissa_a % mantissa_b:
+                    continue
+                target = weight * mantissa_a // mantissa_b
+                if not 1 << 15 <= target < 1 << 16:
+                    continue
+                fraction = bisect.bisect_left(y_values, 32 * target + 10)
+                while fraction < len(y_values) and y_values[fraction] <= 32 * target + 22:
+                    if fraction >> 12 != probe >> 12 and fraction not in used:
+                        return fraction, mantissa_a, mantissa_b
+                    fraction += 1
+        return None
+
+    # Per index one probe just above a bucket edge and one just below the next,
+    # at small and large remainders alternately, since an error in the base
+    # entry shows at small remainders and one in the next entry at large ones.
+    pairs = []
+    for index in range(64):
+        for edge in (0, 31):
+            small = (edge == 0) == (index % 2 == 0)
+            for remainder in (range(0, 1024) if small else range(4095, 1023, -1)):
+                probe = index << 12 | remainder
+                if y_values[probe] % 32 != edge or probe in used:
+                    continue
+                match = partner(probe)
+                if match is not None:
+                    break
+            else:
+                raise StreamError(f"no weight probe for table index {index}")
+            used.update((probe, match[0]))
+            pairs.append((probe,) + match)
+    return pairs
+
+
+def weight_probe_block():
+    """Bias table, codes and V of the weight probes, the same 128 pairs on every row."""
+    pairs = weight_probe_pairs()
+    table = [probe for probe, _, _, _ in pairs] + [fraction for _, fraction, _, _ in pairs]
+    values = [[ZERO_POS] * DIMS for _ in range(KEYS)]
+    codes = [[0] * ROWS for _ in range(KEYS)]
+    for key in range(KEYS):
+        dim, slot = key // 8, key % 8 // 2
+        pair = 4 * dim + slot
+        codes[key] = [pair if key % 2 == 0 else len(pairs) + pair] * ROWS
+        _, _, mantissa_a, mantissa_b = pairs[pair]
+        if key % 2 == 0:
+            values[key][dim] = fp8_exact(mantissa_a, PAIR_EXPONENTS[slot], False)
+        else:
+            values[key][dim] = fp8_exact(mantissa_b, PAIR_EXPONENTS[slot], True)
+    return table, codes, values
 
 
 def case_protocol():

@@ -1063,12 +1063,6 @@ module mushroom_attn_tb;
     drain_load();
   endtask
 
-  task automatic load_block_inputs(input logic [127:0] q_beat);
-    for (int beat = 0; beat < 2 * ROWS; beat++) push_beat(TAG_Q, beat == 0 ? q_beat : ZERO_BEAT);
-    for (int beat = 0; beat < 64; beat++) push_beat(TAG_CODES, ZERO_BEAT);
-    drain_load();
-  endtask
-
   task automatic expect_errors_now(input logic [31:0] value, input string what);
     repeat (8) @(negedge core_clk);
     reg_expect(ADDR_ERRORS, value, what);
@@ -1168,9 +1162,15 @@ module mushroom_attn_tb;
     // job 1 runs both blocks on bank B while the register port reads
     fork
       begin
-        load_block_inputs(ZERO_BEAT);
+        // The Q of block 3 follows the codes of block 2 at once, so it waits at the port
+        // until block 2 has started and its Q switch has reached the tiles.
+        for (int beat = 0; beat < 2 * ROWS; beat++) push_beat(TAG_Q, ZERO_BEAT);
+        for (int beat = 0; beat < 64; beat++) push_beat(TAG_CODES, ZERO_BEAT);
+        for (int beat = 0; beat < 2 * ROWS; beat++) push_beat(TAG_Q, ZERO_BEAT);
+        drain_load();
         wait_beats(2 * BLOCK_BEATS + 1);
-        load_block_inputs(ZERO_BEAT);
+        for (int beat = 0; beat < 64; beat++) push_beat(TAG_CODES, ZERO_BEAT);
+        drain_load();
       end
       reads_during_job(3 * BLOCK_BEATS);
     join
