@@ -70,3 +70,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,573
+   * - `rtl_freeze <rtl_freeze.rst>`__
+     - 22f091a
+     - both
+     - RTL freeze
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
