@@ -2,42 +2,43 @@
 Tile sign-off, first pass
 ==============================
 
-The whole sign-off command ran on the routed tile of commit bf3088b with the
-RTL and testbench of the commit that records it. Its summary lines follow,
-as printed.
+The whole sign-off command ran on the routed tile (layout of commit
+bf3088b, RTL of commit 22f091a) with the testbench of commit 705777b, and
+gave SIGNOFF PASS. A run before it, on the testbench of commit bf3088b,
+had passed as well. The summary lines of the later run follow, as printed.
 
 ::
 
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 9 s
-    PASS  size         2 of 2 items passed, 18 s
-    PASS  structure    6 of 6 items passed, 18 s
-    PASS  design       14 of 14 items passed, 31 s
-    PASS  equiv        5 of 5 items passed, 43 s
-    PASS  crossings    2 of 2 items passed, 57 s
-    PASS  lvs          7 of 7 items passed, 61 s
-    PASS  grid         7 of 7 items passed, 65 s
-    PASS  electrical   13 of 13 items passed, 71 s
-    PASS  parasitics   3 of 3 items passed, 72 s
-    PASS  corners      11 of 11 items passed, 72 s
-    PASS  slack        30 of 30 items passed, 72 s
-    PASS  routing      6 of 6 items passed, 117 s
-    PASS  bench        15 of 15 items passed, 143 s
-    PASS  rtl          6 of 6 items passed, 154 s
-    PASS  exceptions   3 of 3 items passed, 226 s
-    PASS  clocks       10 of 10 items passed, 226 s
-    PASS  constrained  19 of 19 items passed, 226 s
-    PASS  sdc          20 of 20 items passed, 226 s
-    PASS  coverage     3 of 3 items passed, 262 s
-    PASS  power        3 of 3 items passed, 287 s
-    PASS  ir           2 of 2 items passed, 348 s
-    PASS  gatesim      24 of 24 items passed, 356 s
-    PASS  drc          3 of 3 items passed, 377 s
-    PASS  mutants      2 of 2 items passed, 421 s
+    PASS  size         2 of 2 items passed, 17 s
+    PASS  structure    6 of 6 items passed, 17 s
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  placement    4 of 4 items passed, 41 s
+    PASS  lvs          7 of 7 items passed, 48 s
+    PASS  crossings    2 of 2 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 91 s
+    PASS  routing      6 of 6 items passed, 125 s
+    PASS  equiv        5 of 5 items passed, 203 s
+    PASS  electrical   13 of 13 items passed, 259 s
+    PASS  parasitics   3 of 3 items passed, 259 s
+    PASS  slack        30 of 30 items passed, 259 s
+    PASS  corners      11 of 11 items passed, 259 s
+    PASS  coverage     3 of 3 items passed, 287 s
+    PASS  bench        15 of 15 items passed, 303 s
+    PASS  exceptions   3 of 3 items passed, 324 s
+    PASS  constrained  19 of 19 items passed, 324 s
+    PASS  clocks       10 of 10 items passed, 324 s
+    PASS  sdc          20 of 20 items passed, 324 s
+    PASS  rtl          6 of 6 items passed, 344 s
+    PASS  power        3 of 3 items passed, 351 s
+    PASS  ir           2 of 2 items passed, 374 s
+    PASS  gatesim      24 of 24 items passed, 505 s
+    PASS  drc          3 of 3 items passed, 507 s
+    PASS  mutants      2 of 2 items passed, 567 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
