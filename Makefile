@@ -165,6 +165,30 @@ $(TOP)/netlist.inputs: $(TOP)/place.odb $(TILE_VIEWS) flow/common/write_netlist.
 $(TOP)/place.v $(TOP)/place_noscan.v $(TOP)/place_noscan.ports &: $(TOP)/netlist.inputs
 	LEVEL=top $(call layout,$(TOP)/netlist.log,flow/common/write_netlist.tcl)
 
+TOP_CORNERS := flow/top/corners.tcl flow/common/clock_report.tcl flow/top/clock_targets.tcl
+
+$(TOP)/cts.inputs: $(TOP)/place.odb $(TILE_VIEWS) flow/top/cts.tcl flow/top/settings.tcl $(TOP_CORNERS) \
+    flow/common/placed_report.tcl $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	$(call layout,$(TOP)/cts.log,flow/top/cts.tcl)
+
+$(TOP)/grt.inputs: $(TOP)/cts.odb flow/top/grt.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/grt.odb: $(TOP)/grt.inputs
+	$(call layout,$(TOP)/grt.log,flow/top/grt.tcl)
+
+$(TOP)/route.inputs: $(TOP)/grt.odb flow/top/route.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.inputs
+	$(call layout,$(TOP)/route.log,flow/top/route.tcl)
+
+# The top's GDS holds the routed tile's own layout.
+$(TOP)/gds.inputs: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/attn_tile.lef flow/top/gds.py FORCE
+	$(stamp)
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	$(GDS_PYTHON) flow/top/gds.py $(TOP)/final.def $(TILE)/final.gds $@ > $(TOP)/gds.log 2>&1
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -204,7 +228,7 @@ equiv-top: $(TOP)/place_noscan.v $(TOP)/synth.v
 # -----------------------------------------------------------------------------
 
 CI_OUT      := build/signoff_ci
-CI_CHECKS   := lock,design,bench,mutants
+CI_CHECKS   := lock,design,bench,coverage,mutants
 CI_GENERATE := build/ci_generated
 
 # $(call timed,LABEL,COMMAND): one step of ci, with its elapsed time
@@ -239,7 +263,8 @@ ci:
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place views tile top ci-flow versions tile-cts tile-route tile-gds
+.PHONY: synth floorplan place views tile top ci-flow versions tile-cts tile-route tile-gds \
+  top-cts top-route top-gds
 
 synth:      $(TILE)/synth.v $(TOP)/synth.v
 floorplan:  $(TILE)/floorplan.odb $(TOP)/floorplan.odb
@@ -250,6 +275,9 @@ tile-route: $(TILE)/final.odb
 tile-gds:   $(TILE)/final.gds
 tile:       $(TILE)/final.gds $(TILE_VIEWS)
 top:        $(TOP)/place.odb
+top-cts:    $(TOP)/cts.odb
+top-route:  $(TOP)/final.odb
+top-gds:    $(TOP)/final.gds
 
 # The tile flow through placement, held to its constraints and targets
 ci-flow: check-tile

@@ -1,0 +1,133 @@
+# -----------------------------------------------------------------------------
+# route.tcl : top detailed route, fill and the routed netlist
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/top/corners.tcl
+
+read_db $build_dir/grt.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair would otherwise buffer every net into or over the tiles and SRAMs
+# against crosstalk, which no limit asks for. On global routes that took
+# 23,000 buffers and the route no longer fit.
+set_signoff_parts -noise_cures 0
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+# Touching route.stop ends a run that no longer converges, with its
+# violations left in the report.
+set top_layer [lindex [split $signal_layers -] 1]
+file delete $build_dir/route.stop
+
+detailed_route \
+  -top_routing_layer  $top_layer \
+  -output_drc         $build_dir/route.drc.rpt \
+  -droute_stop_file   $build_dir/route.stop \
+  -verbose            1
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+
+# The extracted tree comes out faster than its estimate, which moves the mean
+# arrival that the port budgets count from, so the constraints are read again
+# on extracted wires before hold is repaired. The repair's own parasitics read
+# hold about 3 ps better than the final extraction, so it aims at 8 ps to
+# keep the top's 5 ps at FF.
+set rules $platform/rcx_patterns.rules
+set hold_margin 8
+
+# Extraction refuses a layout with shorts. Where the router leaves some, they
+# stand in route.drc.rpt and the summary, and extraction keeps its result
+# for the other nets, so that the stage still reaches a database.
+set extract_args [list -ext_model_file $rules]
+set handle [open $build_dir/route.drc.rpt]
+set routed_violations [regexp -all -line {^violation type} [read $handle]]
+close $handle
+if {$routed_violations} {
+  lappend extract_args -allow_connection_faults
+  puts "route.tcl: $routed_violations router violations left, extracted despite them"
+}
+
+extract_parasitics {*}$extract_args
+read_sdc $sdc_func
+
+repair_routed_timing \
+  -hold_margin  $hold_margin \
+  -design_args  [list -slew_margin 10] \
+  -extract_args $extract_args \
+  -route_args   [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt]
+
+# ASAP7 carries no antenna rules, so this reports zero unless the
+# technology LEF gains them.
+check_antennas -report_file $build_dir/route.antenna.rpt
+
+write_db $build_dir/route.odb
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells dropped in after routing can break
+# spacing to the wires beside them. Gaps next to SLVT cells take SLVT fillers,
+# so both flavors are offered.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# The router's patches are lost on extraction, so the final database is
+# written first.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+
+# -----------------------------------------------------------------------------
+# Routed netlist
+# -----------------------------------------------------------------------------
+
+# Taps and fill have no function, so they stay out of the netlist. The
+# database is not written again after this.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [[$inst getMaster] isFiller]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $build_dir/final.v
+
+# -----------------------------------------------------------------------------
+# Reports on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics {*}$extract_args
+read_sdc $sdc_func
+
+set report $build_dir/final
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  -digits 1 > $report.setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.rpt
+
+set violations 0
+if {[file exists $build_dir/route.drc.rpt]} {
+  set handle [open $build_dir/route.drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+
+set handle [open $report.summary w]
+puts $handle [format "%-16s %10.1f" wns_ps      [expr {min(0.0, [sta::worst_slack -max])}]]
+puts $handle [format "%-16s %10.1f" tns_ps      [sta::total_negative_slack -max]]
+puts $handle [format "%-16s %10.1f" worst_ps    [sta::worst_slack -max]]
+puts $handle [format "%-16s %10.1f" hold_ps     [sta::worst_slack -min]]
+puts $handle [format "%-16s %10d"   drc_markers $violations]
+close $handle
+
+set stage final
+source flow/common/clock_report.tcl
+source flow/top/clock_targets.tcl
