@@ -236,9 +236,8 @@ report_clock_skew -digits 1
 # -----------------------------------------------------------------------------
 
 # Most hold repair at the top is on the scan inputs of chained flops, about
-# 3,000 of them within 10 ps at FF. A 10 ps margin as in the tile took some
-# 10,000 buffers by global route, which then overflowed, so the top keeps
-# 5 ps.
+# 3,000 of them within 10 ps at FF. A 10 ps margin as in the tile took 3,653
+# buffers here and crowded the global route, so the top keeps 5 ps.
 set hold_margin 5
 
 # Setup is repaired only where it fails, since a repair with slack to
