@@ -80,3 +80,43 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `flat_timing <flat_timing.rst>`__
+     - 99e71fb
+     - both, flat
+     - routed, flat timing
+     - +31.1 (SS)
+     - 0
+     - +7.6 (FF)
+     - -
+     - -
+     - -
+   * - `own_checks <own_checks.rst>`__
+     - 99e71fb
+     - both
+     - routed, own checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `top_route <top_route.rst>`__
+     - 99e71fb
+     - top
+     - routed, GDS, whole sign-off
+     - 0 (worst +71.6)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 7
+     - 6,163
+   * - `top_route <top_route.rst>`__
+     - this commit
+     - top
+     - routed, timing and layout sign-off
+     - 0 (worst +103.8)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - -

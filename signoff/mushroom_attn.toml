@@ -40,6 +40,7 @@ name = "attn_tile"
 lef  = "build/attn_tile/views/attn_tile.lef"
 gds  = "build/attn_tile/final.gds"
 lib  = { slow = "build/attn_tile/views/attn_tile_SS.lib", typical = "build/attn_tile/views/attn_tile_TT.lib", fast = "build/attn_tile/views/attn_tile_FF.lib" }
+report = "build/signoff/attn_tile/report.json"
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -194,3 +195,11 @@ names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_w
           "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
           "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers are word aligned and no writable field lies above bit 15, so address bits 1:0 and write data bits 31:16 are never read"
+
+# -----------------------------------------------------------------------------
+# Registers moved by synthesis
+# -----------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_norm.u_divide.*"]
+reason    = "synthesis restructured the divider's sticky and result stages, so 31 of its registers have no one-to-one twin in the RTL; the placed netlist is proved equal to the RTL with registers free by the project's equivalence check (make equiv-top)"

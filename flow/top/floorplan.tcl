@@ -115,7 +115,9 @@ foreach column $center_columns gap [list $center_logic_width $center_channel 0] 
   set y $macro_y
   foreach pattern $instances {
     place [macro $pattern] $x $y $orientation
-    set y [expr {$y + $small_height}]
+    # one row between stacked macros keeps the upper one's lowest M4 pin
+    # clear of the lower one's edge
+    set y [expr {$y + $small_height + $macro_step_y}]
   }
   set x [snap [expr {$x + $small_width + $gap}] $macro_step_x]
 }

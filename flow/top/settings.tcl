@@ -131,7 +131,9 @@ set tap_distance 25
 # band, since the tiles block M1 to M6, and M7 straps run over the whole die,
 # onto the tiles' M6 pins and the band's M6 straps. M8 and M9 form the mesh
 # that carries the supply pins. The SRAMs' M4 rails take M5 straps of their
-# own grid.
+# own grid. M8 and M9 carry no signals, so their straps are as wide as the
+# layers allow, at the pitch of M7: the static drop of the first routed top
+# was 4.2% with 1.6 um straps at twice that pitch.
 set rail_width 0.018
 
 # layer, width, spacing, pitch and offset in um
@@ -139,8 +141,8 @@ set grid_straps {
   {M5 0.120 0.072 10.800 0.300}
   {M6 0.288 0.096 10.800 0.513}
   {M7 0.544 0.096 10.800 1.000}
-  {M8 1.600 1.000 21.600 2.000}
-  {M9 1.600 1.000 21.600 2.000}
+  {M8 2.000 1.000 10.800 2.000}
+  {M9 2.000 1.000 10.800 2.000}
 }
 set sram_straps {M5 0.120 0.072 2.160 0.300}
 
