@@ -412,3 +412,22 @@ reset-x: $(CHECKS)/cells.v
 	  grep -h "PASS$$" $(CHECKS)/reset/$$run.log || { echo "FAIL see $(CHECKS)/reset/$$run.log"; status=1; }; \
 	done >> $(CHECKS)/reset_x.summary; \
 	$(call verdict,reset x,$(CHECKS)/reset_x.summary)
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level
+# -----------------------------------------------------------------------------
+
+# Both levels from the RTL to GDS, the whole sign-off of the tile and then of
+# the top, flat timing and the own checks. Only the verdict SIGNOFF PASS
+# counts, so an open level fails this target too.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile top-gds
+	status=0; \
+	for level in attn_tile mushroom_attn; do \
+	  signoff run -j $(THREADS) signoff/$$level.toml | tee build/signoff_$$level.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
