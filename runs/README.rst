@@ -111,7 +111,7 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 7
      - 6,163
    * - `top_route <top_route.rst>`__
-     - this commit
+     - 765ff95
      - top
      - routed, timing and layout sign-off
      - 0 (worst +103.8)
@@ -120,3 +120,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - `top_signoff <top_signoff.rst>`__
+     - 765ff95
+     - top
+     - whole sign-off, SIGNOFF FAIL
+     - 0 (worst +103.8)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 6,543
