@@ -15,7 +15,10 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) $(2) > $(1) 2>&1
 # Layout
 # -----------------------------------------------------------------------------
 
-# $(call layout,LOG,SCRIPT): one Tcl stage in OpenROAD's command language
+# $(call layout,LOG,SCRIPT): one Tcl stage in OpenROAD's command language.
+# The stages source laypnr's own commands and options from the hooks.
+export FLOW_HOOKS := tools/hooks
+FLOW_HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1
 
 # -----------------------------------------------------------------------------
