@@ -87,7 +87,7 @@ $(TILE)/place.v $(TILE)/place_noscan.v $(TILE)/place_noscan.ports &: $(TILE)/net
 
 CORNERS := flow/common/corners.tcl
 
-$(TILE)/cts.inputs: $(TILE)/place.odb flow/tile/cts.tcl flow/tile/settings.tcl $(CORNERS) \
+$(TILE)/cts.inputs: $(TILE)/place.odb $(FLOW_HOOK_FILES) flow/tile/cts.tcl flow/tile/settings.tcl $(CORNERS) \
     flow/common/placed_report.tcl flow/common/clock_report.tcl $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/cts.odb: $(TILE)/cts.inputs
@@ -99,7 +99,7 @@ $(TILE)/grt.inputs: $(TILE)/cts.odb flow/common/grt.tcl flow/tile/settings.tcl $
 $(TILE)/grt.odb: $(TILE)/grt.inputs
 	LEVEL=tile $(call layout,$(TILE)/grt.log,flow/common/grt.tcl)
 
-$(TILE)/route.inputs: $(TILE)/grt.odb flow/common/route.tcl flow/tile/settings.tcl $(CORNERS) \
+$(TILE)/route.inputs: $(TILE)/grt.odb $(FLOW_HOOK_FILES) flow/common/route.tcl flow/tile/settings.tcl $(CORNERS) \
     flow/common/clock_report.tcl $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/route.inputs
@@ -114,7 +114,7 @@ $(TILE)/final.gds: $(TILE)/gds.inputs
 TILE_VIEW_STAGE ?= final
 TILE_CORNERS    := SS TT FF
 
-$(TILE)/views.inputs: $(TILE)/$(TILE_VIEW_STAGE).odb flow/tile/views.tcl flow/tile/settings.tcl \
+$(TILE)/views.inputs: $(TILE)/$(TILE_VIEW_STAGE).odb $(FLOW_HOOK_FILES) flow/tile/views.tcl flow/tile/settings.tcl \
     $(LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/views/attn_tile.lef: $(TILE)/views.inputs
@@ -167,18 +167,18 @@ $(TOP)/place.v $(TOP)/place_noscan.v $(TOP)/place_noscan.ports &: $(TOP)/netlist
 
 TOP_CORNERS := flow/top/corners.tcl flow/common/clock_report.tcl flow/top/clock_targets.tcl
 
-$(TOP)/cts.inputs: $(TOP)/place.odb $(TILE_VIEWS) flow/top/cts.tcl flow/top/settings.tcl $(TOP_CORNERS) \
+$(TOP)/cts.inputs: $(TOP)/place.odb $(TILE_VIEWS) $(FLOW_HOOK_FILES) flow/top/cts.tcl flow/top/settings.tcl $(TOP_CORNERS) \
     flow/common/placed_report.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.inputs
 	$(call layout,$(TOP)/cts.log,flow/top/cts.tcl)
 
-$(TOP)/grt.inputs: $(TOP)/cts.odb flow/top/grt.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
+$(TOP)/grt.inputs: $(TOP)/cts.odb $(FLOW_HOOK_FILES) flow/top/grt.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/grt.odb: $(TOP)/grt.inputs
 	$(call layout,$(TOP)/grt.log,flow/top/grt.tcl)
 
-$(TOP)/route.inputs: $(TOP)/grt.odb flow/top/route.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
+$(TOP)/route.inputs: $(TOP)/grt.odb $(FLOW_HOOK_FILES) flow/top/route.tcl flow/top/settings.tcl $(TOP_CORNERS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.inputs
 	$(call layout,$(TOP)/route.log,flow/top/route.tcl)

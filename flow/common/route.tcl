@@ -17,16 +17,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# Touching route.stop ends a run that no longer converges, with its
-# violations left in the report.
 set top_layer [lindex [split $signal_layers -] 1]
+set route_options [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt -verbose 1]
+source $hooks/route_options.tcl
 file delete $build_dir/route.stop
 
-detailed_route \
-  -top_routing_layer  $top_layer \
-  -output_drc         $build_dir/route.drc.rpt \
-  -droute_stop_file   $build_dir/route.stop \
-  -verbose            1
+detailed_route {*}$route_options
 
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -40,13 +36,11 @@ detailed_route \
 set rules $platform/rcx_patterns.rules
 set hold_margin 14
 
-extract_parasitics -ext_model_file $rules
+set extract_options [list -ext_model_file $rules]
+source $hooks/extract.tcl
 read_sdc $sdc_func
 
-repair_routed_timing \
-  -hold_margin  $hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args   [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt]
+source $hooks/routed_repair.tcl
 
 # ASAP7 carries no antenna rules, so this reports zero unless the
 # technology LEF gains them.
@@ -88,7 +82,7 @@ write_verilog $build_dir/final.v
 # Reports on extracted wires
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $rules
+source $hooks/extract.tcl
 read_sdc $sdc_func
 
 set report $build_dir/final

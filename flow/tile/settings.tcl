@@ -6,6 +6,9 @@ set design    attn_tile
 set build_dir build/attn_tile
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 
+# Commands and options of the layout tool's own stand in these hooks
+set hooks $::env(FLOW_HOOKS)
+
 set sdc_func  constraints/attn_tile.func.sdc
 set sdc_shift constraints/attn_tile.shift.sdc
 

@@ -22,7 +22,8 @@ if {$::env(VIEW_STAGE) ni {gplace place}} {
 }
 
 if {[[ord::get_db_block] designIsRouted]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+  source $hooks/extract.tcl
   read_sdc $sdc_func
 } else {
   read_sdc $sdc_func

@@ -91,11 +91,9 @@ set root_buffer  BUFx12f_ASAP7_75t_L
 set tree_skew    50
 set tree_slew    48
 
-clock_tree_synthesis \
-  -root_buf  $root_buffer \
-  -buf_list  $tree_buffers \
-  -max_skew  $tree_skew \
-  -max_slew  $tree_slew
+set tree_options [list -root_buf $root_buffer -buf_list $tree_buffers]
+source $hooks/tree_options.tcl
+clock_tree_synthesis {*}$tree_options
 
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -11,10 +11,7 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair would otherwise buffer every net into or over the tiles and SRAMs
-# against crosstalk, which no limit asks for. On global routes that took
-# 23,000 buffers and the route no longer fit.
-set_signoff_parts -noise_cures 0
+source $hooks/repair_options.tcl
 
 # -----------------------------------------------------------------------------
 # Global route

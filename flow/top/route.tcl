@@ -11,25 +11,18 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair would otherwise buffer every net into or over the tiles and SRAMs
-# against crosstalk, which no limit asks for. On global routes that took
-# 23,000 buffers and the route no longer fit.
-set_signoff_parts -noise_cures 0
+source $hooks/repair_options.tcl
 
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# Touching route.stop ends a run that no longer converges, with its
-# violations left in the report.
 set top_layer [lindex [split $signal_layers -] 1]
+set route_options [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt -verbose 1]
+source $hooks/route_options.tcl
 file delete $build_dir/route.stop
 
-detailed_route \
-  -top_routing_layer  $top_layer \
-  -output_drc         $build_dir/route.drc.rpt \
-  -droute_stop_file   $build_dir/route.stop \
-  -verbose            1
+detailed_route {*}$route_options
 
 # -----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -46,23 +39,20 @@ set hold_margin 8
 # Extraction refuses a layout with shorts. Where the router leaves some, they
 # stand in route.drc.rpt and the summary, and extraction keeps its result
 # for the other nets, so that the stage still reaches a database.
-set extract_args [list -ext_model_file $rules]
+set extract_options [list -ext_model_file $rules]
 set handle [open $build_dir/route.drc.rpt]
 set routed_violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
 if {$routed_violations} {
-  lappend extract_args -allow_connection_faults
   puts "route.tcl: $routed_violations router violations left, extracted despite them"
 }
 
-extract_parasitics {*}$extract_args
+source $hooks/extract.tcl
 read_sdc $sdc_func
 
-repair_routed_timing \
-  -hold_margin  $hold_margin \
-  -design_args  [list -slew_margin 10] \
-  -extract_args $extract_args \
-  -route_args   [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt]
+set slew_margin 10
+
+source $hooks/routed_repair.tcl
 
 # ASAP7 carries no antenna rules, so this reports zero unless the
 # technology LEF gains them.
@@ -104,7 +94,7 @@ write_verilog $build_dir/final.v
 # Reports on extracted wires
 # -----------------------------------------------------------------------------
 
-extract_parasitics {*}$extract_args
+source $hooks/extract.tcl
 read_sdc $sdc_func
 
 set report $build_dir/final

@@ -5,6 +5,10 @@
 set design    mushroom_attn
 set build_dir build/mushroom_attn
 if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
+
+# Commands and options of the layout tool's own stand in these hooks
+set hooks $::env(FLOW_HOOKS)
+
 set tile_views build/attn_tile/views
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
 
