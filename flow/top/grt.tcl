@@ -38,6 +38,11 @@ set hold_margin 5
 # until its nets shorted.
 set slew_margin 10
 
+# Case analysis holds scan_en in both modes, and the timer then gives its
+# tree no slew at all. Sign-off reads the slews regardless (325 ps on a leaf
+# of 38 enable pins), so the enable is taken free for the repair.
+unset_case_analysis [get_ports scan_en]
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin

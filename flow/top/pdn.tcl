@@ -30,6 +30,31 @@ foreach strap $grid_straps {
     -pitch $pitch -offset $offset
 }
 
+# Middle channels: the pitch leaves one M5 pair in each, near its east side,
+# so the rails at the west side fed their port mouths over 9 um of M2 and
+# dropped 4.1%. Extra pairs split the channel into short spans.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set tile_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "attn_tile"} { continue }
+  set box [$inst getBBox]
+  lappend tile_columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+set tile_columns [lsort -unique -real -index 0 $tile_columns]
+lassign [lindex $grid_straps 0] layer width spacing
+foreach west [lrange $tile_columns 0 end-1] east [lrange $tile_columns 1 end] {
+  set gap_west [lindex $west 1]
+  set gap_east [lindex $east 0]
+  if {$gap_east - $gap_west < $min_strapped_channel} { continue }
+  foreach share $channel_strap_shares {
+    set offset [expr {$gap_west + $share * ($gap_east - $gap_west) - [ord::dbu_to_microns [$core xMin]]}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+      -offset $offset -pitch [expr {$gap_east - $gap_west}] -number_of_straps 1
+    puts [format "pdn.tcl: extra %s pair at x = %.3f um" $layer [expr {$gap_west + $share * ($gap_east - $gap_west)}]]
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

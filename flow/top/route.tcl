@@ -50,7 +50,16 @@ if {$routed_violations} {
 source $hooks/extract.tcl
 read_sdc $sdc_func
 
-set slew_margin 10
+# Sign-off's extraction read two output-mouth nets 11% slower than this one
+# (348 ps against 313 ps at SS, limit 320 ps), so the repair works to a
+# slew limit 15% under the libraries' and keeps 10% margin below that.
+set routed_slew_limit 272
+set slew_margin       10
+set_max_transition $routed_slew_limit [current_design]
+
+# The enable's tree gets its slews only with the case analysis taken off,
+# as in the global route stage.
+unset_case_analysis [get_ports scan_en]
 
 source $hooks/routed_repair.tcl
 

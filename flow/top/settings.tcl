@@ -150,6 +150,11 @@ set grid_straps {
 }
 set sram_straps {M5 0.120 0.072 2.160 0.300}
 
+# Channels between tile columns at least this wide get M5 pairs of their
+# own, at these shares of the channel's width
+set min_strapped_channel 6.0
+set channel_strap_shares {0.25}
+
 # The SRAM grid keeps this margin, less than the rows' halo, so that the band
 # straps still reach the rails beside each macro.
 set sram_grid_halo 0.54
