@@ -316,7 +316,7 @@ endif
 # $(call verdict,NAME,SUMMARY): the last line of a summary, and the status
 verdict = echo "$(1): $$( [ $$status = 0 ] && echo PASS || echo FAIL )" >> $(2); cat $(2); exit $$status
 
-.PHONY: placed-netlists flat-timing own-checks floorplan-targets scan-shift reset-x
+.PHONY: placed-netlists flat-timing own-checks floorplan-targets scan-shift reset-x ir-total
 
 # Netlists and parasitic estimates of the placed databases. The databases
 # are read only, so this never starts a layout stage.
@@ -352,26 +352,38 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 
 own-checks:
 	status=0; \
-	for check in floorplan-targets scan-shift reset-x; do \
+	for check in floorplan-targets scan-shift reset-x ir-total; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	cat $(CHECKS)/floorplan_targets.summary $(CHECKS)/scan_shift.summary $(CHECKS)/reset_x.summary \
-	  > $(CHECKS)/own_checks.summary || status=1; \
+	  $(CHECKS)/ir_total.summary > $(CHECKS)/own_checks.summary || status=1; \
 	$(call verdict,own checks,$(CHECKS)/own_checks.summary)
 
-# SLVT share per level and in total, tile utilization, channels and aspect
+# Static drop of tile and top added per rail, from each level's sign-off run
+IR_TOTAL_LIMIT := 3.0
+ir-total:
+	mkdir -p $(CHECKS)
+	status=0; \
+	python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) $(SIGNOFF_OUT)/attn_tile/report.json \
+	  $(SIGNOFF_OUT)/mushroom_attn/report.json > $(CHECKS)/ir_total.summary || status=1; \
+	$(call verdict,ir total,$(CHECKS)/ir_total.summary)
+
+# SLVT share per level and in total, tile utilization (judged on the placed
+# tile), channels and aspect
 floorplan-targets:
 	mkdir -p $(CHECKS)/floorplan
 	rm -f $(CHECKS)/floorplan_*.rpt $(CHECKS)/floorplan_targets.summary
 	status=0; \
+	LEVEL=tile STAGE=place BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile_place.rpt \
+	  $(call layout,$(CHECKS)/floorplan/tile_place.log,flow/check_floorplan.tcl) || status=1; \
 	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
 	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views \
 	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
 	  $(call layout,$(CHECKS)/floorplan/top.log,flow/check_floorplan.tcl) || status=1; \
-	for level in tile top; do \
+	for level in tile_place tile top; do \
 	  report=$(CHECKS)/floorplan_$$level.rpt; \
-	  echo "$$level ($(CHECK_STAGE))"; \
+	  case $$level in tile_place) echo "tile (place)";; *) echo "$$level ($(CHECK_STAGE))";; esac; \
 	  if [ -s $$report ]; then cat $$report; else echo "FAIL no report, see $(CHECKS)/floorplan/$$level.log"; status=1; fi; \
 	done >> $(CHECKS)/floorplan_targets.summary; \
 	$(call verdict,floorplan targets,$(CHECKS)/floorplan_targets.summary)

@@ -28,7 +28,9 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $i
 # -----------------------------------------------------------------------------
 
 # Standard cells, taps included, over the core, less the macros' area where
-# there are macros. The target holds within one point.
+# there are macros. The target sizes the outline, so it holds within one
+# point on the placed design. The tree, hold and port buffers come after
+# placement, and a later stage only reports its figure.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -42,7 +44,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set used [expr {$cell_area / $core_area}]
-if {[info exists utilization] && abs($used - $utilization) > 0.01} {
+set placed_stages {gplace place}
+set utilization_judged [expr {$stage in $placed_stages}]
+if {[info exists utilization] && $utilization_judged && abs($used - $utilization) > 0.01} {
   fail [format "utilization %.2f%%, target %.0f%% within one point" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
 
@@ -266,7 +270,8 @@ if {[file exists flow/$::env(LEVEL)/check_floorplan.tcl]} {
 set report $build_dir/$stage.floorplan_check.rpt
 if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 set handle [open $report w]
-puts $handle [format "utilization_pct %.2f" [expr {100 * $used}]]
+puts $handle [format "utilization_pct %.2f (%s)" [expr {100 * $used}] \
+  [expr {$utilization_judged ? "judged" : "reported, judged at placement"}]]
 puts $handle [format "slvt_cells      %d of %d (%.2f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]
 puts $handle [format "outline_um      %.3f x %.3f, aspect 1:%.3f" $width $height $ratio]
 if {[info exists widest_channel]} {
