@@ -189,6 +189,25 @@ $(TOP)/gds.inputs: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/attn_tile.le
 $(TOP)/final.gds: $(TOP)/gds.inputs
 	$(GDS_PYTHON) flow/top/gds.py $(TOP)/final.def $(TILE)/final.gds $@ > $(TOP)/gds.log 2>&1
 
+# Hand-off views of the top: GDS, LEF, Liberty at each corner, netlist,
+# parasitics and constraints by mode
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := SS TT FF
+
+$(TOP)/handoff.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TILE_VIEWS) $(FLOW_HOOK_FILES) \
+    flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TOP_SDC) FORCE
+	$(stamp)
+$(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  CORNER=$(corner) HANDOFF=$(HANDOFF) $(call layout,$(TOP)/handoff_$(corner).log,flow/top/views.tcl);)
+	cp $(TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
+	cp $(TOP)/final.v $(HANDOFF)/mushroom_attn.v
+
+.PHONY: handoff
+handoff: $(HANDOFF)/mushroom_attn.lef
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

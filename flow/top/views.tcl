@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# views.tcl : hand-off views of the routed top at one corner
+# -----------------------------------------------------------------------------
+
+# Environment: CORNER (SS, TT or FF) and HANDOFF (the output folder). Each
+# corner is written in a session of its own, since a model written with
+# several corners loaded takes the slow clock-to-output at every corner.
+# The SS session also writes the abstract, parasitics and constraints.
+
+set corner $::env(CORNER)
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+
+read_db $build_dir/final.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+set handoff $::env(HANDOFF)
+file mkdir $handoff
+
+# -----------------------------------------------------------------------------
+# Timing model
+# -----------------------------------------------------------------------------
+
+set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+source $hooks/extract.tcl
+set port_drivers 0
+read_sdc $sdc_func
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $handoff/${design}_$corner.lib
+
+if {$corner ne "SS"} { exit }
+
+# -----------------------------------------------------------------------------
+# Abstract, parasitics and constraints
+# -----------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+
+extract_parasitics {*}$extract_options
+write_spef $handoff/$design.spef
+
+# The constraints are written out flat, with the port drivers, so that they
+# stand without the project's scripts.
+set port_drivers 1
+foreach {mode sdc} [list func $sdc_func shift $sdc_shift] {
+  read_sdc $sdc
+  write_sdc $handoff/$design.$mode.sdc
+}
