@@ -208,6 +208,13 @@ $(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
 .PHONY: handoff
 handoff: $(HANDOFF)/mushroom_attn.lef
 
+# Layout pictures of the routed levels for the documents
+.PHONY: pictures
+pictures: $(TOP)/final.def $(TILE)/final.def $(TILE)/views/attn_tile.lef
+	$(GDS_PYTHON) scripts/layout_picture.py $(TOP)/final.def doc/images/mushroom_attn_final.png \
+	  --lef $(TILE)/views/attn_tile.lef --width 600
+	$(GDS_PYTHON) scripts/layout_picture.py $(TILE)/final.def doc/images/attn_tile_final.png --width 400
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
@@ -453,7 +460,7 @@ reset-x: $(CHECKS)/cells.v
 # counts, so an open level fails this target too.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile top-gds
+	$(MAKE) --no-print-directory tile top-gds handoff
 	status=0; \
 	for level in attn_tile mushroom_attn; do \
 	  signoff run -j $(THREADS) signoff/$$level.toml | tee build/signoff_$$level.log; \
