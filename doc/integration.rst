@@ -148,8 +148,11 @@ a QN output, and their lengths are reported by the flow after stitching.
 8 Hand-off views
 ================
 
-The Makefile builds the views of the top in the following table from a
-clean checkout into build/mushroom_attn/. None of them is committed. Views
+``make handoff`` builds the views of the top in the following table into
+build/handoff/, from the routed top of the same build. None of them is
+committed. Each Liberty corner is written in a session of its own from the
+constraints without port drivers, so that no corner takes another's delays
+and no arc counts the clock driver. Views
 that carry timing rest on the typical-only Liberty of the SRAM macros, with
 the 10% derate of the Specification, section 10, so their figures are
 estimates.
@@ -168,17 +171,19 @@ estimates.
      -
      - Abstract of the top with pins, blockages and supply pins
    * - Liberty
-     - SS and FF
+     - SS, TT and FF
      - Timing model of the top for the cluster's timing
    * - Netlist
      -
      - Final Verilog netlist with scan
    * - SDC
      - func and shift
-     - Constraints of the top
+     - Constraints of the top, written out flat by the timer with the port
+       drivers, so that they need none of the project's scripts
    * - SPEF
      -
-     - Extracted parasitics of the routed top
+     - Extracted parasitics of the routed top, one set from the kit's
+       extraction rules
 
 9 Power
 =======

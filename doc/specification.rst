@@ -746,6 +746,11 @@ supply pins on M6 straps. The top has a mesh on M8 and M9, M7 straps down to
 the tiles' M6 pins and the band's grid, and M5 straps across the macros' M4
 rails. Signal routing uses M1 to M6 in the tiles and M1 to M7 at the top.
 
+The band's M5 and M6 straps have a pitch of 10.8 um. The middle channel
+between the tile columns (11.7 um) gets one more M5 pair at a quarter of its
+width, because the port mouths at its ends draw more current than the rest
+of the channel and a single pair left its west side 9 um of M2 rail away.
+
 The static drop limit of 3% per rail is split between the levels because
 their drops add, as listed in the following table.
 
