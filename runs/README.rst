@@ -130,3 +130,53 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,543
+   * - `channel_straps <channel_straps.rst>`__
+     - (working copy)
+     - top
+     - routed, ir and electrical checks (trial)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+   * - `channel_straps <channel_straps.rst>`__
+     - 3727d19
+     - top
+     - routed, timing, ir and electrical checks
+     - 0 (worst +116.7)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 6,681
+   * - `signoff_pass <signoff_pass.rst>`__
+     - 604c8fd
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (worst +52.6)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 3,571
+   * - `signoff_pass <signoff_pass.rst>`__
+     - 3727d19
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - 0 (worst +116.7)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 6,681
+   * - `signoff_pass <signoff_pass.rst>`__
+     - 6bc8d28
+     - both, flat
+     - routed, flat timing and own checks
+     - +31.1 (SS)
+     - 0
+     - +6.1 (FF)
+     - -
+     - -
+     - -
