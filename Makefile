@@ -441,9 +441,9 @@ reset-x: $(CHECKS)/cells.v
 	rm -f $(CHECKS)/reset/*.log $(CHECKS)/reset_x.summary
 	status=0; \
 	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(TOP_RTL) $(MACRO_MODELS) \
-	  tb/reset/reset_x_tb.sv) || status=1; \
+	  tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
 	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(TOP)/synth.v \
-	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv) || status=1; \
+	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
 	for run in rtl synth; do \
 	  echo "$$run"; \
 	  grep -h "reset_x_tb: at " $(CHECKS)/reset/$$run.log | head -3 || true; \
@@ -452,11 +452,72 @@ reset-x: $(CHECKS)/cells.v
 	$(call verdict,reset x,$(CHECKS)/reset_x.summary)
 
 # -----------------------------------------------------------------------------
+# Probes of the own checks
+# -----------------------------------------------------------------------------
+
+# Each own check runs on a damaged copy of its input and must fail there.
+# The inputs are the sign-off folders and the builds that the checks read.
+PROBES := $(CHECKS)/probes
+
+# $(call probe,NAME,COMMAND): one damaged run, which must end with an error
+probe = if ( $(2) ) > $(PROBES)/$(1).log 2>&1; then \
+    echo "$(1): PASSED a damaged input, see $(PROBES)/$(1).log"; status=1; \
+  else echo "$(1): failed as it must ($$(grep -h -m1 FAIL $(PROBES)/$(1).log))"; fi
+
+# $(call damaged_floorplan,LEVEL,STAGE,BREAK,BUILD): a damaged database
+damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES)/$(3) TILE_VIEWS=$(TILE)/views \
+  $(call layout,$(PROBES)/break_$(3).log,flow/break_floorplan.tcl)
+
+# $(call floorplan_probe,LEVEL,STAGE,FOLDER): the floorplan check on a folder
+floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TILE)/views \
+  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(3)/report.rpt \
+  $(call layout,$(3)/check.log,flow/check_floorplan.tcl); code=$$?; cat $(3)/report.rpt; exit $$code
+
+# $(call flat_probe,NAME,TOP_SPEF): flat timing at SS with damaged parasitics
+flat_probe = CORNER=SS SOURCE=routed REPORT=$(PROBES)/$(1).rpt TOP_NETLIST=$(TOP_NETLIST) \
+  TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
+  $(call layout,$(PROBES)/$(1).tcl.log,flow/flat_timing.tcl); code=$$?; cat $(PROBES)/$(1).rpt; exit $$code
+
+.PHONY: probes
+probes: floorplan-targets
+	rm -rf $(PROBES)
+	mkdir -p $(PROBES)/utilization
+	status=0; \
+	python3 scripts/break_input.py scale-net $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef \
+	  $(PROBES)/slow_leaf.spef --net 'clknet_leaf_\S+' --factor 1000 > $(PROBES)/break_spef.log || status=1; \
+	python3 scripts/break_input.py drop-net $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef \
+	  $(PROBES)/bare_net.spef --net '_\d+_' >> $(PROBES)/break_spef.log || status=1; \
+	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
+	python3 scripts/break_input.py raise-drop $(SIGNOFF_OUT)/mushroom_attn/report.json \
+	  $(PROBES)/high_drop.json --factor 1.8 > /dev/null || status=1; \
+	cp $(TILE)/final.odb $(PROBES)/utilization/place.odb; \
+	$(call damaged_floorplan,tile,place,slvt,$(TILE)) || status=1; \
+	$(call damaged_floorplan,top,final,channel,$(TOP)) || status=1; \
+	$(call damaged_floorplan,top,final,aspect,$(TOP)) || status=1; \
+	{ \
+	$(call probe,flat_slow_clock_leaf,$(call flat_probe,flat_slow_clock_leaf,$(PROBES)/slow_leaf.spef)); \
+	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
+	$(call probe,utilization_routed_as_placed,$(call floorplan_probe,tile,place,$(PROBES)/utilization)); \
+	$(call probe,slvt_share,$(call floorplan_probe,tile,place,$(PROBES)/slvt)); \
+	$(call probe,channel_width,$(call floorplan_probe,top,final,$(PROBES)/channel)); \
+	$(call probe,aspect,$(call floorplan_probe,top,final,$(PROBES)/aspect)); \
+	$(call probe,scan_shift_cut_chain,$(MAKE) -s --no-print-directory scan-shift CHECKS=$(PROBES)/scan \
+	  TOP_NETLIST=$(PROBES)/cut_chain.v); \
+	$(call probe,reset_x_short_reset,$(MAKE) -s --no-print-directory reset-x CHECKS=$(PROBES)/reset \
+	  RESET_X_ARGS="+core_cycles=1 +cfg_cycles=1"); \
+	$(call probe,ir_total_high_drop,python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) \
+	  $(SIGNOFF_OUT)/attn_tile/report.json $(PROBES)/high_drop.json); \
+	$(call probe,ir_total_missing_report,python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) \
+	  $(SIGNOFF_OUT)/attn_tile/report.json $(PROBES)/none.json); \
+	} > $(PROBES)/probes.summary; \
+	$(call verdict,probes,$(PROBES)/probes.summary)
+
+# -----------------------------------------------------------------------------
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
 # Both levels from the RTL to GDS, the whole sign-off of the tile and then of
-# the top, flat timing and the own checks. Only the verdict SIGNOFF PASS
+# the top, flat timing, the own checks and their probes. Only SIGNOFF PASS
 # counts, so an open level fails this target too.
 .PHONY: signoff
 signoff:
@@ -468,4 +529,5 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory probes || status=1; \
 	exit $$status
