@@ -190,3 +190,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,681
+   * - `probes <probes.rst>`__
+     - e7fad2c
+     - both
+     - own checks on damaged inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
