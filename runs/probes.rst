@@ -4,9 +4,8 @@ Own checks on damaged inputs
 
 ``make probes`` runs each of the project's own checks on a damaged copy of
 its input, and passes only where every check fails there. It ran at commit
-e7fad2c on the
-sign-off folders and builds of run record ``signoff_pass``, and ``make
-signoff`` now ends with it. The damaged inputs are listed below.
+e7fad2c on the sign-off folders and builds of run record ``signoff_pass``,
+and ``make signoff`` now ends with it. The damaged inputs are listed below.
 
 .. list-table::
    :header-rows: 1
