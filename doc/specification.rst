@@ -767,7 +767,10 @@ their drops add, as listed in the following table.
 
 IR analysis takes 3.5 mW per fakeram_256x128 and 1.5 mW per fakeram7_256x32,
 which is 37 mW of macro power. These powers are estimates, because the SRAM
-models exist only for the typical corner. The standard cell activity comes
+models exist only for the typical corner. The sign-off command adds them to
+the power that the macros' Liberty gives for the workload (23.7 mW in the run
+record ``signoff_pass``), so its drop figures count 60.7 mW of macro power
+and err on the high side. The standard cell activity comes
 from the sustained workload run of the testbench.
 
 9 Test
