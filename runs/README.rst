@@ -200,3 +200,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `make_signoff <make_signoff.rst>`__
+     - 6175c0e
+     - both
+     - clean checkout to GDS, whole sign-off, flat timing, own checks, probes
+     - 0 (worst +116.7)
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 6,681

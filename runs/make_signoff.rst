@@ -61,3 +61,8 @@ checks gave PASS with the figures of ``signoff_pass``.
 
 A CI run (``.ci/run``, THREADS=4, empty HOME) in another clone of the same
 commit passed in 695 s while this run used eight threads beside it.
+
+A second run, in a fresh clone of commit 6175c0e, where ``make signoff``
+ends with ``make probes``, ended with status 0 after 23 min 6 s. Both levels
+gave SIGNOFF PASS with the same figures and final DEF, and flat timing, the
+own checks and all ten probes passed (run record ``probes``).
