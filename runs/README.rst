@@ -131,9 +131,9 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 6,543
    * - `channel_straps <channel_straps.rst>`__
-     - (working copy)
+     - 61ba2aa and the extra pair
      - top
-     - routed, ir and electrical checks (trial)
+     - routed, ir passed (1.59%), electrical failed (26 pins)
      - -
      - -
      - -
