@@ -83,3 +83,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 278.640 x 293.760 um die, aspect 1:1.054
+[[goal]]
+figure = "die_area_um2"
+max = 81854
