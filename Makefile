@@ -370,6 +370,7 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	  report=$(CHECKS)/flat_timing_$$corner.rpt; \
 	  CORNER=$$corner SOURCE=$(CHECK_SOURCE) REPORT=$$report \
 	  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) $(call check_spef,$$corner) \
+	  TOP_DB=$(TOP)/$(CHECK_STAGE).odb TILE_DB=$(TILE)/$(CHECK_STAGE).odb \
 	    $(call layout,$(CHECKS)/flat/flat_timing_$$corner.log,flow/flat_timing.tcl) || status=1; \
 	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$corner: no report, see $(CHECKS)/flat/flat_timing_$$corner.log"; status=1; fi \
 	    >> $(CHECKS)/flat_timing.summary; \
@@ -473,9 +474,11 @@ floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TILE)/views 
   TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(3)/report.rpt \
   $(call layout,$(3)/check.log,flow/check_floorplan.tcl); code=$$?; cat $(3)/report.rpt; exit $$code
 
-# $(call flat_probe,NAME,TOP_SPEF): flat timing at SS with damaged parasitics
+# $(call flat_probe,NAME,TOP_SPEF[,TOP_DB]): flat timing at SS with damaged
+# parasitics or another database for the top's routes
 flat_probe = CORNER=SS SOURCE=routed REPORT=$(PROBES)/$(1).rpt TOP_NETLIST=$(TOP_NETLIST) \
   TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
+  TOP_DB=$(or $(3),$(TOP)/final.odb) TILE_DB=$(TILE)/final.odb \
   $(call layout,$(PROBES)/$(1).tcl.log,flow/flat_timing.tcl); code=$$?; cat $(PROBES)/$(1).rpt; exit $$code
 
 .PHONY: probes
@@ -497,6 +500,8 @@ probes: floorplan-targets
 	{ \
 	$(call probe,flat_slow_clock_leaf,$(call flat_probe,flat_slow_clock_leaf,$(PROBES)/slow_leaf.spef)); \
 	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
+	$(call probe,flat_route_tile_as_top,$(call flat_probe,flat_route_tile_as_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TILE)/final.odb)); \
+	$(call probe,flat_route_unrouted_top,$(call flat_probe,flat_route_unrouted_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TOP)/grt.odb)); \
 	$(call probe,utilization_routed_as_placed,$(call floorplan_probe,tile,place,$(PROBES)/utilization)); \
 	$(call probe,slvt_share,$(call floorplan_probe,tile,place,$(PROBES)/slvt)); \
 	$(call probe,channel_width,$(call floorplan_probe,top,final,$(PROBES)/channel)); \

@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER (SS or FF), SOURCE (routed or placed), TOP_NETLIST,
-# TILE_NETLIST, TOP_SPEF, TILE_SPEF and REPORT. Every miss is listed, and the
-# script ends with an error if there is one.
+# TILE_NETLIST, TOP_SPEF, TILE_SPEF, TOP_DB, TILE_DB and REPORT. Every miss
+# is listed, and the script ends with an error if there is one.
 
 set corner   $::env(CORNER)
 set source   $::env(SOURCE)
@@ -13,7 +13,7 @@ set failures {}
 
 proc fail {text} { lappend ::failures $text }
 
-foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
+foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TOP_DB TILE_DB} {
   if {![file readable $::env($name)]} { error "flat_timing.tcl: $name $::env($name) is missing" }
 }
 
@@ -136,11 +136,14 @@ foreach pin [all_registers -data_pins] {
   lappend data_pins [list [string map {\\ {}} [get_full_name $pin]] $pin]
 }
 
-# Longest route in a path report, its endpoint and the number of paths. A
-# line that is not understood stops the script.
-proc longest_route {text} {
+# Wire delay of the paths in a path report: the largest sum over one path
+# and its endpoint, the single hop with the most wire delay (delay, driver
+# pin, driven net, sink pin) and the number of paths. A line that is not
+# understood stops the script.
+proc path_wires {text} {
   set route    0.0
   set route_to ""
+  set hop      {0.0 "" "" ""}
   set paths    0
   set inside   0
   foreach line [split $text \n] {
@@ -160,13 +163,19 @@ proc longest_route {text} {
       continue
     }
     switch -regexp -matchvar match -- $line {
-      {^\{$} { set point [dict create driver 0] }
+      {^\{$} { set point [dict create driver 0 pin "" net ""] }
+      {^"pin": "(.*)",$} { dict set point pin [lindex $match 1] }
+      {^"net": "(.*)",$} { dict set point net [lindex $match 1] }
       {^"arrival": ([-+0-9.e]+),?$} { dict set point arrival [expr {[lindex $match 1] * 1e12}] }
       {^"capacitance": } { dict set point driver 1 }
-      {^"(instance|cell|verilog_src|pin|net|slew)": } {}
+      {^"(instance|cell|verilog_src|slew)": } {}
       {^\},?$} {
         if {[llength $last] && [dict get $last driver] && ![dict get $point driver]} {
-          set delay [expr {$delay + [dict get $point arrival] - [dict get $last arrival]}]
+          set wire  [expr {[dict get $point arrival] - [dict get $last arrival]}]
+          set delay [expr {$delay + $wire}]
+          if {$wire > [lindex $hop 0]} {
+            set hop [list $wire [dict get $last pin] [dict get $last net] [dict get $point pin]]
+          }
         }
         set last $point
       }
@@ -174,10 +183,11 @@ proc longest_route {text} {
       default { error "flat_timing.tcl: path report line not understood: $line" }
     }
   }
-  list $route $route_to $paths
+  list $route $route_to $hop $paths
 }
 
 set rows {}
+set hops [dict create]
 foreach {stage level names} $stages {
   set pattern [stage_regexp $level $names]
   set pins {}
@@ -208,15 +218,17 @@ foreach {stage level names} $stages {
   if {$setup < 0} { fail [format "%s: setup slack %.1f ps" $stage $setup] }
   if {$hold < 0}  { fail [format "%s: hold slack %.1f ps" $stage $hold] }
 
-  # The route of a path is the sum of its net delays, from each driver (the
-  # points that carry a load capacitance) to the next pin. Every endpoint's
-  # worst setup path is taken from the report in JSON.
+  # A hop runs from a driver (the points that carry a load capacitance) to
+  # the next pin, and its wire delay is the difference of their arrivals.
+  # Every endpoint's worst setup path is taken from the report in JSON.
   sta::redirect_string_begin
   report_checks -to $pins -path_delay max -group_path_count [llength $pins] \
     -endpoint_path_count 1 -format json
-  lassign [longest_route [sta::redirect_string_end]] route route_to paths
+  lassign [path_wires [sta::redirect_string_end]] route route_to hop paths
   if {$paths != $timed} { fail "$stage: $paths paths reported for $timed timed registers" }
   lappend rows [list $stage [llength $pins] $setup $hold $route $route_to]
+  if {[lindex $hop 2] eq ""} { fail "$stage: no hop with a named net in the paths"; continue }
+  dict set hops $stage $hop
 }
 
 # -----------------------------------------------------------------------------
@@ -248,6 +260,102 @@ if {$latest > $max_insertion} { fail [format "insertion delay %.1f ps over %.0f"
 if {$skew > $max_skew}        { fail [format "skew %.1f ps over %.0f" $skew $max_skew] }
 
 # -----------------------------------------------------------------------------
+# Route lengths
+# -----------------------------------------------------------------------------
+
+# The layouts are read into the same session, which clears the timed design,
+# so this comes after every timing query.
+set tile_pattern {^(g_tile\[\d\]\.u_tile)/(.*)$}
+set top_hops [dict create]
+set lengths  [dict create]
+
+# The end of a net whose pin has one of the given names, as the name and the
+# pin's box
+proc net_end {net names} {
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$name in $names} { return [list $name [$iterm getBBox]] }
+  }
+  foreach bterm [$net getBTerms] {
+    set name [string map {\\ {}} [$bterm getName]]
+    if {$name in $names} { return [list $name [$bterm getBBox]] }
+  }
+  return {}
+}
+
+# Routed length of a net and the distance between its driver and sink, in
+# um. A net shorter than that distance was measured between the wrong pins.
+proc measure {stage block net_name driver_names sink_names prefix} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { fail "$stage: net $net_name is not in the [$block getName] layout"; return }
+  set driver [net_end $net $driver_names]
+  set sink   [net_end $net $sink_names]
+  if {![llength $driver] || ![llength $sink]} {
+    fail "$stage: net $net_name of the [$block getName] layout does not join [join $driver_names " or "] to [join $sink_names " or "]"
+    return
+  }
+  set dbu [$block getDefUnits]
+  set from [lindex $driver 1]
+  set to   [lindex $sink 1]
+  set distance [expr {(abs([$from xCenter] - [$to xCenter]) + abs([$from yCenter] - [$to yCenter])) / double($dbu)}]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {$::source eq "routed"} { fail "$stage: net $net_name of the [$block getName] layout has no wires" }
+    set length ""
+  } else {
+    set length [expr {[$wire getLength] / double($dbu)}]
+    if {$length < $distance - 1.0} {
+      fail [format "%s: net %s is %.1f um long, its pins %.1f um apart" $stage $net_name $length $distance]
+    }
+  }
+  dict set ::lengths $stage [list $length $distance $prefix[lindex $driver 0] $prefix[lindex $sink 0]]
+}
+
+# Tile nets, and the tile pins that top nets end at. A pin inside a tile
+# reaches the top through the ports on its tile net.
+ord::clear
+read_db $::env(TILE_DB)
+set block [ord::get_db_block]
+dict for {stage hop} $hops {
+  lassign $hop delay driver net sink
+  if {[regexp $tile_pattern $net -> tile local_net]} {
+    set names {}
+    foreach pin [list $driver $sink] {
+      if {[regexp $tile_pattern $pin -> pin_tile local_pin] && $pin_tile eq $tile} { lappend names [list $local_pin] }
+    }
+    if {[llength $names] != 2} { fail "$stage: pins $driver and $sink are not both in $tile, the tile of net $net"; continue }
+    measure $stage $block $local_net {*}$names $tile/
+    continue
+  }
+  set ends {}
+  foreach pin [list $driver $sink] {
+    if {![regexp $tile_pattern $pin -> tile local_pin]} { lappend ends [list $pin]; continue }
+    regexp {^(.*)/([^/]*)$} $local_pin -> inst_name term_name
+    set inst  [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      fail "$stage: pin $pin is not in the tile layout"
+      set ends {}
+      break
+    }
+    set ports {}
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lappend ports $tile/[string map {\\ {}} [$bterm getName]]
+    }
+    lappend ends $ports
+  }
+  if {[llength $ends] == 2} { dict set top_hops $stage [list $net {*}$ends] }
+}
+
+# Top nets
+ord::clear
+read_db $::env(TOP_DB)
+set block [ord::get_db_block]
+dict for {stage hop} $top_hops {
+  measure $stage $block {*}$hop ""
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -262,11 +370,25 @@ puts $handle [format "insertion   %8.1f ps at %s (limit %.0f)" $latest $latest_p
 puts $handle [format "earliest    %8.1f ps at %s" $earliest $earliest_pin]
 puts $handle [format "skew        %8.1f ps over %d sinks (limit %.0f)" $skew $sinks $max_skew]
 puts $handle ""
-puts $handle [format "%-5s %9s %10s %10s %10s  %s" stage registers setup_ps hold_ps route_ps "longest route ends at"]
+puts $handle [format "%-5s %9s %10s %10s %12s  %s" stage registers setup_ps hold_ps path_wire_ps "path with the most wire delay ends at"]
 foreach row $rows {
   lassign $row stage count setup hold route route_to
-  puts $handle [format "%-5s %9d %10.1f %10.1f %10.1f  %s" $stage $count $setup $hold $route $route_to]
+  puts $handle [format "%-5s %9d %10.1f %10.1f %12.1f  %s" $stage $count $setup $hold $route $route_to]
 }
+puts $handle ""
+puts $handle [format "%-5s %7s %9s %11s  %-5s %-26s %s" stage wire_ps length_um distance_um level net "driver -> sink"]
+dict for {stage hop} $hops {
+  lassign $hop delay driver net sink
+  if {![dict exists $lengths $stage]} {
+    puts $handle [format "%-5s %7.1f %9s %11s  %-5s %-26s %s -> %s" $stage $delay - - - $net $driver $sink]
+    continue
+  }
+  lassign [dict get $lengths $stage] length distance driver sink
+  set level  [expr {[regexp $tile_pattern $net] ? "tile" : "top"}]
+  set length [expr {$length eq "" ? "unrouted" : [format %.1f $length]}]
+  puts $handle [format "%-5s %7.1f %9s %11.1f  %-5s %-26s %s -> %s" $stage $delay $length $distance $level $net $driver $sink]
+}
+if {$source ne "routed"} { puts $handle "The placed databases have no wires, so no route length is measured." }
 puts $handle ""
 foreach failure $failures { puts $handle "FAIL $failure" }
 puts $handle "[llength $failures] failures"

@@ -17,6 +17,12 @@ and ``make signoff`` now ends with it. The damaged inputs are listed below.
        times larger
    * - flat_missing_parasitics
      - the first synthesized net (``_00001_``) removed from the top's SPEF
+   * - flat_route_tile_as_top
+     - the routed tile's database given as the routed top's, for the route
+       lengths of the round-trip report
+   * - flat_route_unrouted_top
+     - the top's database after global routing, which has no wires, given
+       as the routed top's
    * - utilization_routed_as_placed
      - the routed tile given as the placed database
    * - slvt_share
@@ -55,3 +61,23 @@ run (hold -2,055.2 ps, insertion 2,524.7 ps, skew 2,195.7 ps). The short
 reset left ld_ready, out_valid and reg_ack unknown after reset on the RTL.
 An earlier version of the missing-parasitics probe removed a tie net, which
 the flat timing rightly leaves out, so the probe now takes a logic net.
+
+The two route probes were added with the route lengths of the flat timing
+(run record ``flat_timing``). ``make probes`` then ran again at commit
+4cf4a0f with its checks folder set to a scratch folder, so that the stored
+reports stayed in place, and all 12 probes failed as they must. The flat
+timing lines of its summary follow as printed. The other eight lines gave
+the same first failure as above, with the scratch folder in the paths of
+reset_x_short_reset and ir_total_missing_report.
+
+::
+
+    flat_slow_clock_leaf: failed as it must (FAIL setup WNS -1562.6 ps)
+    flat_missing_parasitics: failed as it must (FAIL 1 drivers with loads have no parasitics)
+    flat_route_tile_as_top: failed as it must (FAIL T0: net net178378 is not in the attn_tile layout)
+    flat_route_unrouted_top: failed as it must (FAIL T0: net net178378 of the mushroom_attn layout has no wires)
+    probes: PASS
+
+Both route probes failed at every top net of the report, T0 and T4 to T11,
+while T1 to T3, whose nets lie inside the tile, were measured as in the
+undamaged run.
