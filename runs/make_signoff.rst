@@ -16,12 +16,14 @@ working copy's build (SHA-256 df20acd4c180fbc6...), and every figure of
 both levels equals those of ``signoff_pass``. Each level's record check
 compared its figures with ``runs/signoff.csv`` and passed.
 
-The top's summary lines follow, as printed.
+The top's summary lines follow, as printed, except the lock line, which
+named the folder where the locked limits were looked for. The locked limits
+were not beside that checkout, so the lock item had nothing to compare.
 
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (locked limits not beside the clone: nothing compared)
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 21 s
