@@ -212,8 +212,10 @@ handoff: $(HANDOFF)/mushroom_attn.lef
 .PHONY: pictures
 pictures: $(TOP)/final.def $(TILE)/final.def $(TILE)/views/attn_tile.lef
 	$(GDS_PYTHON) scripts/layout_picture.py $(TOP)/final.def doc/images/mushroom_attn_final.png \
-	  --lef $(TILE)/views/attn_tile.lef --width 600
-	$(GDS_PYTHON) scripts/layout_picture.py $(TILE)/final.def doc/images/attn_tile_final.png --width 400
+	  --lef $(TILE)/views/attn_tile.lef --width 800
+	$(GDS_PYTHON) scripts/layout_picture.py $(TILE)/final.def doc/images/attn_tile_final.png --width 500
+	$(GDS_PYTHON) scripts/layout_picture.py $(TILE)/final.def doc/images/attn_tile_pins.png \
+	  --width 500 --window 11.9 -0.25 15.9 2.55
 
 # -----------------------------------------------------------------------------
 # Checks

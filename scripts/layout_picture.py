@@ -1,99 +1,220 @@
 # -----------------------------------------------------------------------------
-# layout_picture.py : PNG picture of a placed or routed DEF
+# layout_picture.py : PNG of a routed DEF with its metal layers
 # -----------------------------------------------------------------------------
 
 import argparse
 import glob
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
+import numpy
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
-parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                    help="close-up window in um")
 arguments = parser.parse_args()
+
+# -----------------------------------------------------------------------------
+# Colours
+# -----------------------------------------------------------------------------
+
+METALS = {
+    "M1": 0x8c8c8c,
+    "M2": 0x17a2b8,
+    "M3": 0x3aa63a,
+    "M4": 0x9b4dca,
+    "M5": 0xe03c31,
+    "M6": 0x2060d0,
+    "M7": 0x7a8b00,
+    "M8": 0xd4a000,
+    "M9": 0x333333,
+}
+CELLS   = 0xcfe0f0
+SRAM    = 0xf0a030
+TILE    = 0x8fcf8f
+CHANNEL = 0xfff0b8
+OVERSAMPLING = 3
+
+
+def mix(color, other, amount):
+    parts = [round(((color >> shift) & 0xff) * (1 - amount) + ((other >> shift) & 0xff) * amount)
+             for shift in (16, 8, 0)]
+    return (parts[0] << 16) | (parts[1] << 8) | parts[2]
+
+
+# -----------------------------------------------------------------------------
+# Read the DEF with its LEF views
+# -----------------------------------------------------------------------------
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
 lef_files += sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
 lef_files += sorted(glob.glob(os.path.join(platform, "fakeram*.lef")))
-lef_files += arguments.lef
+lef_files += [os.path.abspath(path) for path in arguments.lef]
 
-# Read the DEF with cell outlines from the LEF views
+# The kit's LEF macros carry FOREIGN lines, which would leave them as empty
+# ghost cells. Mode 1 builds them from the LEF so that they have a size.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lef_files
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (0/0)"
-config.produce_labels = False
-config.produce_pin_names = False
-config.produce_obstructions = False
-config.produce_placement_blockages = False
-config.produce_regions = False
+config.macro_resolution_mode = 1
+config.special_routing_suffix = ".SPECIAL"
+config.special_routing_datatype = 5
+config.instance_property_name = 1
 
-layout = db.Layout()
-layout.read(arguments.def_file, options)
-top = layout.top_cell()
+source = db.Layout()
+source.read(arguments.def_file, options)
+source_top = source.top_cell()
+layers = {source.get_info(index).name: index for index in source.layer_indexes()}
 
-# Macro sizes from the LEF views, since abstracts bring no outline shape
-sizes = {}
-for lef_file in lef_files:
-    macro = None
-    for line in open(lef_file):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "MACRO":
-            macro = words[1]
-        elif len(words) >= 4 and words[0] == "SIZE" and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
+# A margin of ten pixels leaves room for the pin markers on the die edge
+die = source_top.bbox()
+if arguments.window:
+    view_box = db.DBox(*arguments.window).to_itype(source.dbu)
+    pixel = view_box.width() / arguments.width
+else:
+    pixel = die.width() / (arguments.width - 20)
+    view_box = die.enlarged(round(10 * pixel))
 
-# Instances redrawn by kind: standard cells, SRAM macros, hardened tiles
-kinds = {
-    "cells": (layout.layer(200, 0), 0x7fa7d0),
-    "sram":  (layout.layer(201, 0), 0xe0a040),
-    "tile":  (layout.layer(202, 0), 0x80c080),
-    "die":   (layout.layer(203, 0), 0x000000),
-}
-for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("fakeram"):
-        kind = "sram"
-    elif name.startswith("attn_tile"):
-        kind = "tile"
+# -----------------------------------------------------------------------------
+# Picture layers, drawn bottom up
+# -----------------------------------------------------------------------------
+
+picture = db.Layout()
+picture.dbu = source.dbu
+top = picture.create_cell(source_top.name)
+styles = []
+
+
+def layer(name, fill, frame=None, stipple="solid", width=1):
+    index = picture.layer(len(styles) + 1, 0, name)
+    styles.append((index, fill, fill if frame is None else frame, stipple, width))
+    return top.shapes(index)
+
+
+cells = layer("standard cell", CELLS, frame=0xa9c4de)
+for metal in METALS:
+    if metal in layers:
+        wires = layer(metal, mix(METALS[metal], 0xffffff, 0.35))
+        wires.insert(source_top.shapes(layers[metal]))
+
+# Channels, macros and the upper mesh are part transparent, so that the wires
+# below them and the floorplan below the mesh still show
+channels = layer("channel", CHANNEL, frame=0xb08800, stipple="third", width=OVERSAMPLING)
+srams = layer("SRAM macro", SRAM, frame=0x9a5a00, stipple="two thirds", width=OVERSAMPLING)
+tiles = layer("attn_tile", TILE, frame=0x2f6f2f, stipple="two thirds", width=2 * OVERSAMPLING)
+for metal in METALS:
+    if metal >= "M5" and metal + ".SPECIAL" in layers:
+        straps = layer(metal + " strap", METALS[metal], stipple="solid" if metal < "M8" else "third")
+        straps.insert(source_top.shapes(layers[metal + ".SPECIAL"]))
+
+# -----------------------------------------------------------------------------
+# Instances by kind
+# -----------------------------------------------------------------------------
+
+tile_boxes = []
+for instance in source_top.each_inst():
+    cell = instance.cell
+    box = cell.bbox().transformed(instance.trans)
+    if cell.name.startswith("VIA"):
+        continue
+    if box.empty():
+        raise SystemExit(f"layout_picture: no LEF view for {cell.name}")
+    if cell.name.startswith("fakeram"):
+        srams.insert(box)
+    elif cell.name == "attn_tile":
+        tiles.insert(box)
+        tile_boxes.append((box, instance.property(1)))
     else:
-        kind = "cells"
-    width, height = sizes.get(name, (0.0, 0.0))
-    outline = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
-    placed = outline.transformed(instance.trans)
-    # A mirrored abstract has no shapes to anchor it, so its box is moved back
-    # onto the DEF location, which is its lower-left corner
-    if instance.trans.is_mirror() and instance.trans.angle == 0:
-        placed.move(0, outline.height())
-    top.shapes(kinds[kind][0]).insert(placed)
-top.shapes(kinds["die"][0]).insert(top.bbox())
+        cells.insert(box)
+
+# Channels are the gaps between tiles of one row
+rows = {}
+for box, name in tile_boxes:
+    rows.setdefault(box.bottom, []).append(box)
+for row in rows.values():
+    row.sort(key=lambda box: box.left)
+    for west, east in zip(row, row[1:]):
+        channels.insert(db.Box(west.right, west.bottom, east.left, west.top))
+
+# -----------------------------------------------------------------------------
+# Pins and names
+# -----------------------------------------------------------------------------
+
+# A signal pin is a few tens of nm, so in a whole-die picture it is drawn as
+# a marker of seven pixels in its metal colour. Supply pins are whole straps
+# and are left out.
+marker = 0 if arguments.window else 7 * pixel
+for metal in METALS:
+    if metal + ".PIN" not in layers:
+        continue
+    pins = layer(metal + " pin", METALS[metal], frame=mix(METALS[metal], 0x000000, 0.5))
+    for shape in source_top.shapes(layers[metal + ".PIN"]).each():
+        box = shape.bbox()
+        if max(box.width(), box.height()) > 5 / picture.dbu:
+            continue
+        pins.insert(box.enlarged(round(max(0, marker - box.width()) / 2),
+                                 round(max(0, marker - box.height()) / 2)))
+
+outline = layer("die", 0xffffff, frame=0x000000, stipple="hollow", width=OVERSAMPLING)
+outline.insert(die)
+
+# Names are drawn as polygons, since the view's own font does not scale with
+# the oversampling
+names = layer("name", 0x000000)
+font = db.TextGenerator.default_generator()
+for box, name in tile_boxes:
+    text = font.text("tile " + re.search(r"\d+", name).group(), picture.dbu,
+                     16 * pixel * picture.dbu / font.dheight())
+    names.insert(text.moved(box.center() - text.bbox().center()))
+
+# -----------------------------------------------------------------------------
+# Draw
+# -----------------------------------------------------------------------------
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
-index = view.create_layout(False)
-view.cellview(index).layout().assign(layout)
-view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
+index = view.show_layout(picture, False)
 view.max_hier_levels = 1
-for key, (layer_index, color) in kinds.items():
-    info = layout.get_info(layer_index)
+view.clear_layers()
+stipples = {
+    "solid":      0,
+    "hollow":     1,
+    "third":      view.add_stipple("third", "*..\n.*.\n..*"),
+    "two thirds": view.add_stipple("two thirds", ".**\n*.*\n**."),
+}
+
+# The view draws its last layer on top
+for layer_index, fill, frame, stipple, width in styles:
+    info = picture.get_info(layer_index)
     node = lay.LayerPropertiesNode()
     node.source = f"{info.layer}/{info.datatype}@{index + 1}"
-    node.fill_color = color
-    node.frame_color = color if key != "die" else 0x000000
-    node.dither_pattern = 0 if key in ("sram", "tile") else (1 if key == "die" else 0)
-    node.width = 1
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = stipples[stipple]
+    node.width = width
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
-box = top.dbbox()
-height = int(arguments.width * box.height() / max(box.width(), 1e-9))
-view.save_image(arguments.png_file, arguments.width, height)
+# At a resolution of one the stipples and lines are drawn on the oversampled
+# grid. A stipple of three by three then blends into an even colour in each
+# pixel instead of showing as a pattern.
+height = round(arguments.width * view_box.height() / view_box.width())
+image = view.get_pixels_with_options(arguments.width, height, 0, OVERSAMPLING, 1,
+                                     view_box.to_dtype(picture.dbu))
+
+# Colours are rounded to steps of 16, which halves the PNG of the routed
+# tile with no change that shows
+data = image.to_bytes()
+pixels = numpy.frombuffer(data, dtype=numpy.uint8, offset=8).reshape(height, arguments.width, 4)
+pixels = numpy.minimum(numpy.round(pixels / 16.0) * 16, 255).astype(numpy.uint8)
+pixels[..., 3] = 255
+image = lay.PixelBuffer.from_bytes(data[:8] + pixels.tobytes())
+image.transparent = False
+image.write_png(arguments.png_file)
