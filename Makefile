@@ -73,7 +73,7 @@ $(TILE)/gplace.inputs: $(TILE)/pdn.odb flow/common/gplace.tcl flow/tile/settings
 $(TILE)/gplace.odb: $(TILE)/gplace.inputs
 	LEVEL=tile $(call layout,$(TILE)/gplace.log,flow/common/gplace.tcl)
 
-$(TILE)/place.inputs: $(TILE)/gplace.odb flow/common/place.tcl flow/tile/settings.tcl \
+$(TILE)/place.inputs: $(TILE)/gplace.odb $(FLOW_HOOK_FILES) flow/common/place.tcl flow/tile/settings.tcl \
     flow/common/placed_report.tcl $(LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/place.odb: $(TILE)/place.inputs
@@ -88,12 +88,12 @@ $(TILE)/place.v $(TILE)/place_noscan.v $(TILE)/place_noscan.ports &: $(TILE)/net
 CORNERS := flow/common/corners.tcl
 
 $(TILE)/cts.inputs: $(TILE)/place.odb $(FLOW_HOOK_FILES) flow/tile/cts.tcl flow/tile/settings.tcl $(CORNERS) \
-    flow/common/placed_report.tcl flow/common/clock_report.tcl $(TILE_SDC) FORCE
+    flow/common/scan_reorder.tcl flow/common/placed_report.tcl flow/common/clock_report.tcl $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/cts.odb: $(TILE)/cts.inputs
 	$(call layout,$(TILE)/cts.log,flow/tile/cts.tcl)
 
-$(TILE)/grt.inputs: $(TILE)/cts.odb flow/common/grt.tcl flow/tile/settings.tcl $(CORNERS) \
+$(TILE)/grt.inputs: $(TILE)/cts.odb $(FLOW_HOOK_FILES) flow/common/grt.tcl flow/tile/settings.tcl $(CORNERS) \
     flow/common/clock_report.tcl $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/grt.odb: $(TILE)/grt.inputs
@@ -153,7 +153,7 @@ $(TOP)/gplace.inputs: $(TOP)/pdn.odb flow/common/gplace.tcl flow/top/settings.tc
 $(TOP)/gplace.odb: $(TOP)/gplace.inputs
 	LEVEL=top $(call layout,$(TOP)/gplace.log,flow/common/gplace.tcl)
 
-$(TOP)/place.inputs: $(TOP)/gplace.odb flow/common/place.tcl flow/top/settings.tcl \
+$(TOP)/place.inputs: $(TOP)/gplace.odb $(FLOW_HOOK_FILES) flow/common/place.tcl flow/top/settings.tcl \
     flow/common/placed_report.tcl $(LIBRARIES) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/place.odb: $(TOP)/place.inputs
@@ -168,7 +168,7 @@ $(TOP)/place.v $(TOP)/place_noscan.v $(TOP)/place_noscan.ports &: $(TOP)/netlist
 TOP_CORNERS := flow/top/corners.tcl flow/common/clock_report.tcl flow/top/clock_targets.tcl
 
 $(TOP)/cts.inputs: $(TOP)/place.odb $(TILE_VIEWS) $(FLOW_HOOK_FILES) flow/top/cts.tcl flow/top/settings.tcl $(TOP_CORNERS) \
-    flow/common/placed_report.tcl $(TOP_SDC) FORCE
+    flow/common/scan_reorder.tcl flow/common/placed_report.tcl $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.inputs
 	$(call layout,$(TOP)/cts.log,flow/top/cts.tcl)
@@ -387,6 +387,16 @@ own-checks:
 	cat $(CHECKS)/floorplan_targets.summary $(CHECKS)/scan_shift.summary $(CHECKS)/reset_x.summary \
 	  $(CHECKS)/ir_total.summary > $(CHECKS)/own_checks.summary || status=1; \
 	$(call verdict,own checks,$(CHECKS)/own_checks.summary)
+
+# Inserted cells of each routed level by class and by what they serve, with
+# hold read at FF on extracted wires
+.PHONY: buffer-report
+buffer-report: $(TILE)/final.odb $(TOP)/final.odb
+	mkdir -p $(CHECKS)
+	LEVEL=tile STAGE=final CORNER=FF REPORT=$(CHECKS)/buffers_tile.rpt \
+	  $(call layout,$(CHECKS)/buffers_tile.log,flow/buffer_report.tcl)
+	LEVEL=top STAGE=final CORNER=FF REPORT=$(CHECKS)/buffers_top.rpt TILE_VIEWS=$(TILE)/views \
+	  $(call layout,$(CHECKS)/buffers_top.log,flow/buffer_report.tcl)
 
 # Static drop of tile and top added per rail, from each level's sign-off run
 IR_TOTAL_LIMIT := 3.0

@@ -48,6 +48,13 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 
 # -----------------------------------------------------------------------------
+# Scan order
+# -----------------------------------------------------------------------------
+
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -57,7 +64,9 @@ set hold_margin 10
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+source $hooks/hold_options.tcl
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # -----------------------------------------------------------------------------
 # Legalization

@@ -102,3 +102,8 @@ set scan_chains {
 
 # No chain may end on these registers.
 set chain_end_exclude {}
+
+# Chains are put in order of falling clock arrival once the tree stands,
+# in bands of this width in ps at SS, so that no hop is clocked much later
+# at its end than at its start.
+set scan_arrival_band 8.0

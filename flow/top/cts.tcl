@@ -230,6 +230,13 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 
 # -----------------------------------------------------------------------------
+# Scan order
+# -----------------------------------------------------------------------------
+
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
@@ -244,7 +251,9 @@ repair_design
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+source $hooks/hold_options.tcl
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # -----------------------------------------------------------------------------
 # Legalization

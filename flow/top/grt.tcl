@@ -47,7 +47,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+set hold_options {}
+source $hooks/hold_options.tcl
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 
