@@ -697,6 +697,7 @@ registers, Q registers and datapath pipeline. The top gates the clocks of
 each K/V bank, the normalizer and the center datapath. The synchronized
 reset is ORed into every gate enable, and valid, marker and handshake flops
 are not gated, so all flops see an edge during reset.
+Section 7.5 lists the edges at which each gated clock runs.
 
 7.3 Clock tree
 --------------
@@ -737,6 +738,115 @@ reset reaches each tile through one more pipeline register, so the tiles see
 it in the same cycle as the top. The minimum lengths, the state that each
 reset clears and the behaviour of the ports are given in the Interface
 specification, section 6.
+
+7.5 Gated clocks and SRAM reads
+-------------------------------
+
+Each gated clock gives an edge at every clock edge while its level is in
+reset and at the edges listed in the following table, and at no other edge.
+Edges are named as in section 2.1 for a key read at edge s, and r is a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 26 32
+
+   * - Level
+     - Gate
+     - Registers
+     - Runs at
+   * - tile
+     - ``u_qstore.g_row[r].u_set0_gate``, ``u_set1_gate``
+     - Q set 0 or 1 of row r
+     - A Q write to row r while that set is idle
+   * - tile
+     - ``u_delay.g_stage[k].u_gate``, k = 1 to 11
+     - V delay stage k
+     - Edge s+2+k of a valid key
+   * - tile
+     - ``g_row[r].u_score.u_product_gate``
+     - T1 products
+     - T1 of a valid key
+   * - tile
+     - ``g_row[r].u_score.u_aligned_gate``
+     - T2 aligned products
+     - T2 of a valid key
+   * - tile
+     - ``g_row[r].u_score.u_score_gate``
+     - T3 partial score (``ps_score``)
+     - T3 of a valid key
+   * - tile
+     - ``g_row[r].u_accum.u_capture_gate``
+     - T11 weight and shift
+     - T11 of a valid key
+   * - tile
+     - ``g_row[r].u_accum.u_term_gate``
+     - T12 terms
+     - T12 of a valid key
+   * - tile
+     - ``g_row[r].u_accum.u_acc_gate``
+     - T13 accumulators
+     - T13 of a valid key
+   * - tile
+     - ``g_row[r].u_accum.u_shadow_gate``
+     - Shadow of row r
+     - T13 of a copy (``bc_copy``)
+   * - tile
+     - ``u_read_gate``
+     - ``acc_rd_data``
+     - The second edge after ``acc_rd_valid`` at the tile pins
+   * - top
+     - ``g_bank[b].u_gate``
+     - The four K/V macros of bank b
+     - A read or a write of bank b
+   * - top
+     - ``u_center.u_gate``
+     - Center row registers, T4 to T9
+     - T4 to T9 of a valid key, and every edge while a copy waits
+   * - top
+     - ``u_norm.u_gate``
+     - Normalizer capture and divider
+     - The capture of each shadow word read from a tile, and every edge
+       while a result is in the divider
+   * - top
+     - ``u_load.g_buffer[i].u_gate``, i = 0 to 2
+     - Load buffer entry i
+     - A beat written into entry i
+   * - top
+     - ``u_load.g_staging[i].u_gate``, i = 0 to 7
+     - Codes staging entry i
+     - A codes beat written into entry i
+   * - top
+     - ``u_out.g_queue[i].u_gate``, i = 0 and 1
+     - Output queue entry i
+     - A result beat written into entry i
+
+A read is an SRAM access with ``ce_in`` high and ``we_in`` low. A block of N
+keys whose first K/V read is at edge s reads the SRAMs as listed in the
+following table, whatever the output backpressure. No SRAM is read at other
+edges, so loads only write and no SRAM is read in a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - SRAM
+     - Reads per block
+     - Edges
+   * - Each of the four K/V macros of the job's bank
+     - N
+     - s to s+N-1
+   * - K/V macros of the other bank
+     - 0
+     -
+   * - Codes bank b mod 2 of block b
+     - N
+     - s+3 to s+N+2
+   * - The other codes bank
+     - 0
+     -
+   * - Each bias replica
+     - N
+     - s+5 to s+N+4
 
 8 Power
 =======

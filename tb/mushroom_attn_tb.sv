@@ -353,6 +353,213 @@ module mushroom_attn_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // SRAM activity
+  // ---------------------------------------------------------------------------
+
+  // The macro models count the edges, reads and writes of each instance. A
+  // block of N keys reads each K/V macro of its job's bank, its codes bank and
+  // every bias replica N times, and nothing else reads an SRAM.
+  int     kv_slot      [2][4];
+  int     codes_slot   [2];
+  int     bias_slot    [ROWS];
+  bit     slots_found  = 1'b0;
+
+  int     jobs_numbered   = 0;
+  int     blocks_numbered = 0;
+  longint kv_through      [MAX_BLOCKS][2];
+  longint codes_through   [MAX_BLOCKS][2];
+  longint bias_through    [MAX_BLOCKS];
+
+  int unsigned kv_base    [2][4];
+  int unsigned codes_base [2];
+  int unsigned bias_base  [ROWS];
+
+  int unsigned kv_edges_seen  [2][4];
+  int unsigned kv_access_seen [2][4];
+  int unsigned kv_reads_seen  [2][4];
+  int unsigned codes_reads_seen [2];
+  int unsigned bias_reads_seen  [ROWS];
+  bit          kv_reset_edge  [2];
+
+  function automatic int index_after(input string text, input string key);
+    for (int at = 0; at + key.len() < text.len(); at++)
+      if (text.substr(at, at + key.len() - 1) == key) return int'(text.getc(at + key.len())) - 48;
+    return -1;
+  endfunction
+
+  function automatic void find_slots();
+    int bank;
+    int slice;
+    int row;
+    int found;
+    found = 0;
+    foreach (kv_slot[b, s]) kv_slot[b][s] = -1;
+    foreach (codes_slot[b]) codes_slot[b] = -1;
+    foreach (bias_slot[r])  bias_slot[r]  = -1;
+
+    foreach (fakeram_256x128_counts::instance_name[slot]) begin
+      bank  = index_after(fakeram_256x128_counts::instance_name[slot], "g_bank[");
+      slice = index_after(fakeram_256x128_counts::instance_name[slot], "g_slice[");
+      if (bank inside {[0:1]} && slice inside {[0:3]} && kv_slot[bank][slice] < 0) begin
+        kv_slot[bank][slice] = slot;
+        found++;
+      end else begin
+        fail($sformatf("unknown K/V macro %s", fakeram_256x128_counts::instance_name[slot]));
+      end
+    end
+
+    foreach (fakeram7_256x32_counts::instance_name[slot]) begin
+      bank = index_after(fakeram7_256x32_counts::instance_name[slot], "g_codes[");
+      row  = index_after(fakeram7_256x32_counts::instance_name[slot], "g_bias[");
+      if (bank inside {[0:1]} && row < 0 && codes_slot[bank] < 0) begin
+        codes_slot[bank] = slot;
+        found++;
+      end else if (row inside {[0:ROWS-1]} && bank < 0 && bias_slot[row] < 0) begin
+        bias_slot[row] = slot;
+        found++;
+      end else begin
+        fail($sformatf("unknown 256x32 macro %s", fakeram7_256x32_counts::instance_name[slot]));
+      end
+    end
+
+    if (found != 10 + ROWS)
+      fail($sformatf("%0d SRAM macros found, %0d expected", found, 10 + ROWS));
+    slots_found = 1'b1;
+  endfunction
+
+  function automatic int unsigned kv_reads(input int bank, input int slice);
+    return fakeram_256x128_counts::reads[kv_slot[bank][slice]];
+  endfunction
+
+  function automatic int unsigned codes_reads(input int bank);
+    return fakeram7_256x32_counts::reads[codes_slot[bank]];
+  endfunction
+
+  function automatic int unsigned bias_reads(input int row);
+    return fakeram7_256x32_counts::reads[bias_slot[row]];
+  endfunction
+
+  // Expected reads of a play, summed block by block in start order
+  function automatic void expect_block_reads(input int block, input int keys);
+    int bank;
+    int codes;
+    bank  = jobs_numbered % 2;
+    codes = blocks_numbered % 2;
+    blocks_numbered++;
+    if (block >= MAX_BLOCKS) fail($sformatf("block %0d is beyond the bench's %0d", block, MAX_BLOCKS));
+    for (int side = 0; side < 2; side++) begin
+      kv_through[block][side]    = (block > 0 ? kv_through[block - 1][side] : 0) + (side == bank ? keys : 0);
+      codes_through[block][side] = (block > 0 ? codes_through[block - 1][side] : 0) + (side == codes ? keys : 0);
+    end
+    bias_through[block] = (block > 0 ? bias_through[block - 1] : 0) + keys;
+  endfunction
+
+  function automatic void mark_reads_base();
+    foreach (kv_base[b, s]) kv_base[b][s] = kv_reads(b, s);
+    foreach (codes_base[b]) codes_base[b] = codes_reads(b);
+    foreach (bias_base[r])  bias_base[r]  = bias_reads(r);
+  endfunction
+
+  // Reads since the start of the play lie between the counts through blocks
+  // low and high; with no block yet the count is 0.
+  function automatic void check_reads(input int low, input int high, input string what);
+    longint least;
+    longint most;
+    longint seen;
+    for (int bank = 0; bank < 2; bank++) begin
+      least = low < 0 ? 0 : kv_through[low][bank];
+      most  = high < 0 ? 0 : kv_through[high][bank];
+      for (int slice = 0; slice < 4; slice++) begin
+        seen = kv_reads(bank, slice) - kv_base[bank][slice];
+        if (seen < least || seen > most)
+          fail($sformatf("%s: K/V bank %0d slice %0d read %0d times, expected %0d to %0d",
+                         what, bank, slice, seen, least, most));
+      end
+      least = low < 0 ? 0 : codes_through[low][bank];
+      most  = high < 0 ? 0 : codes_through[high][bank];
+      seen  = codes_reads(bank) - codes_base[bank];
+      if (seen < least || seen > most)
+        fail($sformatf("%s: codes bank %0d read %0d times, expected %0d to %0d",
+                       what, bank, seen, least, most));
+    end
+    least = low < 0 ? 0 : bias_through[low];
+    most  = high < 0 ? 0 : bias_through[high];
+    for (int row = 0; row < ROWS; row++) begin
+      seen = bias_reads(row) - bias_base[row];
+      if (seen < least || seen > most)
+        fail($sformatf("%s: bias replica %0d read %0d times, expected %0d to %0d",
+                       what, row, seen, least, most));
+    end
+  endfunction
+
+  // A block's last result is taken only after all of its reads. At most two
+  // later blocks can have started by then (start rule 4).
+  function automatic void check_block_reads(input int block);
+    int last;
+    last = blocks_accepted - 1;
+    check_reads(block, block + 2 < last ? block + 2 : last, $sformatf("block %0d", block));
+  endfunction
+
+  function automatic void check_play_reads(input string what);
+    check_reads(blocks_accepted - 1, blocks_accepted - 1, what);
+    $display("%s: K/V reads %0d and %0d, codes reads %0d and %0d, bias reads %0d per replica",
+             what, kv_reads(0, 0) - kv_base[0][0], kv_reads(1, 0) - kv_base[1][0],
+             codes_reads(0) - codes_base[0], codes_reads(1) - codes_base[1], bias_reads(0) - bias_base[0]);
+  endfunction
+
+  // A K/V bank clock gives an edge only with a read or write of the bank, or
+  // in a core reset, and at least once in every core reset. Accesses issued
+  // before the reset reaches the sequencer land up to the fourth edge after
+  // the core pin falls, so the reset is judged from the fifth edge on, where
+  // no SRAM may be read.
+  function automatic bit core_reset_settled(input longint cycle);
+    return cycle >= core_fall_cycle + 5 && (core_rise_cycle < 0 || cycle <= core_rise_cycle + 3);
+  endfunction
+
+  always @(negedge core_clk) begin
+    int unsigned edges;
+    int unsigned accesses;
+    int unsigned reads;
+    int unsigned slot;
+    if (slots_found) begin
+      reads = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        edges    = 0;
+        accesses = 0;
+        for (int slice = 0; slice < 4; slice++) begin
+          slot = kv_slot[bank][slice];
+          edges    += fakeram_256x128_counts::edges[slot] - kv_edges_seen[bank][slice];
+          accesses += fakeram_256x128_counts::reads[slot] + fakeram_256x128_counts::writes[slot]
+                      - kv_access_seen[bank][slice];
+          reads    += fakeram_256x128_counts::reads[slot] - kv_reads_seen[bank][slice];
+          kv_edges_seen[bank][slice]  = fakeram_256x128_counts::edges[slot];
+          kv_access_seen[bank][slice] = fakeram_256x128_counts::reads[slot]
+                                        + fakeram_256x128_counts::writes[slot];
+          kv_reads_seen[bank][slice]  = fakeram_256x128_counts::reads[slot];
+        end
+        if (edges != 0 && core_reset_settled(core_cycle)) kv_reset_edge[bank] = 1'b1;
+        if (edges != 0 && accesses == 0 && !core_disturbed(core_cycle))
+          fail($sformatf("K/V bank %0d clock ran in a cycle with no access", bank));
+        if (core_rise_cycle >= 0 && core_cycle == core_rise_cycle + 4) begin
+          if (!kv_reset_edge[bank]) fail($sformatf("K/V bank %0d clock gave no edge in the core reset", bank));
+          kv_reset_edge[bank] = 1'b0;
+        end
+      end
+
+      for (int bank = 0; bank < 2; bank++) begin
+        reads += codes_reads(bank) - codes_reads_seen[bank];
+        codes_reads_seen[bank] = codes_reads(bank);
+      end
+      for (int row = 0; row < ROWS; row++) begin
+        reads += bias_reads(row) - bias_reads_seen[row];
+        bias_reads_seen[row] = bias_reads(row);
+      end
+      if (reads != 0 && core_reset_settled(core_cycle))
+        fail($sformatf("%0d SRAM reads in a cycle of the core reset", reads));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Trace of port events (+trace)
   // ---------------------------------------------------------------------------
 
@@ -631,6 +838,7 @@ module mushroom_attn_tb;
     pause_seen = 1'b0;
     stall_seen = 1'b0;
     blocks_since_reset++;
+    if (!out_sink) check_block_reads(block);
   endfunction
 
   function automatic void take_beat();
@@ -767,6 +975,8 @@ module mushroom_attn_tb;
     flush_request   = 1'b1;
     clear_bookkeeping();
     blocks_since_reset = 0;
+    jobs_numbered   = 0;
+    blocks_numbered = 0;
     model_nodes     = NODES_RESET;
     model_blocks    = '0;
     progress();
@@ -845,8 +1055,11 @@ module mushroom_attn_tb;
         jobs_ignored++;
       end else if (jobs_accepted < MAX_JOBS) begin
         job_first_block[jobs_accepted] = blocks_accepted;
-        for (int block = blocks_accepted; block < blocks_accepted + model_blocks[15:0] + 1; block++)
+        for (int block = blocks_accepted; block < blocks_accepted + model_blocks[15:0] + 1; block++) begin
           if (block < MAX_BLOCKS) block_job[block] = jobs_accepted;
+          expect_block_reads(block, model_nodes[7:0] + 1);
+        end
+        jobs_numbered++;
         blocks_accepted += model_blocks[15:0] + 1;
         job_end_beat[jobs_accepted] = blocks_accepted * BLOCK_BEATS;
         jobs_accepted++;
@@ -911,6 +1124,7 @@ module mushroom_attn_tb;
     expect_from_list = 1'b0;
     hold_block       = -1;
     clear_bookkeeping();
+    mark_reads_base();
   endtask
 
   task automatic finish_play(input string what);
@@ -922,6 +1136,7 @@ module mushroom_attn_tb;
                      what, jobs_accepted, jobs_ignored, expect_jobs));
     if (beat_count != expect_beats)
       fail($sformatf("%s: %0d beats taken, %0d expected", what, beat_count, expect_beats));
+    check_play_reads({what, ": SRAM reads at the end"});
     reg_expect(ADDR_ERRORS, expect_errors, {what, ": ERRORS at the end"});
     reg_expect(ADDR_DONE, blocks_since_reset, {what, ": BLOCKS_DONE at the end"});
     reg_read_word(ADDR_STATUS, status);
@@ -1181,6 +1396,7 @@ module mushroom_attn_tb;
     reg_expect(ADDR_DONE,   32'd4, "BLOCKS_DONE after both jobs");
     reg_expect(ADDR_ERRORS, errors, "ERRORS after both jobs");
     if (beat_count != 4 * BLOCK_BEATS) fail("crafted jobs: wrong number of beats");
+    check_play_reads("crafted jobs: SRAM reads");
 
     // write-one-to-clear, bit by bit
     reg_write_word(ADDR_ERRORS, '0);
@@ -1636,6 +1852,10 @@ module mushroom_attn_tb;
 
   initial begin : main
     configure_run();
+
+    // the models enroll at time 0
+    #0.1;
+    find_slots();
     case (test_name)
       "registers":   run_registers();
       "core_reset":  run_core_reset();

@@ -2,6 +2,22 @@
 // fakeram_256x128.v : SRAM macro model, read before write
 // -----------------------------------------------------------------------------
 
+// Access counts of every instance, read by the testbench
+package fakeram_256x128_counts;
+  string       instance_name [$];
+  int unsigned edges  [$];
+  int unsigned reads  [$];
+  int unsigned writes [$];
+
+  function automatic int enroll(string name);
+    instance_name.push_back(name);
+    edges.push_back(0);
+    reads.push_back(0);
+    writes.push_back(0);
+    return instance_name.size() - 1;
+  endfunction
+endpackage
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -28,6 +44,17 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
     end
+  end
+
+  // Access counts
+  int slot;
+
+  initial slot = fakeram_256x128_counts::enroll($sformatf("%m"));
+
+  always @(posedge clk) begin
+    fakeram_256x128_counts::edges[slot]++;
+    if (ce_in && we_in) fakeram_256x128_counts::writes[slot]++;
+    if (ce_in && !we_in) fakeram_256x128_counts::reads[slot]++;
   end
 
 endmodule
