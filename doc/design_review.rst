@@ -167,7 +167,74 @@ in the following table.
        port's buffer (Interface specification, section 3.3).
      - test=short_blocks, test=backpressure
 
-3 Runs
+3 Closure review
+================
+
+The signed-off layouts were reviewed as the cluster's physical design
+engineers will read the hand-off. The findings are listed in the following
+table. None of them broke a limit, and every change kept both levels'
+sign-off, flat timing and the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The outline fixed at RTL freeze was not held by any check, so a
+       later run could have grown the die unnoticed.
+     - minor
+     - The limits now bound die_area_um2 at each level (top 81,854 um2,
+       tile 6,101.1 um2), and sign-off judges them as goals.
+     - the goals item of each level's sign-off run
+   * - D2
+     - The top's own cells grew from 23,238 after synthesis to 43,134
+       routed, with 8,673 hold buffers, more than the top's registers. The
+       tile took 2,301 hold buffers and reached 62.5% routed.
+     - major
+     - Three causes were found and fixed: scan hops between leaves that the
+       tree clocks apart (chains reordered by clock arrival once the tree
+       stands), hold repair on estimated wires that padded ends already
+       meeting the margin, and setup repair at placement that buffered
+       before rebuilding logic. The port classes that remain follow from
+       the port budgets (Specification, section 10).
+     - run record buffer_classes, make buffer-report
+   * - D3
+     - Mutants that change activity but not results survived (clock gates
+       stuck open, a K/V SRAM enable stuck on, the readout register always
+       enabled), because no test checked activity.
+     - major
+     - The specification states what each clock gate gates and how many
+       reads each SRAM makes per block, and the testbench checks both. Each
+       other survivor has a test or a written argument.
+     - run record mutant_survivors
+   * - D4
+     - The round-trip report gave the longest route per stage only as a
+       delay, with no length, driver or sink.
+     - minor
+     - The report gives each stage's longest hop with its driver and sink
+       pins, its wire delay, its routed length and the pins' distance.
+     - make flat-timing, run record flat_timing
+   * - D5
+     - The layout pictures showed outlines and rows only, so wiring, grid
+       and pins could not be judged from the documents.
+     - minor
+     - make pictures draws both routed levels with their metal layers, and
+       a close-up of the tile's pin edge.
+     - the pictures in doc/images
+   * - D6
+     - A run record quoted a sign-off line that named a folder outside the
+       repository.
+     - minor
+     - The record says instead that the locked limits were not beside that
+       checkout, so the lock item had nothing to compare.
+     - run record make_signoff
+
+4 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs

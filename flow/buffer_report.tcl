@@ -160,6 +160,17 @@ proc start_kind {pin} {
   return "other $cell"
 }
 
+proc end_kind {pin} {
+  if {[get_property $pin is_port]} { return port }
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match fakeram* $cell]} { return SRAM }
+  if {$cell eq "attn_tile"} { return tile }
+  if {[string match *DFF* $cell] || [string match SDF* $cell]} {
+    return "register [get_property $pin name]"
+  }
+  return "other $cell"
+}
+
 set rows {}
 foreach name [dict keys $hold_sinks] {
   set kind [dict get $sink_kind $name]
@@ -169,12 +180,21 @@ foreach name [dict keys $hold_sinks] {
   } else {
     set pin [sta_pin $name]
   }
-  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+  # Behind logic the check lies further on, at the end of the worst path
+  # through the sink.
+  if {$kind eq "logic"} {
+    set paths [find_timing_paths -through $pin -path_delay min -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+  }
   if {![llength $paths]} {
-    lappend rows [list $name $kind untimed [llength $buffers] 0 0 0 0]
+    lappend rows [list $name $kind untimed [llength $buffers] 0 0 "" ""]
     continue
   }
   set path [lindex $paths 0]
+  if {$kind eq "logic"} {
+    set kind "[end_kind [get_property $path endpoint]] via logic"
+  }
   set slack [expr {[get_property $path slack]}]
   set start [get_property $path startpoint]
   set start_class [start_kind $start]
