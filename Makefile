@@ -381,11 +381,11 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 
 own-checks:
 	status=0; \
-	for check in floorplan-targets scan-shift reset-x ir-total; do \
+	for check in floorplan-targets scan-shift reset-x clock-gating ir-total; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	cat $(CHECKS)/floorplan_targets.summary $(CHECKS)/scan_shift.summary $(CHECKS)/reset_x.summary \
-	  $(CHECKS)/ir_total.summary > $(CHECKS)/own_checks.summary || status=1; \
+	  $(CHECKS)/clock_gating.summary $(CHECKS)/ir_total.summary > $(CHECKS)/own_checks.summary || status=1; \
 	$(call verdict,own checks,$(CHECKS)/own_checks.summary)
 
 # Inserted cells of each routed level by class and by what they serve, with
@@ -463,6 +463,31 @@ reset-x: $(CHECKS)/cells.v
 	  grep -h "PASS$$" $(CHECKS)/reset/$$run.log || { echo "FAIL see $(CHECKS)/reset/$$run.log"; status=1; }; \
 	done >> $(CHECKS)/reset_x.summary; \
 	$(call verdict,reset x,$(CHECKS)/reset_x.summary)
+
+# Every clock gate of the RTL against the activity of its unit, in three
+# bench runs. GATING_RTL takes another list of RTL files.
+GATING_TESTS   := workload short_blocks core_reset
+GATING_RTL     ?= $(TOP_RTL)
+GATING_SOURCES := tb/mushroom_attn_tb.sv tb/gating/clock_gate_watch.sv tb/gating/gating_tb.sv
+
+.PHONY: clock-gating
+clock-gating: $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/clock_gating
+	rm -f $(CHECKS)/clock_gating/*.log $(CHECKS)/clock_gating.summary
+	status=0; \
+	for test in $(GATING_TESTS); do \
+	  timeout 300 $(call simulate,$(CHECKS)/clock_gating/$$test.log,gating_tb,$(CHECKS)/cells.v $(GATING_RTL) \
+	    $(MACRO_MODELS) $(GATING_SOURCES) +test=$$test) || status=1; \
+	done; \
+	for test in $(GATING_TESTS); do \
+	  log=$(CHECKS)/clock_gating/$$test.log; \
+	  echo "$$test (RTL)"; \
+	  grep -h "^clock_gating: " $$log | sed 's/^clock_gating: //' || true; \
+	  grep -q "^BENCH PASS$$" $$log || { echo "FAIL bench verdict missing or failed, see $$log"; status=1; }; \
+	  grep -q "^clock_gating: [0-9]* gates, 0 failing, [1-9][0-9]* expected edges PASS$$" $$log \
+	    || { echo "FAIL see $$log"; status=1; }; \
+	done >> $(CHECKS)/clock_gating.summary; \
+	$(call verdict,clock gating,$(CHECKS)/clock_gating.summary)
 
 # -----------------------------------------------------------------------------
 # Probes of the own checks

@@ -14,6 +14,8 @@ K/V bank clocks, and Specification, section 7.5, gives the rule for both:
 what each clock gate gates and at which edges its clock runs, and how many
 reads each SRAM makes for a block of N keys. The other survivors are
 answered below with the reason why no stimulus at the ports can show them.
+The own clock-gating check watches every clock gate of the RTL outside
+sign-off and catches nine of the ten tile survivors (section 6).
 
 1 Checks added
 ==============
@@ -51,17 +53,18 @@ following table.
 The k-th job since the last core reset reads K/V bank k mod 2, and block b
 reads codes bank b mod 2 (Interface Specification, section 4.1).
 
-The clock gates of the tile, the center, the normalizer and the port
-buffers are not watched. Their gated clocks reach no macro pin, and
-sign-off's design check fails a bench that reaches inside the design. A
-copy of the bench with one reference to ``dut.g_tile[0].u_tile.read_clk``
-failed that check as follows::
+Sign-off's bench does not watch the clock gates of the tile, the center,
+the normalizer and the port buffers. Their gated clocks reach no macro
+pin, and sign-off's design check fails a bench that reaches inside the
+design. A copy of the bench with one reference to
+``dut.g_tile[0].u_tile.read_clk`` failed that check as follows::
 
     fail bench/inside: 1 places where the bench reaches inside the design: tb/mushroom_attn_tb.sv:1638 dut.g_tile
 
-The flat netlists of gate simulation have no such names either. Only the
-bank clocks of the top are therefore checked against section 7.5, and the
-rule for the other gates stands in the specification without a test.
+The flat netlists of gate simulation have no such names either. Sign-off's
+bench therefore checks only the bank clocks of the top against
+Specification, section 7.5. The other gates are checked on the RTL by the
+own clock-gating check of section 6, which runs outside sign-off.
 
 2 Result
 ========
@@ -131,12 +134,18 @@ mutant check's own proof did not decide them.
        the pins or in the cfg reset, whose first edge clears ``cfg_req``
        one edge before it clears them. The mutant reloads the held bus
        with the values it already holds.
-   * - tile 2, 90, 95, 105
-     - Reset term removed from the enable of delay stage 5, of both Q sets
-       of row 1 and of the T3 score of row 0
+   * - tile 2, 90, 105
+     - Reset term removed from the enable of delay stage 5 and of both Q
+       sets of row 1
      - No port shows it. The registers behind these gates have no reset and
        are read only after a valid key or a Q write has loaded them, so
        the missing edges in reset change only the gated clock.
+   * - tile 95
+     - T3 score gate of row 0 enabled in every cycle (``rst_n`` stuck at 0
+       in its ``!rst_n`` term)
+     - No port shows it. The aligned products change only with a valid
+       key, so each extra load writes the score that the register already
+       holds.
    * - tile 6, 26
      - Capture gate of row 2 open (test enable stuck at 1), delay stage 8
        enabled in every cycle
@@ -167,7 +176,9 @@ mutant check's own proof did not decide them.
 
 Survivors 2, 6, 15, 26, 90, 95, 100 and 105 change only when a tile's
 gated clocks run, which Specification, section 7.5, now states. They stay
-survivors because the bench cannot watch those clocks (section 1).
+survivors of sign-off's draw, because its bench cannot watch those clocks
+(section 1). The own clock-gating check catches each of them, and 109 as
+well (section 6).
 
 4 Checks seen to fail
 =====================
@@ -223,7 +234,221 @@ reset check on the RTL and on the synthesized netlists, and the scan shift
 of the routed top, ran once with the changed models in the simulator of
 ``tools/``, with their logs in ``build/h_mutants/own``, and passed.
 
-6 Not run
+6 Clock-gating check
+====================
+
+``make clock-gating``, one of the own checks, runs the bench of sign-off
+unchanged under a top of its own (``gating_tb`` in ``tb/gating``) with the
+tests workload, short_blocks and core_reset, and writes
+``build/checks/clock_gating.summary``. A watch on each of the 401 clock
+gates of the RTL (48 in each tile and 17 in the top) compares the rising
+edges of the gated clock at every core edge with the edges that
+Specification, section 7.5, gives for that gate. A module bound into
+``attn_clock_gate`` enrolls every gate of the design, and a gate without a
+watch fails the run. The watches reach inside the design by name, so the
+check runs on the RTL only and stays out of sign-off's bench.
+
+A gated clock must give an edge at every core edge while its level is in
+reset (the tile pin ``core_rst_n`` in a tile, ``core_rst`` in the top), and
+outside reset exactly at the edges where its unit works. Every other
+outcome fails the run: an edge while the unit is idle, a missing edge in
+reset or in work, an edge between core edges, an unknown gated clock and a
+test enable that is not low. A gate that has no work in a run also fails
+it, so that a gate stuck closed cannot pass unexercised. Checking starts
+when the first reset has been held for two edges, and the target fails
+when a run ends without BENCH PASS or without the check's PASS line.
+
+6.1 Rule per gate class
+-----------------------
+
+Each class is modelled from the signals at its unit's boundary, as listed
+in the following table. A signal sampled at core edge n (its value just
+before that edge) gives the edges listed, and a reset clears the model as
+it clears the unit's markers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 30 44
+
+   * - Class
+     - Gates
+     - Reference
+     - Edges outside reset
+   * - Key pipeline
+     - 280
+     - ``kv_valid`` at the tile pins
+     - n+1 to n+3 (T1 to T3), n+k (V delay stage k) and n+11 to n+13
+       (T11 to T13), one edge per valid key and row
+   * - Q sets
+     - 64
+     - ``q_valid``, ``q_row``, ``kv_valid`` and ``kv_first`` at the tile
+       pins
+     - n+1 for row ``q_row``, in the set that is idle. The set in use
+       changes with each first key.
+   * - Shadows
+     - 32
+     - ``bc_copy`` at the tile pins
+     - n+2
+   * - Readout
+     - 8
+     - ``acc_rd_valid`` at the tile pins
+     - n+1
+   * - K/V banks
+     - 2
+     - ``read_valid`` and ``read_bank`` of the sequencer, ``kv_write_valid``
+       and ``kv_write_bank`` of the load feeder
+     - n, for the bank read or written
+   * - Center
+     - 1
+     - ``launch_valid``, ``launch_last`` and ``shadow_busy``
+     - n+4 to n+9 of each key, and every edge while a copy waits (from
+       n+10 of the block's last key to the edge that issues ``bc_copy``)
+   * - Normalizer
+     - 1
+     - ``acc_rd_valid`` towards the tiles
+     - n+2 (capture) to n+11 (last divider stage)
+   * - Load buffer
+     - 3
+     - ``ld_valid`` and ``ld_ready`` at the top pins
+     - n+1, in entry w mod 3, where w counts the beats since reset
+   * - Codes staging
+     - 8
+     - ``codes_take`` of the load feeder
+     - n, in entry w mod 8, where w counts the codes beats since reset
+   * - Output queue
+     - 2
+     - ``result_valid`` of the normalizer
+     - n at every eighth result, in the two entries by turns
+
+6.2 Result on the RTL
+---------------------
+
+The check passed on the working tree over commit 3ec3b7b. Three class
+lines and the verdict of the workload run read as follows::
+
+    class             gates reset_edges reset_due work_edges work_due  extra missing other idle
+    tile key pipeline   280        3080      3080     860160   860160      0       0     0    0
+    tile Q sets          64         704       704        384      384      0       0     0    0
+    tile readout          8          88        88       1536     1536      0       0     0    0
+    401 gates, 0 failing, 881241 expected edges PASS
+
+The 860,160 pipeline edges are one edge per key and row for 3,072 keys and
+280 gates. The three runs are listed in the following table. The whole
+target took 3.1 s on four cores, and at most 14 s on a survivor's copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Core cycles
+     - Core resets
+     - Edges checked
+   * - workload
+     - 5,826
+     - 0
+     - 881,241
+   * - short_blocks
+     - 5,256
+     - 0
+     - 33,037
+   * - core_reset
+     - 58,334
+     - 185
+     - 345,274
+
+The check also passed once, outside make, on all twelve runs of the
+design's bench list, with the logs in ``build/h_gating``.
+
+6.3 Tile survivors
+------------------
+
+Each tile survivor was applied as sign-off drew it to a copy of the RTL in
+``build/h_gating/mutants`` and checked with ``make clock-gating``, with
+``GATING_RTL`` set to that copy and the summaries in
+``build/h_gating/make``. Where the draw names one row of a score or
+accumulator module, the copy passes the row index to that module as a
+parameter. For survivor 6 the copy ties pin SE of the one cell high
+through a parameter of ``attn_clock_gate``, so that the watched
+``test_enable`` stays low as in the draw. The bench passed every run of every survivor. The results are
+listed in the following table, with the counts of the workload run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Survivor
+     - Change
+     - Result
+   * - 2
+     - Reset term removed from the enable of delay stage 5
+     - Caught by the clock-gating check: 88 missing edges in reset
+   * - 6
+     - Pin SE of the cell of the T11 capture gate of row 2 stuck at 1
+     - Caught by the clock-gating check: 21,904 edges while idle
+   * - 15
+     - ``read_valid`` stuck at 1, so the readout register loads in every
+       cycle
+     - Caught by the clock-gating check: 44,944 edges while idle
+   * - 26
+     - Enable of delay stage 8 stuck at 1
+     - Caught by the clock-gating check: 21,904 edges while idle
+   * - 90
+     - Reset term removed from the enable of Q set 1 of row 1
+     - Caught by the clock-gating check: 88 missing edges in reset
+   * - 95
+     - T3 score gate of row 0 enabled in every cycle
+     - Caught by the clock-gating check: 21,904 edges while idle
+   * - 100
+     - ``!rst_n`` inverted in the enable of the T12 term gate of row 1
+     - Caught by the clock-gating check: 88 missing edges in reset and
+       21,904 edges while idle
+   * - 102
+     - First markers of the delay line not reset
+     - Not caught, and all three runs passed. The first markers feed no
+       gate enable, only the restart of the T13 accumulators, so no gated
+       clock changes. The answer of section 3 stands.
+   * - 105
+     - Reset term removed from the enable of Q set 0 of row 1
+     - Caught by the clock-gating check: 88 missing edges in reset
+   * - 109
+     - Row 3 of the idle Q set written by every Q beat
+     - Caught by the clock-gating check: 288 edges while idle at the set
+       gates of row 3
+
+The first failure line of survivor 6 reads as follows::
+
+    FAIL g_tile[0].u_tile.g_row[2].u_accum.u_capture_gate: edge while the unit is idle at core edge 16
+
+6.4 Probes
+----------
+
+The check was also run on damaged copies that no survivor covers. Each
+failed as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Damage
+     - First failure
+   * - T13 gate of row 3 never enabled outside reset
+     - ``g_tile[0].u_tile.g_row[3].u_accum.u_acc_gate: no edge while the
+       unit works``, and the bench failed too
+   * - Normalizer gate enabled in every cycle
+     - ``u_norm.u_gate: edge while the unit is idle``, with the bench
+       passing
+   * - Load buffer entry 1 written by every beat
+     - ``u_load.g_buffer[1].u_gate: edge while the unit is idle``, and the
+       bench failed too
+   * - One more clock gate in each tile (``u_spare_gate``)
+     - ``gating_tb.bench.dut.g_tile[0].u_tile.u_spare_gate.u_census: clock
+       gate without a watch``
+   * - RTL list holding only ``attn_clock_gate.sv``
+     - ``FAIL bench verdict missing or failed`` in each run, after the
+       compile error
+
+7 Not run
 =========
 
 The whole sign-off was not run on these changes. Gate simulation of both
@@ -231,3 +456,16 @@ levels and the macro check of the top, which reads the SRAM models, ran
 once at the end (section 5). The power check, which simulates the
 workload with the same models, was not run. No bench run was added, because
 each level already has the twelve runs that sign-off allows.
+
+The clock-gating check has the following limits:
+
+- It runs on the RTL only, because the flat netlists have no gate names.
+- The references of the K/V banks and of the codes staging are the same
+  signals that build the gate enables, and the center reads
+  ``shadow_busy``. A fault in these signals themselves is not seen by this
+  check. The bench's read counts cover the K/V banks.
+- Shift mode is not run, and the check holds every test enable low.
+- ``make clock-gating`` runs three of the twelve bench runs. The
+  simulator runs at its default number of threads, as in the reset and
+  scan checks.
+- Survivor 102 is not caught (section 6.3).
