@@ -11,6 +11,9 @@ SHELL := /bin/bash
 TILE ?= build/attn_tile
 TOP  ?= build/mushroom_attn
 
+# Reports of the sign-off command, one folder per level
+SIGNOFF_OUT ?= build/signoff
+
 TILE_DESIGN ?= designs/attn_tile.json
 TOP_DESIGN  ?= design.json
 
@@ -195,7 +198,7 @@ HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
 $(TOP)/handoff.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TILE_VIEWS) $(FLOW_HOOK_FILES) \
-    flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TOP_SDC) FORCE
+    $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TOP_SDC) FORCE
 	$(stamp)
 $(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
 	rm -rf $(HANDOFF)
@@ -204,9 +207,31 @@ $(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
 	  CORNER=$(corner) HANDOFF=$(HANDOFF) $(call layout,$(TOP)/handoff_$(corner).log,flow/top/views.tcl);)
 	cp $(TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
 	cp $(TOP)/final.v $(HANDOFF)/mushroom_attn.v
+	cp $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef $(HANDOFF)/mushroom_attn.spef
+	mkdir -p $(HANDOFF)/attn_tile
+	cp $(TILE_VIEWS) $(HANDOFF)/attn_tile/
+
+# Size and SHA-256 of every view, and the commit they were built from. A
+# tree with changes to tracked files is marked dirty.
+$(HANDOFF)/MANIFEST: $(HANDOFF)/mushroom_attn.lef
+	commit=$$(git rev-parse HEAD); \
+	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit=$$commit-dirty; \
+	{ echo "commit $$commit"; \
+	  cd $(HANDOFF) && for file in $$(find . -type f ! -name 'MANIFEST*' | sed 's|^\./||' | sort); do \
+	    echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1)"; \
+	  done; } > $@.new
+	mv $@.new $@
 
 .PHONY: handoff
-handoff: $(HANDOFF)/mushroom_attn.lef
+handoff: $(HANDOFF)/MANIFEST
+
+# Tables of the integration notes, from the hand-off views as they stand.
+# The views are read only, so this never starts the handoff build.
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/pin_table.py $(HANDOFF)/mushroom_attn.lef --output doc/pins.rst
+	python3 scripts/liberty_summary.py $(HANDOFF)/mushroom_attn_SS.lib $(HANDOFF)/mushroom_attn_FF.lib \
+	  --update doc/integration.rst
 
 # Layout pictures of the routed levels for the documents
 .PHONY: pictures
@@ -322,7 +347,6 @@ versions:
 # databases instead, with netlists written from them and parasitics
 # estimated from the placement.
 CHECKS       := build/checks
-SIGNOFF_OUT  ?= build/signoff
 CHECK_SOURCE ?= routed
 PLACED       := $(CHECKS)/placed
 KIT_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -555,6 +579,82 @@ probes: floorplan-targets
 	$(call verdict,probes,$(PROBES)/probes.summary)
 
 # -----------------------------------------------------------------------------
+# Hand-off readback
+# -----------------------------------------------------------------------------
+
+# The hand-off views read back in fresh runs of the tools, as the integrator
+# reads them: the manifest, the LEF pins against the GDS labels and the pin
+# sides, the Liberty arcs against flat timing of the routed netlists, and
+# the netlist with its parasitics and constraints against sign-off's slack. A
+# LEF with one pin renamed and a Liberty with one arc removed must then fail.
+# The views are read as they stand, and never rebuilt here.
+READBACK := $(CHECKS)/handoff
+handoff-readback: PROBES = $(READBACK)/probes
+
+# The hand-off netlist is timed in OpenSTA, as by the sign-off command. The
+# layout tool's timer gave the OA332x1 cells of one crossing path 9 to 11%
+# more delay, which took 10.7 ps off its slack.
+
+# The arcs are compared at the output load and the variation of the
+# constraints. An arc may err on the unsafe side by the clock uncertainty,
+# for setup then for hold. The slack may differ from sign-off's by what the
+# timer accounts for, which was 0.8 ps on sign-off's own parasitics and
+# cell Liberty.
+READBACK_LOAD         := 10
+READBACK_DERATE       := 0.95 1.05
+READBACK_ARC_MARGIN   := 35 8
+READBACK_SLACK_MARGIN := 2
+
+# The kit's clock gates carry hold arcs under `when` conditions, which
+# sign-off drops. Read as shipped, with scan_en at 1, shift-mode hold comes
+# out up to 4.9 ps better than sign-off's, so that much is allowed there,
+# on the optimistic side only. The integration notes tell the integrator.
+READBACK_SHIFT_HOLD_CREDIT := 5
+
+readback_pins = $(GDS_PYTHON) scripts/handoff_readback.py pins $(1) $(HANDOFF)/mushroom_attn.gds \
+  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --settings flow/top/settings.tcl --report $(2)
+readback_arcs = python3 scripts/handoff_readback.py arcs $(1) $(READBACK)/flat_ports_$(2).tsv \
+  --load $(READBACK_LOAD) --derate $(READBACK_DERATE) --tolerance $(READBACK_ARC_MARGIN) --table $(3).tsv --report $(3).rpt
+
+.PHONY: handoff-readback
+handoff-readback:
+	rm -rf $(READBACK)
+	mkdir -p $(PROBES)
+	status=0; \
+	python3 scripts/handoff_readback.py manifest $(HANDOFF) --report $(READBACK)/manifest.rpt > /dev/null 2>&1 || status=1; \
+	$(call readback_pins,$(HANDOFF)/mushroom_attn.lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
+	for corner in SS FF; do \
+	  CORNER=$$corner OUT=$(READBACK)/flat_ports_$$corner.tsv \
+	  TOP_NETLIST=$(SIGNOFF_OUT)/mushroom_attn/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v \
+	  TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$$corner.spef TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$$corner.spef \
+	    $(call layout,$(READBACK)/flat_ports_$$corner.log,flow/handoff_ports.tcl) || status=1; \
+	  $(call readback_arcs,$(HANDOFF)/mushroom_attn_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
+	    > $(READBACK)/arcs_$$corner.log 2>&1 || status=1; \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile OUT=$(READBACK)/retime_$${mode}_$$corner.rpt \
+	      sta -threads $(THREADS) -no_splash -exit flow/handoff_retime.tcl > $(READBACK)/retime_$${mode}_$$corner.log 2>&1 \
+	      || status=1; \
+	  done; \
+	done; \
+	python3 scripts/handoff_readback.py slack $(SIGNOFF_OUT)/mushroom_attn/report.json \
+	  $(foreach run,func_SS shift_SS func_FF shift_FF,$(READBACK)/retime_$(run).rpt) \
+	  --tolerance $(READBACK_SLACK_MARGIN) --shift-hold-credit $(READBACK_SHIFT_HOLD_CREDIT) --report $(READBACK)/slack.rpt > /dev/null 2>&1 || status=1; \
+	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/mushroom_attn.lef > $(PROBES)/renamed_pin.lef; \
+	python3 scripts/handoff_readback.py drop-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/dropped_arc.lib \
+	  --pin ctl_start --type hold_rising || status=1; \
+	{ \
+	$(call probe,renamed_pin,$(call readback_pins,$(PROBES)/renamed_pin.lef,$(PROBES)/renamed_pin.rpt)); \
+	$(call probe,dropped_arc,$(call readback_arcs,$(PROBES)/dropped_arc.lib,SS,$(PROBES)/dropped_arc)); \
+	} > $(READBACK)/probes.rpt; \
+	sha256sum $(foreach corner,SS FF,$(TILE)/views/attn_tile_$(corner).lib) > $(READBACK)/tile_views.rpt || status=1; \
+	for report in manifest tile_views pins arcs_SS arcs_FF slack probes; do \
+	  echo "-- $$report"; \
+	  if [ -s $(READBACK)/$$report.rpt ]; then cat $(READBACK)/$$report.rpt; \
+	  else echo "FAIL no report, see $(READBACK)"; status=1; fi; \
+	done > $(READBACK)/handoff_readback.summary; \
+	$(call verdict,handoff readback,$(READBACK)/handoff_readback.summary)
+
+# -----------------------------------------------------------------------------
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
@@ -563,12 +663,14 @@ probes: floorplan-targets
 # counts, so an open level fails this target too.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile top-gds handoff
+	$(MAKE) --no-print-directory tile top-gds
 	status=0; \
 	for level in attn_tile mushroom_attn; do \
 	  signoff run -j $(THREADS) signoff/$$level.toml | tee build/signoff_$$level.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \

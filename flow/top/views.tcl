@@ -31,13 +31,12 @@ write_timing_model -library_name ${design}_$corner -cell_name $design \
 if {$corner ne "SS"} { exit }
 
 # -----------------------------------------------------------------------------
-# Abstract, parasitics and constraints
+# Abstract and constraints
 # -----------------------------------------------------------------------------
 
+# The parasitics of the hand-off are sign-off's own, which the Makefile
+# copies. Those of this extraction read setup 13 ps worse at the top.
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
-
-extract_parasitics {*}$extract_options
-write_spef $handoff/$design.spef
 
 # The constraints are written out flat, with the port drivers, so that they
 # stand without the project's scripts.
