@@ -57,3 +57,8 @@ set_dont_use [get_lib_cells {
   DHL*  DLL*
   *x1p*_ASAP7*  *xp*_ASAP7*
 }]
+
+# Hold repair before routing may use the LVT HB delay cells, freed for that
+# call alone. A routed run with them placed before global routing routed
+# clean, and one cell stood for up to five buffers at the port paths.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

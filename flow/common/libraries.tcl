@@ -44,7 +44,8 @@ foreach macro $macros {
 
 # Flops stay scan flops once swapped, repairs use LVT and SLVT only, and the
 # small xp cells stay barred for pin access. That also bars the HB delay
-# cells, which placement would otherwise take for plain buffers.
+# cells, which placement would otherwise take for plain buffers. Only hold
+# repair before routing frees them (corners.tcl).
 set_dont_use [get_lib_cells {
   *_ASAP7_75t_R
   DFFHQx4_*  DFFLQx4_*  DFFLQN*  DFFASRHQN*

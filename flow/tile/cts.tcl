@@ -66,7 +66,9 @@ repair_design
 repair_timing -setup
 set hold_options {}
 source $hooks/hold_options.tcl
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # -----------------------------------------------------------------------------
 # Legalization

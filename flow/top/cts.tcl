@@ -253,7 +253,9 @@ if {[sta::worst_slack -max] < 0} {
 }
 set hold_options {}
 source $hooks/hold_options.tcl
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # -----------------------------------------------------------------------------
 # Legalization

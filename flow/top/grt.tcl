@@ -49,7 +49,9 @@ repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_buffer_removal
 set hold_options {}
 source $hooks/hold_options.tcl
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+set_dont_use [get_lib_cells $hold_delay_cells]
 detailed_placement
 global_route -end_incremental
 
