@@ -36,8 +36,9 @@ equivalence = tclsh tools/equivalence.tcl threads=$(THREADS) budget=$(EQUIV_BUDG
 
 # $(call simulate,LOG,TOP,WORDS): compile and run the bench TOP in four
 # states; words are source files and plusargs. Specify blocks are off, so
-# the kit's cell models run with zero delay.
-simulate = poppy sim -nospecify --top $(2) $(3) > $(1) 2>&1
+# the kit's cell models run with zero delay. The thread count is pinned, so
+# that runs repeat and share the machine as the layout runs do.
+simulate = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(2) $(3) > $(1) 2>&1
 
 # $(call sim_parameter,NAME,VALUE): a parameter of the bench
 sim_parameter = -G $(1)=$(2)
