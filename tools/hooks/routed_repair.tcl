@@ -12,11 +12,8 @@ if {[info exists routed_violations] && $routed_violations} {
 set design_options {}
 if {[info exists slew_margin]} { lappend design_options -slew_margin $slew_margin }
 
-# Its hold repair pads only ends that miss the margin: padding the others
-# took 500 buffers in the tile that the margin already covered.
 repair_routed_timing \
   -hold_margin  $hold_margin \
-  -hold_args    {-hold_missed_only} \
   -design_args  $design_options \
   -extract_args $options \
   -route_args   $route_options
