@@ -605,16 +605,18 @@ READBACK_DERATE       := 0.95 1.05
 READBACK_ARC_MARGIN   := 35 8
 READBACK_SLACK_MARGIN := 2
 
-# The kit's clock gates carry hold arcs under `when` conditions, which
-# sign-off drops. Read as shipped, with scan_en at 1, shift-mode hold comes
-# out up to 4.9 ps better than sign-off's, so that much is allowed there,
-# on the optimistic side only. The integration notes tell the integrator.
-READBACK_SHIFT_HOLD_CREDIT := 5
+# Every scan chain through a tile starts and ends at a tile register. The
+# top's view sees those through the tile's Liberty view and flat timing
+# through its netlist, and the early side of the scan ports then reads up
+# to 15.8 ps better in the view. Scan ports are allowed 20 ps there, and the
+# integration notes give the figure for the shift budgets.
+READBACK_SCAN_HOLD_MARGIN := 20
 
 readback_pins = $(GDS_PYTHON) scripts/handoff_readback.py pins $(1) $(HANDOFF)/mushroom_attn.gds \
   --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --settings flow/top/settings.tcl --report $(2)
 readback_arcs = python3 scripts/handoff_readback.py arcs $(1) $(READBACK)/flat_ports_$(2).tsv \
-  --load $(READBACK_LOAD) --derate $(READBACK_DERATE) --tolerance $(READBACK_ARC_MARGIN) --table $(3).tsv --report $(3).rpt
+  --load $(READBACK_LOAD) --derate $(READBACK_DERATE) --tolerance $(READBACK_ARC_MARGIN) \
+  --scan-hold-tolerance $(READBACK_SCAN_HOLD_MARGIN) --table $(3).tsv --report $(3).rpt
 
 .PHONY: handoff-readback
 handoff-readback:
@@ -638,7 +640,7 @@ handoff-readback:
 	done; \
 	python3 scripts/handoff_readback.py slack $(SIGNOFF_OUT)/mushroom_attn/report.json \
 	  $(foreach run,func_SS shift_SS func_FF shift_FF,$(READBACK)/retime_$(run).rpt) \
-	  --tolerance $(READBACK_SLACK_MARGIN) --shift-hold-credit $(READBACK_SHIFT_HOLD_CREDIT) --report $(READBACK)/slack.rpt > /dev/null 2>&1 || status=1; \
+	  --tolerance $(READBACK_SLACK_MARGIN) --report $(READBACK)/slack.rpt > /dev/null 2>&1 || status=1; \
 	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/mushroom_attn.lef > $(PROBES)/renamed_pin.lef; \
 	python3 scripts/handoff_readback.py drop-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/dropped_arc.lib \
 	  --pin ctl_start --type hold_rising || status=1; \

@@ -46,7 +46,11 @@ def check_manifest(args):
             continue
         listed[words[0]] = (int(words[1]), words[2])
     report = [f"manifest {path}", f"commit   {commit[1] if len(commit) == 2 else '?'}", ""]
-    for name in sorted(set(os.listdir(args.folder)) - {"MANIFEST"} - set(listed)):
+    present = set()
+    for root, _, files in os.walk(args.folder):
+        for file in files:
+            present.add(os.path.relpath(os.path.join(root, file), args.folder))
+    for name in sorted(present - {"MANIFEST"} - set(listed)):
         fail(f"{name} is not in the manifest")
     for name, (size, digest) in sorted(listed.items()):
         file = os.path.join(args.folder, name)
@@ -435,7 +439,10 @@ def check_arcs(args):
                 continue
             difference = model_value - flat_value
             optimism = -difference if slot == "late" or direction == "input" else difference
-            if optimism > args.tolerance[slot == "early"]:
+            allowed = args.tolerance[slot == "early"]
+            if slot == "early" and interface_of(port) == "scan":
+                allowed = args.scan_hold_tolerance
+            if optimism > allowed:
                 fail(f"{port}: {label} {model_value:.1f} ps in the Liberty, {flat_value:.1f} ps flat")
             rows.append((port, label, model_value, flat_value, difference))
             key = (interface_of(port), label)
@@ -460,7 +467,8 @@ def check_arcs(args):
                 port, model_value, flat_value, difference = worst[(interface, label)]
                 lines.append(f"{interface:10} {label:22} {model_value:10.1f} {flat_value:9.1f} {difference:8.1f}  {port}")
     lines.append(f"\n{len(rows)} arcs compared, unsafe side allowed {args.tolerance[0]:.0f} ps "
-                 f"({args.tolerance[1]:.0f} ps for hold)\n")
+                 f"({args.tolerance[1]:.0f} ps for hold, {args.scan_hold_tolerance:.0f} ps for the early "
+                 f"side of scan ports)\n")
     finish(args.report, lines)
 
 
@@ -490,10 +498,7 @@ def check_slack(args):
             lines.append(f"{mode:6} {check:6} {corner:6} {readback:11.1f} {signoff:10.1f} {readback - signoff:8.1f}")
             if readback < 0:
                 fail(f"{mode} {check} at {corner}: slack {readback:.1f} ps on the hand-off views")
-            allowed = (-args.tolerance, args.tolerance)
-            if (mode, check) == ("shift", "hold"):
-                allowed = (-args.tolerance, args.tolerance + args.shift_hold_credit)
-            if not allowed[0] <= readback - signoff <= allowed[1]:
+            if abs(readback - signoff) > args.tolerance:
                 fail(f"{mode} {check} at {corner}: {readback:.1f} ps on the hand-off views, "
                      f"{signoff:.1f} ps at sign-off")
     lines.append("")
@@ -540,6 +545,7 @@ arcs.add_argument("flat")
 arcs.add_argument("--load", type=float, required=True)
 arcs.add_argument("--derate", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"))
 arcs.add_argument("--tolerance", type=float, nargs=2, required=True, metavar=("SETUP", "HOLD"))
+arcs.add_argument("--scan-hold-tolerance", type=float, required=True)
 arcs.add_argument("--table", required=True)
 arcs.add_argument("--report", required=True)
 arcs.set_defaults(run=check_arcs)
@@ -548,7 +554,6 @@ slack = commands.add_parser("slack")
 slack.add_argument("signoff")
 slack.add_argument("results", nargs="+")
 slack.add_argument("--tolerance", type=float, required=True)
-slack.add_argument("--shift-hold-credit", type=float, required=True)
 slack.add_argument("--report", required=True)
 slack.set_defaults(run=check_slack)
 
