@@ -210,3 +210,103 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,681
+   * - `flat_timing <flat_timing.rst>`__
+     - 4cf4a0f
+     - both, flat
+     - routed, flat timing with route lengths
+     - +31.1 (SS)
+     - 0
+     - +6.1 (FF)
+     - -
+     - -
+     - -
+   * - `buffer_classes <buffer_classes.rst>`__
+     - b34583b
+     - tile
+     - routed, sign-off groups but function
+     - 0 (worst +60.2)
+     - 0
+     - +13.9 (FF)
+     - 0
+     - 0
+     - 3,481
+   * - `buffer_classes <buffer_classes.rst>`__
+     - b34583b
+     - top
+     - routed, sign-off groups but function
+     - 0 (worst +60.4)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 5,720
+   * - `buffer_classes <buffer_classes.rst>`__
+     - b34583b
+     - both, flat
+     - routed, flat timing
+     - +5.6 (SS)
+     - 0
+     - +6.0 (FF)
+     - -
+     - -
+     - -
+   * - `mutant_survivors <mutant_survivors.rst>`__
+     - 2fb11d6
+     - both
+     - design, bench, coverage, mutants, gatesim
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `handoff_readback <handoff_readback.rst>`__
+     - b34583b
+     - top
+     - hand-off views read back, FAIL (slack)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `buffer_classes <buffer_classes.rst>`__
+     - eccf82c
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - 0 (worst +60.3)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 3,447
+   * - `buffer_classes <buffer_classes.rst>`__
+     - eccf82c
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,512
+   * - `buffer_classes <buffer_classes.rst>`__
+     - eccf82c
+     - both, flat
+     - routed, flat timing, own checks, probes
+     - +5.2 (SS)
+     - 0
+     - +5.7 (FF)
+     - -
+     - -
+     - -
+   * - `handoff_readback <handoff_readback.rst>`__
+     - c13cc75
+     - top
+     - hand-off views read back, PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
