@@ -608,7 +608,7 @@ READBACK_SLACK_MARGIN := 2
 # Every scan chain through a tile starts and ends at a tile register. The
 # top's view sees those through the tile's Liberty view and flat timing
 # through its netlist, and the early side of the scan ports then reads up
-# to 15.8 ps better in the view. Scan ports are allowed 20 ps there, and the
+# to 15.7 ps better in the view. Scan ports are allowed 20 ps there, and the
 # integration notes give the figure for the shift budgets.
 READBACK_SCAN_HOLD_MARGIN := 20
 
