@@ -310,3 +310,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `release_1_0 <release_1_0.rst>`__
+     - e717fa6
+     - both
+     - clean checkout to GDS, whole sign-off, read-back, flat, own checks, probes, release bars
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,512
