@@ -5,7 +5,7 @@
 # Environment: CORNER (SS, TT or FF) and HANDOFF (the output folder). Each
 # corner is written in a session of its own, since a model written with
 # several corners loaded takes the slow clock-to-output at every corner.
-# The SS session also writes the abstract, parasitics and constraints.
+# The SS session also writes the abstract and the constraints.
 
 set corner $::env(CORNER)
 source flow/top/settings.tcl
