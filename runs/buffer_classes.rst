@@ -231,8 +231,9 @@ the following table.
 
 The top's five chains measured 45.97 mm as stitched and 20.49 mm after
 reordering. The tile's four chains grew from 6.81 mm to 7.25 mm, since
-its leaves interleave more. Sign-off's slack, power and drop, and the
-routed utilization, are given in the following table.
+its leaves interleave more. Sign-off's slack in func mode at both
+corners, power and drop, and the routed utilization are given in the
+following table. The last column is the design now (section 4).
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +246,10 @@ routed utilization, are given in the following table.
      - +52.6 ps, +12.9 ps
      - +60.2 ps, +13.9 ps
      - +60.3 ps, +13.5 ps
+   * - tile setup (FF), hold (SS)
+     - +405.5 ps, +28.1 ps
+     - +407.1 ps, +33.4 ps
+     - +407.3 ps, +31.3 ps
    * - tile power
      - 4.96 mW
      - 4.97 mW
@@ -257,6 +262,10 @@ routed utilization, are given in the following table.
      - +116.7 ps, +6.1 ps
      - +60.4 ps, +6.0 ps
      - +57.3 ps, +6.5 ps
+   * - top setup (FF), hold (SS)
+     - +328.8 ps, +14.0 ps
+     - +344.2 ps, +20.9 ps
+     - +322.7 ps, +18.9 ps
    * - top drop, VDD and VSS
      - 1.56%, 1.69%
      - 1.90%, 1.70%
