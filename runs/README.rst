@@ -271,6 +271,66 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
    * - `buffer_classes <buffer_classes.rst>`__
+     - b34583b to d726519
+     - both
+     - trials at the tree and global route (scan order, hold padding, setup order, HB cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `buffer_classes <buffer_classes.rst>`__
+     - d726519
+     - tile
+     - routed, sign-off groups but function
+     - 0 (worst +60.3)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 3,447
+   * - `buffer_classes <buffer_classes.rst>`__
+     - d726519
+     - top
+     - routed, sign-off groups but function, stopped in DRC
+     - met (figures not kept)
+     - 0
+     - met
+     - 0
+     - -
+     - -
+   * - `buffer_classes <buffer_classes.rst>`__
+     - 3c3dc15
+     - tile
+     - whole sign-off, SIGNOFF PASS (504 hold cells)
+     - 0 (worst +60.3)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 3,427
+   * - `buffer_classes <buffer_classes.rst>`__
+     - 3c3dc15
+     - top
+     - routed repair stopped, not converging (3 to 11 markers after 33 routes), taken back
+     - 0 (worst +43.8, flow)
+     - 0
+     - -
+     - -
+     - 3 to 11
+     - -
+   * - `mutant_survivors <mutant_survivors.rst>`__
+     - a36a461
+     - both
+     - clock-gating own check on RTL and on mutated copies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `buffer_classes <buffer_classes.rst>`__
      - eccf82c
      - tile
      - whole sign-off, SIGNOFF PASS

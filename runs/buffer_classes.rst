@@ -118,8 +118,9 @@ The fixes that were kept are listed in the following table.
    * - 3
      - 3c3dc15, taken back in eccf82c
      - The routed repair also repaired hold only to the margin. The tile's
-       hold cells fell from 776 to 504, but the top built on the tile's new
-       views ran its routed repair through 33 routes and more, with 3 to 11
+       hold cells fell from 776 to 504, and the tile passed the whole
+       sign-off (setup +60.3 ps, hold +12.4 ps), but the top built on its
+       new views ran its routed repair through 33 routes and more, with 3 to 11
        router markers left at the output mouth.
 
 Attempts 1 and 2 were judged at the tree and global-route stages on

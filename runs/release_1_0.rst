@@ -38,6 +38,43 @@ Both lock checks compared the project's copies with the locked limits and
 passed, and both levels' goals passed (outline, and the throughput of 256
 cycles per block at the top).
 
+The check lines of the top's release run follow, as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 22 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 46 s
+    PASS  crossings    7 of 7 items passed, 61 s
+    PASS  parasitics   3 of 3 items passed, 74 s
+    PASS  electrical   13 of 13 items passed, 74 s
+    PASS  slack        36 of 36 items passed, 75 s
+    PASS  corners      11 of 11 items passed, 75 s
+    PASS  coverage     3 of 3 items passed, 85 s
+    PASS  macros       15 of 15 items passed, 128 s
+    PASS  routing      6 of 6 items passed, 147 s
+    PASS  bench        16 of 16 items passed, 147 s
+    PASS  gatesim      24 of 24 items passed, 192 s
+    PASS  lvs          7 of 7 items passed, 200 s
+    PASS  rtl          7 of 7 items passed, 214 s
+    PASS  clocks       16 of 16 items passed, 217 s
+    PASS  constrained  19 of 19 items passed, 217 s
+    PASS  exceptions   3 of 3 items passed, 217 s
+    PASS  sdc          23 of 23 items passed, 217 s
+    PASS  power        4 of 4 items passed, 273 s
+    PASS  ir           2 of 2 items passed, 346 s
+    PASS  drc          3 of 3 items passed, 496 s
+    PASS  mutants      2 of 2 items passed, 540 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+
 2 Figures
 =========
 
