@@ -18,7 +18,12 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) $(2) > $(1) 2>&1
 # $(call layout,LOG,SCRIPT): one Tcl stage in OpenROAD's command language.
 # The stages source laypnr's own commands and options from the hooks.
 export FLOW_HOOKS := tools/hooks
-FLOW_HOOK_FILES := $(wildcard $(FLOW_HOOKS)/*.tcl)
+FLOW_HOOK_FILES := $(addprefix $(FLOW_HOOKS)/,extract.tcl hold_options.tcl repair_options.tcl \
+  route_options.tcl routed_repair.tcl setup_first_pass.tcl tree_options.tcl)
+
+# Timer settings of the sessions that only time a layout: flat timing, port
+# times and the hand-off views. The layout stages never read them.
+TIMER_HOOK_FILES := $(FLOW_HOOKS)/timer_options.tcl
 layout = laypnr -threads $(THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1
 
 # -----------------------------------------------------------------------------
