@@ -197,19 +197,27 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
 
-$(TOP)/handoff.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TILE_VIEWS) $(FLOW_HOOK_FILES) \
-    $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TOP_SDC) FORCE
+# Every timing model of the hand-off is written on sign-off's parasitics of
+# its corner, the tile's first, so that the top's model sees its scan chain
+# ends through them. The flow's tile views stay as the top was built with.
+$(TOP)/handoff.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TILE)/final.odb $(FLOW_HOOK_FILES) \
+    $(TIMER_HOOK_FILES) $(foreach level,attn_tile mushroom_attn,$(foreach corner,$(HANDOFF_CORNERS),\
+    $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)) flow/tile/handoff_views.tcl flow/tile/settings.tcl \
+    flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TILE_SDC) $(TOP_SDC) FORCE
 	$(stamp)
 $(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/attn_tile
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) HANDOFF=$(HANDOFF) $(call layout,$(TOP)/handoff_$(corner).log,flow/top/views.tcl);)
+	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef \
+	  $(call layout,$(TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile \
+	  SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(corner).spef \
+	  $(call layout,$(TOP)/handoff_$(corner).log,flow/top/views.tcl);)
 	cp $(TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
 	cp $(TOP)/final.v $(HANDOFF)/mushroom_attn.v
 	cp $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef $(HANDOFF)/mushroom_attn.spef
-	mkdir -p $(HANDOFF)/attn_tile
-	cp $(TILE_VIEWS) $(HANDOFF)/attn_tile/
 
 # Size and SHA-256 of every view, and the commit they were built from. A
 # tree with changes to tracked files is marked dirty.
@@ -403,6 +411,35 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	done; \
 	$(call verdict,flat timing,$(CHECKS)/flat_timing.summary)
 
+# The tile's worst setup paths at SS and hold paths at FF of sign-off's run,
+# timed again in the tile alone and in every tile instance of the flat
+# design, with the flat run's settings. Slacks, launch stages and clock terms
+# must agree with sign-off's within PATH_MARGIN ps.
+PATH_MARGIN   := 2
+PATHS_OUT     := $(CHECKS)/paths
+path_run      = CORNER=$(1) CHECK=$(2) LEVEL=$(3) PATHS=$(PATHS_OUT)/paths.txt OUT=$(4)/$(3)_$(1).rpt \
+  TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v TILE_SPEF=$(5) \
+  TOP_NETLIST=$(SIGNOFF_OUT)/mushroom_attn/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(1).spef \
+  $(call layout,$(4)/$(3)_$(1).log,flow/path_compare.tcl)
+path_verdict  = python3 scripts/path_compare.py compare --check $(2) --corner $(1) --margin $(PATH_MARGIN) \
+  --signoff $(SIGNOFF_OUT)/attn_tile/timing/func/$(1)/$(3).rpt --alone $(4)/tile_$(1).rpt --flat $(4)/flat_$(1).rpt \
+  --report $(4)/$(2)_$(1).rpt
+
+.PHONY: path-compare
+path-compare:
+	rm -rf $(PATHS_OUT)
+	mkdir -p $(PATHS_OUT)
+	status=0; \
+	python3 scripts/path_compare.py paths --setup $(SIGNOFF_OUT)/attn_tile/timing/func/SS/setup.rpt \
+	  --hold $(SIGNOFF_OUT)/attn_tile/timing/func/FF/hold.rpt --out $(PATHS_OUT)/paths.txt || status=1; \
+	for level in tile flat; do \
+	  $(call path_run,SS,setup,$${level},$(PATHS_OUT),$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef) || status=1; \
+	  $(call path_run,FF,hold,$${level},$(PATHS_OUT),$(SIGNOFF_OUT)/attn_tile/parasitics/FF.spef) || status=1; \
+	done; \
+	{ $(call path_verdict,SS,setup,setup,$(PATHS_OUT)) || status=1; \
+	  $(call path_verdict,FF,hold,hold,$(PATHS_OUT)) || status=1; } > $(PATHS_OUT)/path_compare.summary 2>&1; \
+	$(call verdict,path compare,$(PATHS_OUT)/path_compare.summary)
+
 own-checks:
 	status=0; \
 	for check in floorplan-targets scan-shift reset-x clock-gating ir-total; do \
@@ -551,6 +588,9 @@ probes: floorplan-targets
 	  $(PROBES)/slow_leaf.spef --net 'clknet_leaf_\S+' --factor 1000 > $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py drop-net $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef \
 	  $(PROBES)/bare_net.spef --net '_\d+_' >> $(PROBES)/break_spef.log || status=1; \
+	test -s $(PATHS_OUT)/flat_SS.rpt || { echo "probes: no path comparison, run make path-compare first"; status=1; }; \
+	python3 scripts/break_input.py scale-net $(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
+	  $(PROBES)/slow_adder_net.spef --net '_05894_' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
 	python3 scripts/break_input.py raise-drop $(SIGNOFF_OUT)/mushroom_attn/report.json \
 	  $(PROBES)/high_drop.json --factor 1.8 > /dev/null || status=1; \
@@ -563,6 +603,10 @@ probes: floorplan-targets
 	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
 	$(call probe,flat_route_tile_as_top,$(call flat_probe,flat_route_tile_as_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TILE)/final.odb)); \
 	$(call probe,flat_route_unrouted_top,$(call flat_probe,flat_route_unrouted_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TOP)/grt.odb)); \
+	$(call probe,path_compare_slow_adder_net,mkdir -p $(PROBES)/paths && \
+	  cp $(PATHS_OUT)/paths.txt $(PATHS_OUT)/flat_SS.rpt $(PROBES)/paths/ && \
+	  $(call path_run,SS,setup,tile,$(PROBES)/paths,$(PROBES)/slow_adder_net.spef) && \
+	  $(call path_verdict,SS,setup,setup,$(PROBES)/paths)); \
 	$(call probe,utilization_routed_as_placed,$(call floorplan_probe,tile,place,$(PROBES)/utilization)); \
 	$(call probe,slvt_share,$(call floorplan_probe,tile,place,$(PROBES)/slvt)); \
 	$(call probe,channel_width,$(call floorplan_probe,top,final,$(PROBES)/channel)); \
@@ -596,27 +640,22 @@ handoff-readback: PROBES = $(READBACK)/probes
 # more delay, which took 10.7 ps off its slack.
 
 # The arcs are compared at the output load and the variation of the
-# constraints. An arc may err on the unsafe side by the clock uncertainty,
-# for setup then for hold. The slack may differ from sign-off's by what the
-# timer accounts for, which was 0.8 ps on sign-off's own parasitics and
-# cell Liberty.
+# constraints. Written on sign-off's parasitics, the views came within 1.3
+# ps of flat timing on the unsafe side, where the tile's model stands in for
+# its netlist at the scan chain ends, and within 0.5 ps elsewhere. An arc may
+# err on the unsafe side by 2 ps. The slack may differ from sign-off's by
+# what the timer accounts for, which was 0.8 ps on sign-off's own parasitics
+# and cell Liberty.
 READBACK_LOAD         := 10
 READBACK_DERATE       := 0.95 1.05
-READBACK_ARC_MARGIN   := 35 8
+READBACK_ARC_MARGIN   := 2
 READBACK_SLACK_MARGIN := 2
-
-# Every scan chain through a tile starts and ends at a tile register. The
-# top's view sees those through the tile's Liberty view and flat timing
-# through its netlist, and the early side of the scan ports then reads up
-# to 15.7 ps better in the view. Scan ports are allowed 20 ps there, and the
-# integration notes give the figure for the shift budgets.
-READBACK_SCAN_HOLD_MARGIN := 20
 
 readback_pins = $(GDS_PYTHON) scripts/handoff_readback.py pins $(1) $(HANDOFF)/mushroom_attn.gds \
   --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --settings flow/top/settings.tcl --report $(2)
 readback_arcs = python3 scripts/handoff_readback.py arcs $(1) $(READBACK)/flat_ports_$(2).tsv \
   --load $(READBACK_LOAD) --derate $(READBACK_DERATE) --tolerance $(READBACK_ARC_MARGIN) \
-  --scan-hold-tolerance $(READBACK_SCAN_HOLD_MARGIN) --table $(3).tsv --report $(3).rpt
+  --table $(3).tsv --report $(3).rpt
 
 .PHONY: handoff-readback
 handoff-readback:
@@ -644,11 +683,14 @@ handoff-readback:
 	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/mushroom_attn.lef > $(PROBES)/renamed_pin.lef; \
 	python3 scripts/handoff_readback.py drop-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/dropped_arc.lib \
 	  --pin ctl_start --type hold_rising || status=1; \
+	python3 scripts/handoff_readback.py shorten-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/short_arc.lib \
+	  --pin 'out_data[0]' --by 4 || status=1; \
 	{ \
 	$(call probe,renamed_pin,$(call readback_pins,$(PROBES)/renamed_pin.lef,$(PROBES)/renamed_pin.rpt)); \
 	$(call probe,dropped_arc,$(call readback_arcs,$(PROBES)/dropped_arc.lib,SS,$(PROBES)/dropped_arc)); \
+	$(call probe,short_arc,$(call readback_arcs,$(PROBES)/short_arc.lib,SS,$(PROBES)/short_arc)); \
 	} > $(READBACK)/probes.rpt; \
-	sha256sum $(foreach corner,SS FF,$(TILE)/views/attn_tile_$(corner).lib) > $(READBACK)/tile_views.rpt || status=1; \
+	sha256sum $(foreach corner,SS FF,$(HANDOFF)/attn_tile/attn_tile_$(corner).lib) > $(READBACK)/tile_views.rpt || status=1; \
 	for report in manifest tile_views pins arcs_SS arcs_FF slack probes; do \
 	  echo "-- $$report"; \
 	  if [ -s $(READBACK)/$$report.rpt ]; then cat $(READBACK)/$$report.rpt; \
@@ -674,6 +716,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-readback || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory path-compare || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory probes || status=1; \
 	exit $$status

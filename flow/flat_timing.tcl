@@ -41,6 +41,7 @@ link_design -hier mushroom_attn
 
 set tiles [get_cells -quiet -filter "ref_name == attn_tile" *]
 if {[llength $tiles] != 8} { error "flat_timing.tcl: [llength $tiles] tile instances linked, not 8" }
+source $::env(FLOW_HOOKS)/timer_options.tcl
 
 # -----------------------------------------------------------------------------
 # Parasitics

@@ -369,8 +369,11 @@ def model_arcs(library, load, derate):
     for pin, bus in pins:
         name = pin.args[0]
         direction = pin.attributes.get("direction") or (bus.attributes.get("direction") if bus else None)
+        # A timer counts the pin's own capacitance, which is the block's
+        # wire and driver behind the pin, into the net that the arc drives.
+        own = float(pin.attributes.get("capacitance", 0.0)) if direction == "output" else 0.0
         point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                 "input_net_transition": 0.0, "total_output_net_capacitance": load}
+                 "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
         entry = {"direction": direction, "clocks": set(), "late": None, "early": None}
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
@@ -439,10 +442,7 @@ def check_arcs(args):
                 continue
             difference = model_value - flat_value
             optimism = -difference if slot == "late" or direction == "input" else difference
-            allowed = args.tolerance[slot == "early"]
-            if slot == "early" and interface_of(port) == "scan":
-                allowed = args.scan_hold_tolerance
-            if optimism > allowed:
+            if optimism > args.tolerance:
                 fail(f"{port}: {label} {model_value:.1f} ps in the Liberty, {flat_value:.1f} ps flat")
             rows.append((port, label, model_value, flat_value, difference))
             key = (interface_of(port), label)
@@ -466,9 +466,7 @@ def check_arcs(args):
             if (interface, label) in worst:
                 port, model_value, flat_value, difference = worst[(interface, label)]
                 lines.append(f"{interface:10} {label:22} {model_value:10.1f} {flat_value:9.1f} {difference:8.1f}  {port}")
-    lines.append(f"\n{len(rows)} arcs compared, unsafe side allowed {args.tolerance[0]:.0f} ps "
-                 f"({args.tolerance[1]:.0f} ps for hold, {args.scan_hold_tolerance:.0f} ps for the early "
-                 f"side of scan ports)\n")
+    lines.append(f"\n{len(rows)} arcs compared, unsafe side allowed {args.tolerance:.1f} ps\n")
     finish(args.report, lines)
 
 
@@ -519,6 +517,29 @@ def drop_arc(args):
     open(args.out, "w").write(text[:match.start()] + text[match.end():])
 
 
+def shorten_arc(args):
+    """The late clock-to-output group of one output, every delay less by ps."""
+    text = open(args.liberty).read()
+    start = text.find(f'pin("{args.pin}")')
+    end = text.find('pin("', start + 1) if start >= 0 else -1
+    if start < 0:
+        sys.exit(f"handoff_readback.py: no pin {args.pin}")
+    body = text[start:end if end > 0 else len(text)]
+    groups = list(re.finditer(r'timing\(\) \{[^{}]*timing_type : rising_edge;((?:[^{}]*\{[^{}]*\})*)[^{}]*\}', body))
+    late = [group for group in groups if "sdf_cond" not in group.group(0)]
+    if len(late) != 1:
+        sys.exit(f"handoff_readback.py: {len(late)} late clock-to-output groups at {args.pin}")
+    shift = lambda values: ",".join(f"{float(value) - args.by:.2f}" for value in values.group(1).split(","))
+    shorter = re.sub(r'(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^;]*)(\);)',
+                     lambda table: table.group(1)
+                     + re.sub(r'"([^"]*)"', lambda row: '"' + shift(row) + '"', table.group(2)) + table.group(3),
+                     late[0].group(0))
+    if shorter == late[0].group(0):
+        sys.exit(f"handoff_readback.py: no delay table at {args.pin}")
+    body = body[:late[0].start()] + shorter + body[late[0].end():]
+    open(args.out, "w").write(text[:start] + body + text[start + len(text[start:end if end > 0 else len(text)]):])
+
+
 # -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
@@ -544,8 +565,7 @@ arcs.add_argument("liberty")
 arcs.add_argument("flat")
 arcs.add_argument("--load", type=float, required=True)
 arcs.add_argument("--derate", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"))
-arcs.add_argument("--tolerance", type=float, nargs=2, required=True, metavar=("SETUP", "HOLD"))
-arcs.add_argument("--scan-hold-tolerance", type=float, required=True)
+arcs.add_argument("--tolerance", type=float, required=True)
 arcs.add_argument("--table", required=True)
 arcs.add_argument("--report", required=True)
 arcs.set_defaults(run=check_arcs)
@@ -563,6 +583,13 @@ drop.add_argument("out")
 drop.add_argument("--pin", required=True)
 drop.add_argument("--type", required=True)
 drop.set_defaults(run=drop_arc)
+
+shorten = commands.add_parser("shorten-arc")
+shorten.add_argument("liberty")
+shorten.add_argument("out")
+shorten.add_argument("--pin", required=True)
+shorten.add_argument("--by", type=float, required=True)
+shorten.set_defaults(run=shorten_arc)
 
 options = parser.parse_args()
 for name in ("lef", "gds", "liberty", "flat", "signoff"):

@@ -2,10 +2,11 @@
 # views.tcl : hand-off views of the routed top at one corner
 # -----------------------------------------------------------------------------
 
-# Environment: CORNER (SS, TT or FF) and HANDOFF (the output folder). Each
-# corner is written in a session of its own, since a model written with
-# several corners loaded takes the slow clock-to-output at every corner.
-# The SS session also writes the abstract and the constraints.
+# Environment: CORNER (SS, TT or FF), SPEF (sign-off's parasitics of that
+# corner) and HANDOFF (the output folder). Each corner is written in a
+# session of its own, since a model written with several corners loaded
+# takes the slow clock-to-output at every corner. The SS session also writes
+# the abstract and the constraints.
 
 set corner $::env(CORNER)
 source flow/top/settings.tcl
@@ -21,8 +22,11 @@ file mkdir $handoff
 # Timing model
 # -----------------------------------------------------------------------------
 
-set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
-source $hooks/extract.tcl
+# The model is timed on sign-off's parasitics of this corner, which the
+# hand-off carries too. On the layout tool's own extraction the scan ports'
+# hold arcs read up to 16 ps better than flat timing of the same layout.
+read_spef $::env(SPEF)
+source $hooks/timer_options.tcl
 set port_drivers 0
 read_sdc $sdc_func
 write_timing_model -library_name ${design}_$corner -cell_name $design \
@@ -34,8 +38,6 @@ if {$corner ne "SS"} { exit }
 # Abstract and constraints
 # -----------------------------------------------------------------------------
 
-# The parasitics of the hand-off are sign-off's own, which the Makefile
-# copies. Those of this extraction read setup 13 ps worse at the top.
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 
 # The constraints are written out flat, with the port drivers, so that they
