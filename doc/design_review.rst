@@ -234,7 +234,74 @@ sign-off, flat timing and the own checks.
        checkout, so the lock item had nothing to compare.
      - run record make_signoff
 
-4 Runs
+4 Timing review
+===============
+
+The figures of release 1.0 were read again as the cluster's integrator
+reads them, and two sets of timing figures that disagreed were traced to
+their causes. The findings are listed in the following table. None changed
+a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Flat timing read an accumulator path of two of the eight tiles 57 ps
+       worse than the tile's own sign-off (+5.2 against +62.1 ps at SS),
+       with equal slews and loads, and the integration notes sent the
+       integrator to the flat figure.
+     - major
+     - The layout tool's timer added a joint delay where it took gate
+       inputs to switch together, which sign-off's timer and the Liberty
+       views lack. The timing-only sessions turn that model off, and a new
+       check compares the tile's worst paths alone, in every flat instance
+       and at sign-off within 2 ps.
+     - make path-compare, run record timing_agreement
+   * - T2
+     - The read-back reported the late output arcs of the top's views up to
+       18.0 ps short of flat timing (``out_data[116]`` at SS).
+     - minor
+     - The read-back took the tables at the external load alone. The views
+       index them by the whole net, the pin's own capacitance included, as
+       the cluster's timer reads them, so the views were right. The
+       read-back now counts the pin's capacitance in.
+     - make handoff-readback
+   * - T3
+     - The hold arcs of the scan inputs and the early arcs of the scan
+       outputs read up to 15.7 ps better in the top's views than in flat
+       timing, so an integrator budgeting with the views would miss hold.
+     - major
+     - The views of both levels were written on the layout tool's own
+       extraction, which holds 6.5% more capacitance than sign-off's. The
+       hand-off's views of the top and the tile are now written on
+       sign-off's parasitics of each corner, and agree within 1.3 ps.
+     - make handoff-readback, run record timing_agreement
+   * - T4
+     - The read-back allowed an error on the unsafe side up to the clock
+       uncertainty (35 ps for setup, 8 ps for hold, 20 ps on scan ports),
+       which is the integrator's allowance for its own clock.
+     - major
+     - The bar is 2 ps on every arc, from the 1.3 ps that remain, and a
+       probe with one output arc 4 ps short must fail.
+     - make handoff-readback (probe short_arc)
+   * - T5
+     - Sign-off of the top reads the tile through the flow's views, which
+       differ from views on the tile's sign-off parasitics by up to 8.6 ps,
+       7.8 ps of it on the unsafe side for hold at one tile output.
+     - minor
+     - None in this release. Continuous integration checks the top before a
+       tile is signed off, so the top's configuration keeps the flow's
+       views. Flat timing reads the tile's netlist on its sign-off
+       parasitics and covers every path across the tile's edge.
+     - make flat-timing
+
+5 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs

@@ -619,3 +619,21 @@ The hand-off netlist differs in its text from sign-off's netlist and was
 compared only through the slack, and the written constraints were compared
 with the project's only through the slack. The 20 ps scan allowance and the
 other limits of the readback are its own rules, not the specification's.
+
+8 Release 1.0.1
+===============
+
+The read-back of release 1.0 passed only because its bar on the arcs was
+the clock uncertainty (35 ps, 8 ps for hold, 20 ps for the early side of
+scan ports). Its late output arcs read up to 18.0 ps short of flat timing
+and its scan hold arcs up to 15.7 ps long. Three causes were found: the
+read-back took the output tables at the external load without the pin's
+own capacitance, which the view counts in and a timer adds, and the views
+of the top and of the tile were written on the layout tool's extraction,
+not on sign-off's parasitics that the hand-off carries. The read-back now
+counts the pin's capacitance, ``make handoff`` writes the views of both
+levels on sign-off's parasitics of each corner, and the bar is 2 ps on
+every arc, with a third probe that shortens one output arc by 4 ps. The
+largest error on the unsafe side fell to 1.3 ps, at a scan chain end. The
+run record timing_agreement gives the tables, and release_1_0_1 the
+read-back of the release build.
