@@ -2,14 +2,14 @@
 .. release_notes.rst : release notes of mushroom-attn
 .. -----------------------------------------------------------------------------
 
-==========================
-mushroom-attn Release 1.0
-==========================
+============================
+mushroom-attn Release 1.0.1
+============================
 
 1 Release
 =========
 
-Release 1.0 of mushroom-attn is commit e717fa6. It is the attention
+Release 1.0.1 of mushroom-attn is commit 8354ee0. It is the attention
 engine at full size: eight ``attn_tile`` partitions of 64.746 x 94.230 um
 and the top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs,
 in the ASAP7 kit at 850 MHz. It is handed to cluster integration as the
@@ -20,9 +20,40 @@ build folder and the locked limits beside it. ``make signoff`` rebuilt both
 levels from the RTL to GDS, ran the whole sign-off command at each level,
 built and read back the hand-off views, and ran flat timing, the own
 checks and the probes. The sign-off command then ran at each level with
-its release bars. Every step passed (run record ``release_1_0``).
+its release bars. Every step passed (run record ``release_1_0_1``).
 
-2 Signed off
+Release 1.0.1 builds the same layouts as release 1.0 (commit e717fa6, run
+record ``release_1_0``) and changes no function. Section 2 gives what
+changed and why.
+
+2 Changes from release 1.0
+==========================
+
+Release 1.0 gave two sets of timing figures that disagreed, and the
+integrator's margins would have been spent on the difference (run record
+``timing_agreement``, design review section 4).
+
+- Flat timing read +5.2 ps of setup at SS inside two of the eight tiles,
+  where the tile's sign-off read +62.1 ps on the same path. The layout
+  tool's timer added a joint delay for gate inputs that it took to switch
+  together, a model that sign-off's timer and the Liberty views lack. The
+  timing-only sessions turn it off, and flat setup at SS is now +57.2 ps.
+  A new check, ``make path-compare``, times the tile's worst paths alone,
+  in every flat instance and against sign-off, and fails above 2 ps.
+- The top's hand-off views read up to 18.0 ps short on the late output
+  arcs and up to 15.7 ps long on the scan hold arcs, against flat timing,
+  and the read-back allowed the clock uncertainty. The output error lay in
+  the read-back, which left the pin's own capacitance out of the load. The
+  scan error came from views written on the layout tool's own extraction.
+  The views of the top and of the tile are now written on sign-off's
+  parasitics of each corner, the read-back counts the pin capacitance, and
+  its bar is 2 ps on every arc. The largest error on the unsafe side is 1.3
+  ps.
+- The hand-off's tile views are now written on the tile's sign-off
+  parasitics, so they are no longer the flow's views that sign-off of the
+  top reads (section 5).
+
+3 Signed off
 ============
 
 The following table lists what was signed off and by which run.
@@ -35,27 +66,30 @@ The following table lists what was signed off and by which run.
      - Run
    * - Tile, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_0
+     - release_1_0_1
    * - Top, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_0
+     - release_1_0_1
    * - Flat timing of the hierarchy, SS and FF
-     - setup +5.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
-     - release_1_0
+     - setup +57.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
+     - release_1_0_1
+   * - Tile paths alone, flat and at sign-off
+     - within 0.1 ps
+     - release_1_0_1
    * - Own checks (floorplan targets, scan shift, reset, clock gating, drop)
      - pass
-     - release_1_0
+     - release_1_0_1
    * - Probes of the own checks and the read-back
      - every probe fails as it must
-     - release_1_0
-   * - Hand-off read-back
+     - release_1_0_1
+   * - Hand-off read-back, 2 ps on every arc
      - pass
-     - release_1_0
+     - release_1_0_1
 
 The figures of the specification's targets are given in the README's
 target table, which is taken from this run.
 
-3 Hand-off views
+4 Hand-off views
 ================
 
 ``make handoff`` writes the views to ``build/handoff`` once sign-off has
@@ -80,13 +114,13 @@ The views are listed in the following table. The integration notes
      - ``mushroom_attn.spef``
    * - Constraints by mode, flat
      - ``mushroom_attn.func.sdc``, ``mushroom_attn.shift.sdc``
-   * - Tile views, for timing the netlist
+   * - Tile views on the tile's sign-off parasitics, for timing the netlist
      - ``attn_tile/attn_tile.lef``, ``attn_tile/attn_tile_SS.lib`` and the
        other corners
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-4 Open items and estimates
+5 Open items and estimates
 ==========================
 
 Nothing fails and the pending list is empty. The following stay open or
@@ -102,15 +136,16 @@ rest on estimates.
   that rest on them are estimates.
 - The routed tile is at 60.33% utilization. The specification's 58% is
   judged on the placed tile (58.25%).
-- Flat setup at SS keeps 5.2 ps, inside a tile's accumulator, where the
-  flat run reads the adder's carry cells slower than the tile's own timing
-  (run record ``buffer_classes``).
-- The top's timing view reads the scan ports' early side up to 15.7 ps
-  better than flat timing, and its late output arcs up to 18.0 ps short
-  (``out_data[116]``, cause not found). The integration notes give the flat
-  figures to budget with (run record ``handoff_readback``).
+- Sign-off of the top reads the tile through the flow's tile views, written
+  on the tile's own extraction, whose arcs differ from the hand-off's tile
+  views by up to 8.6 ps (7.8 ps on the unsafe side for hold at one tile
+  output). Flat timing covers every path across the tile's edge.
+- The views' latency of core_clk lies 24.3 ps under the latest arrival of
+  flat timing at SS. About 18 ps of it is the variation that the views'
+  clock tree paths do not carry, and the rest was not traced. The
+  integration notes give the flat figure to budget with.
 
-5 Tools
+6 Tools
 =======
 
 The tools and their versions are listed in the README of the ``tools``

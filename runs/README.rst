@@ -380,3 +380,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,512
+   * - `timing_agreement <timing_agreement.rst>`__
+     - a29c75b
+     - both
+     - flat timing, path comparison and hand-off read-back on the layouts of release 1.0
+     - 0 (flat worst +57.2, +5.2 before)
+     - 0
+     - +5.7 (FF, flat)
+     - -
+     - -
+     - -
+   * - `release_1_0_1 <release_1_0_1.rst>`__
+     - 8354ee0
+     - both
+     - clean checkout to GDS, whole sign-off, read-back, flat, path comparison, own checks, probes, release bars
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,512
