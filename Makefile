@@ -14,6 +14,17 @@ TOP  ?= build/mushroom_attn
 # Reports of the sign-off command, one folder per level
 SIGNOFF_OUT ?= build/signoff
 
+# The top that the hand-off and the checks after sign-off read: its build
+# folder, sign-off folder, scan chain log, RTL, testbench and test cases.
+# By default the released top; make signoff passes the ECO top of release
+# 1.1 (flow/eco/eco.mk).
+CHECK_TOP         ?= $(TOP)
+CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn
+CHECK_TOP_CHAINS  ?= $(TOP)/gplace.log
+CHECK_TOP_RTL     ?= $(TOP_RTL)
+CHECK_TB          ?= tb/mushroom_attn_tb.sv
+CHECK_CASES       ?=
+
 TILE_DESIGN ?= designs/attn_tile.json
 TOP_DESIGN  ?= design.json
 
@@ -200,24 +211,25 @@ HANDOFF_CORNERS := SS TT FF
 # Every timing model of the hand-off is written on sign-off's parasitics of
 # its corner, the tile's first, so that the top's model sees its scan chain
 # ends through them. The flow's tile views stay as the top was built with.
-$(TOP)/handoff.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.gds $(TILE)/final.odb $(FLOW_HOOK_FILES) \
-    $(TIMER_HOOK_FILES) $(foreach level,attn_tile mushroom_attn,$(foreach corner,$(HANDOFF_CORNERS),\
-    $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)) flow/tile/handoff_views.tcl flow/tile/settings.tcl \
-    flow/top/views.tcl flow/top/settings.tcl $(LIBRARIES) $(TILE_SDC) $(TOP_SDC) FORCE
+$(HANDOFF).inputs: $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.v $(CHECK_TOP)/final.gds $(TILE)/final.odb \
+    $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) $(foreach corner,$(HANDOFF_CORNERS),\
+    $(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef $(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+    flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/top/views.tcl flow/top/settings.tcl \
+    $(LIBRARIES) $(TILE_SDC) $(TOP_SDC) FORCE
 	$(stamp)
-$(HANDOFF)/mushroom_attn.lef: $(TOP)/handoff.inputs
+$(HANDOFF)/mushroom_attn.lef: $(HANDOFF).inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/attn_tile
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef \
-	  $(call layout,$(TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
+	  $(call layout,$(CHECK_TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile \
-	  SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(corner).spef \
-	  $(call layout,$(TOP)/handoff_$(corner).log,flow/top/views.tcl);)
-	cp $(TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
-	cp $(TOP)/final.v $(HANDOFF)/mushroom_attn.v
-	cp $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef $(HANDOFF)/mushroom_attn.spef
+	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile BUILD_DIR=$(CHECK_TOP) \
+	  SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef \
+	  $(call layout,$(CHECK_TOP)/handoff_$(corner).log,flow/top/views.tcl);)
+	cp $(CHECK_TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
+	cp $(CHECK_TOP)/final.v $(HANDOFF)/mushroom_attn.v
+	cp $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/mushroom_attn.spef
 
 # Size and SHA-256 of every view, and the commit they were built from. A
 # tree with changes to tracked files is marked dirty.
@@ -318,6 +330,10 @@ ci:
 	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile_early)
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
 	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
+	@$(call timed,ECO sources,$(MAKE) --no-print-directory eco-sources)
+	@$(call timed,ECO function,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --only $(CI_CHECKS) --out $(CI_OUT)/eco_function)
+	@$(call timed,ECO synthesis,$(MAKE) --no-print-directory $(ECO)/synth.v)
+	@$(call timed,ECO early,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --early $(ECO)/synth.v --out $(CI_OUT)/eco_early)
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
 
 # -----------------------------------------------------------------------------
@@ -367,9 +383,9 @@ TILE_NETLIST := $(PLACED)/tile.v
 check_spef    = TOP_SPEF=$(PLACED)/top.spef TILE_SPEF=$(PLACED)/tile.spef
 else
 CHECK_STAGE  := final
-TOP_NETLIST  := $(SIGNOFF_OUT)/mushroom_attn/layout/final.v
+TOP_NETLIST  := $(CHECK_TOP_SIGNOFF)/layout/final.v
 TILE_NETLIST := $(SIGNOFF_OUT)/attn_tile/layout/final.v
-check_spef    = TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(1).spef \
+check_spef    = TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef \
   TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(1).spef
 endif
 
@@ -404,7 +420,7 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	  report=$(CHECKS)/flat_timing_$$corner.rpt; \
 	  CORNER=$$corner SOURCE=$(CHECK_SOURCE) REPORT=$$report \
 	  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) $(call check_spef,$$corner) \
-	  TOP_DB=$(TOP)/$(CHECK_STAGE).odb TILE_DB=$(TILE)/$(CHECK_STAGE).odb \
+	  TOP_DB=$(CHECK_TOP)/$(CHECK_STAGE).odb TILE_DB=$(TILE)/$(CHECK_STAGE).odb \
 	    $(call layout,$(CHECKS)/flat/flat_timing_$$corner.log,flow/flat_timing.tcl) || status=1; \
 	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$corner: no report, see $(CHECKS)/flat/flat_timing_$$corner.log"; status=1; fi \
 	    >> $(CHECKS)/flat_timing.summary; \
@@ -419,7 +435,7 @@ PATH_MARGIN   := 2
 PATHS_OUT     := $(CHECKS)/paths
 path_run      = CORNER=$(1) CHECK=$(2) LEVEL=$(3) PATHS=$(PATHS_OUT)/paths.txt OUT=$(4)/$(3)_$(1).rpt \
   TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v TILE_SPEF=$(5) \
-  TOP_NETLIST=$(SIGNOFF_OUT)/mushroom_attn/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$(1).spef \
+  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef \
   $(call layout,$(4)/$(3)_$(1).log,flow/path_compare.tcl)
 path_verdict  = python3 scripts/path_compare.py compare --check $(2) --corner $(1) --margin $(PATH_MARGIN) \
   --signoff $(SIGNOFF_OUT)/attn_tile/timing/func/$(1)/$(3).rpt --alone $(4)/tile_$(1).rpt --flat $(4)/flat_$(1).rpt \
@@ -465,7 +481,7 @@ ir-total:
 	mkdir -p $(CHECKS)
 	status=0; \
 	python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) $(SIGNOFF_OUT)/attn_tile/report.json \
-	  $(SIGNOFF_OUT)/mushroom_attn/report.json > $(CHECKS)/ir_total.summary || status=1; \
+	  $(CHECK_TOP_SIGNOFF)/report.json > $(CHECKS)/ir_total.summary || status=1; \
 	$(call verdict,ir total,$(CHECKS)/ir_total.summary)
 
 # SLVT share per level and in total, tile utilization (judged on the placed
@@ -478,7 +494,7 @@ floorplan-targets:
 	  $(call layout,$(CHECKS)/floorplan/tile_place.log,flow/check_floorplan.tcl) || status=1; \
 	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
-	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views \
+	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE)/views \
 	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
 	  $(call layout,$(CHECKS)/floorplan/top.log,flow/check_floorplan.tcl) || status=1; \
 	for level in tile_place tile top; do \
@@ -494,7 +510,7 @@ scan-shift: $(CHECKS)/cells.v $(if $(filter placed,$(CHECK_SOURCE)),placed-netli
 	rm -f $(CHECKS)/scan/*.log $(CHECKS)/scan_shift.summary
 	status=0; \
 	python3 tb/scan/chain_lengths.py tile $(TILE)/gplace.log > $(CHECKS)/scan/tile_chains.txt || status=1; \
-	python3 tb/scan/chain_lengths.py top $(TILE)/gplace.log $(TOP)/gplace.log > $(CHECKS)/scan/top_chains.txt || status=1; \
+	python3 tb/scan/chain_lengths.py top $(TILE)/gplace.log $(CHECK_TOP_CHAINS) > $(CHECKS)/scan/top_chains.txt || status=1; \
 	$(call simulate,$(CHECKS)/scan/tile.log,scan_shift_tb,$(call sim_parameter,CHAINS,4) \
 	  $(CHECKS)/cells.v $(TILE_NETLIST) tb/scan/attn_tile_scan_dut.sv tb/scan/scan_shift_tb.sv \
 	  +chains=$(CHECKS)/scan/tile_chains.txt) || status=1; \
@@ -514,9 +530,9 @@ reset-x: $(CHECKS)/cells.v
 	mkdir -p $(CHECKS)/reset
 	rm -f $(CHECKS)/reset/*.log $(CHECKS)/reset_x.summary
 	status=0; \
-	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(TOP_RTL) $(MACRO_MODELS) \
+	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(CHECK_TOP_RTL) $(MACRO_MODELS) \
 	  tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
-	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(TOP)/synth.v \
+	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(CHECK_TOP)/synth.v \
 	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
 	for run in rtl synth; do \
 	  echo "$$run"; \
@@ -528,8 +544,8 @@ reset-x: $(CHECKS)/cells.v
 # Every clock gate of the RTL against the activity of its unit, in three
 # bench runs. GATING_RTL takes another list of RTL files.
 GATING_TESTS   := workload short_blocks core_reset
-GATING_RTL     ?= $(TOP_RTL)
-GATING_SOURCES := tb/mushroom_attn_tb.sv tb/gating/clock_gate_watch.sv tb/gating/gating_tb.sv
+GATING_RTL     ?= $(CHECK_TOP_RTL)
+GATING_SOURCES := $(CHECK_TB) tb/gating/clock_gate_watch.sv tb/gating/gating_tb.sv
 
 .PHONY: clock-gating
 clock-gating: $(CHECKS)/cells.v
@@ -538,7 +554,7 @@ clock-gating: $(CHECKS)/cells.v
 	status=0; \
 	for test in $(GATING_TESTS); do \
 	  timeout 300 $(call simulate,$(CHECKS)/clock_gating/$$test.log,gating_tb,$(CHECKS)/cells.v $(GATING_RTL) \
-	    $(MACRO_MODELS) $(GATING_SOURCES) +test=$$test) || status=1; \
+	    $(MACRO_MODELS) $(GATING_SOURCES) +test=$$test $(CHECK_CASES)) || status=1; \
 	done; \
 	for test in $(GATING_TESTS); do \
 	  log=$(CHECKS)/clock_gating/$$test.log; \
@@ -576,7 +592,7 @@ floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TILE)/views 
 # parasitics or another database for the top's routes
 flat_probe = CORNER=SS SOURCE=routed REPORT=$(PROBES)/$(1).rpt TOP_NETLIST=$(TOP_NETLIST) \
   TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
-  TOP_DB=$(or $(3),$(TOP)/final.odb) TILE_DB=$(TILE)/final.odb \
+  TOP_DB=$(or $(3),$(CHECK_TOP)/final.odb) TILE_DB=$(TILE)/final.odb \
   $(call layout,$(PROBES)/$(1).tcl.log,flow/flat_timing.tcl); code=$$?; cat $(PROBES)/$(1).rpt; exit $$code
 
 .PHONY: probes
@@ -584,25 +600,25 @@ probes: floorplan-targets
 	rm -rf $(PROBES)
 	mkdir -p $(PROBES)/utilization
 	status=0; \
-	python3 scripts/break_input.py scale-net $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef \
+	python3 scripts/break_input.py scale-net $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef \
 	  $(PROBES)/slow_leaf.spef --net 'clknet_leaf_\S+' --factor 1000 > $(PROBES)/break_spef.log || status=1; \
-	python3 scripts/break_input.py drop-net $(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef \
+	python3 scripts/break_input.py drop-net $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef \
 	  $(PROBES)/bare_net.spef --net '_\d+_' >> $(PROBES)/break_spef.log || status=1; \
 	test -s $(PATHS_OUT)/flat_SS.rpt || { echo "probes: no path comparison, run make path-compare first"; status=1; }; \
 	python3 scripts/break_input.py scale-net $(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
 	  $(PROBES)/slow_adder_net.spef --net '_05894_' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
-	python3 scripts/break_input.py raise-drop $(SIGNOFF_OUT)/mushroom_attn/report.json \
+	python3 scripts/break_input.py raise-drop $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(PROBES)/high_drop.json --factor 1.8 > /dev/null || status=1; \
 	cp $(TILE)/final.odb $(PROBES)/utilization/place.odb; \
 	$(call damaged_floorplan,tile,place,slvt,$(TILE)) || status=1; \
-	$(call damaged_floorplan,top,final,channel,$(TOP)) || status=1; \
-	$(call damaged_floorplan,top,final,aspect,$(TOP)) || status=1; \
+	$(call damaged_floorplan,top,final,channel,$(CHECK_TOP)) || status=1; \
+	$(call damaged_floorplan,top,final,aspect,$(CHECK_TOP)) || status=1; \
 	{ \
 	$(call probe,flat_slow_clock_leaf,$(call flat_probe,flat_slow_clock_leaf,$(PROBES)/slow_leaf.spef)); \
 	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
-	$(call probe,flat_route_tile_as_top,$(call flat_probe,flat_route_tile_as_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TILE)/final.odb)); \
-	$(call probe,flat_route_unrouted_top,$(call flat_probe,flat_route_unrouted_top,$(SIGNOFF_OUT)/mushroom_attn/parasitics/SS.spef,$(TOP)/grt.odb)); \
+	$(call probe,flat_route_tile_as_top,$(call flat_probe,flat_route_tile_as_top,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(TILE)/final.odb)); \
+	$(call probe,flat_route_unrouted_top,$(call flat_probe,flat_route_unrouted_top,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(TOP)/grt.odb)); \
 	$(call probe,path_compare_slow_adder_net,mkdir -p $(PROBES)/paths && \
 	  cp $(PATHS_OUT)/paths.txt $(PATHS_OUT)/flat_SS.rpt $(PROBES)/paths/ && \
 	  $(call path_run,SS,setup,tile,$(PROBES)/paths,$(PROBES)/slow_adder_net.spef) && \
@@ -666,8 +682,8 @@ handoff-readback:
 	$(call readback_pins,$(HANDOFF)/mushroom_attn.lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
 	for corner in SS FF; do \
 	  CORNER=$$corner OUT=$(READBACK)/flat_ports_$$corner.tsv \
-	  TOP_NETLIST=$(SIGNOFF_OUT)/mushroom_attn/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v \
-	  TOP_SPEF=$(SIGNOFF_OUT)/mushroom_attn/parasitics/$$corner.spef TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$$corner.spef \
+	  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v \
+	  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$$corner.spef \
 	    $(call layout,$(READBACK)/flat_ports_$$corner.log,flow/handoff_ports.tcl) || status=1; \
 	  $(call readback_arcs,$(HANDOFF)/mushroom_attn_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
 	    > $(READBACK)/arcs_$$corner.log 2>&1 || status=1; \
@@ -677,7 +693,7 @@ handoff-readback:
 	      || status=1; \
 	  done; \
 	done; \
-	python3 scripts/handoff_readback.py slack $(SIGNOFF_OUT)/mushroom_attn/report.json \
+	python3 scripts/handoff_readback.py slack $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(foreach run,func_SS shift_SS func_FF shift_FF,$(READBACK)/retime_$(run).rpt) \
 	  --tolerance $(READBACK_SLACK_MARGIN) --report $(READBACK)/slack.rpt > /dev/null 2>&1 || status=1; \
 	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/mushroom_attn.lef > $(PROBES)/renamed_pin.lef; \
@@ -702,21 +718,31 @@ handoff-readback:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS, the whole sign-off of the tile and then of
-# the top, flat timing, the own checks and their probes. Only SIGNOFF PASS
-# counts, so an open level fails this target too.
+# Both levels from the RTL to GDS and the ECO top of release 1.1 from the
+# released top, the whole sign-off of the tile, the released top and the ECO
+# top, then the hand-off views of the ECO top with their read-back, flat
+# timing, the path comparison, the own checks and their probes on the ECO
+# top. Only SIGNOFF PASS counts, so an open level fails this target too.
+SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco
+CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
+  CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
+  CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
+
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory tile top-gds
+	$(MAKE) --no-print-directory tile top-gds eco
 	status=0; \
-	for level in attn_tile mushroom_attn; do \
-	  signoff run -j $(THREADS) signoff/$$level.toml | tee build/signoff_$$level.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run -j $(THREADS) signoff/$$config.toml | tee build/signoff_$$config.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_$$config.log || status=1; \
 	done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-readback || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory path-compare || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory probes || status=1; \
+	for target in handoff handoff-readback flat-timing path-compare own-checks probes; do \
+	  $(MAKE) --no-print-directory $$target $(CHECK_ECO) || status=1; \
+	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Wait-counter ECO of release 1.1
+# -----------------------------------------------------------------------------
+
+include flow/eco/eco.mk
