@@ -1,3 +1,10 @@
+model.patch : reference model and test cases of revision 1
+
+Generated with "diff -ruN a/model b/model", a/ holding the model/ of
+release 1.0. The patched model gives the ID of revision 1 and keeps the
+reserved-address accesses of the register case off 0x18. make applies it
+to a copy in build/eco and writes the test cases again from it.
+
 diff -ruN a/model/attn_model.py b/model/attn_model.py
 --- a/model/attn_model.py	2026-12-25 13:18:10.246732696 +0000
 +++ b/model/attn_model.py	2026-12-25 13:18:10.361245009 +0000

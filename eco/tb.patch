@@ -1,3 +1,8 @@
+tb.patch : testbench checks of the wait counters and revision 1
+
+Generated with "diff -ruN a/tb b/tb", a/ holding the tb/ of release 1.0
+and b/ the testbench of revision 1. make applies it to a copy in build/eco.
+
 diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
 --- a/tb/mushroom_attn_tb.sv	2026-12-25 13:49:30.245882920 +0000
 +++ b/tb/mushroom_attn_tb.sv	2026-12-25 13:49:30.246667678 +0000
