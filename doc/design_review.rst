@@ -301,7 +301,70 @@ a layout.
        parasitics and covers every path across the tile's edge.
      - make flat-timing
 
-5 Runs
+5 Wait-counter review
+=====================
+
+The wait counters of register map revision 1 (Specification, section 13;
+Interface specification, section 5.4) were reviewed before the change was
+made, with the requirements, the plan and the released specification,
+interface and RTL as input. The findings are listed in the following table,
+with E4 found afterwards in the change's own simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A wait formed from the registered mouth beats, which hold taken
+       beats only, counted 0 or 64 for a bias load with ``ld_valid`` held
+       high (183 wait cycles over 64 beats), and 16 false output waits per
+       block with ``out_ready`` tied high.
+     - serious
+     - One new flop at each mouth samples ``ld_valid & ~ld_ready`` and
+       ``out_valid & ~out_ready`` from the pin and the port's own flop, one
+       gate behind the port budgets.
+     - test=registers (183 waits, exact), test=workload (OUTPUT_WAITS 0),
+       test=backpressure, test=random
+   * - E2
+     - Saturation took 4.3e9 counted cycles to reach and a write could
+       only clear, so the saturating branch stayed uncovered and a
+       wrapping mutant survived.
+     - serious
+     - A write loads the written value, so a test presets 0xFFFFFFFE.
+     - test=registers (load side), test=backpressure (output side), both
+       reading 0xFFFFFFFF twice
+   * - E3
+     - A register access is performed in one of several core cycles,
+       depending on the clocks' phase, so an exact lag at the ports could
+       not be checked.
+     - minor
+     - The interface states a bound from ``reg_req`` and ``reg_ack``, and
+       the specification gives the exact lag of 3 core cycles.
+     - every counter read of every testbench run is checked against the
+       bound
+   * - E4
+     - At power-up both reset pins fall together, and ``core_rst_n`` may
+       rise after its 4 core_clk cycles while the cfg side's request flop
+       still holds its power-up value, since the cfg reset reaches it only
+       2 to 3 cfg_clk cycles after the pin. The core can then perform that
+       request with the bus's power-up address and data, a spurious write
+       that in revision 1 can also preset a wait counter. The simulation
+       of the change showed the access unknown for 7 core cycles after the
+       testbench's first reset.
+     - minor
+     - The bring-up of the integration notes (section 3) holds
+       ``core_rst_n`` low until ``cfg_rst_n`` has been low for its minimum
+       length, and writes the wait counters to 0 before they are used. The
+       RTL is unchanged.
+     - not covered by a test: the four-state reset check starts both
+       resets together and holds each for its minimum length
+
+6 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs

@@ -12,9 +12,9 @@ mushroom-attn Interface Specification
 mushroom-attn is fed by a tagged 128-bit valid/ready load port and delivers
 its results on a 128-bit valid/ready output port. Jobs are queued with a
 start pulse, and a register port on its own clock sets the job sizes and
-reports status and errors. This document gives what is seen at these ports
-and at the registers. The data formats and the internal pipeline are given
-in the Specification.
+reports status, errors and the wait cycles of both ports. This document
+gives what is seen at these ports and at the registers. The data formats
+and the internal pipeline are given in the Specification.
 
 All outputs of the top and of the tile are driven by flops. Each figure
 here is for ROWS = 4 unless it is written as a formula.
@@ -526,8 +526,9 @@ listed in the following table.
    * - 0x00
      - ID
      - RO
-     - 0x4D410004
-     - 0x4D41_0000 with ROWS in bits 3:0
+     - 0x4D410014
+     - 0x4D41_0000 with the register map revision in bits 7:4 and ROWS in
+       bits 3:0
    * - 0x04
      - NODES
      - RW
@@ -553,9 +554,26 @@ listed in the following table.
      - RO
      - 0x00000000
      - Blocks whose last result beat was taken since reset, wrapping
+   * - 0x18
+     - LOAD_WAITS
+     - RW
+     - 0x00000000
+     - Load port wait cycles, saturating (section 5.4). From revision 1
+       (release 1.1).
+   * - 0x1C
+     - OUTPUT_WAITS
+     - RW
+     - 0x00000000
+     - Output port wait cycles, saturating (section 5.4). From revision 1
+       (release 1.1).
 
-Bits that are not listed read 0 and ignore writes. Addresses 0x18 to 0xFF
+Bits that are not listed read 0 and ignore writes. Addresses 0x20 to 0xFF
 read 0 and ignore writes, and a write to a read-only register is ignored.
+
+The register map revision is 0 in release 1.0 and 1 from release 1.1 on.
+Revision 0 has no LOAD_WAITS and OUTPUT_WAITS, and its ID reads 0x4D410004.
+There, addresses 0x18 and 0x1C read 0 and ignore writes like the other
+unused addresses, so a host reads ID bits 7:4 before it uses them.
 
 The STATUS bits are listed in the following table.
 
@@ -618,6 +636,52 @@ value held at the start of that cycle, so an update at the same edge is seen
 by the next read. NODES and BLOCKS written during a job take effect at the
 next ``ctl_start``.
 
+5.4 Wait counters
+-----------------
+
+LOAD_WAITS and OUTPUT_WAITS count the core_clk cycles in which a port holds
+a beat that is not taken. Their wait conditions are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - A cycle is counted when
+     - Typical cause
+   * - LOAD_WAITS
+     - ``ld_valid`` is high and ``ld_ready`` is low
+     - The waits of section 3.3
+   * - OUTPUT_WAITS
+     - ``out_valid`` is high and ``out_ready`` is low
+     - Backpressure of the receiver
+
+Each counter adds one per counted cycle and stops at 0xFFFFFFFF. It never
+wraps. A write loads the written 32-bit value, so writing 0 clears a counter
+and writing a value near 0xFFFFFFFF presets it for a test of the
+saturation. Cycles in which the core is in reset are not counted, although
+``ld_ready`` is low in them (section 6.3).
+
+A count reaches the register a few core cycles after the cycle at the
+pins, and the access of a transfer is performed at a core cycle that
+depends on the phase between the clocks (section 5.1). A host can therefore
+rely on the following bound, which holds at every phase. Base is the value
+of the last write to the register, or 0 after a core reset.
+
+1. A read returns base plus the number of counted cycles, saturated at
+   0xFFFFFFFF.
+2. Every wait cycle that ended after ``reg_ack`` of the last write rose (or
+   after the last core reset) and before ``reg_req`` of the read rose is
+   counted.
+3. No wait cycle that ended before ``reg_req`` of the last write rose is
+   counted, and no wait cycle that began after ``reg_ack`` of the read rose
+   is counted.
+
+Wait cycles inside the two transfers themselves may or may not be counted.
+The exact number of core cycles from the pins to the register is given in
+the Specification, section 7.6.
+
 6 Resets
 ========
 
@@ -663,15 +727,17 @@ registers return to their reset values.
    * - core_rst_n
      - Job queue, bank full flags and load pointer, beat counters, staging
        FIFO, pipeline valids and markers, Q set pointer, running maxima,
-       shadow and output state, all registers (ERRORS, BLOCKS_DONE, NODES
-       and BLOCKS included)
+       shadow and output state, all registers (ERRORS, BLOCKS_DONE, NODES,
+       BLOCKS, LOAD_WAITS and OUTPUT_WAITS included) and the wait cycles on
+       their way to the wait counters
      - SRAM contents (the bias table stays usable, the K/V banks are marked
        empty), held read data and an acknowledge already raised (section
        6.4)
    * - cfg_rst_n
      - reg_ack, reg_rdata (to 0), the request level and the input flops of
        the register port
-     - Held write, address and data buses
+     - Held write, address and data buses, and every register of the map
+       (the wait counters keep counting)
 
 After a core reset the next job uses bank A, the next block is block 0 and
 uses codes bank 0, and Q, codes and K/V must be loaded again. Results of
@@ -862,6 +928,20 @@ following table.
      - The bit stays set
    * - BLOCKS_DONE read in the cycle of an increment
      - The value before the increment
+   * - LOAD_WAITS or OUTPUT_WAITS read in the cycle of a count
+     - The value before the count
+   * - LOAD_WAITS or OUTPUT_WAITS written in the cycle of a count
+     - The register takes the written value, and that wait cycle is not
+       counted
+   * - Wait cycle while LOAD_WAITS or OUTPUT_WAITS holds 0xFFFFFFFF
+     - Not counted, the register keeps 0xFFFFFFFF
+   * - Wait cycle during a read or write transfer of the same register
+     - May or may not be counted (section 5.4)
+   * - Wait cycle during a core reset, or a count on its way when a core
+       reset starts
+     - Not counted, and the register is cleared
+   * - Wait cycles during a cfg reset
+     - Counted as in any other cycle
 
 8 Scan ports
 ============

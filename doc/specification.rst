@@ -618,7 +618,8 @@ about 30% of the tracks.
 
 From west to east the band holds:
 
-1. The register port, the crossing and the reset logic.
+1. The register port, the crossing, the wait counters with their carrier
+   registers (section 7.6) and the reset logic.
 2. The four K/V macros of dimensions 0 to 15.
 3. The center logic with the six 256x32 macros (two codes banks and four
    bias replicas).
@@ -655,9 +656,9 @@ The top's pins are placed on the edges listed in the following table.
 
 The first and last registers of the load and output ports, including
 ``ld_ready`` and ``out_valid``, are placed at the channel mouths next to
-their pins. All tile pins stand on the inner edge, with the score and
-broadcast pins in its middle and the ``kv_``, ``q_``, ``acc_``, scan and
-remaining pins beside them.
+their pins. The wait flops of section 7.6 stand there as well. All tile pins
+stand on the inner edge, with the score and broadcast pins in its middle and
+the ``kv_``, ``q_``, ``acc_``, scan and remaining pins beside them.
 
 7 Clocks and resets
 ===================
@@ -696,7 +697,9 @@ Clock gates are ICGx1_ASAP7_75t_L cells behind ``attn_clock_gate``, with
 registers, Q registers and datapath pipeline. The top gates the clocks of
 each K/V bank, the normalizer and the center datapath. The synchronized
 reset is ORed into every gate enable, and valid, marker and handshake flops
-are not gated, so all flops see an edge during reset.
+are not gated, so all flops see an edge during reset. The flops of the wait
+counters are not gated either, and hold their value through a load enable
+(section 7.6).
 Section 7.5 lists the edges at which each gated clock runs.
 
 7.3 Clock tree
@@ -737,7 +740,8 @@ synchronizer clocked in its own domain and then acts synchronously. The core
 reset reaches each tile through one more pipeline register, so the tiles see
 it in the same cycle as the top. The minimum lengths, the state that each
 reset clears and the behaviour of the ports are given in the Interface
-specification, section 6.
+specification, section 6. The resets of the wait counter flops are given in
+section 7.6.
 
 7.5 Gated clocks and SRAM reads
 -------------------------------
@@ -847,6 +851,106 @@ edges, so loads only write and no SRAM is read in a core reset.
    * - Each bias replica
      - N
      - s+5 to s+N+4
+
+7.6 Wait counters
+-----------------
+
+The registers LOAD_WAITS and OUTPUT_WAITS (Interface specification, section
+5.4) count the cycles in which a port holds a beat that is not taken. Each
+wait is sampled by a flop at its channel mouth, carried across to the west
+end of the band by one carrier register and counted in ``attn_regs``, whose
+read multiplexer feeds ``core_rdata``. The flops are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 30 38
+
+   * - Flop
+     - Bits
+     - Placed
+     - Loads
+   * - ``u_load.load_wait``
+     - 1
+     - South channel mouth, beside the load pin registers
+     - ``ld_valid & ~ld_ready`` in every cycle
+   * - ``u_out.output_wait``
+     - 1
+     - North channel mouth, beside the output pin registers
+     - ``out_valid & ~out_ready`` in every cycle
+   * - ``load_wait_carrier``
+     - 1
+     - West end of the band, beside the register block
+     - ``u_load.load_wait`` in every cycle
+   * - ``output_wait_carrier``
+     - 1
+     - West end of the band, beside the register block
+     - ``u_out.output_wait`` in every cycle
+   * - ``u_regs.load_waits``
+     - 32
+     - Register block
+     - The written value on a write, else one more when
+       ``load_wait_carrier`` is high and the value is below 0xFFFFFFFF
+   * - ``u_regs.output_waits``
+     - 32
+     - Register block
+     - As ``u_regs.load_waits``, from ``output_wait_carrier``
+
+The mouth registers of release 1.0 hold only taken beats, so the wait is
+formed afresh from the pin and the handshake flop at each mouth. At the load
+mouth ``ld_valid`` is a pin and ``ld_ready`` a flop, and at the output mouth
+``out_valid`` is a flop and ``out_ready`` a pin. Each wait flop is one gate
+behind its port budget (section 10), as the existing mouth registers are.
+The mouths lie on the south and north die edges, far from the register
+block at the west end of the band. That distance is therefore crossed from
+flop to flop without logic, and the incrementer sees only the local
+carrier.
+
+All of these are core_clk flops with a synchronous reset. They have no clock
+gate and hold their value through a load enable, and like every other flop
+of the top they are replaced by scan flops (section 9). Each is cleared by
+the core reset and ignores the cfg reset. The counters count events of the
+core domain, and a cfg reset only restarts the register port, so it must not
+lose the counts of a running job. The wait and carrier flops take the core
+reset too, so that no wait is counted from a power-up value or from a cycle
+caught by the reset.
+
+A write access to a counter loads all 32 written bits at the edge of the
+access. A count carried to the same edge is then lost, because the write
+wins. In every other cycle a counter adds one when its carrier is high, and
+it stays at 0xFFFFFFFF once there, so it never wraps.
+
+Because the counters take all 32 written bits, bits 31:16 of the register
+port's input and held write data registers (``u_reg_cfg.host_wdata`` and
+``u_reg_cfg.cfg_wdata``) are read for the first time. Release 1.0 has no
+flops for these bits, because synthesis removed them while nothing read
+them.
+
+A wait seen at the pins in the cycle that ends at edge E reaches the
+registers at the edges listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Register loaded
+   * - E
+     - ``u_load.load_wait`` or ``u_out.output_wait``
+   * - E+1
+     - ``load_wait_carrier`` or ``output_wait_carrier``
+   * - E+2
+     - ``u_regs.load_waits`` or ``u_regs.output_waits``
+   * - E+3
+     - ``core_rdata``, for an access performed at E+3 or later
+
+An access performed at E+2 or earlier returns the count without that wait,
+so the lag from the pins to ``core_rdata`` is exactly three core cycles. The
+access of a transfer comes at least one cfg_clk period and two core_clk
+cycles after ``reg_req`` rises, through the cfg input flop, the request
+level and the request synchronizer. ``reg_ack`` rises only after the access.
+Both margins cover the lag at every phase of the two clocks, which gives the
+bound of the Interface specification, section 5.4.
 
 8 Power
 =======
