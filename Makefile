@@ -728,7 +728,7 @@ CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco 
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
 
-.PHONY: signoff
+.PHONY: signoff eco-checks
 signoff:
 	$(MAKE) --no-print-directory tile top-gds eco
 	status=0; \
@@ -736,6 +736,12 @@ signoff:
 	  signoff run -j $(THREADS) signoff/$$config.toml | tee build/signoff_$$config.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_$$config.log || status=1; \
 	done; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The hand-off and the checks after sign-off, on the ECO top
+eco-checks:
+	status=0; \
 	for target in handoff handoff-readback flat-timing path-compare own-checks probes; do \
 	  $(MAKE) --no-print-directory $$target $(CHECK_ECO) || status=1; \
 	done; \

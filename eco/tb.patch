@@ -4,8 +4,8 @@ Generated with "diff -ruN a/tb b/tb", a/ holding the tb/ of release 1.0
 and b/ the testbench of revision 1. make applies it to a copy in build/eco.
 
 diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
---- a/tb/mushroom_attn_tb.sv	2026-12-25 13:49:30.245882920 +0000
-+++ b/tb/mushroom_attn_tb.sv	2026-12-25 13:49:30.246667678 +0000
+--- a/tb/mushroom_attn_tb.sv	2026-12-25 15:10:59.141763426 +0000
++++ b/tb/mushroom_attn_tb.sv	2026-12-25 15:10:59.142589536 +0000
 @@ -27,6 +27,7 @@
    localparam int          CFG_PERIOD_PS   = 10000;
    localparam int          CFG_OFFSET_PS   = 3217;
@@ -211,16 +211,19 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
      progress();
    endtask
  
-@@ -1127,6 +1255,18 @@
+@@ -1127,6 +1255,21 @@
      mark_reads_base();
    endtask
  
-+  // out_ready is held high in the workload run, so no output wait may be counted there.
++  // out_ready is held high in the workload run, so no output wait may be
++  // counted there once the core reset has ended. A gate-level run can start
++  // with out_valid high before that, so earlier cycles are left out.
 +  task automatic read_wait_counters(input string what);
 +    logic [31:0] value;
 +    reg_read_word(ADDR_LOAD_WAITS, value);
 +    if (test_name == "workload") begin
-+      if (waits_total(OUTPUT_SIDE) != 0) fail("bench: output waits in the workload run");
++      if (waits_between(OUTPUT_SIDE, core_rise_cycle + 2, core_cycle - 1) != 0)
++        fail("bench: output waits in the workload run");
 +      reg_expect(ADDR_OUT_WAITS, '0, {what, ": OUTPUT_WAITS with out_ready high"});
 +    end else begin
 +      reg_read_word(ADDR_OUT_WAITS, value);
@@ -230,7 +233,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    task automatic finish_play(input string what);
      logic [31:0] status;
      while (beat_count < expect_beats || done_count < jobs_accepted) @(negedge core_clk);
-@@ -1142,6 +1282,7 @@
+@@ -1142,6 +1285,7 @@
      reg_read_word(ADDR_STATUS, status);
      if ((status & ~(ST_BANK_A | ST_BANK_B)) !== '0)
        fail($sformatf("%s: STATUS %08h at the end, only bank bits may be set", what, status));
@@ -238,7 +241,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
      $display("%s: %0d beats compared, %0d jobs, %0d starts ignored, ERRORS %02h",
               what, beat_count, jobs_accepted, jobs_ignored, expect_errors);
    endtask
-@@ -1153,6 +1294,62 @@
+@@ -1153,6 +1297,62 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -301,7 +304,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    // Watchdog
    // ---------------------------------------------------------------------------
  
-@@ -1214,6 +1411,7 @@
+@@ -1214,6 +1414,7 @@
      reg_expect(ADDR_STATUS, '0,          what);
      reg_expect(ADDR_ERRORS, '0,          what);
      reg_expect(ADDR_DONE,   '0,          what);
@@ -309,7 +312,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    endtask
  
    task automatic register_access_checks();
-@@ -1225,7 +1423,7 @@
+@@ -1225,7 +1426,7 @@
      reg_expect(8'h07, NODES_RESET, "address bits 1:0");
  
      // reserved addresses read 0
@@ -318,7 +321,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
        reg_expect(8'(address), '0, "reserved address");
  
      // read-write fields and their widths
-@@ -1249,9 +1447,9 @@
+@@ -1249,9 +1450,9 @@
      reg_expect(ADDR_ERRORS, '0,       "ERRORS after a write of ones");
  
      // reserved addresses ignore writes
@@ -330,7 +333,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
        reg_expect(8'(address), '0, "reserved address after a write");
      reg_expect(ADDR_NODES,  32'h0000_003C, "NODES after reserved writes");
      reg_expect(ADDR_BLOCKS, 32'h0000_EDCB, "BLOCKS after reserved writes");
-@@ -1259,6 +1457,70 @@
+@@ -1259,6 +1460,70 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -401,7 +404,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    // Crafted job sequence for STATUS, ERRORS and ctl_stall
    // ---------------------------------------------------------------------------
  
-@@ -1297,6 +1559,7 @@
+@@ -1297,6 +1562,7 @@
        reg_expect(ADDR_ID,     ID_VALUE,     "ID during a job");
        reg_expect(ADDR_NODES,  model_nodes,  "NODES during a job");
        reg_expect(ADDR_BLOCKS, model_blocks, "BLOCKS during a job");
@@ -409,7 +412,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
      end
    endtask
  
-@@ -1649,9 +1912,11 @@
+@@ -1649,9 +1915,11 @@
      transfer_cfg_cycles = int'(cfg_cycle - start);
      port_release();
      $display("a register transfer takes %0d cfg cycles", transfer_cfg_cycles);
@@ -422,7 +425,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1736,19 +2001,27 @@
+@@ -1736,19 +2004,27 @@
    task automatic run_case_test();
      load_case(case_name);
      power_on_reset(12, 6);
@@ -451,7 +454,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
      if (case_name != "") begin
        load_case(case_name);
        play_case(case_name);
-@@ -1756,7 +2029,8 @@
+@@ -1756,7 +2032,8 @@
    endtask
  
    task automatic run_core_reset();
@@ -461,7 +464,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
      load_case(case_name);
      power_on_reset(12, 6);
  
-@@ -1792,11 +2066,57 @@
+@@ -1792,11 +2069,57 @@
        core_reset_in_transfer(1'b0, offset);
      end
  
@@ -519,7 +522,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    task automatic run_cfg_reset();
      load_case(case_name);
      power_on_reset(12, 6);
-@@ -1806,6 +2126,7 @@
+@@ -1806,6 +2129,7 @@
        cfg_reset_sweep();
      join
      finish_play("case under cfg resets");
@@ -527,7 +530,7 @@ diff -ruN a/tb/mushroom_attn_tb.sv b/tb/mushroom_attn_tb.sv
    endtask
  
    task automatic run_both_resets();
-@@ -1865,6 +2186,9 @@
+@@ -1865,6 +2189,9 @@
      endcase
      repeat (20) @(negedge core_clk);
      $display("%0d core cycles, %0d core resets, %0d cfg resets", core_cycle, core_resets, cfg_resets);

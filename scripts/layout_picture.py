@@ -18,6 +18,10 @@ parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
                     help="close-up window in um")
+parser.add_argument("--new-since", metavar="DEF",
+                    help="an earlier DEF of the same design: cells that it lacks are drawn in red")
+parser.add_argument("--cells-only", action="store_true",
+                    help="leave out wires and straps, so that the cells show")
 arguments = parser.parse_args()
 
 # -----------------------------------------------------------------------------
@@ -39,6 +43,7 @@ CELLS   = 0xcfe0f0
 SRAM    = 0xf0a030
 TILE    = 0x8fcf8f
 CHANNEL = 0xfff0b8
+NEW     = 0xd62828
 OVERSAMPLING = 3
 
 
@@ -100,9 +105,25 @@ def layer(name, fill, frame=None, stipple="solid", width=1):
 
 cells = layer("standard cell", CELLS, frame=0xa9c4de)
 for metal in METALS:
-    if metal in layers:
+    if metal in layers and not arguments.cells_only:
         wires = layer(metal, mix(METALS[metal], 0xffffff, 0.35))
         wires.insert(source_top.shapes(layers[metal]))
+
+# Cells that the earlier DEF lacks, as the cells of an ECO
+earlier = set()
+if arguments.new_since:
+    inside = False
+    with open(arguments.new_since) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                earlier.add(line.split()[1].replace("\\", ""))
+    if not earlier:
+        raise SystemExit(f"layout_picture: no components in {arguments.new_since}")
+new_cells = layer("new cell", NEW, frame=mix(NEW, 0x000000, 0.4), stipple="two thirds")
 
 # Channels, macros and the upper mesh are part transparent, so that the wires
 # below them and the floorplan below the mesh still show
@@ -110,7 +131,7 @@ channels = layer("channel", CHANNEL, frame=0xb08800, stipple="third", width=OVER
 srams = layer("SRAM macro", SRAM, frame=0x9a5a00, stipple="two thirds", width=OVERSAMPLING)
 tiles = layer("attn_tile", TILE, frame=0x2f6f2f, stipple="two thirds", width=2 * OVERSAMPLING)
 for metal in METALS:
-    if metal >= "M5" and metal + ".SPECIAL" in layers:
+    if metal >= "M5" and metal + ".SPECIAL" in layers and not arguments.cells_only:
         straps = layer(metal + " strap", METALS[metal], stipple="solid" if metal < "M8" else "third")
         straps.insert(source_top.shapes(layers[metal + ".SPECIAL"]))
 
@@ -133,6 +154,8 @@ for instance in source_top.each_inst():
         tile_boxes.append((box, instance.property(1)))
     else:
         cells.insert(box)
+        if earlier and str(instance.property(1)).replace("\\", "") not in earlier:
+            new_cells.insert(box)
 
 # Channels are the gaps between tiles of one row
 rows = {}

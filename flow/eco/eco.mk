@@ -167,6 +167,16 @@ eco-scan-shift: $(ECO_NETLIST) $(ECO)/scan_chains.log $(call built_once,$(CHECKS
 	} >> $(ECO_CHECKS)/scan_shift.summary; \
 	$(call verdict,eco scan shift,$(ECO_CHECKS)/scan_shift.summary)
 
+# Close-ups of the ECO top at the two mouths and at the counters, with the
+# cells that the released top lacks in red
+eco_picture = $(GDS_PYTHON) scripts/layout_picture.py $(ECO)/final.def doc/images/$(1).png \
+  --lef $(TILE)/views/attn_tile.lef --width 500 --window $(2) --new-since $(TOP)/final.def --cells-only
+.PHONY: eco-pictures
+eco-pictures: $(ECO)/final.def $(TOP)/final.def $(TILE)/views/attn_tile.lef
+	$(call eco_picture,eco_north_mouth,128 276 142 290)
+	$(call eco_picture,eco_south_mouth,128 21 142 35)
+	$(call eco_picture,eco_counters,0 158 50 200)
+
 # Sign-off of the ECO against its own configuration
 ECO_SIGNOFF_OUT ?= $(ECO)/signoff
 

@@ -25,14 +25,26 @@ puts "route.tcl: [llength $touched] touched nets to route"
 # Detailed route
 # -----------------------------------------------------------------------------
 
-# Nets with wires keep them. The router routes the touched nets on their
-# guides and moves the wires of neighbours only where they are in the way.
-set top_layer [lindex [split $signal_layers -] 1]
-set route_options [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt -verbose 1]
-source $hooks/route_options.tcl
+# Nets with wires keep them and give way last, so the router routes the
+# touched nets on their guides around them. Only the first route holds
+# them. The few nets of the routed repair cross the north mouth's neck, and
+# with every wire held there the second route did not close.
+proc route_options {held_nets} {
+  set build_dir $::build_dir
+  set top_layer [lindex [split $::signal_layers -] 1]
+  set route_options [list -top_routing_layer $top_layer -output_drc $build_dir/route.drc.rpt -verbose 1]
+  source $::hooks/route_options.tcl
+  source $::hooks/eco_route_options.tcl
+  return $route_options
+}
+
+set held [lmap net [$block getNets] {
+  expr {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" ? [continue] : [$net getName]}
+}]
+puts "route.tcl: [llength $held] nets with wires held"
 file delete $build_dir/route.stop
 
-detailed_route {*}$route_options
+detailed_route {*}[route_options $held]
 
 set open [lmap name $touched { expr {[[$block findNet $name] getWire] eq "NULL" ? $name : [continue]} }]
 if {[llength $open]} { error "route.tcl: [llength $open] touched nets have no wire, such as [lindex $open 0]" }
@@ -78,7 +90,7 @@ foreach net $changed {
 puts "route.tcl: [llength $changed] nets changed by the repair"
 
 if {[llength $changed]} {
-  detailed_route {*}$route_options
+  detailed_route {*}[route_options {}]
   set open [lmap net $changed { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
   if {[llength $open]} { error "route.tcl: [llength $open] repaired nets have no wire, such as [lindex $open 0]" }
 }
