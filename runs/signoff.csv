@@ -26,3 +26,17 @@ mushroom_attn,setup_slack_ns,0.057269
 mushroom_attn,synth_cells,23178
 mushroom_attn,timed_endpoints,36186
 mushroom_attn,wire_length_um,663865
+mushroom_attn-eco,bench_block_cycles,256
+mushroom_attn-eco,cell_area_um2,5596.52
+mushroom_attn-eco,core_area_um2,79399.2
+mushroom_attn-eco,die_area_um2,81853.3
+mushroom_attn-eco,excepted_endpoints,652
+mushroom_attn-eco,exceptions,7
+mushroom_attn-eco,hold_slack_ns,0.00653
+mushroom_attn-eco,max_delays_ns,1.176
+mushroom_attn-eco,period_ns,1.176
+mushroom_attn-eco,power_mw,116.351
+mushroom_attn-eco,setup_slack_ns,0.057269
+mushroom_attn-eco,synth_cells,23646
+mushroom_attn-eco,timed_endpoints,36586
+mushroom_attn-eco,wire_length_um,675690

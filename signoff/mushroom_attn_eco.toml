@@ -61,6 +61,24 @@ figure = "nets_rerouted"
 max    = 1800
 
 # -----------------------------------------------------------------------------
+# Faults of the change
+# -----------------------------------------------------------------------------
+
+# Each is planted in the patched copy of the RTL, and the testbench must fail
+# on it.
+[[fault]]
+patch = "tests/faults/eco_wrapping_counter.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_taken_beats.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco_ready_ignored.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
 # Modes and scan
 # -----------------------------------------------------------------------------
 
