@@ -221,7 +221,7 @@ $(HANDOFF)/mushroom_attn.lef: $(HANDOFF).inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/attn_tile
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef \
+	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE) SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef \
 	  $(call layout,$(CHECK_TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile BUILD_DIR=$(CHECK_TOP) \
@@ -609,7 +609,7 @@ probes: floorplan-targets
 	  $(PROBES)/slow_adder_net.spef --net '_05894_' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
 	python3 scripts/break_input.py raise-drop $(CHECK_TOP_SIGNOFF)/report.json \
-	  $(PROBES)/high_drop.json --factor 1.8 > /dev/null || status=1; \
+	  $(PROBES)/high_drop.json --factor 2 > /dev/null || status=1; \
 	cp $(TILE)/final.odb $(PROBES)/utilization/place.odb; \
 	$(call damaged_floorplan,tile,place,slvt,$(TILE)) || status=1; \
 	$(call damaged_floorplan,top,final,channel,$(CHECK_TOP)) || status=1; \
@@ -676,7 +676,7 @@ readback_arcs = python3 scripts/handoff_readback.py arcs $(1) $(READBACK)/flat_p
 .PHONY: handoff-readback
 handoff-readback:
 	rm -rf $(READBACK)
-	mkdir -p $(PROBES)
+	mkdir -p $(PROBES) $(READBACK)/lib
 	status=0; \
 	python3 scripts/handoff_readback.py manifest $(HANDOFF) --report $(READBACK)/manifest.rpt > /dev/null 2>&1 || status=1; \
 	$(call readback_pins,$(HANDOFF)/mushroom_attn.lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
@@ -687,8 +687,13 @@ handoff-readback:
 	    $(call layout,$(READBACK)/flat_ports_$$corner.log,flow/handoff_ports.tcl) || status=1; \
 	  $(call readback_arcs,$(HANDOFF)/mushroom_attn_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
 	    > $(READBACK)/arcs_$$corner.log 2>&1 || status=1; \
+	  for flavor in LVT SLVT; do \
+	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$${flavor}_$${corner}_nldm_220123.lib \
+	      > $(READBACK)/lib/asap7sc7p5t_SEQ_$${flavor}_$${corner}_nldm_220123.lib || status=1; \
+	  done; \
 	  for mode in func shift; do \
-	    CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile OUT=$(READBACK)/retime_$${mode}_$$corner.rpt \
+	    CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile SEQ_LIBS=$(READBACK)/lib \
+	    OUT=$(READBACK)/retime_$${mode}_$$corner.rpt \
 	      sta -threads $(THREADS) -no_splash -exit flow/handoff_retime.tcl > $(READBACK)/retime_$${mode}_$$corner.log 2>&1 \
 	      || status=1; \
 	  done; \
@@ -728,7 +733,7 @@ CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco 
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
 
-.PHONY: signoff eco-checks
+.PHONY: signoff release-checks
 signoff:
 	$(MAKE) --no-print-directory tile top-gds eco
 	status=0; \
@@ -736,11 +741,12 @@ signoff:
 	  signoff run -j $(THREADS) signoff/$$config.toml | tee build/signoff_$$config.log; \
 	  grep -q '^SIGNOFF PASS' build/signoff_$$config.log || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory release-checks || status=1; \
 	exit $$status
 
-# The hand-off and the checks after sign-off, on the ECO top
-eco-checks:
+# The hand-off and the checks after sign-off, on the ECO top. The name
+# stays clear of eco-%, whose targets take the ECO's build folder.
+release-checks:
 	status=0; \
 	for target in handoff handoff-readback flat-timing path-compare own-checks probes; do \
 	  $(MAKE) --no-print-directory $$target $(CHECK_ECO) || status=1; \

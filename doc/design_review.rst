@@ -300,6 +300,18 @@ a layout.
        views. Flat timing reads the tile's netlist on its sign-off
        parasitics and covers every path across the tile's edge.
      - make flat-timing
+   * - T6
+     - In shift mode the kit's clock-gate Liberty passes no clock edge in
+       OpenSTA, because ``scan_en`` holds the gates' test enable at 1 and
+       their arcs are conditional. The read-back, which timed the hand-off
+       with the kit's file as shipped, missed the ECO top's worst
+       shift-mode hold path (between two gated registers) and read 2.3 ps
+       better than sign-off.
+     - minor
+     - The read-back times with a run-time copy of the kit's flop Liberty
+       without the conditions, as sign-off does, and the integration notes
+       (section 7) tell the cluster to do the same.
+     - make handoff-readback
 
 5 Wait-counter review
 =====================

@@ -3,10 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER (SS or FF), MODE (func or shift), HANDOFF (the
-# hand-off folder), TILE_VIEWS and OUT. Nothing of the project's flow is
-# read, only the hand-off views, the kit's Liberty and the tile's Liberty
-# views. Each mode is timed in a run of its own, since the written
+# hand-off folder), TILE_VIEWS, SEQ_LIBS and OUT. Nothing of the project's
+# flow is read, only the hand-off views, the kit's Liberty and the tile's
+# Liberty views. Each mode is timed in a run of its own, since the written
 # constraints add their port delays to those already set.
+
+# The kit's clock gates pass a clock edge in this timer only under the
+# condition of their arcs, which scan_en at 1 leaves false in shift mode, so
+# every register behind a gate would go untimed there. SEQ_LIBS names a
+# run-time copy of the kit's flop Liberty without those conditions, as
+# sign-off reads it.
 
 set corner  $::env(CORNER)
 set mode    $::env(MODE)
@@ -24,7 +30,8 @@ foreach file [list $handoff/mushroom_attn.v $handoff/mushroom_attn.spef $handoff
 
 foreach flavor {LVT SLVT} {
   foreach group {SEQ INVBUF SIMPLE AO OA} {
-    foreach file [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] {
+    set folder [expr {$group eq "SEQ" ? $::env(SEQ_LIBS) : $lib_dir}]
+    foreach file [glob $folder/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*] {
       read_liberty $file
     }
   }

@@ -36,7 +36,8 @@ and ``make signoff`` now ends with it. The damaged inputs are listed below.
    * - reset_x_short_reset
      - both resets held for one cycle instead of their minimum length
    * - ir_total_high_drop
-     - the top's drop items in its sign-off report 1.8 times higher
+     - the top's drop items in its sign-off report twice as high (1.8 times
+       until release 1.1, whose lower drop let that through)
    * - ir_total_missing_report
      - the top's sign-off report missing
 
