@@ -400,3 +400,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,512
+   * - `eco_wait_counters <eco_wait_counters.rst>`__
+     - 5a4a3f4
+     - top (ECO)
+     - ECO to GDS on the released top, whole sign-off, read-back, flat, own checks, probes
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,597
+   * - `release_1_1 <release_1_1.rst>`__
+     - a91e324
+     - all
+     - clean checkout to GDS with the ECO, whole sign-off of tile, released top and ECO top, checks on the ECO top, release bars
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,597 (ECO top)
