@@ -2,34 +2,54 @@
 .. release_notes.rst : release notes of mushroom-attn
 .. -----------------------------------------------------------------------------
 
-============================
-mushroom-attn Release 1.0.1
-============================
+==========================
+mushroom-attn Release 1.1
+==========================
 
 1 Release
 =========
 
-Release 1.0.1 of mushroom-attn is commit 8354ee0. It is the attention
-engine at full size: eight ``attn_tile`` partitions of 64.746 x 94.230 um
-and the top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs,
-in the ASAP7 kit at 850 MHz. It is handed to cluster integration as the
-top's hand-off views.
+Release 1.1 of mushroom-attn is commit a91e324. It is the attention engine
+at full size: eight ``attn_tile`` partitions of 64.746 x 94.230 um and the
+top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the
+ASAP7 kit at 850 MHz, with register map revision 1. It is handed to
+cluster integration as the ECO top's hand-off views.
 
 The release was built from a clean checkout of that commit, with an empty
 build folder and the locked limits beside it. ``make signoff`` rebuilt both
-levels from the RTL to GDS, ran the whole sign-off command at each level,
-built and read back the hand-off views, and ran flat timing, the own
-checks and the probes. The sign-off command then ran at each level with
-its release bars. Every step passed (run record ``release_1_0_1``).
+levels from the RTL to GDS, built the ECO top from the released top, ran
+the whole sign-off command on the tile, the released top and the ECO top,
+built and read back the ECO top's hand-off views, and ran flat timing, the
+path comparison, the own checks and the probes on the ECO top. The sign-off
+command then ran on each of the three with its release bars. Every step
+passed (run record ``release_1_1``).
 
-Release 1.0.1 builds the same layouts as release 1.0 (commit e717fa6, run
-record ``release_1_0``) and changes no function. Section 2 gives what
-changed and why.
+2 Changes from release 1.0.1
+============================
 
-2 Changes from release 1.0
+The cluster's performance monitor needs to see where each engine waits.
+Release 1.1 adds the registers LOAD_WAITS (0x18) and OUTPUT_WAITS (0x1C),
+which count the core_clk cycles in which the load or the output port holds
+a beat that is not taken, and the ID reads 0x4D410014, with the revision in
+bits 7:4 (Interface specification, section 5.4; Specification, section
+7.6). The change was made after RTL freeze as a functional ECO: the RTL,
+testbench and scripts of release 1.0.1 stay as they are and still build
+and sign off the released top, the change stands as patches in ``eco/``,
+and a scripted stage added 632 cells to the released routed top, removed
+37, moved none and rerouted 1,786 nets (run record ``eco_wait_counters``).
+The tiles, the pins and the outline do not change. ``reg_wdata[31:16]`` is
+read from revision 1 on.
+
+The integration notes now hold the core reset until the cfg reset has
+acted at power-up (design review E4), and tell the cluster how to time
+shift mode with the kit's clock gates (design review T6).
+
+3 Changes of release 1.0.1
 ==========================
 
-Release 1.0 gave two sets of timing figures that disagreed, and the
+Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
+layouts of release 1.0. Release 1.0 gave two sets of timing figures that
+disagreed, and the
 integrator's margins would have been spent on the difference (run record
 ``timing_agreement``, design review section 4).
 
@@ -53,7 +73,7 @@ integrator's margins would have been spent on the difference (run record
   parasitics, so they are no longer the flow's views that sign-off of the
   top reads (section 5).
 
-3 Signed off
+4 Signed off
 ============
 
 The following table lists what was signed off and by which run.
@@ -66,34 +86,39 @@ The following table lists what was signed off and by which run.
      - Run
    * - Tile, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_0_1
-   * - Top, whole sign-off and release bars
+     - release_1_1
+   * - Released top, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_0_1
-   * - Flat timing of the hierarchy, SS and FF
+     - release_1_1
+   * - ECO top, whole sign-off and release bars (frozen and goals included)
+     - SIGNOFF PASS
+     - release_1_1
+   * - Flat timing of the ECO top with the tiles, SS and FF
      - setup +57.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
-     - release_1_0_1
+     - release_1_1
    * - Tile paths alone, flat and at sign-off
      - within 0.1 ps
-     - release_1_0_1
-   * - Own checks (floorplan targets, scan shift, reset, clock gating, drop)
+     - release_1_1
+   * - Own checks on the ECO top (floorplan targets, scan shift, reset,
+       clock gating, drop)
      - pass
-     - release_1_0_1
+     - release_1_1
    * - Probes of the own checks and the read-back
      - every probe fails as it must
-     - release_1_0_1
-   * - Hand-off read-back, 2 ps on every arc
+     - release_1_1
+   * - Hand-off read-back of the ECO top, 2 ps on every arc
      - pass
-     - release_1_0_1
+     - release_1_1
 
 The figures of the specification's targets are given in the README's
 target table, which is taken from this run.
 
-4 Hand-off views
+5 Hand-off views
 ================
 
-``make handoff`` writes the views to ``build/handoff`` once sign-off has
-run, and ``make handoff-readback`` reads them back. No view is committed.
+``make signoff`` writes the views of the ECO top to ``build/handoff``
+once sign-off has run, and reads them back (``make handoff`` and ``make
+handoff-readback`` alone take the released top). No view is committed.
 The views are listed in the following table. The integration notes
 (section 8) describe each of them.
 
@@ -120,7 +145,7 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-5 Open items and estimates
+6 Open items and estimates
 ==========================
 
 Nothing fails and the pending list is empty. The following stay open or
@@ -136,6 +161,11 @@ rest on estimates.
   that rest on them are estimates.
 - The routed tile is at 60.33% utilization. The specification's 58% is
   judged on the placed tile (58.25%).
+- The ECO met its goal on rerouted nets with 14 nets to spare, in the third
+  of three attempts (run record ``eco_wait_counters``).
+- A core reset released before the cfg reset acts at power-up can perform
+  a stale register request (design review E4). The integration notes'
+  bring-up avoids it, and no test covers it.
 - Sign-off of the top reads the tile through the flow's tile views, written
   on the tile's own extraction, whose arcs differ from the hand-off's tile
   views by up to 8.6 ps (7.8 ps on the unsafe side for hold at one tile
@@ -145,7 +175,7 @@ rest on estimates.
   clock tree paths do not carry, and the rest was not traced. The
   integration notes give the flat figure to budget with.
 
-6 Tools
+7 Tools
 =======
 
 The tools and their versions are listed in the README of the ``tools``
