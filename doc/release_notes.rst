@@ -49,9 +49,8 @@ shift mode with the kit's clock gates (design review T6).
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
 layouts of release 1.0. Release 1.0 gave two sets of timing figures that
-disagreed, and the
-integrator's margins would have been spent on the difference (run record
-``timing_agreement``, design review section 4).
+disagreed, and the integrator's margins would have been spent on the
+difference (run record ``timing_agreement``, design review section 4).
 
 - Flat timing read +5.2 ps of setup at SS inside two of the eight tiles,
   where the tile's sign-off read +62.1 ps on the same path. The layout
