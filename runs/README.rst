@@ -410,6 +410,46 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,597
+   * - `eco_wait_counters <eco_wait_counters.rst>`__ (attempt 1)
+     - c27573e
+     - top (ECO)
+     - routed, partial sign-off; FAIL goals, nets_rerouted 1,998 over 1,800
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,597
+   * - `eco_wait_counters <eco_wait_counters.rst>`__ (attempt 2)
+     - c27573e
+     - top (ECO)
+     - detailed route with every wire held, stopped: 3 to 660 violations in the north mouth
+     - -
+     - -
+     - -
+     - -
+     - 3 to 660
+     - -
+   * - `eco_wait_counters <eco_wait_counters.rst>`__ (first whole sign-off)
+     - c27573e
+     - top (ECO)
+     - whole sign-off; FAIL gatesim, the testbench counted an output wait before the core reset ended
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,597
+   * - `timing_agreement <timing_agreement.rst>`__ (ECO read-back)
+     - 90f5e2c
+     - top (ECO)
+     - hand-off read-back FAIL: shift hold at SS 2.3 ps better than sign-off, clock-gate registers untimed (design review T6)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `release_1_1 <release_1_1.rst>`__
      - a91e324
      - all

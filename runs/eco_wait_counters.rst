@@ -226,6 +226,15 @@ and 443 branches. Mutants drawn on the patched RTL were caught 30 of 30 and
 19 of 20, the survivor being the released control survivor 97 in unchanged
 code (run record mutant_survivors).
 
+The first read-back of the ECO top's hand-off views failed: shift-mode hold
+at SS read 23.0 ps against sign-off's 20.7 ps, because with the kit's
+clock-gate Liberty as shipped no register behind a gate is timed in shift
+mode, and sign-off's worst path runs between two such registers. The
+read-back now times with a run-time copy without those conditions (design
+review T6) and passed. A first run of the checks on the ECO top had also
+written the tile's hand-off views from the ECO top, because its make target
+took the ECO's build folder; the target was renamed.
+
 The first whole sign-off of the ECO failed gate simulation of the workload
 run at four seeds: the testbench counted an output wait before the core
 reset ended, where a gate-level run starts with random flop values and
