@@ -13,6 +13,22 @@ TOP  ?= build/mushroom_attn
 
 # Reports of the sign-off command, one folder per level
 SIGNOFF_OUT ?= build/signoff
+TILE_SIGNOFF ?= $(SIGNOFF_OUT)/attn_tile
+
+# A speed grade (GRADE=g950) builds both levels with its own mode files of
+# the constraints and its settings in flow/grades; flow/grades/grades.mk
+# calls this file with the grade's folders. Empty for the 850 MHz product.
+GRADE ?=
+GRADE_FILES := $(if $(GRADE),flow/grades/$(GRADE).tcl)
+grade_suffix = $(if $(GRADE),_$(GRADE))
+export GRADE
+
+# Functional constraints of each level in the grade, and the period of
+# core_clk that they set, in ps
+TILE_FUNC_SDC := constraints/attn_tile$(grade_suffix).func.sdc
+TOP_FUNC_SDC  := constraints/mushroom_attn$(grade_suffix).func.sdc
+CORE_PERIOD   := $(if $(GRADE),$(GRADE_PERIOD),1176)
+export TILE_FUNC_SDC TOP_FUNC_SDC CORE_PERIOD
 
 # The top that the hand-off and the checks after sign-off read: its build
 # folder, sign-off folder, scan chain log, RTL, testbench and test cases.
@@ -31,7 +47,7 @@ TOP_DESIGN  ?= design.json
 # The stage scripts take their build folder from the environment.
 $(TILE)/% check-tile: export BUILD_DIR = $(TILE)
 $(TOP)/% check-top:   export BUILD_DIR = $(TOP)
-$(TOP)/% check-top:   export TILE_VIEWS = $(TILE)/views
+$(TOP)/% check-top:   export TILE_VIEWS = $(TOP_TILE_VIEWS)
 
 # RTL files named by each level's design list
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
@@ -39,7 +55,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 TILE_RTL := $(call design_files,$(TILE_DESIGN))
 TOP_RTL  := $(call design_files,$(TOP_DESIGN))
 
-LIBRARIES := flow/common/libraries.tcl
+LIBRARIES := flow/common/libraries.tcl $(GRADE_FILES)
 
 # Python with the KLayout module, for the GDS merge
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -63,12 +79,17 @@ FORCE:
 # Tile
 # -----------------------------------------------------------------------------
 
-TILE_SDC := constraints/attn_tile.sdc constraints/attn_tile.func.sdc constraints/attn_tile.shift.sdc
+# Synthesis reads the functional constraints unless the grade names others
+TILE_SYNTH_SDC ?= $(TILE_FUNC_SDC)
+TOP_SYNTH_SDC  ?= $(TOP_FUNC_SDC)
 
-$(TILE)/synth.inputs: $(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) tools/synth.tcl FORCE
+TILE_SDC := constraints/attn_tile.sdc $(foreach mode,func shift,constraints/attn_tile$(grade_suffix).$(mode).sdc) \
+  $(GRADE_FILES)
+
+$(TILE)/synth.inputs: $(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_SDC) tools/synth.tcl FORCE
 	$(stamp)
 $(TILE)/synth.v: $(TILE)/synth.inputs
-	$(call synthesize,$(TILE)/synth.log,design=$(TILE_DESIGN) sdc=constraints/attn_tile.func.sdc out=$(TILE))
+	$(call synthesize,$(TILE)/synth.log,design=$(TILE_DESIGN) sdc=$(TILE_SYNTH_SDC) out=$(TILE))
 
 $(TILE)/floorplan.inputs: $(TILE)/synth.v flow/tile/floorplan.tcl flow/tile/settings.tcl \
     flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TILE_SDC) FORCE
@@ -141,13 +162,19 @@ $(TILE)/views/attn_tile_SS.lib $(TILE)/views/attn_tile_TT.lib $(TILE)/views/attn
 # Top
 # -----------------------------------------------------------------------------
 
-TOP_SDC   := constraints/mushroom_attn.sdc constraints/mushroom_attn.func.sdc constraints/mushroom_attn.shift.sdc
-TILE_VIEWS := $(TILE)/views/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/attn_tile_$(corner).lib)
+TOP_SDC   := constraints/mushroom_attn.sdc $(foreach mode,func shift,constraints/mushroom_attn$(grade_suffix).$(mode).sdc) \
+  $(GRADE_FILES)
+FLOW_TILE_VIEWS := $(TILE)/views/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/attn_tile_$(corner).lib)
 
-$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TILE)/views/attn_tile_SS.lib tools/synth.tcl FORCE
+# The tile views that the top's layout reads: the flow's own, unless a grade
+# names the views on the tile's sign-off parasitics
+TOP_TILE_VIEWS ?= $(TILE)/views
+TILE_VIEWS := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/attn_tile_$(corner).lib)
+
+$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(TILE)/views/attn_tile_SS.lib tools/synth.tcl FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.inputs
-	$(call synthesize,$(TOP)/synth.log,design=$(TOP_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
+	$(call synthesize,$(TOP)/synth.log,design=$(TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) \
 	  out=$(TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib)
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl \
@@ -213,7 +240,7 @@ HANDOFF_CORNERS := SS TT FF
 # ends through them. The flow's tile views stay as the top was built with.
 $(HANDOFF).inputs: $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.v $(CHECK_TOP)/final.gds $(TILE)/final.odb \
     $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) $(foreach corner,$(HANDOFF_CORNERS),\
-    $(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef $(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef) \
+    $(TILE_SIGNOFF)/parasitics/$(corner).spef $(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef) \
     flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/top/views.tcl flow/top/settings.tcl \
     $(LIBRARIES) $(TILE_SDC) $(TOP_SDC) FORCE
 	$(stamp)
@@ -221,7 +248,7 @@ $(HANDOFF)/mushroom_attn.lef: $(HANDOFF).inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/attn_tile
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE) SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(corner).spef \
+	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE) SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
 	  $(call layout,$(CHECK_TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile BUILD_DIR=$(CHECK_TOP) \
@@ -346,11 +373,11 @@ ci:
 synth:      $(TILE)/synth.v $(TOP)/synth.v
 floorplan:  $(TILE)/floorplan.odb $(TOP)/floorplan.odb
 place:      $(TILE)/place.odb $(TOP)/place.odb
-views:      $(TILE_VIEWS)
+views:      $(FLOW_TILE_VIEWS)
 tile-cts:   $(TILE)/cts.odb
 tile-route: $(TILE)/final.odb
 tile-gds:   $(TILE)/final.gds
-tile:       $(TILE)/final.gds $(TILE_VIEWS)
+tile:       $(TILE)/final.gds $(FLOW_TILE_VIEWS)
 top:        $(TOP)/place.odb
 top-cts:    $(TOP)/cts.odb
 top-route:  $(TOP)/final.odb
@@ -384,9 +411,9 @@ check_spef    = TOP_SPEF=$(PLACED)/top.spef TILE_SPEF=$(PLACED)/tile.spef
 else
 CHECK_STAGE  := final
 TOP_NETLIST  := $(CHECK_TOP_SIGNOFF)/layout/final.v
-TILE_NETLIST := $(SIGNOFF_OUT)/attn_tile/layout/final.v
+TILE_NETLIST := $(TILE_SIGNOFF)/layout/final.v
 check_spef    = TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef \
-  TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$(1).spef
+  TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(1).spef
 endif
 
 # $(call verdict,NAME,SUMMARY): the last line of a summary, and the status
@@ -400,7 +427,7 @@ placed-netlists:
 	mkdir -p $(PLACED)
 	LEVEL=tile STAGE=place OUT=$(PLACED) BUILD_DIR=$(TILE) \
 	  $(call layout,$(PLACED)/estimate_tile.log,flow/flat_estimate.tcl)
-	LEVEL=top STAGE=place OUT=$(PLACED) BUILD_DIR=$(TOP) TILE_VIEWS=$(TILE)/views \
+	LEVEL=top STAGE=place OUT=$(PLACED) BUILD_DIR=$(TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	  $(call layout,$(PLACED)/estimate_top.log,flow/flat_estimate.tcl)
 
 # Run-time copy of the kit's cell models under the names of the LVT and SLVT
@@ -434,11 +461,11 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 PATH_MARGIN   := 2
 PATHS_OUT     := $(CHECKS)/paths
 path_run      = CORNER=$(1) CHECK=$(2) LEVEL=$(3) PATHS=$(PATHS_OUT)/paths.txt OUT=$(4)/$(3)_$(1).rpt \
-  TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v TILE_SPEF=$(5) \
+  TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(5) \
   TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef \
   $(call layout,$(4)/$(3)_$(1).log,flow/path_compare.tcl)
 path_verdict  = python3 scripts/path_compare.py compare --check $(2) --corner $(1) --margin $(PATH_MARGIN) \
-  --signoff $(SIGNOFF_OUT)/attn_tile/timing/func/$(1)/$(3).rpt --alone $(4)/tile_$(1).rpt --flat $(4)/flat_$(1).rpt \
+  --signoff $(TILE_SIGNOFF)/timing/func/$(1)/$(3).rpt --alone $(4)/tile_$(1).rpt --flat $(4)/flat_$(1).rpt \
   --report $(4)/$(2)_$(1).rpt
 
 .PHONY: path-compare
@@ -446,11 +473,11 @@ path-compare:
 	rm -rf $(PATHS_OUT)
 	mkdir -p $(PATHS_OUT)
 	status=0; \
-	python3 scripts/path_compare.py paths --setup $(SIGNOFF_OUT)/attn_tile/timing/func/SS/setup.rpt \
-	  --hold $(SIGNOFF_OUT)/attn_tile/timing/func/FF/hold.rpt --out $(PATHS_OUT)/paths.txt || status=1; \
+	python3 scripts/path_compare.py paths --setup $(TILE_SIGNOFF)/timing/func/SS/setup.rpt \
+	  --hold $(TILE_SIGNOFF)/timing/func/FF/hold.rpt --out $(PATHS_OUT)/paths.txt || status=1; \
 	for level in tile flat; do \
-	  $(call path_run,SS,setup,$${level},$(PATHS_OUT),$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef) || status=1; \
-	  $(call path_run,FF,hold,$${level},$(PATHS_OUT),$(SIGNOFF_OUT)/attn_tile/parasitics/FF.spef) || status=1; \
+	  $(call path_run,SS,setup,$${level},$(PATHS_OUT),$(TILE_SIGNOFF)/parasitics/SS.spef) || status=1; \
+	  $(call path_run,FF,hold,$${level},$(PATHS_OUT),$(TILE_SIGNOFF)/parasitics/FF.spef) || status=1; \
 	done; \
 	{ $(call path_verdict,SS,setup,setup,$(PATHS_OUT)) || status=1; \
 	  $(call path_verdict,FF,hold,hold,$(PATHS_OUT)) || status=1; } > $(PATHS_OUT)/path_compare.summary 2>&1; \
@@ -472,7 +499,7 @@ buffer-report: $(TILE)/final.odb $(TOP)/final.odb
 	mkdir -p $(CHECKS)
 	LEVEL=tile STAGE=final CORNER=FF REPORT=$(CHECKS)/buffers_tile.rpt \
 	  $(call layout,$(CHECKS)/buffers_tile.log,flow/buffer_report.tcl)
-	LEVEL=top STAGE=final CORNER=FF REPORT=$(CHECKS)/buffers_top.rpt TILE_VIEWS=$(TILE)/views \
+	LEVEL=top STAGE=final CORNER=FF REPORT=$(CHECKS)/buffers_top.rpt TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	  $(call layout,$(CHECKS)/buffers_top.log,flow/buffer_report.tcl)
 
 # Static drop of tile and top added per rail, from each level's sign-off run
@@ -480,7 +507,7 @@ IR_TOTAL_LIMIT := 3.0
 ir-total:
 	mkdir -p $(CHECKS)
 	status=0; \
-	python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) $(SIGNOFF_OUT)/attn_tile/report.json \
+	python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) $(TILE_SIGNOFF)/report.json \
 	  $(CHECK_TOP_SIGNOFF)/report.json > $(CHECKS)/ir_total.summary || status=1; \
 	$(call verdict,ir total,$(CHECKS)/ir_total.summary)
 
@@ -494,7 +521,7 @@ floorplan-targets:
 	  $(call layout,$(CHECKS)/floorplan/tile_place.log,flow/check_floorplan.tcl) || status=1; \
 	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
-	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TILE)/views \
+	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
 	  $(call layout,$(CHECKS)/floorplan/top.log,flow/check_floorplan.tcl) || status=1; \
 	for level in tile_place tile top; do \
@@ -580,18 +607,18 @@ probe = if ( $(2) ) > $(PROBES)/$(1).log 2>&1; then \
   else echo "$(1): failed as it must ($$(grep -h -m1 FAIL $(PROBES)/$(1).log))"; fi
 
 # $(call damaged_floorplan,LEVEL,STAGE,BREAK,BUILD): a damaged database
-damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES)/$(3) TILE_VIEWS=$(TILE)/views \
+damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES)/$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   $(call layout,$(PROBES)/break_$(3).log,flow/break_floorplan.tcl)
 
 # $(call floorplan_probe,LEVEL,STAGE,FOLDER): the floorplan check on a folder
-floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TILE)/views \
+floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(3)/report.rpt \
   $(call layout,$(3)/check.log,flow/check_floorplan.tcl); code=$$?; cat $(3)/report.rpt; exit $$code
 
 # $(call flat_probe,NAME,TOP_SPEF[,TOP_DB]): flat timing at SS with damaged
 # parasitics or another database for the top's routes
 flat_probe = CORNER=SS SOURCE=routed REPORT=$(PROBES)/$(1).rpt TOP_NETLIST=$(TOP_NETLIST) \
-  TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
+  TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
   TOP_DB=$(or $(3),$(CHECK_TOP)/final.odb) TILE_DB=$(TILE)/final.odb \
   $(call layout,$(PROBES)/$(1).tcl.log,flow/flat_timing.tcl); code=$$?; cat $(PROBES)/$(1).rpt; exit $$code
 
@@ -605,7 +632,7 @@ probes: floorplan-targets
 	python3 scripts/break_input.py drop-net $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef \
 	  $(PROBES)/bare_net.spef --net '_\d+_' >> $(PROBES)/break_spef.log || status=1; \
 	test -s $(PATHS_OUT)/flat_SS.rpt || { echo "probes: no path comparison, run make path-compare first"; status=1; }; \
-	python3 scripts/break_input.py scale-net $(SIGNOFF_OUT)/attn_tile/parasitics/SS.spef \
+	python3 scripts/break_input.py scale-net $(TILE_SIGNOFF)/parasitics/SS.spef \
 	  $(PROBES)/slow_adder_net.spef --net '_05894_' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
 	python3 scripts/break_input.py raise-drop $(CHECK_TOP_SIGNOFF)/report.json \
@@ -632,9 +659,9 @@ probes: floorplan-targets
 	$(call probe,reset_x_short_reset,$(MAKE) -s --no-print-directory reset-x CHECKS=$(PROBES)/reset \
 	  RESET_X_ARGS="+core_cycles=1 +cfg_cycles=1"); \
 	$(call probe,ir_total_high_drop,python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) \
-	  $(SIGNOFF_OUT)/attn_tile/report.json $(PROBES)/high_drop.json); \
+	  $(TILE_SIGNOFF)/report.json $(PROBES)/high_drop.json); \
 	$(call probe,ir_total_missing_report,python3 scripts/ir_total.py --limit $(IR_TOTAL_LIMIT) \
-	  $(SIGNOFF_OUT)/attn_tile/report.json $(PROBES)/none.json); \
+	  $(TILE_SIGNOFF)/report.json $(PROBES)/none.json); \
 	} > $(PROBES)/probes.summary; \
 	$(call verdict,probes,$(PROBES)/probes.summary)
 
@@ -682,8 +709,8 @@ handoff-readback:
 	$(call readback_pins,$(HANDOFF)/mushroom_attn.lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
 	for corner in SS FF; do \
 	  CORNER=$$corner OUT=$(READBACK)/flat_ports_$$corner.tsv \
-	  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(SIGNOFF_OUT)/attn_tile/layout/final.v \
-	  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(SIGNOFF_OUT)/attn_tile/parasitics/$$corner.spef \
+	  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
 	    $(call layout,$(READBACK)/flat_ports_$$corner.log,flow/handoff_ports.tcl) || status=1; \
 	  $(call readback_arcs,$(HANDOFF)/mushroom_attn_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
 	    > $(READBACK)/arcs_$$corner.log 2>&1 || status=1; \
@@ -758,3 +785,9 @@ release-checks:
 # -----------------------------------------------------------------------------
 
 include flow/eco/eco.mk
+
+# -----------------------------------------------------------------------------
+# 950 MHz speed grade of release 1.2
+# -----------------------------------------------------------------------------
+
+include flow/grades/grades.mk

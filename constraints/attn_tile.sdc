@@ -3,13 +3,16 @@
 # -----------------------------------------------------------------------------
 
 # The mode files set mode (func or shift) and source this file from the
-# project root.
+# project root. The period of core_clk in func mode is core_period in ps:
+# 1176 for the 850 MHz product, which is the default, and 1050 for the 950
+# MHz grade g950, whose mode files set it first.
 
 # -----------------------------------------------------------------------------
 # Clock
 # -----------------------------------------------------------------------------
 
-set period [dict get {func 1176 shift 10000} $mode]
+if {![info exists core_period]} { set core_period 1176 }
+set period [dict get [list func $core_period shift 10000] $mode]
 
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
@@ -53,10 +56,11 @@ set_load 10 [all_outputs]
 # -----------------------------------------------------------------------------
 
 # Every data port meets a band register one wire hop away. In func mode the
-# outside gets 45% of the period (529 ps) for that register, its wire and the
-# repeaters in the channel, and the tile keeps 55% for its own input and
-# output registers, which stand at the inner edge. Shift mode gives 4 ns.
-set budget [dict get {func 529 shift 4000} $mode]
+# outside gets 45% of the period (529 ps at 1176 ps, 473 ps at 1050 ps) for
+# that register, its wire and the repeaters in the channel, and the tile
+# keeps 55% for its own input and output registers, which stand at the inner
+# edge. Shift mode gives 4 ns.
+set budget [dict get [list func [expr {round(0.45 * $core_period)}] shift 4000] $mode]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]

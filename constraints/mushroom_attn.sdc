@@ -3,13 +3,18 @@
 # -----------------------------------------------------------------------------
 
 # The mode files set mode (func or shift) and source this file from the
-# project root.
+# project root. The period of core_clk in func mode is core_period in ps:
+# 1176 for the 850 MHz product, which is the default, and 1050 for the 950
+# MHz grade g950, whose mode files set it first. The port budgets keep their
+# absolute times in every grade; the bounds of the resets and the crossing
+# are one period of core_clk and follow it.
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name core_clk -period [dict get {func 1176 shift 10000} $mode] [get_ports core_clk]
+if {![info exists core_period]} { set core_period 1176 }
+create_clock -name core_clk -period [dict get [list func $core_period shift 10000] $mode] [get_ports core_clk]
 create_clock -name cfg_clk  -period 10000                                 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 35 [get_clocks {core_clk cfg_clk}]
@@ -121,7 +126,7 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports {scan_out[36]}]
 # that stage is bounded by one core_clk period and has no hold check.
 set reset_pins [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay 0 $reset_pins
-set_max_delay 1176 -ignore_clock_latency -from $reset_pins
+set_max_delay $core_period -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # -----------------------------------------------------------------------------
@@ -138,7 +143,7 @@ set cfg_held [get_cells {
   u_reg_cfg.cfg_addr*
   u_reg_cfg.cfg_wdata*
 }]
-set_max_delay 1176 -ignore_clock_latency -from $cfg_held -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $cfg_held -to [get_clocks core_clk]
 set_false_path -hold -from $cfg_held -to [get_clocks core_clk]
 
 # The acknowledge level and the held read data of the core side are read in
@@ -148,5 +153,5 @@ set core_held [get_cells {
   u_regs.core_ack*
   u_regs.core_rdata*
 }]
-set_max_delay 1176 -ignore_clock_latency -from $core_held -to [get_clocks cfg_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_held -to [get_clocks cfg_clk]
 set_false_path -hold -from $core_held -to [get_clocks cfg_clk]

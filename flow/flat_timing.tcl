@@ -3,8 +3,10 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER (SS or FF), SOURCE (routed or placed), TOP_NETLIST,
-# TILE_NETLIST, TOP_SPEF, TILE_SPEF, TOP_DB, TILE_DB and REPORT. Every miss
-# is listed, and the script ends with an error if there is one.
+# TILE_NETLIST, TOP_SPEF, TILE_SPEF, TOP_DB, TILE_DB and REPORT, and
+# TOP_FUNC_SDC, the top's functional constraints of the grade (by default
+# those of the 850 MHz product). Every miss is listed, and the script ends
+# with an error if there is one.
 
 set corner   $::env(CORNER)
 set source   $::env(SOURCE)
@@ -83,7 +85,11 @@ if {$bare} { fail "$bare drivers with loads have no parasitics" }
 # The routed netlists carry the clock trees, so clocks are propagated. The
 # placed ones have none, and their clocks stay ideal for the slacks.
 set ::clock_tree_built [expr {$source eq "routed"}]
-read_sdc constraints/mushroom_attn.func.sdc
+if {[info exists ::env(TOP_FUNC_SDC)]} {
+  read_sdc $::env(TOP_FUNC_SDC)
+} else {
+  read_sdc constraints/mushroom_attn.func.sdc
+}
 
 # -----------------------------------------------------------------------------
 # Slack
@@ -95,6 +101,32 @@ set setup_tns [sta::total_negative_slack -max]
 set hold_tns  [sta::total_negative_slack -min]
 if {$setup_wns < 0} { fail [format "setup WNS %.1f ps" $setup_wns] }
 if {$hold_wns < 0}  { fail [format "hold WNS %.1f ps" $hold_wns] }
+
+# Failing endpoints by path class: the hierarchy of the start and end
+# registers, with bit indices and tile numbers folded, their count and the
+# worst slack of the class
+proc path_class {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  set parts [split $name /]
+  set cell [expr {[llength $parts] > 1 ? [join [lrange $parts 0 end-1] /] : $name}]
+  set scope [join [lrange [split $cell .] 0 end-1] .]
+  if {$scope eq ""} { set scope [expr {[llength $parts] > 1 ? "(top)" : "(port)"}] }
+  regsub -all {\[\d+\]} $scope {[*]} scope
+  return $scope
+}
+set classes [dict create]
+foreach {check side} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.0001] {
+    set key [list $check [path_class [get_property $path startpoint]] [path_class [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    if {[dict exists $classes $key]} {
+      lassign [dict get $classes $key] count worst
+      dict set classes $key [list [incr count] [expr {min($worst, $slack)}]]
+    } else {
+      dict set classes $key [list 1 $slack]
+    }
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Round trip
@@ -370,6 +402,16 @@ puts $handle [format "hold        WNS %8.1f ps  TNS %10.1f ps" $hold_wns $hold_t
 puts $handle [format "insertion   %8.1f ps at %s (limit %.0f)" $latest $latest_pin $max_insertion]
 puts $handle [format "earliest    %8.1f ps at %s" $earliest $earliest_pin]
 puts $handle [format "skew        %8.1f ps over %d sinks (limit %.0f)" $skew $sinks $max_skew]
+if {[dict size $classes]} {
+  puts $handle ""
+  puts $handle [format "%-5s %9s %10s  %s" check endpoints worst_ps "class: start -> end"]
+  set rows_by_slack {}
+  dict for {key value} $classes { lappend rows_by_slack [concat $key $value] }
+  foreach row [lsort -real -index 4 $rows_by_slack] {
+    lassign $row check from to count worst
+    puts $handle [format "%-5s %9d %10.1f  %s -> %s" $check $count $worst $from $to]
+  }
+}
 puts $handle ""
 puts $handle [format "%-5s %9s %10s %10s %12s  %s" stage registers setup_ps hold_ps path_wire_ps "path with the most wire delay ends at"]
 foreach row $rows {

@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER (SS or FF), TOP_NETLIST, TILE_NETLIST, TOP_SPEF,
-# TILE_SPEF and OUT, a table of one row per port.
+# TILE_SPEF and OUT, a table of one row per port, and CORE_PERIOD, the
+# grade's period of core_clk in ps (by default 1176, the 850 MHz product's).
 
 set corner $::env(CORNER)
 foreach name {TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF} {
@@ -48,7 +49,9 @@ foreach tile $tiles {
 # mode, the variation of the constraints, no port drivers, the outputs'
 # load. Every port gets a zero delay on its own clock and no uncertainty,
 # so the slack of a port gives its arc.
-create_clock -name core_clk -period 1176  [get_ports core_clk]
+set core_period 1176.0
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
 set_propagated_clock [all_clocks]
 
@@ -91,7 +94,7 @@ proc arc {value} {
   format %.2f $value
 }
 
-set period [dict create core_clk 1176.0 cfg_clk 10000.0]
+set period [dict create core_clk $core_period cfg_clk 10000.0]
 set handle [open $::env(OUT) w]
 puts $handle "port\tdirection\tclock\tlate\tearly\tclock_slew"
 foreach entry $ports {

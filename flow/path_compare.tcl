@@ -5,7 +5,9 @@
 # Environment: CORNER, CHECK (setup or hold), LEVEL (tile or flat), PATHS
 # (lines of check, start register and data pin of the end register), TILE_NETLIST,
 # TILE_SPEF, TOP_NETLIST, TOP_SPEF and OUT. Each path is reported in full, stage by stage, once in the tile
-# alone and, in the flat design, once in every tile instance.
+# alone and, in the flat design, once in every tile instance. TILE_FUNC_SDC
+# and TOP_FUNC_SDC name a grade's functional constraints (by default those
+# of the 850 MHz product).
 
 set corner $::env(CORNER)
 set level  $::env(LEVEL)
@@ -32,6 +34,7 @@ if {$level eq "tile"} {
   read_spef $::env(TILE_SPEF)
   set prefixes [list ""]
   set sdc constraints/attn_tile.func.sdc
+  if {[info exists ::env(TILE_FUNC_SDC)]} { set sdc $::env(TILE_FUNC_SDC) }
 } else {
   read_verilog $::env(TOP_NETLIST)
   link_design -hier mushroom_attn
@@ -42,6 +45,7 @@ if {$level eq "tile"} {
     lappend prefixes [get_full_name $tile]/
   }
   set sdc constraints/mushroom_attn.func.sdc
+  if {[info exists ::env(TOP_FUNC_SDC)]} { set sdc $::env(TOP_FUNC_SDC) }
 }
 source $::env(FLOW_HOOKS)/timer_options.tcl
 set ::clock_tree_built 1

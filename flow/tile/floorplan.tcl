@@ -39,6 +39,30 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
+# A speed grade keeps the released outline, read from the SIZE of the
+# released view (released_view in its settings), so that it drops into the
+# top's floorplan unchanged. The core keeps its margin inside it.
+if {$grade ne "" && ![info exists released_view]} {
+  error "floorplan.tcl: grade $grade has no released outline to keep"
+}
+if {[info exists released_view]} {
+  set handle [open $released_view]
+  set text [read $handle]
+  close $handle
+  set pattern [format {\nMACRO %s\n.*?\n\s*SIZE (\S+) BY (\S+) ;} $design]
+  if {![regexp $pattern $text -> die_width die_height]} {
+    error "floorplan.tcl: no SIZE of $design in $released_view"
+  }
+  set core_width  [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error "floorplan.tcl: the released outline leaves a core of $length um, off the $step um grid"
+    }
+  }
+  puts "floorplan.tcl: outline of $released_view"
+}
+
 puts [format "floorplan.tcl: cells %.1f um2 (scan), core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 

@@ -9,8 +9,13 @@ if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 # Commands and options of the layout tool's own stand in these hooks
 set hooks $::env(FLOW_HOOKS)
 
-set sdc_func  constraints/attn_tile.func.sdc
-set sdc_shift constraints/attn_tile.shift.sdc
+# A speed grade (GRADE in the environment, such as g950) has mode files of
+# its own, which set its period of core_clk, and settings of its own, read
+# after these.
+set grade ""
+if {[info exists ::env(GRADE)]} { set grade $::env(GRADE) }
+set sdc_func  constraints/attn_tile[expr {$grade eq "" ? "" : "_$grade"}].func.sdc
+set sdc_shift constraints/attn_tile[expr {$grade eq "" ? "" : "_$grade"}].shift.sdc
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -107,3 +112,9 @@ set chain_end_exclude {}
 # in bands of this width in ps at SS, so that no hop is clocked much later
 # at its end than at its start.
 set scan_arrival_band 8.0
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+if {$grade ne ""} { source flow/grades/$grade.tcl }

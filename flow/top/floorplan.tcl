@@ -47,6 +47,32 @@ foreach gap [list $side_channel $middle_channel $side_channel] {
 set die_width  [snap_up [expr {[lindex $column_x end] + $tile_width + $edge_margin}] $macro_step_x]
 set die_height [snap_up [expr {2 * $edge_margin + 2 * $tile_height + $band_height}] $macro_step_y]
 
+# A speed grade keeps the released die, read from the DIEAREA of the
+# released layout (released_layout in its settings). Tiles, macros and pins
+# are placed from it as in the release, and a die derived otherwise from the
+# tile's view would have moved them, so that stops the floorplan.
+if {$grade ne "" && ![info exists released_layout]} {
+  error "floorplan.tcl: grade $grade has no released outline to keep"
+}
+if {[info exists released_layout]} {
+  set handle [open $released_layout]
+  set text [read $handle 20000]
+  close $handle
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] ||
+      ![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> x0 y0 x1 y1]} {
+    error "floorplan.tcl: no DIEAREA in $released_layout"
+  }
+  set released_width  [expr {($x1 - $x0) / double($def_units)}]
+  set released_height [expr {($y1 - $y0) / double($def_units)}]
+  if {$x0 != 0 || $y0 != 0 || abs($released_width - $die_width) > 1e-6 || abs($released_height - $die_height) > 1e-6} {
+    error [format "floorplan.tcl: released die %.3f x %.3f um from %s, the tile's view gives %.3f x %.3f um" \
+      $released_width $released_height $released_layout $die_width $die_height]
+  }
+  set die_width  $released_width
+  set die_height $released_height
+  puts "floorplan.tcl: die of $released_layout"
+}
+
 puts [format "floorplan.tcl: tile %.3f x %.3f um, die %.3f x %.3f um" \
   $tile_width $tile_height $die_width $die_height]
 

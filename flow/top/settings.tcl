@@ -12,8 +12,13 @@ set hooks $::env(FLOW_HOOKS)
 set tile_views build/attn_tile/views
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
 
-set sdc_func  constraints/mushroom_attn.func.sdc
-set sdc_shift constraints/mushroom_attn.shift.sdc
+# A speed grade (GRADE in the environment, such as g950) has mode files of
+# its own, which set its period of core_clk, and settings of its own, read
+# after these.
+set grade ""
+if {[info exists ::env(GRADE)]} { set grade $::env(GRADE) }
+set sdc_func  constraints/mushroom_attn[expr {$grade eq "" ? "" : "_$grade"}].func.sdc
+set sdc_shift constraints/mushroom_attn[expr {$grade eq "" ? "" : "_$grade"}].shift.sdc
 
 # Macros read beside the cells; the tile views follow the corner in use
 set macros [list \
@@ -189,3 +194,9 @@ set chain_end_exclude {*sync.stage1*}
 # in bands of this width in ps at SS, so that no hop is clocked much later
 # at its end than at its start.
 set scan_arrival_band 8.0
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+if {$grade ne ""} { source flow/grades/$grade.tcl }

@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# g950.tcl : settings of the 950 MHz speed grade, read after a level's own
+# -----------------------------------------------------------------------------
+
+# core_clk runs at 1050 ps (952 MHz) by the grade's mode files. The grade
+# keeps the released outlines, pins, tile and macro places and power grid,
+# so its floorplan reads the released views. RELEASED_TILE_VIEW and
+# RELEASED_TOP_LAYOUT in the environment name them (make sets both).
+
+if {$design eq "attn_tile" && [info exists ::env(RELEASED_TILE_VIEW)]} {
+  set released_view $::env(RELEASED_TILE_VIEW)
+}
+if {$design eq "mushroom_attn" && [info exists ::env(RELEASED_TOP_LAYOUT)]} {
+  set released_layout $::env(RELEASED_TOP_LAYOUT)
+}

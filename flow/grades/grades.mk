@@ -1,0 +1,92 @@
+# -----------------------------------------------------------------------------
+# grades.mk : the 950 MHz speed grade g950
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after flow/eco/eco.mk. The grade implements the
+# function of release 1.1 (register map revision 1, the patched sources of
+# the ECO) with core_clk at 1050 ps, in the released outlines. Its levels are
+# built by the Makefile's own rules, called with the grade's folders, design
+# lists and constraints, and they read the released tile view and top layout
+# for their outlines.
+
+G950          ?= build/g950
+G950_TILE     ?= build/attn_tile_g950
+G950_TOP      ?= build/mushroom_attn_g950
+G950_PERIOD   := 1050
+G950_PERIOD_NS := 1.05
+G950_CHECKS   ?= build/checks_g950
+G950_HANDOFF  ?= build/handoff_g950
+
+G950_TILE_SIGNOFF := $(SIGNOFF_OUT)/attn_tile-g950
+G950_TOP_SIGNOFF  := $(SIGNOFF_OUT)/mushroom_attn-g950
+
+# The top's layout and sign-off read the tile through views written on the
+# tile's sign-off parasitics, one corner a session.
+G950_VIEWS ?= $(G950_TILE)/signoff_views
+
+# Released views that the grade's floorplans read, taken as they stand once
+# built
+G950_RELEASED := $(TILE)/views/attn_tile.lef $(TOP)/final.def
+
+# $(call g950_make,TARGETS): the Makefile's rules on the grade's folders
+g950_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(TOP)/final.def \
+  $(MAKE) --no-print-directory GRADE=g950 GRADE_PERIOD=$(G950_PERIOD) \
+  TILE=$(G950_TILE) TOP=$(G950_TOP) TILE_DESIGN=$(G950)/attn_tile.json TOP_DESIGN=$(G950)/design.json \
+  TILE_SIGNOFF=$(G950_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(G950_TOP_SIGNOFF) TOP_TILE_VIEWS=$(G950_VIEWS) \
+  CHECKS=$(G950_CHECKS) HANDOFF=$(G950_HANDOFF) CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv \
+  CHECK_CASES='+cases=$(ECO_SRC)/tests/cases/ +period_ns=$(G950_PERIOD_NS)' $(1)
+
+# -----------------------------------------------------------------------------
+# Design lists
+# -----------------------------------------------------------------------------
+
+# The tile's list takes the patched copies for its bench, which is the top's;
+# both lists take the grade's period, and every bench run +period_ns.
+grade_words = --clock core_clk=$(G950_PERIOD_NS) --plusarg +period_ns=$(G950_PERIOD_NS)
+
+$(G950)/attn_tile.json: designs/attn_tile.json scripts/eco_design.py scripts/grade_design.py \
+    $(ECO_SRC)/rtl/PATCHED $(ECO_SRC)/tb/PATCHED $(ECO_SRC)/tests/cases/GENERATED
+	mkdir -p $(G950)
+	python3 scripts/eco_design.py designs/attn_tile.json $(ECO_SRC) --output $(G950)/attn_tile_revision1.json
+	python3 scripts/grade_design.py $(G950)/attn_tile_revision1.json $(grade_words) --output $@
+
+$(G950)/design.json: $(ECO_DESIGN) scripts/grade_design.py
+	mkdir -p $(G950)
+	python3 scripts/grade_design.py $(ECO_DESIGN) $(grade_words) --output $@
+
+.PHONY: g950-sources
+g950-sources: $(G950)/attn_tile.json $(G950)/design.json
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+
+.PHONY: g950-tile g950-tile-place g950-tile-views g950-top g950-top-place g950-top-synth
+g950-tile: g950-sources $(call built_once,$(G950_RELEASED))
+	$(call g950_make,tile)
+
+g950-tile-place: g950-sources $(call built_once,$(G950_RELEASED))
+	$(call g950_make,$(G950_TILE)/place.odb $(G950_TILE)/place.def)
+
+# Views of the routed tile on its sign-off parasitics, for the top
+$(G950_VIEWS).inputs: $(G950_TILE)/final.odb $(foreach corner,$(TILE_CORNERS),$(G950_TILE_SIGNOFF)/parasitics/$(corner).spef) \
+    $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/grades/g950.tcl \
+    $(LIBRARIES) constraints/attn_tile.sdc constraints/attn_tile_g950.func.sdc FORCE
+	$(stamp)
+$(G950_VIEWS)/attn_tile.lef: $(G950_VIEWS).inputs
+	rm -rf $(G950_VIEWS)
+	$(foreach corner,$(TILE_CORNERS),\
+	  GRADE=g950 CORNER=$(corner) OUT=$(G950_VIEWS) BUILD_DIR=$(G950_TILE) \
+	  SPEF=$(G950_TILE_SIGNOFF)/parasitics/$(corner).spef \
+	  $(call layout,$(G950_TILE)/signoff_views_$(corner).log,flow/tile/handoff_views.tcl);)
+
+g950-tile-views: $(G950_VIEWS)/attn_tile.lef
+
+g950-top-synth: g950-sources $(call built_once,$(G950_RELEASED))
+	$(call g950_make,$(G950_TOP)/synth.v)
+
+g950-top-place: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/attn_tile.lef
+	$(call g950_make,$(G950_TOP)/place.odb)
+
+g950-top: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/attn_tile.lef
+	$(call g950_make,top-gds)
