@@ -2,8 +2,9 @@
 # grade_design.py : design list of a speed grade
 # -----------------------------------------------------------------------------
 
-# Copies a design list with the grade's period of one clock and a plusarg
-# added to every bench run, so that the testbench runs at the grade's clock.
+# Copies a design list with the grade's period of one clock, the grade's
+# functional constraints as the flow's, and a plusarg added to every bench
+# run, so that the testbench runs at the grade's clock.
 
 import argparse
 import json
@@ -13,6 +14,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design JSON of the function that the grade implements")
 parser.add_argument("--clock", required=True, help="PORT=NS, the grade's period of that clock")
 parser.add_argument("--plusarg", required=True, help="added to every bench run")
+parser.add_argument("--sdc", required=True, help="the grade's functional constraints, as the flow reads them")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -36,6 +38,7 @@ try:
     if not runs:
         sys.exit(f"grade_design.py: {args.design} has no bench runs")
     bench["plusargs"] = [f"{run} {args.plusarg}" for run in runs]
+    design["flow"]["sdc"] = [args.sdc]
 except (KeyError, TypeError) as error:
     sys.exit(f"grade_design.py: {args.design} lacks clocks or bench runs ({error})")
 

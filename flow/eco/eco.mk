@@ -57,9 +57,9 @@ $(ECO_SRC)/tests/cases/GENERATED: $(ECO_SRC)/model/PATCHED
 	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
 	cd $(ECO_SRC) && find tests/cases -type f ! -name GENERATED | sort | xargs sha256sum > tests/cases/GENERATED
 
-$(ECO_DESIGN): $(TOP_DESIGN) scripts/eco_design.py $(ECO_SRC)/rtl/PATCHED $(ECO_SRC)/tb/PATCHED \
+$(ECO_DESIGN): design.json scripts/eco_design.py $(ECO_SRC)/rtl/PATCHED $(ECO_SRC)/tb/PATCHED \
     $(ECO_SRC)/tests/cases/GENERATED
-	python3 scripts/eco_design.py $(TOP_DESIGN) $(ECO_SRC) --output $@
+	python3 scripts/eco_design.py design.json $(ECO_SRC) --output $@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_DESIGN)

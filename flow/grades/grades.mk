@@ -48,11 +48,13 @@ $(G950)/attn_tile.json: designs/attn_tile.json scripts/eco_design.py scripts/gra
     $(ECO_SRC)/rtl/PATCHED $(ECO_SRC)/tb/PATCHED $(ECO_SRC)/tests/cases/GENERATED
 	mkdir -p $(G950)
 	python3 scripts/eco_design.py designs/attn_tile.json $(ECO_SRC) --output $(G950)/attn_tile_revision1.json
-	python3 scripts/grade_design.py $(G950)/attn_tile_revision1.json $(grade_words) --output $@
+	python3 scripts/grade_design.py $(G950)/attn_tile_revision1.json $(grade_words) \
+	  --sdc constraints/attn_tile_g950.func.sdc --output $@
 
 $(G950)/design.json: $(ECO_DESIGN) scripts/grade_design.py
 	mkdir -p $(G950)
-	python3 scripts/grade_design.py $(ECO_DESIGN) $(grade_words) --output $@
+	python3 scripts/grade_design.py $(ECO_DESIGN) $(grade_words) \
+	  --sdc constraints/mushroom_attn_g950.func.sdc --output $@
 
 .PHONY: g950-sources
 g950-sources: $(G950)/attn_tile.json $(G950)/design.json
