@@ -27,8 +27,9 @@ export GRADE
 # core_clk that they set, in ps
 TILE_FUNC_SDC := constraints/attn_tile$(grade_suffix).func.sdc
 TOP_FUNC_SDC  := constraints/mushroom_attn$(grade_suffix).func.sdc
+TOP_SHIFT_SDC := constraints/mushroom_attn$(grade_suffix).shift.sdc
 CORE_PERIOD   := $(if $(GRADE),$(GRADE_PERIOD),1176)
-export TILE_FUNC_SDC TOP_FUNC_SDC CORE_PERIOD
+export TILE_FUNC_SDC TOP_FUNC_SDC TOP_SHIFT_SDC CORE_PERIOD
 
 # The top that the hand-off and the checks after sign-off read: its build
 # folder, sign-off folder, scan chain log, RTL, testbench and test cases.
@@ -438,18 +439,20 @@ $(CHECKS)/cells.v: $(wildcard $(KIT_CELLS)/*.v)
 	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v $(KIT_CELLS)/empty.v; \
 	done > $@
 
-# Flat timing at SS and FF
+# Flat timing at SS and FF in both modes
+FLAT_RUNS := SS_func FF_func SS_shift FF_shift
 flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	mkdir -p $(CHECKS)/flat
 	rm -f $(CHECKS)/flat_timing_*.rpt $(CHECKS)/flat_timing.summary
 	status=0; \
-	for corner in SS FF; do \
-	  report=$(CHECKS)/flat_timing_$$corner.rpt; \
-	  CORNER=$$corner SOURCE=$(CHECK_SOURCE) REPORT=$$report \
+	for run in $(FLAT_RUNS); do \
+	  corner=$${run%_*}; mode=$${run#*_}; \
+	  report=$(CHECKS)/flat_timing_$$run.rpt; \
+	  CORNER=$$corner MODE=$$mode SOURCE=$(CHECK_SOURCE) REPORT=$$report \
 	  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) $(call check_spef,$$corner) \
 	  TOP_DB=$(CHECK_TOP)/$(CHECK_STAGE).odb TILE_DB=$(TILE)/$(CHECK_STAGE).odb \
-	    $(call layout,$(CHECKS)/flat/flat_timing_$$corner.log,flow/flat_timing.tcl) || status=1; \
-	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$corner: no report, see $(CHECKS)/flat/flat_timing_$$corner.log"; status=1; fi \
+	    $(call layout,$(CHECKS)/flat/flat_timing_$$run.log,flow/flat_timing.tcl) || status=1; \
+	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$run: no report, see $(CHECKS)/flat/flat_timing_$$run.log"; status=1; fi \
 	    >> $(CHECKS)/flat_timing.summary; \
 	done; \
 	$(call verdict,flat timing,$(CHECKS)/flat_timing.summary)
@@ -601,6 +604,10 @@ clock-gating: $(CHECKS)/cells.v
 # The inputs are the sign-off folders and the builds that the checks read.
 PROBES := $(CHECKS)/probes
 
+# A carry net on the tile's worst setup path at sign-off, which the path
+# comparison's probe slows down; each grade's tile names its own.
+PROBE_ADDER_NET ?= _05894_
+
 # $(call probe,NAME,COMMAND): one damaged run, which must end with an error
 probe = if ( $(2) ) > $(PROBES)/$(1).log 2>&1; then \
     echo "$(1): PASSED a damaged input, see $(PROBES)/$(1).log"; status=1; \
@@ -633,7 +640,7 @@ probes: floorplan-targets
 	  $(PROBES)/bare_net.spef --net '_\d+_' >> $(PROBES)/break_spef.log || status=1; \
 	test -s $(PATHS_OUT)/flat_SS.rpt || { echo "probes: no path comparison, run make path-compare first"; status=1; }; \
 	python3 scripts/break_input.py scale-net $(TILE_SIGNOFF)/parasitics/SS.spef \
-	  $(PROBES)/slow_adder_net.spef --net '_05894_' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
+	  $(PROBES)/slow_adder_net.spef --net '$(PROBE_ADDER_NET)' --factor 1000 >> $(PROBES)/break_spef.log || status=1; \
 	python3 scripts/break_input.py tie-scan-in $(TOP_NETLIST) $(PROBES)/cut_chain.v > $(PROBES)/break_chain.log || status=1; \
 	python3 scripts/break_input.py raise-drop $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(PROBES)/high_drop.json --factor 2 > /dev/null || status=1; \
@@ -751,34 +758,45 @@ handoff-readback:
 # -----------------------------------------------------------------------------
 
 # Both levels from the RTL to GDS and the ECO top of release 1.1 from the
-# released top, the whole sign-off of the tile, the released top and the ECO
-# top, then the hand-off views of the ECO top with their read-back, flat
-# timing, the path comparison, the own checks and their probes on the ECO
-# top. Only SIGNOFF PASS counts, so an open level fails this target too.
-SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco
+# released top, then the tile of the 950 MHz grade; the whole sign-off of the
+# tile, the released top, the ECO top and the grade's tile; the grade's top,
+# built on views of its tile's sign-off parasitics, and its sign-off; then
+# the hand-off views with their read-back, flat timing, the path comparison,
+# the own checks and their probes, on the ECO top and on the grade. Only
+# SIGNOFF PASS counts, so an open level fails this target too.
+SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950
 CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
 
-.PHONY: signoff release-checks
+# $(call signoff_config,CONFIG): its whole sign-off, logged; 1 unless it passes
+signoff_config = signoff run -j $(THREADS) signoff/$(1).toml | tee build/signoff_$(1).log; \
+  grep -q '^SIGNOFF PASS' build/signoff_$(1).log
+
+.PHONY: signoff release-checks level-checks
 signoff:
-	$(MAKE) --no-print-directory tile top-gds eco
+	$(MAKE) --no-print-directory tile top-gds eco g950-tile
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run -j $(THREADS) signoff/$$config.toml | tee build/signoff_$$config.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff_$$config.log || status=1; \
+	  $(call signoff_config,$$config) || status=1; \
 	done; \
+	{ $(MAKE) --no-print-directory g950-top && $(call signoff_config,mushroom_attn_g950); } || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
+	$(MAKE) --no-print-directory g950-checks || status=1; \
 	exit $$status
 
-# The hand-off and the checks after sign-off, on the ECO top. The name
-# stays clear of eco-%, whose targets take the ECO's build folder.
-release-checks:
+# The hand-off and the checks after sign-off of one top with its tile
+level-checks:
 	status=0; \
 	for target in handoff handoff-readback flat-timing path-compare own-checks probes; do \
-	  $(MAKE) --no-print-directory $$target $(CHECK_ECO) || status=1; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# The same on the ECO top. The name stays clear of eco-%, whose targets
+# take the ECO's build folder.
+release-checks:
+	$(MAKE) --no-print-directory level-checks $(CHECK_ECO)
 
 # -----------------------------------------------------------------------------
 # Wait-counter ECO of release 1.1

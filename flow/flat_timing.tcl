@@ -3,10 +3,11 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER (SS or FF), SOURCE (routed or placed), TOP_NETLIST,
-# TILE_NETLIST, TOP_SPEF, TILE_SPEF, TOP_DB, TILE_DB and REPORT, and
-# TOP_FUNC_SDC, the top's functional constraints of the grade (by default
-# those of the 850 MHz product). Every miss is listed, and the script ends
-# with an error if there is one.
+# TILE_NETLIST, TOP_SPEF, TILE_SPEF, TOP_DB, TILE_DB and REPORT. MODE (func,
+# the default, or shift) takes the top's constraints of that mode in the
+# grade: TOP_FUNC_SDC or TOP_SHIFT_SDC (by default those of the 850 MHz
+# product). Every miss is listed, and the script ends with an error if there
+# is one.
 
 set corner   $::env(CORNER)
 set source   $::env(SOURCE)
@@ -85,10 +86,14 @@ if {$bare} { fail "$bare drivers with loads have no parasitics" }
 # The routed netlists carry the clock trees, so clocks are propagated. The
 # placed ones have none, and their clocks stay ideal for the slacks.
 set ::clock_tree_built [expr {$source eq "routed"}]
-if {[info exists ::env(TOP_FUNC_SDC)]} {
-  read_sdc $::env(TOP_FUNC_SDC)
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+if {$mode ni {func shift}} { error "flat_timing.tcl: MODE $mode is neither func nor shift" }
+set sdc_variable TOP_[string toupper $mode]_SDC
+if {[info exists ::env($sdc_variable)]} {
+  read_sdc $::env($sdc_variable)
 } else {
-  read_sdc constraints/mushroom_attn.func.sdc
+  read_sdc constraints/mushroom_attn.$mode.sdc
 }
 
 # -----------------------------------------------------------------------------
@@ -397,6 +402,7 @@ puts $handle [expr {$source eq "routed"
   ? "source      routed netlists with extracted parasitics, clocks propagated"
   : "source      placed netlists with parasitics estimated from placement, ideal clocks, no clock tree"}]
 puts $handle "corner      $corner"
+puts $handle "mode        $mode"
 puts $handle [format "setup       WNS %8.1f ps  TNS %10.1f ps" $setup_wns $setup_tns]
 puts $handle [format "hold        WNS %8.1f ps  TNS %10.1f ps" $hold_wns $hold_tns]
 puts $handle [format "insertion   %8.1f ps at %s (limit %.0f)" $latest $latest_pin $max_insertion]

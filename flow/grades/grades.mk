@@ -34,7 +34,12 @@ g950_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$
   TILE=$(G950_TILE) TOP=$(G950_TOP) TILE_DESIGN=$(G950)/attn_tile.json TOP_DESIGN=$(G950)/design.json \
   TILE_SIGNOFF=$(G950_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(G950_TOP_SIGNOFF) TOP_TILE_VIEWS=$(G950_VIEWS) \
   CHECKS=$(G950_CHECKS) HANDOFF=$(G950_HANDOFF) CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv \
-  CHECK_CASES='+cases=$(ECO_SRC)/tests/cases/ +period_ns=$(G950_PERIOD_NS)' $(1)
+  CHECK_CASES='+cases=$(ECO_SRC)/tests/cases/ +period_ns=$(G950_PERIOD_NS)' \
+  PROBE_ADDER_NET=$(G950_ADDER_NET) $(1)
+
+# The carry net of an adder cell on the grade tile's worst setup path at
+# sign-off (FAx1 _26544_, its CON), for the path comparison's probe
+G950_ADDER_NET := _07444_
 
 # -----------------------------------------------------------------------------
 # Design lists
@@ -92,3 +97,55 @@ g950-top-place: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/a
 
 g950-top: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/attn_tile.lef
 	$(call g950_make,top-gds)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+# The hand-off, read-back, flat timing, path comparison, own checks and
+# probes of the Makefile on the grade's levels, with the grade's bench, test
+# cases and period
+.PHONY: g950-checks
+g950-checks: g950-sources
+	status=0; \
+	$(call g950_make,level-checks) || status=1; \
+	$(MAKE) --no-print-directory g950-dropin || status=1; \
+	exit $$status
+
+# The grade's routed tile and top against the released ones: die, macro
+# places, pins and power grid must be the same. A copy of the grade's top
+# with one SRAM moved by 1 um, and one with a pin moved, must fail.
+G950_DROPIN := $(G950_CHECKS)/dropin
+g950-dropin: PROBES = $(G950_DROPIN)/probes
+dropin_top = python3 scripts/dropin_compare.py $(TOP)/final.def $(1) --macros 'attn_tile|fakeram.*' --report $(2)
+
+.PHONY: g950-dropin
+g950-dropin:
+	rm -rf $(G950_DROPIN)
+	mkdir -p $(PROBES)
+	status=0; \
+	python3 scripts/dropin_compare.py $(TILE)/final.def $(G950_TILE)/final.def \
+	  --report $(G950_DROPIN)/tile.rpt > /dev/null || status=1; \
+	$(call dropin_top,$(G950_TOP)/final.def,$(G950_DROPIN)/top.rpt) > /dev/null || status=1; \
+	sed '0,/ fakeram7_256x32 + FIXED ( \([0-9]*\) /s// fakeram7_256x32 + FIXED ( \1000 /' $(G950_TOP)/final.def \
+	  > $(PROBES)/moved_macro.def || status=1; \
+	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(G950_TOP)/final.def > $(PROBES)/moved_pin.def || status=1; \
+	{ \
+	$(call probe,dropin_moved_macro,$(call dropin_top,$(PROBES)/moved_macro.def,$(PROBES)/moved_macro.rpt)); \
+	$(call probe,dropin_moved_pin,$(call dropin_top,$(PROBES)/moved_pin.def,$(PROBES)/moved_pin.rpt)); \
+	} > $(G950_DROPIN)/probes.rpt; \
+	for report in tile top probes; do \
+	  echo "-- $$report"; \
+	  if [ -s $(G950_DROPIN)/$$report.rpt ]; then cat $(G950_DROPIN)/$$report.rpt; \
+	  else echo "FAIL no report, see $(G950_DROPIN)"; status=1; fi; \
+	done > $(G950_DROPIN)/dropin.summary; \
+	$(call verdict,drop-in,$(G950_DROPIN)/dropin.summary)
+
+# Congestion at the port mouths on the grade top's global route, read before
+# its detailed route (flow/eco/congestion.tcl, as for the ECO). Rules of the
+# grade's own call, which builds the top.
+ifneq ($(GRADE),)
+$(TOP)/congestion.rpt: $(TOP)/grt.odb flow/eco/congestion.tcl flow/eco/mouths.tcl flow/eco/settings.tcl
+	DB=$(TOP)/grt.odb REPORT=$@ $(call layout,$(TOP)/congestion.log,flow/eco/congestion.tcl)
+$(TOP)/route.inputs: $(TOP)/congestion.rpt
+endif
