@@ -362,6 +362,11 @@ ci:
 	@$(call timed,ECO function,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --only $(CI_CHECKS) --out $(CI_OUT)/eco_function)
 	@$(call timed,ECO synthesis,$(MAKE) --no-print-directory $(ECO)/synth.v)
 	@$(call timed,ECO early,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --early $(ECO)/synth.v --out $(CI_OUT)/eco_early)
+	@$(call timed,grade tile flow,$(MAKE) --no-print-directory g950-tile)
+	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def --out $(CI_OUT)/g950_tile_early)
+	@$(call timed,grade top synthesis,$(MAKE) --no-print-directory g950-top-synth)
+	@$(call timed,grade top early,signoff run -j $(THREADS) signoff/mushroom_attn_g950.toml --early $(G950_TOP)/synth.v \
+	  -D tile_views=$(G950_TILE)/views --out $(CI_OUT)/g950_top_early)
 	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
 
 # -----------------------------------------------------------------------------

@@ -10,6 +10,12 @@ include = "signoff/mushroom_attn.limits.toml"
 name    = "mushroom_attn-g950"
 design  = "build/g950/design.json"
 
+# The tile's views: those on its sign-off parasitics. CI's early check, which
+# runs before the tile is signed off, passes the flow's views of the routed
+# tile by -D.
+[vars]
+tile_views = "build/attn_tile_g950/signoff_views"
+
 [files]
 synth = "build/mushroom_attn_g950/synth.v"
 def   = "build/mushroom_attn_g950/final.def"
@@ -70,9 +76,9 @@ model = ["tb/macros/fakeram7_256x32.v"]
 # The grade's tile, through views written on its sign-off parasitics
 [[macro]]
 name = "attn_tile"
-lef  = "build/attn_tile_g950/signoff_views/attn_tile.lef"
+lef  = "$tile_views/attn_tile.lef"
 gds  = "build/attn_tile_g950/final.gds"
-lib  = { slow = "build/attn_tile_g950/signoff_views/attn_tile_SS.lib", typical = "build/attn_tile_g950/signoff_views/attn_tile_TT.lib", fast = "build/attn_tile_g950/signoff_views/attn_tile_FF.lib" }
+lib  = { slow = "$tile_views/attn_tile_SS.lib", typical = "$tile_views/attn_tile_TT.lib", fast = "$tile_views/attn_tile_FF.lib" }
 report = "build/signoff/attn_tile-g950/report.json"
 
 # -----------------------------------------------------------------------------

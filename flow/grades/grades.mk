@@ -25,8 +25,9 @@ G950_TOP_SIGNOFF  := $(SIGNOFF_OUT)/mushroom_attn-g950
 G950_VIEWS ?= $(G950_TILE)/signoff_views
 
 # Released views that the grade's floorplans read, taken as they stand once
-# built
-G950_RELEASED := $(TILE)/views/attn_tile.lef $(TOP)/final.def
+# built: the tile's view for the tile, the top's layout for the top
+G950_RELEASED_TILE := $(TILE)/views/attn_tile.lef
+G950_RELEASED_TOP  := $(TOP)/final.def
 
 # $(call g950_make,TARGETS): the Makefile's rules on the grade's folders
 g950_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(TOP)/final.def \
@@ -69,10 +70,10 @@ g950-sources: $(G950)/attn_tile.json $(G950)/design.json
 # -----------------------------------------------------------------------------
 
 .PHONY: g950-tile g950-tile-place g950-tile-views g950-top g950-top-place g950-top-synth
-g950-tile: g950-sources $(call built_once,$(G950_RELEASED))
+g950-tile: g950-sources $(call built_once,$(G950_RELEASED_TILE))
 	$(call g950_make,tile)
 
-g950-tile-place: g950-sources $(call built_once,$(G950_RELEASED))
+g950-tile-place: g950-sources $(call built_once,$(G950_RELEASED_TILE))
 	$(call g950_make,$(G950_TILE)/place.odb $(G950_TILE)/place.def)
 
 # Views of the routed tile on its sign-off parasitics, for the top
@@ -89,13 +90,13 @@ $(G950_VIEWS)/attn_tile.lef: $(G950_VIEWS).inputs
 
 g950-tile-views: $(G950_VIEWS)/attn_tile.lef
 
-g950-top-synth: g950-sources $(call built_once,$(G950_RELEASED))
+g950-top-synth: g950-sources $(call built_once,$(G950_RELEASED_TILE))
 	$(call g950_make,$(G950_TOP)/synth.v)
 
-g950-top-place: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/attn_tile.lef
+g950-top-place: g950-sources $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
 	$(call g950_make,$(G950_TOP)/place.odb)
 
-g950-top: g950-sources $(call built_once,$(G950_RELEASED)) $(G950_VIEWS)/attn_tile.lef
+g950-top: g950-sources $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
 	$(call g950_make,top-gds)
 
 # -----------------------------------------------------------------------------
