@@ -54,7 +54,7 @@ def read(path):
         if not statement:
             continue
         components += 1
-        match = re.match(r"- (\S+) (\S+) (.*)$", statement)
+        match = re.match(r"- (\S+) (\S+)(.*)$", statement)
         if not match:
             failures.append(f"{path}: component statement not understood: {statement[:80]}")
             continue
@@ -120,8 +120,8 @@ if released and grade:
     names = sorted(set(released["pins"]) | set(grade["pins"]))
     changed = [name for name in names if released["pins"].get(name) != grade["pins"].get(name)]
     for name in changed[:20]:
-        failures.append(f"pin {name}: {grade['pins'].get(name, 'missing')} is not the released "
-                        f"{released['pins'].get(name, 'missing')}")
+        failures.append(f"pin {name}: {grade['pins'].get(name, 'missing')[:100]} is not the released "
+                        f"{released['pins'].get(name, 'missing')[:100]}")
     lines.append(f"pins         {len(released['pins'])} released, {len(grade['pins'])} in the grade, "
                  f"{len(changed)} differ")
 

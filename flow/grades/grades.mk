@@ -79,7 +79,7 @@ g950-tile-place: g950-sources $(call built_once,$(G950_RELEASED_TILE))
 # Views of the routed tile on its sign-off parasitics, for the top
 $(G950_VIEWS).inputs: $(G950_TILE)/final.odb $(foreach corner,$(TILE_CORNERS),$(G950_TILE_SIGNOFF)/parasitics/$(corner).spef) \
     $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/grades/g950.tcl \
-    $(LIBRARIES) constraints/attn_tile.sdc constraints/attn_tile_g950.func.sdc FORCE
+    flow/common/libraries.tcl constraints/attn_tile.sdc constraints/attn_tile_g950.func.sdc FORCE
 	$(stamp)
 $(G950_VIEWS)/attn_tile.lef: $(G950_VIEWS).inputs
 	rm -rf $(G950_VIEWS)

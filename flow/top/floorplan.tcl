@@ -172,6 +172,41 @@ foreach {edge ports} $pin_sides {
 }
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
+# A speed grade takes every signal pin of the released layout, shape for
+# shape, since the pin placer's choice follows the netlist and would move
+# them.
+if {[info exists released_layout]} {
+  set handle [open $released_layout]
+  set text [read $handle]
+  close $handle
+  if {![regexp {\nPINS (\d+) ;\n(.*?)\nEND PINS\n} $text -> declared pins_text]} {
+    error "floorplan.tcl: no PINS in $released_layout"
+  }
+  set scale [expr {$dbu / double($def_units)}]
+  set copied 0
+  foreach {all name layer x0 y0 x1 y1 px py} [regexp -all -inline \
+      {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
+      $pins_text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan.tcl: released pin $name is not a port of the grade" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($px + $x0) * $scale)}] [expr {round(($py + $y0) * $scale)}] \
+      [expr {round(($px + $x1) * $scale)}] [expr {round(($py + $y1) * $scale)}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+  }
+  if {$copied != $signal_ports} {
+    error "floorplan.tcl: $copied pins read from $released_layout for $signal_ports signal ports"
+  }
+  puts "floorplan.tcl: $copied pins of $released_layout"
+}
+
 # -----------------------------------------------------------------------------
 # Scan flops
 # -----------------------------------------------------------------------------
