@@ -1145,3 +1145,53 @@ following table.
 At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks would
 use the 64-bit macro. The codes beat layout of the Interface specification,
 section 3.2, is defined for ROWS up to 4 only.
+
+12 Speed grade g950
+===================
+
+The g950 grade implements the function of register map revision 1 (section
+7.6) with core_clk at 1.050 ns (952 MHz). It comes from the same RTL and
+fits the released outlines, so it drops into the cluster's floorplan
+unchanged. The tile and die outlines, the pins with their places and order,
+the places of the tiles and SRAMs and the power grid are those of the 850
+MHz product. Inside the outlines the grade has its own synthesis, cell mix,
+placement, clock trees, scan order and routing.
+
+Every target of section 10 holds at the grade except the period of
+core_clk, which is given with the other values that follow from it in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - 850 MHz product
+     - g950
+   * - core_clk period in func mode
+     - 1.176 ns
+     - 1.050 ns
+   * - Reset pins and crossing buses, maximum delay (one core_clk period)
+     - 1.176 ns
+     - 1.050 ns
+   * - Tile port budget outside the tile (45% of the period)
+     - 529 ps
+     - 473 ps
+   * - Load input, time inside the block after the setup uncertainty
+     - 541 ps
+     - 415 ps
+   * - Output port, time inside the block after the setup uncertainty
+     - 641 ps
+     - 515 ps
+
+The port budgets of the top keep their absolute times, as do cfg_clk and
+shift mode at 100 MHz. The round trip keeps its eleven cycles, T0 to T11,
+each hop within one period at the grade. At 1.050 ns against cfg_clk's 10
+ns, the two clocks return to the same phase every 21 cfg_clk cycles, so a
+testbench that runs both clocks at their periods meets the register
+crossing at 21 phases.
+
+The grade's levels are signed off as ``attn_tile-g950`` and
+``mushroom_attn-g950``, with the same clocks, modes and port names as the
+product. The top reads each tile through timing views written on the
+tile's sign-off parasitics.

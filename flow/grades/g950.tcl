@@ -24,3 +24,6 @@ if {$design eq "mushroom_attn"} {
     load_mouth   south [concat [lindex $mouth_registers 2] {u_load.load_wait*}] \
     output_mouth north [concat [lindex $mouth_registers 5] {u_out.output_wait*}]]
 }
+
+# out_ready's gates to those registers are held there as well.
+set mouth_cones {output_mouth out_ready}

@@ -243,5 +243,68 @@ foreach {name edge patterns} $mouth_registers {
     [expr {$mouth_east - $macro_halo}] [expr {$y0 + $mouth_depth}]
 }
 
+# A grade may hold a port's logic at its mouth too (mouth_cones: a guide and
+# its ports). Every gate in the port's fan-out whose loads all lie on
+# registers of that guide, directly or through such gates, joins it, so that
+# the wires between the port, its gates and the registers stay in the box.
+proc register_master {master} {
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
+}
+
+proc held_gate {inst} {
+  global held_gates guide_members
+  set name [$inst getName]
+  if {[dict exists $held_gates $name]} { return [dict get $held_gates $name] }
+  dict set held_gates $name 0
+  set result 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { set result 0; break }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [$load getInst]
+      if {[dict exists $guide_members [$other getName]]} continue
+      if {[register_master [$other getMaster]] || ![held_gate $other]} { set result 0; break }
+    }
+    if {!$result} break
+  }
+  dict set held_gates $name $result
+  return $result
+}
+
+if {[info exists mouth_cones]} {
+  foreach {name ports} $mouth_cones {
+    set group [$block findGroup $name]
+    if {$group eq "NULL"} { error "floorplan.tcl: no guide $name for the gates of $ports" }
+    set guide_members [dict create]
+    foreach inst [$group getInsts] { dict set guide_members [$inst getName] 1 }
+    set held_gates [dict create]
+    set seen [dict create]
+    set nets {}
+    foreach port $ports {
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "floorplan.tcl: no net on port $port" }
+      lappend nets [$bterm getNet]
+    }
+    set joined 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]] || [register_master [$inst getMaster]]} continue
+        dict set seen [$inst getName] 1
+        if {[held_gate $inst]} { $group addInst $inst; incr joined }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+      }
+    }
+    puts "floorplan.tcl: $joined gates of the fan-out of $ports held in $name"
+  }
+}
+
 write_db  $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def
