@@ -12,6 +12,19 @@ attn_tile,setup_slack_ns,0.06025
 attn_tile,synth_cells,21012
 attn_tile,timed_endpoints,15890
 attn_tile,wire_length_um,116728
+attn_tile-g950,bench_block_cycles,256
+attn_tile-g950,cell_area_um2,3478.03
+attn_tile-g950,core_area_um2,5762.29
+attn_tile-g950,die_area_um2,6101.02
+attn_tile-g950,excepted_endpoints,0
+attn_tile-g950,exceptions,1
+attn_tile-g950,hold_slack_ns,0.013262
+attn_tile-g950,period_ns,1.05
+attn_tile-g950,power_mw,5.12945
+attn_tile-g950,setup_slack_ns,0.053093
+attn_tile-g950,synth_cells,21551
+attn_tile-g950,timed_endpoints,15890
+attn_tile-g950,wire_length_um,113421
 mushroom_attn,bench_block_cycles,256
 mushroom_attn,cell_area_um2,5512.38
 mushroom_attn,core_area_um2,79399.2
