@@ -150,3 +150,18 @@ $(TOP)/congestion.rpt: $(TOP)/grt.odb flow/eco/congestion.tcl flow/eco/mouths.tc
 	DB=$(TOP)/grt.odb REPORT=$@ $(call layout,$(TOP)/congestion.log,flow/eco/congestion.tcl)
 $(TOP)/route.inputs: $(TOP)/congestion.rpt
 endif
+
+# Flat timing of the released layouts of release 1.1 at the grade's period,
+# with failing endpoints by path class and the round trip's stages. It ends
+# with the flat timing's FAIL, since those layouts miss 1.050 ns.
+.PHONY: g950-shortfall
+g950-shortfall:
+	$(MAKE) --no-print-directory flat-timing $(CHECK_ECO) FLAT_RUNS=SS_func \
+	  TOP_FUNC_SDC=constraints/mushroom_attn_g950.func.sdc CHECKS=$(G950_CHECKS)/shortfall
+
+# Layout pictures of the grade's routed tile and top
+.PHONY: g950-pictures
+g950-pictures: $(G950_TOP)/final.def $(G950_TILE)/final.def $(G950_VIEWS)/attn_tile.lef
+	$(GDS_PYTHON) scripts/layout_picture.py $(G950_TOP)/final.def doc/images/mushroom_attn_g950_final.png \
+	  --lef $(G950_VIEWS)/attn_tile.lef --width 800
+	$(GDS_PYTHON) scripts/layout_picture.py $(G950_TILE)/final.def doc/images/attn_tile_g950_final.png --width 500
