@@ -53,3 +53,17 @@ mushroom_attn-eco,setup_slack_ns,0.057269
 mushroom_attn-eco,synth_cells,23646
 mushroom_attn-eco,timed_endpoints,36586
 mushroom_attn-eco,wire_length_um,675690
+mushroom_attn-g950,bench_block_cycles,256
+mushroom_attn-g950,cell_area_um2,5854.93
+mushroom_attn-g950,core_area_um2,79399.2
+mushroom_attn-g950,die_area_um2,81853.3
+mushroom_attn-g950,excepted_endpoints,652
+mushroom_attn-g950,exceptions,7
+mushroom_attn-g950,hold_slack_ns,0.010202
+mushroom_attn-g950,max_delays_ns,1.05
+mushroom_attn-g950,period_ns,1.05
+mushroom_attn-g950,power_mw,122.385
+mushroom_attn-g950,setup_slack_ns,0.075262
+mushroom_attn-g950,synth_cells,24207
+mushroom_attn-g950,timed_endpoints,36586
+mushroom_attn-g950,wire_length_um,650985
