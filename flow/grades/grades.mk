@@ -111,7 +111,14 @@ g950-checks: g950-sources
 	status=0; \
 	$(call g950_make,level-checks) || status=1; \
 	$(MAKE) --no-print-directory g950-dropin || status=1; \
+	$(MAKE) --no-print-directory g950-equiv || status=1; \
 	exit $$status
+
+# The placed netlists of the grade against the RTL, as for the product; the
+# top's [[retimed]] divider registers rest on this proof.
+.PHONY: g950-equiv
+g950-equiv: g950-sources
+	$(call g950_make,equiv-tile equiv-top)
 
 # The grade's routed tile and top against the released ones: die, macro
 # places, pins and power grid must be the same. A copy of the grade's top
