@@ -42,8 +42,10 @@ def parse_paths(text, scale):
             term = TERM.match(line)
             if term:
                 terms[term.group(3)] = float(term.group(1)) * scale
+        kinds = re.findall(r"^(?:Startpoint|Endpoint): \S+\s*\n?\s*\(([^)]*)\)", block, re.M)
+        registers = len(kinds) == 2 and all("flip-flop" in kind for kind in kinds)
         paths.append({"start": start, "end": end_match.group(1), "stages": stages, "terms": terms,
-                      "slack": float(slack_match.group(1)) * scale})
+                      "slack": float(slack_match.group(1)) * scale, "registers": registers})
     return paths
 
 
@@ -52,16 +54,26 @@ def strip(name, prefix):
 
 
 def command_paths(args):
+    # A path from or to a tile port starts or ends on the top's registers in
+    # the flat design, so only paths between two tile registers are compared.
     lines = []
     for check, report in (("setup", args.setup), ("hold", args.hold)):
-        for path in parse_paths(open(report).read(), 1000.0)[:args.count]:
+        found = parse_paths(open(report).read(), 1000.0)
+        chosen = [path for path in found if path["registers"]][:args.count]
+        if not chosen:
+            fail(f"{report} has no path between two registers")
+        for path in found[:found.index(chosen[-1]) + 1]:
+            if not path["registers"]:
+                print(f"path_compare.py: {check} path {path['start']} -> {path['end']} leaves out, it starts or ends at a port")
+        for path in chosen:
             data_pin = [stage for stage in path["stages"] if stage["side"] == "launch"][-1]["pin"]
             lines.append(f"{check} {{{path['start']}}} {{{data_pin}}}")
     open(args.out, "w").write("\n".join(lines) + "\n")
 
 
 def command_compare(args):
-    signoff = {(path["start"], path["end"]): path for path in parse_paths(open(args.signoff).read(), 1000.0)}
+    signoff = {(path["start"], path["end"]): path for path in parse_paths(open(args.signoff).read(), 1000.0)
+               if path["registers"]}
     alone = {(path["start"], path["end"]): path for path in parse_paths(open(args.alone).read(), 1.0)}
     flat = {}
     for path in parse_paths(open(args.flat).read(), 1.0):
@@ -72,7 +84,7 @@ def command_compare(args):
         key = (strip(path["start"], prefix), strip(path["end"], prefix))
         flat.setdefault(key, []).append((prefix, path))
     if not signoff:
-        fail(f"{args.signoff}: no path")
+        fail(f"{args.signoff}: no path between two registers")
     lines = [f"{args.check} at {args.corner}: tile paths of sign-off's report, timed alone with the flat settings "
              f"and in each of the flat design's tile instances", "",
              f"{'signoff':>8} {'alone':>8} {'flat min':>8} {'flat max':>8} {'stage':>6} {'clock':>6}  path"]

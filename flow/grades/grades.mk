@@ -122,7 +122,7 @@ g950-equiv: g950-sources
 
 # The grade's routed tile and top against the released ones: die, macro
 # places, pins and power grid must be the same. A copy of the grade's top
-# with one SRAM moved by 1 um, and one with a pin moved, must fail.
+# with one SRAM moved by 1 um, and one with a pin moved by 0.096 um, must fail.
 G950_DROPIN := $(G950_CHECKS)/dropin
 g950-dropin: PROBES = $(G950_DROPIN)/probes
 dropin_top = python3 scripts/dropin_compare.py $(TOP)/final.def $(1) --macros 'attn_tile|fakeram.*' --report $(2)
@@ -135,9 +135,10 @@ g950-dropin:
 	python3 scripts/dropin_compare.py $(TILE)/final.def $(G950_TILE)/final.def \
 	  --report $(G950_DROPIN)/tile.rpt > /dev/null || status=1; \
 	$(call dropin_top,$(G950_TOP)/final.def,$(G950_DROPIN)/top.rpt) > /dev/null || status=1; \
-	sed '0,/ fakeram7_256x32 + FIXED ( \([0-9]*\) /s// fakeram7_256x32 + FIXED ( \1000 /' $(G950_TOP)/final.def \
-	  > $(PROBES)/moved_macro.def || status=1; \
-	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(G950_TOP)/final.def > $(PROBES)/moved_pin.def || status=1; \
+	perl -pe 'if (!$$done && s/(fakeram7_256x32 \+ FIXED \( )(\d+)/$$1.($$2 + 1000)/e) { $$done = 1 }' \
+	  $(G950_TOP)/final.def > $(PROBES)/moved_macro.def || status=1; \
+	perl -pe '$$pins = 1 if /^PINS /; if ($$pins && !$$done && s/(\+ PLACED \( )(\d+)/$$1.($$2 + 96)/e) { $$done = 1 }' \
+	  $(G950_TOP)/final.def > $(PROBES)/moved_pin.def || status=1; \
 	{ \
 	$(call probe,dropin_moved_macro,$(call dropin_top,$(PROBES)/moved_macro.def,$(PROBES)/moved_macro.rpt)); \
 	$(call probe,dropin_moved_pin,$(call dropin_top,$(PROBES)/moved_pin.def,$(PROBES)/moved_pin.rpt)); \
