@@ -376,7 +376,89 @@ with E4 found afterwards in the change's own simulation.
      - not covered by a test: the four-state reset check starts both
        resets together and holds each for its minimum length
 
-6 Runs
+6 Speed grade review
+====================
+
+The 950 MHz grade g950 (Specification, section 12) was reviewed before its
+layout was started, with the requirements, the plan and the released
+specification, constraints and layouts as input. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placed tile holds 3,356 um2 of a 5,762 um2 core (58.25%), and the
+       utilization check allows one point, about 58 um2. Faster adder and
+       shifter structures, upsizing and more hold cells could exceed it,
+       and the floorplan sized the core from the synthesized area, so the
+       outline would grow without notice and the tile would no longer drop
+       into the top.
+     - serious
+     - The grade's floorplans read the released outlines (the tile view's
+       size, the top layout's die and pins) and stop on any other result.
+       Synthesis at the grade's period was kept because the placed tile
+       stayed within its point: 58.81%, 3,389 um2.
+     - make own-checks on the grade (floorplan targets), sign-off's frozen
+       outline, ports, pins and pin order at both levels, make g950-dropin
+       (run record g950_closure)
+   * - G2
+     - Skew is 74.2 of 100 ps in flat timing, with the SRAM clock pins early
+       on purpose. The tile's worst path and the center's running maximum
+       (T6) and running sum (T9) end in their own loops, and later capture
+       clocks cut hold at FF, so useful skew could not close the gap.
+     - serious
+     - The gap was taken from synthesis at the grade's period and cell
+       speed. No useful skew was added at either level.
+     - make flat-timing on the grade at SS and FF in both modes, with
+       insertion delay and skew (run record g950_closure)
+   * - G3
+     - ``out_ready`` reaches the skid registers in about 500 ps from the
+       mean clock arrival against the grade's 515 ps, and its gates sat
+       outside the north mouth's register box, the fullest area of global
+       routing. The grade's first top missed by 22.1 ps there on its global
+       route, and sign-off found 16 slews over 320 ps on the same wires.
+     - serious
+     - The grade's floorplan holds every gate of ``out_ready``'s fan-out
+       whose loads all lie on the mouth's registers in the mouth's box, and
+       the wait flops with their pin registers. The mouth's congestion is
+       read on the global route before detailed routing.
+     - sign-off port budgets at SS and FF, the congestion report of the
+       grade's top (make g950-top), run record g950_closure
+   * - G4
+     - At 1.000 ns the ratio to cfg_clk would be exactly 10, so every cfg
+       edge would fall at one phase of core_clk, and the crossing, the reset
+       sweeps and the wait counters' bound would be tried at one phase
+       only. The interface's reset-in-transfer cycle counts assume 8.5 core
+       cycles a cfg cycle.
+     - serious
+     - The period is 1.050 ns, which repeats against 10 ns every 21 cfg
+       cycles. The testbench is unchanged and runs at ``+period_ns=1.05``.
+       The integration notes give the reset-in-transfer counts at the
+       grade's ratio.
+     - the twelve testbench runs at ``+period_ns=1.05`` in sign-off's bench
+       and gate-level runs of both grade levels; make reset-transfer at
+       1050 ps
+   * - G5
+     - The constraints wrote ``set_max_delay 1176`` on the reset pins and
+       both held buses, apart from the period, and the locked limit bounds
+       only the longest. A grade with these constraints would sign off at
+       1.12 of its period where the specification says one period.
+     - minor
+     - The common constraint files derive the bounds and the tile's budget
+       from the period of core_clk (``core_period``), which the grade's
+       mode files set to 1050 ps. The product's constraints give the same
+       figures as before.
+     - sign-off's sdc and exceptions checks of mushroom_attn-g950
+       (``max_delays_ns`` 1.05), the crossings check
+
+7 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs
