@@ -112,6 +112,18 @@ g950-checks: g950-sources
 	$(call g950_make,level-checks) || status=1; \
 	$(MAKE) --no-print-directory g950-dropin || status=1; \
 	$(MAKE) --no-print-directory g950-equiv || status=1; \
+	$(MAKE) --no-print-directory g950-transfer || status=1; \
+	exit $$status
+
+# Register transfers caught by a reset at the grade's clock ratio and at the
+# product's, with the testbench's probe
+.PHONY: g950-transfer
+g950-transfer:
+	status=0; \
+	for period in $(G950_PERIOD) 1176; do \
+	  $(MAKE) --no-print-directory reset-transfer TRANSFER_PERIOD=$$period || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-transfer-probe || status=1; \
 	exit $$status
 
 # The placed netlists of the grade against the RTL, as for the product; the
@@ -173,3 +185,10 @@ g950-pictures: $(G950_TOP)/final.def $(G950_TILE)/final.def $(G950_VIEWS)/attn_t
 	$(GDS_PYTHON) scripts/layout_picture.py $(G950_TOP)/final.def doc/images/mushroom_attn_g950_final.png \
 	  --lef $(G950_VIEWS)/attn_tile.lef --width 800
 	$(GDS_PYTHON) scripts/layout_picture.py $(G950_TILE)/final.def doc/images/attn_tile_g950_final.png --width 500
+
+# Tables of the grade's section of the integration notes, from its hand-off
+# views as they stand
+.PHONY: g950-integration-tables
+g950-integration-tables:
+	python3 scripts/liberty_summary.py $(G950_HANDOFF)/mushroom_attn_SS.lib $(G950_HANDOFF)/mushroom_attn_FF.lib \
+	  --grade g950 --update doc/integration.rst
