@@ -763,9 +763,11 @@ had gone. It is counted as rel, the number of cycles from the cycle in which
 that reset's own clock. A write that the core performed before a core reset is
 returned to its reset value by that reset.
 
-The outcomes are listed in the following table. Neighbouring ranges share
-their end values, because the exact boundary moves with the phase between
-the two clocks.
+The outcomes are listed in the following table for the 850 MHz product,
+for a host that drives ``reg_req`` and samples ``reg_ack`` at rising
+cfg_clk edges and drops ``reg_req`` before a cfg reset ends. Neighbouring
+ranges share their end values, because the exact boundary moves with the
+phase between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -776,53 +778,58 @@ the two clocks.
      - State of the transfer
      - Outcome
    * - core_rst_n alone
-     - 0 to 16
-     - Request not yet seen by the core
+     - 0 to 15
+     - Request not yet seen by the core, or seen as the reset ends
      - Performed once after the reset, acknowledged
    * -
-     - 17 to 20
+     - 15 to 20
      - Seen by the core, not yet performed
      - Performed once in the first core cycle after the reset,
        acknowledged
    * -
-     - 20 to 51
+     - 20 to 52
      - Performed, acknowledge not yet at the host
      - Performed once before the reset, acknowledged. The acknowledge and
        the read data are kept, and a write is then cleared by the reset.
    * -
-     - 51 and later
+     - 52 and later
      - Acknowledged or ended
      - Performed once, acknowledged
    * - cfg_rst_n alone
-     - 1 to 3
+     - 0 to 2
      - Request level not yet raised
      - Not performed, no acknowledge
    * -
-     - 4 to 6
+     - 3 to 5
      - Request level raised
      - Performed once, no acknowledge
    * -
-     - 7 to 15
+     - 6 and later
      - ``reg_ack`` has reached the host
      - Performed once, acknowledged, then ``reg_ack`` falls with the reset
    * - Both, at minimum length
-     - 1 to 3
+     - 0 to 2
      - As for cfg_rst_n alone
      - Not performed, no acknowledge
    * -
-     - 4 to 6
+     - 3 to 5
      - As for cfg_rst_n alone
      - Performed once, no acknowledge
    * -
-     - 7 and later
+     - 6 and later
      - As for cfg_rst_n alone
      - Performed once, acknowledged
 
-The table comes from a simulation of the register port alone, with the
-phases of the two clocks drifting against each other, and not from a proof.
-In the same simulation, with both resets held longer than the minimum, a
-transfer caught at rel 4 or 5 was not performed in most runs and was
-performed once without acknowledge in the others.
+The table comes from the simulation ``make reset-transfer`` of the RTL of
+register map revision 1 at 1176 ps, with the phases of the two clocks
+drifting against each other, and not from a proof. Its ranges are the same
+for a write and a read. With both resets, a write caught at rel 3, and at
+most phases at rel 4, is performed after the core reset and kept, and from
+rel 5 on it is performed before the core reset and cleared by it. A host
+that acts at falling cfg_clk edges moves the core_rst_n rows by about half
+a cfg_clk cycle (0 to 10, 10 to 15, 15 to 43 and 43 and later). The
+figures at the 950 MHz grade's clock ratio are given in the Integration
+Notes, section 10.
 
 A ``reg_req`` that is still high when a cfg reset ends is a new request. It
 is taken in the first cfg_clk cycle after the reset, but its request level

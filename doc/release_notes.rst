@@ -3,32 +3,71 @@
 .. -----------------------------------------------------------------------------
 
 ==========================
-mushroom-attn Release 1.1
+mushroom-attn Release 1.2
 ==========================
 
 1 Release
 =========
 
-Release 1.1 of mushroom-attn is commit a91e324. It is the attention engine
-at full size: eight ``attn_tile`` partitions of 64.746 x 94.230 um and the
-top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the
-ASAP7 kit at 850 MHz, with register map revision 1. It is handed to
-cluster integration as the ECO top's hand-off views.
+Release 1.2 of mushroom-attn is commit fe16068. It holds two products of
+one function, register map revision 1: the attention engine at 850 MHz of
+release 1.1 and the speed grade g950 at 952 MHz (core_clk at 1.050 ns).
+Both are eight ``attn_tile`` partitions of 64.746 x 94.230 um and the top
+``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the ASAP7
+kit. Each is handed to cluster integration as its top's hand-off views.
 
 The release was built from a clean checkout of that commit, with an empty
-build folder and the locked limits beside it. ``make signoff`` rebuilt both
-levels from the RTL to GDS, built the ECO top from the released top, ran
-the whole sign-off command on the tile, the released top and the ECO top,
-built and read back the ECO top's hand-off views, and ran flat timing, the
-path comparison, the own checks and the probes on the ECO top. The sign-off
-command then ran on each of the three with its release bars. Every step
-passed (run record ``release_1_1``).
+build folder and the locked limits beside it. ``make signoff`` rebuilt the
+tile and top of release 1.0.1 from the RTL to GDS, built the ECO top of
+release 1.1 from the released top, built both levels of the grade from the
+patched RTL of release 1.1, ran the whole sign-off command on all five,
+built and read back the hand-off views of the ECO top and of the grade, and
+ran flat timing, the path comparison, the own checks and the probes on
+both. The sign-off command then ran on each of the five with its release
+bars. Every step passed (run record ``release_1_2``).
 
-2 Changes from release 1.0.1
-============================
+2 Changes from release 1.1
+==========================
+
+The cluster's faster parts clock the engine at 950 MHz. The grade g950 is a
+new implementation of release 1.1's function with core_clk at 1.050 ns
+(Specification, section 12), signed off as ``attn_tile-g950`` and
+``mushroom_attn-g950``. It keeps the die and tile outlines, the pins with
+their places and order, the places of the tiles and SRAMs and the power
+grid of release 1.1, so it drops into the cluster's floorplan unchanged.
+Its port budgets keep their absolute times, and the bounds on the reset
+pins and the register crossing follow its period. The RTL and the
+testbench are those of release 1.1, and the testbench runs at
+``+period_ns=1.05``.
+
+Timed at 1.050 ns, the layouts of release 1.1 missed by 68.8 ps in the
+tile's multiply-accumulate and score adders, the center's running maximum
+and exponent stages and the divider. The grade closes it by synthesis at
+its own period, which gave faster adders and shifters inside the released
+tile outline (58.81% placed against 58.25%), and by holding out_ready's
+gates beside the skid and output registers at the north mouth, which also
+removed the mouth's congestion on the global route (run record
+``g950_closure``). Sign-off gives +53.1 ps in the tile and +75.3 ps in the
+top.
+
+For both products the table of register transfers caught by a reset
+(Interface specification, section 6.4) now comes from a kept simulation
+(``make reset-transfer``). Its cfg_rst_n rows are one cycle lower than in
+release 1.1, and two core_rst_n boundaries moved by one. The integration
+notes give the table at the grade's clock ratio (section 10).
+
+The constraints of both products now take the period of core_clk from one
+variable, and the product's constraints give the same figures as before.
+Flat timing runs in both modes, and the path comparison leaves out tile
+paths that start or end at a port. The released tile, top and ECO top were
+rebuilt with the same final DEFs as in release 1.1.
+
+3 Changes of release 1.1
+========================
 
 The cluster's performance monitor needs to see where each engine waits.
-Release 1.1 adds the registers LOAD_WAITS (0x18) and OUTPUT_WAITS (0x1C),
+Release 1.1 (commit a91e324, run record ``release_1_1``) added the
+registers LOAD_WAITS (0x18) and OUTPUT_WAITS (0x1C),
 which count the core_clk cycles in which the load or the output port holds
 a beat that is not taken, and the ID reads 0x4D410014, with the revision in
 bits 7:4 (Interface specification, section 5.4; Specification, section
@@ -44,7 +83,7 @@ The integration notes now hold the core reset until the cfg reset has
 acted at power-up (design review E4), and tell the cluster how to time
 shift mode with the kit's clock gates (design review T6).
 
-3 Changes of release 1.0.1
+4 Changes of release 1.0.1
 ==========================
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
@@ -70,9 +109,9 @@ difference (run record ``timing_agreement``, design review section 4).
   ps.
 - The hand-off's tile views are now written on the tile's sign-off
   parasitics, so they are no longer the flow's views that sign-off of the
-  top reads (section 5).
+  top reads (section 6).
 
-4 Signed off
+5 Signed off
 ============
 
 The following table lists what was signed off and by which run.
@@ -112,7 +151,7 @@ The following table lists what was signed off and by which run.
 The figures of the specification's targets are given in the README's
 target table, which is taken from this run.
 
-5 Hand-off views
+6 Hand-off views
 ================
 
 ``make signoff`` writes the views of the ECO top to ``build/handoff``
@@ -144,7 +183,7 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-6 Open items and estimates
+7 Open items and estimates
 ==========================
 
 Nothing fails and the pending list is empty. The following stay open or
@@ -174,7 +213,7 @@ rest on estimates.
   clock tree paths do not carry, and the rest was not traced. The
   integration notes give the flat figure to budget with.
 
-7 Tools
+8 Tools
 =======
 
 The tools and their versions are listed in the README of the ``tools``

@@ -460,3 +460,53 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,597 (ECO top)
+   * - `g950_closure <g950_closure.rst>`__ (shortfall)
+     - 1d9faf2
+     - both (release 1.1 at 1.050 ns)
+     - flat timing of the released layouts at the grade's period, SS
+     - -68.8
+     - -132,332
+     - +20.6 (SS)
+     - -
+     - -
+     - -
+   * - `g950_closure <g950_closure.rst>`__ (tile)
+     - fa6350a
+     - tile (g950)
+     - synthesis at 1.050 ns to GDS, whole sign-off with --record, PASS
+     - 0 (worst +53.1)
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 3,389 (placed)
+   * - `g950_closure <g950_closure.rst>`__ (top attempt 1)
+     - c8acb97
+     - top (g950)
+     - routed (global route WNS -22.1), whole sign-off FAIL: frozen pins and pin order, 16 slews over 320 ps
+     - 0 (worst +36.3)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 5,521
+   * - `g950_closure <g950_closure.rst>`__ (top attempt 2)
+     - c8acb97
+     - top (g950)
+     - routed in a scratch folder, wait flops at the mouths; global route WNS -16.9, north mouth 321 markers
+     - 0 (flow, worst +44.3)
+     - 0
+     - +8.1 (FF, flow)
+     - 321 markers
+     - 0
+     - -
+   * - `g950_closure <g950_closure.rst>`__ (top attempt 3)
+     - da973ee
+     - top (g950)
+     - released pins, out_ready's gates at the mouth; whole sign-off with --record, PASS; checks at a3dcef2
+     - 0 (worst +75.3)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 5,855
