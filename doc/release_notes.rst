@@ -122,41 +122,53 @@ The following table lists what was signed off and by which run.
    * - Item
      - Result
      - Run
-   * - Tile, whole sign-off and release bars
+   * - Tile, released top and ECO top, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_1
-   * - Released top, whole sign-off and release bars
+     - release_1_2
+   * - Tile and top of the g950 grade, whole sign-off and release bars
+       (period goal and frozen outline, ports and pins included)
      - SIGNOFF PASS
-     - release_1_1
-   * - ECO top, whole sign-off and release bars (frozen and goals included)
-     - SIGNOFF PASS
-     - release_1_1
-   * - Flat timing of the ECO top with the tiles, SS and FF
+     - release_1_2
+   * - Flat timing, SS and FF in both modes, ECO top with its tiles
      - setup +57.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
-     - release_1_1
-   * - Tile paths alone, flat and at sign-off
+     - release_1_2
+   * - Flat timing, SS and FF in both modes, g950 grade at 1.050 ns
+     - setup +53.0 ps (SS), hold +9.1 ps (FF), T0 to T11 met
+     - release_1_2
+   * - Tile paths alone, flat and at sign-off, both tiles
      - within 0.1 ps
-     - release_1_1
-   * - Own checks on the ECO top (floorplan targets, scan shift, reset,
-       clock gating, drop)
+     - release_1_2
+   * - Own checks on the ECO top and on the grade (floorplan targets, scan
+       shift, reset, clock gating, drop)
      - pass
-     - release_1_1
-   * - Probes of the own checks and the read-back
+     - release_1_2
+   * - The grade against release 1.1 (die, macro places, pins, grid)
+     - equal
+     - release_1_2
+   * - Equivalence of the grade's placed netlists with the RTL
+     - EQUIVALENT at both levels
+     - release_1_2
+   * - Register transfers caught by a reset, at 1050 and 1176 ps
+     - tables written, both runs pass
+     - release_1_2
+   * - Probes of the own checks and the read-backs
      - every probe fails as it must
-     - release_1_1
-   * - Hand-off read-back of the ECO top, 2 ps on every arc
+     - release_1_2
+   * - Hand-off read-back of the ECO top and of the grade, 2 ps on every arc
      - pass
-     - release_1_1
+     - release_1_2
 
 The figures of the specification's targets are given in the README's
-target table, which is taken from this run.
+target tables, which are taken from this run.
 
 6 Hand-off views
 ================
 
-``make signoff`` writes the views of the ECO top to ``build/handoff``
-once sign-off has run, and reads them back (``make handoff`` and ``make
-handoff-readback`` alone take the released top). No view is committed.
+``make signoff`` writes the views of the ECO top to ``build/handoff`` and
+those of the g950 grade to ``build/handoff_g950`` once sign-off has run,
+and reads both back (``make handoff`` and ``make handoff-readback`` alone
+take the released top). No view is committed. The two sets have the same
+files.
 The views are listed in the following table. The integration notes
 (section 8) describe each of them.
 
@@ -189,6 +201,15 @@ The views are listed in the following table. The integration notes
 Nothing fails and the pending list is empty. The following stay open or
 rest on estimates.
 
+- The g950 grade's placed tile stands at 58.81%, 0.19 point under the
+  utilization bar, and its north mouth registers are clocked about 60 ps
+  before the mean arrival from which the output port's budget counts. No
+  useful skew was added.
+- The table of register transfers caught by a reset comes from a
+  simulation without delays, for a host at rising cfg_clk edges, with
+  minimum-length resets. Metastability can move a boundary by one more
+  cycle.
+
 - Mutant survivors of sign-off's draw: the top's control survivor (a cfg
   request term whose extra reload repeats a stable bus) and ten in the
   tile. Nine of the tile's change only when gated clocks run, which the
@@ -204,10 +225,12 @@ rest on estimates.
 - A core reset released before the cfg reset acts at power-up can perform
   a stale register request (design review E4). The integration notes'
   bring-up avoids it, and no test covers it.
-- Sign-off of the top reads the tile through the flow's tile views, written
-  on the tile's own extraction, whose arcs differ from the hand-off's tile
-  views by up to 8.6 ps (7.8 ps on the unsafe side for hold at one tile
-  output). Flat timing covers every path across the tile's edge.
+- Sign-off of the product's top reads the tile through the flow's tile
+  views, written on the tile's own extraction, whose arcs differ from the
+  hand-off's tile views by up to 8.6 ps (7.8 ps on the unsafe side for hold
+  at one tile output). Flat timing covers every path across the tile's
+  edge. The grade's top is signed off on views of its tile's sign-off
+  parasitics.
 - The views' latency of core_clk lies 24.3 ps under the latest arrival of
   flat timing at SS. About 18 ps of it is the variation that the views'
   clock tree paths do not carry, and the rest was not traced. The
