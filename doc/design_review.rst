@@ -507,3 +507,10 @@ first bench run, and claims none of the others.
        endpoint
    * - Four-state simulation after reset
      - R8, no control output unknown after reset
+   * - make g950-checks
+     - G1 to G5: flat timing at SS and FF in both modes with insertion
+       delay and skew, own checks, hand-off read-back, drop-in comparison,
+       equivalence and the reset-transfer tables of the g950 grade
+   * - make reset-transfer
+     - G4, outcomes of a register transfer caught by each reset at a given
+       core_clk period
