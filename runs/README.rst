@@ -510,3 +510,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,855
+   * - `release_1_2 <release_1_2.rst>`__
+     - fe16068
+     - all
+     - clean checkout to GDS with the ECO and the g950 grade, whole sign-off of all five configurations, checks on the ECO top and the grade, release bars
+     - 0 (worst +53.1 tile g950, +75.3 top g950)
+     - 0
+     - +10.2 (FF, top g950)
+     - 0
+     - 0
+     - 5,855 (g950 top)
