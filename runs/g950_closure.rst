@@ -137,6 +137,41 @@ the following table.
      - +62.1 ps, hold +9.9
      - PASS: +75.3 ps, hold +10.2 ps
 
+The readings after each attempt that the plan asks for are listed in the
+following table. Attempt 2 was not signed off, so only the flow's own
+figures stand for it. Insertion delay and skew of the flow are its latest
+arrival and its spread over every register and tile clock pin at SS, and
+those of sign-off count the top's own registers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Hold at FF, func and shift
+     - Static drop, VDD
+     - Insertion delay, skew (flow)
+     - Insertion delay, skew (sign-off)
+   * - 1
+     - +5.6 ps, +5.6 ps
+     - 1.73%
+     - 378.1 ps, 346.3 ps
+     - 332.8 ps, 30.6 ps
+   * - 2
+     - +8.1 ps (flow, func)
+     - not read
+     - 387.8 ps, 357.2 ps
+     - not run
+   * - 3
+     - +10.2 ps, +10.2 ps
+     - 1.72%
+     - 379.1 ps, 347.7 ps
+     - 332.7 ps, 33.7 ps
+
+The flow's spread includes the tile clock pins, which the tree clocks about
+150 ps early on purpose for the tiles' own trees, so it is no skew figure.
+Flat timing of attempt 3 measured insertion delay and skew over every sink
+of both levels (section 4).
+
 Attempt 1 missed at the out_ready port. Its worst path on the global route
 ran from ``out_ready`` to ``u_out.skid_data[50]``, with an OAI22x1 driving
 23 fF at 303 ps slew into the skid flop, because the register box of the
