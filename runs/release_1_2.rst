@@ -125,6 +125,8 @@ views, and so did the reset-transfer tables.
 The pictures and the buffer report were not drawn again in the clean
 checkout. CI ran on its own clone of the release commit (.ci/run with an
 empty home folder and 4 threads, 1,273 s, exit 0), beside this run; the
-grade's early checks took 92 s of it. The hand-off views were not handed
+grade's early checks took 92 s of it. After the record, CI passed again on
+a clean clone of commit aeb53a1 (8 threads, 879 s), whose changes since the
+release commit are documents and run records only. The hand-off views were not handed
 to an integrator's flow. The release bars were run once on each
 configuration.
