@@ -520,3 +520,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,855 (g950 top)
+   * - `reset_transfer <reset_transfer.rst>`__
+     - 3df4dea
+     - top (RTL)
+     - simulation of transfers caught by a reset at 1176 ps with the released table as expectation: FAIL on 10 rows; table replaced by the measured one
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `g950_closure <g950_closure.rst>`__ (first checks)
+     - c8acb97
+     - both (g950)
+     - make g950-checks FAIL: path compare found no port-started hold path alone, drop-in probe of a moved pin passed; both fixed in a3dcef2
+     - 0 (flat, worst +53.0)
+     - 0
+     - +9.1 (FF, flat)
+     - -
+     - -
+     - -

@@ -284,7 +284,15 @@ slacks listed in the following table (SS, func).
      - 112.8
      - 29.7 ps (top)
 
-The same run passed the path comparison (tile paths alone, flat and at
+The first run of these checks, at commit c8acb97 with the same layouts,
+failed twice. The path comparison took the tile's worst FF hold path from
+sign-off, which starts at the port ``q_data[10]``, and found no such path
+in the tile alone, because it launched it from a clock pin. Paths from or
+to a tile port are now left out, since the flat design starts them at a
+top register. The drop-in probe of a moved pin passed, because it edited
+the first placement in the DEF, a cell's. It now moves the first pin.
+
+The second run passed the path comparison (tile paths alone, flat and at
 sign-off within 0.1 ps), the own checks (utilization 58.81% placed, SLVT
 11.61% tile placed, 12.92% top and 9.18% in total, channel 11.718 um, aspect
 1:1.054, scan shift through all 41 chains, reset check, clock gating, total
