@@ -531,7 +531,7 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
    * - `g950_closure <g950_closure.rst>`__ (first checks)
-     - c8acb97
+     - a318711
      - both (g950)
      - make g950-checks FAIL: path compare found no port-started hold path alone, drop-in probe of a moved pin passed; both fixed in a3dcef2
      - 0 (flat, worst +53.0)

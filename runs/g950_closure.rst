@@ -284,7 +284,7 @@ slacks listed in the following table (SS, func).
      - 112.8
      - 29.7 ps (top)
 
-The first run of these checks, at commit c8acb97 with the same layouts,
+The first run of these checks, at commit a318711 with the same layouts,
 failed twice. The path comparison took the tile's worst FF hold path from
 sign-off, which starts at the port ``q_data[10]``, and found no such path
 in the tile alone, because it launched it from a clock pin. Paths from or
