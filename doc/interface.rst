@@ -526,7 +526,7 @@ listed in the following table.
    * - 0x00
      - ID
      - RO
-     - 0x4D410014
+     - 0x4D410024
      - 0x4D41_0000 with the register map revision in bits 7:4 and ROWS in
        bits 3:0
    * - 0x04
@@ -570,10 +570,12 @@ listed in the following table.
 Bits that are not listed read 0 and ignore writes. Addresses 0x20 to 0xFF
 read 0 and ignore writes, and a write to a read-only register is ignored.
 
-The register map revision is 0 in release 1.0 and 1 from release 1.1 on.
+The register map revision is 0 in release 1.0, 1 in releases 1.1 and 1.2
+and in the 950 MHz grade, and 2 in the 850 MHz product from release 1.3 on.
 Revision 0 has no LOAD_WAITS and OUTPUT_WAITS, and its ID reads 0x4D410004.
 There, addresses 0x18 and 0x1C read 0 and ignore writes like the other
-unused addresses, so a host reads ID bits 7:4 before it uses them.
+unused addresses, so a host reads ID bits 7:4 before it uses them. Revision
+1 reads 0x4D410014, and its STATUS bits 7:6 read 0.
 
 The STATUS bits are listed in the following table.
 
@@ -595,6 +597,10 @@ The STATUS bits are listed in the following table.
      - The shadow registers are busy
    * - 5
      - ctl_stall
+   * - 6
+     - The load port waits (revision 2, section 5.5)
+   * - 7
+     - The output port waits (revision 2, section 5.5)
 
 The ERRORS bits are listed in the following table. Writing 1 to a bit
 clears it, and writing 0 leaves it.
@@ -681,6 +687,22 @@ of the last write to the register, or 0 after a core reset.
 Wait cycles inside the two transfers themselves may or may not be counted.
 The exact number of core cycles from the pins to the register is given in
 the Specification, section 7.6.
+
+5.5 Live wait bits
+------------------
+
+From revision 2, STATUS bit 6 shows the wait condition of LOAD_WAITS and
+bit 7 that of OUTPUT_WAITS (section 5.4), as sampled in one core cycle of
+the read's transfer. A monitor can then see which port holds an engine
+without reading both counters twice. The cycle depends on the phase between
+the clocks, so a host can rely on the following bound for each bit.
+
+1. The bit reads 1 if its port waited in every core cycle from the rise of
+   ``reg_req`` to the rise of ``reg_ack`` of the read.
+2. The bit reads 0 if its port waited in none of these cycles.
+3. Otherwise it may read either value.
+
+The exact cycle is given in the Specification, section 7.7.
 
 6 Resets
 ========

@@ -952,6 +952,26 @@ level and the request synchronizer. ``reg_ack`` rises only after the access.
 Both margins cover the lag at every phase of the two clocks, which gives the
 bound of the Interface specification, section 5.4.
 
+7.7 Live wait bits
+------------------
+
+Register map revision 2 shows the two wait events live in STATUS bit 6
+(``load_wait_carrier``) and bit 7 (``output_wait_carrier``), and its ID reads
+0x4D410024 (Interface specification, section 5.5). The bits are the carrier
+registers of section 7.6, taken into the read multiplexer of ``attn_regs``
+beside the register block. No register, clock or scan flop is added.
+
+A STATUS read performed at edge A loads ``core_rdata`` bits 7:6 with the
+carriers as they stand before A, which hold the wait seen at the pins in
+the cycle that ends at edge A-2. The lag from the pins to ``core_rdata`` is
+therefore exactly two core cycles. The access comes at least two core
+cycles after ``reg_req`` rises and before ``reg_ack`` rises, so the sampled
+cycle lies between the two, which gives the bound of the Interface
+specification.
+
+In the 850 MHz product the change is made in metal alone, on spare cells of
+the base layouts (section 13). The 950 MHz grade stays at revision 1.
+
 8 Power
 =======
 

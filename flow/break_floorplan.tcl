@@ -2,8 +2,9 @@
 # break_floorplan.tcl : damaged copy of a database for probes
 # -----------------------------------------------------------------------------
 
-# Environment: LEVEL, STAGE, BREAK (slvt, channel or aspect) and OUT, the
-# folder that gets the damaged STAGE.odb.
+# Environment: LEVEL, STAGE, BREAK (slvt, channel, aspect, spare_clocked,
+# spare_renamed or spare_area) and OUT, the folder that gets the damaged
+# STAGE.odb.
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/libraries.tcl
@@ -38,6 +39,57 @@ switch $::env(BREAK) {
     set die [$block getDieArea]
     $block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] \
       [expr {[$die yMax] + [ord::microns_to_dbu 90.0]}]]
+  }
+  spare_clocked {
+    # One spare flop's clock moves from its tie cell to a leaf of the tree.
+    set spare [lindex [lmap inst [$block getInsts] {
+      expr {[string match spare_*_sdfh_* [$inst getName]] ? $inst : [continue]}
+    }] 0]
+    set leaf ""
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        set leaf [[$inst findITerm CLK] getNet]
+        break
+      }
+    }
+    if {$spare eq "" || $leaf eq ""} { error "break_floorplan.tcl: no spare flop or clock leaf" }
+    [$spare findITerm CLK] disconnect
+    [$spare findITerm CLK] connect $leaf
+  }
+  spare_renamed {
+    # An ordinary flop leaves its chain, which closes around it, and takes
+    # the spare prefix.
+    set flop ""
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+      set scan_in  [[$inst findITerm SI] getNet]
+      set scan_out [[$inst findITerm QN] getNet]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL"} continue
+      set next [lmap iterm [$scan_out getITerms] { expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]} }]
+      if {[llength $next] == 1} { set flop $inst; break }
+    }
+    if {$flop eq ""} { error "break_floorplan.tcl: no flop feeds the next one's scan input directly" }
+    set next [lindex $next 0]
+    $next disconnect
+    $next connect $scan_in
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect [odb::dbNet_create $block probe_open_scan_in]
+    $flop rename spare_probe_[$flop getId]
+  }
+  spare_area {
+    # 20 um2 more of spare gates, stacked on the first spare.
+    set first [lindex [lmap inst [$block getInsts] {
+      expr {[string match spare_* [$inst getName]] ? $inst : [continue]}
+    }] 0]
+    if {$first eq ""} { error "break_floorplan.tcl: no spare cell" }
+    set master [$db findMaster XOR2x1_ASAP7_75t_L]
+    set area 0.0
+    for {set count 0} {$area < 20.0} {incr count} {
+      set inst [odb::dbInst_create $block $master spare_probe_$count]
+      $inst setLocation {*}[$first getLocation]
+      $inst setPlacementStatus PLACED
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
   }
   default { error "break_floorplan.tcl: BREAK $::env(BREAK) is unknown" }
 }

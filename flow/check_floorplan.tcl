@@ -3,11 +3,14 @@
 # -----------------------------------------------------------------------------
 
 # Environment: LEVEL (tile or top), STAGE (a saved database) and optionally
-# REPORT, in place of the report beside the database. Every miss is listed,
-# and the script ends with an error if there is one.
+# REPORT, in place of the report beside the database. A base with spares
+# that has no placed stage of its own names the report of the placed
+# database it was built from in SPARES_ON_PLACED. Every miss is listed, and
+# the script ends with an error if there is one.
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/libraries.tcl
+source flow/spares/settings.tcl
 
 set stage    $::env(STAGE)
 set failures {}
@@ -33,6 +36,8 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $i
 # placement, and a later stage only reports its figure.
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -40,12 +45,33 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set used [expr {$cell_area / $core_area}]
 set placed_stages {gplace place}
 set utilization_judged [expr {$stage in $placed_stages}]
+set utilization_basis [expr {$utilization_judged ? "judged" : "reported, judged at placement"}]
+
+# Spares go into a routed base, which has no placed stage. Its figure is the
+# placed cells it was built from plus the spares, over the core.
+if {[info exists ::env(SPARES_ON_PLACED)]} {
+  set handle [open $::env(SPARES_ON_PLACED)]
+  set placed_report [read $handle]
+  close $handle
+  if {![regexp -line {^cell_area_um2\s+([0-9.]+)} $placed_report -> placed_area]} {
+    error "check_floorplan.tcl: $::env(SPARES_ON_PLACED) gives no cell area"
+  }
+  if {!$spare_cells} { fail "no spare cells found in a base with spares" }
+  set used [expr {($placed_area + $spare_area) / $core_area}]
+  set utilization_judged 1
+  set utilization_basis [format "judged: placed cells %.1f um2 plus %d spares of %.1f um2" \
+    $placed_area $spare_cells $spare_area]
+}
 if {[info exists utilization] && $utilization_judged && abs($used - $utilization) > 0.01} {
   fail [format "utilization %.2f%%, target %.0f%% within one point" [expr {100 * $used}] [expr {100 * $utilization}]]
 }
@@ -245,13 +271,39 @@ dict for {clock counts} $lengths {
   set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
   if {$spread > 1} { fail "chains of $clock hold $counts flops, not within one" }
 }
+# A spare flop stays off the chains while it holds no state: it carries the
+# spare prefix, and its clock, data, scan input and scan enable sit on tie
+# cells. A change that uses one stitches it into a chain.
+proc tied_pins {inst} {
+  set loose {}
+  foreach pin {CLK D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+      }
+    }
+    if {!$tied} { lappend loose $pin }
+  }
+  return $loose
+}
+
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|SDF)} $master]} {
     incr flops
     if {![regexp {^SDFH} $master]} { fail "flop [$inst getName] is a $master, not a scan flop" }
-    if {![dict exists $on_chain [$inst getName]]} { fail "flop [$inst getName] is on no chain" }
+    if {[dict exists $on_chain [$inst getName]]} continue
+    if {![string match ${spare_prefix}* [$inst getName]]} {
+      fail "flop [$inst getName] is on no chain"
+    } elseif {[llength [set loose [tied_pins $inst]]]} {
+      fail "spare flop [$inst getName] is on no chain, and its pins $loose are not on tie cells"
+    } else {
+      incr spare_flops
+    }
   }
 }
 
@@ -270,8 +322,8 @@ if {[file exists flow/$::env(LEVEL)/check_floorplan.tcl]} {
 set report $build_dir/$stage.floorplan_check.rpt
 if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
 set handle [open $report w]
-puts $handle [format "utilization_pct %.2f (%s)" [expr {100 * $used}] \
-  [expr {$utilization_judged ? "judged" : "reported, judged at placement"}]]
+puts $handle [format "utilization_pct %.2f (%s)" [expr {100 * $used}] $utilization_basis]
+puts $handle [format "cell_area_um2   %.1f" $cell_area]
 puts $handle [format "slvt_cells      %d of %d (%.2f%%)" $slvt_cells $logic_cells [expr {100 * $slvt_share}]]
 puts $handle [format "outline_um      %.3f x %.3f, aspect 1:%.3f" $width $height $ratio]
 if {[info exists widest_channel]} {
@@ -280,7 +332,8 @@ if {[info exists widest_channel]} {
 if {[info exists total_share]} {
   puts $handle [format "slvt_total      %d of %d (%.2f%%)" $total_slvt $total_cells [expr {100 * $total_share}]]
 }
-puts $handle [format "scan_flops      %d in chains of %s" $flops [dict values $lengths]]
+puts $handle [format "scan_flops      %d in chains of %s" [expr {$flops - $spare_flops}] [dict values $lengths]]
+puts $handle [format "spare_flops     %d off the chains, tied" $spare_flops]
 foreach failure $failures { puts $handle "FAIL $failure" }
 puts $handle "[llength $failures] failures"
 close $handle
