@@ -14,6 +14,9 @@ TOP  ?= build/mushroom_attn
 # Reports of the sign-off command, one folder per level
 SIGNOFF_OUT ?= build/signoff
 TILE_SIGNOFF ?= $(SIGNOFF_OUT)/attn_tile
+# The routed tile that the checks read: the flow's own, or a base built
+# on it with spares, which has no placed stage of its own
+TILE_ROUTED ?= $(TILE)
 
 # A speed grade (GRADE=g950) builds both levels with its own mode files of
 # the constraints and its settings in flow/grades; flow/grades/grades.mk
@@ -239,7 +242,7 @@ HANDOFF_CORNERS := SS TT FF
 # Every timing model of the hand-off is written on sign-off's parasitics of
 # its corner, the tile's first, so that the top's model sees its scan chain
 # ends through them. The flow's tile views stay as the top was built with.
-$(HANDOFF).inputs: $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.v $(CHECK_TOP)/final.gds $(TILE)/final.odb \
+$(HANDOFF).inputs: $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.v $(CHECK_TOP)/final.gds $(TILE_ROUTED)/final.odb \
     $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) $(foreach corner,$(HANDOFF_CORNERS),\
     $(TILE_SIGNOFF)/parasitics/$(corner).spef $(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef) \
     flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/top/views.tcl flow/top/settings.tcl \
@@ -249,7 +252,7 @@ $(HANDOFF)/mushroom_attn.lef: $(HANDOFF).inputs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/attn_tile
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE) SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
+	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE_ROUTED) SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
 	  $(call layout,$(CHECK_TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile BUILD_DIR=$(CHECK_TOP) \
@@ -358,10 +361,16 @@ ci:
 	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile_early)
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
 	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
-	@$(call timed,ECO sources,$(MAKE) --no-print-directory eco-sources)
-	@$(call timed,ECO function,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --only $(CI_CHECKS) --out $(CI_OUT)/eco_function)
-	@$(call timed,ECO synthesis,$(MAKE) --no-print-directory $(ECO)/synth.v)
-	@$(call timed,ECO early,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml --early $(ECO)/synth.v --out $(CI_OUT)/eco_early)
+	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory r2-sources)
+	@$(call timed,revision 2 function,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --only $(CI_CHECKS) \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_function)
+	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth)
+	@$(call timed,revision 2 early,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --early $(R2_TOP)/synth.v \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_early)
+	@$(call timed,tile base early,signoff run -j $(THREADS) signoff/attn_tile_r2.toml --early $(TILE)/place.def \
+	  --out $(CI_OUT)/r2_tile_early)
+	@$(call timed,top base early,signoff run -j $(THREADS) signoff/mushroom_attn_r2base.toml --early $(R2_TOP)/synth.v \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_base_early)
 	@$(call timed,grade tile flow,$(MAKE) --no-print-directory g950-tile)
 	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def --out $(CI_OUT)/g950_tile_early)
 	@$(call timed,grade top synthesis,$(MAKE) --no-print-directory g950-top-synth)
@@ -455,7 +464,7 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	  report=$(CHECKS)/flat_timing_$$run.rpt; \
 	  CORNER=$$corner MODE=$$mode SOURCE=$(CHECK_SOURCE) REPORT=$$report \
 	  TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) $(call check_spef,$$corner) \
-	  TOP_DB=$(CHECK_TOP)/$(CHECK_STAGE).odb TILE_DB=$(TILE)/$(CHECK_STAGE).odb \
+	  TOP_DB=$(CHECK_TOP)/$(CHECK_STAGE).odb TILE_DB=$(if $(filter final,$(CHECK_STAGE)),$(TILE_ROUTED),$(TILE))/$(CHECK_STAGE).odb \
 	    $(call layout,$(CHECKS)/flat/flat_timing_$$run.log,flow/flat_timing.tcl) || status=1; \
 	  if [ -s $$report ]; then cat $$report; else echo "FAIL $$run: no report, see $(CHECKS)/flat/flat_timing_$$run.log"; status=1; fi \
 	    >> $(CHECKS)/flat_timing.summary; \
@@ -527,7 +536,9 @@ floorplan-targets:
 	status=0; \
 	LEVEL=tile STAGE=place BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile_place.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile_place.log,flow/check_floorplan.tcl) || status=1; \
-	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(TILE) REPORT=$(CHECKS)/floorplan_tile.rpt \
+	LEVEL=tile STAGE=$(CHECK_STAGE) BUILD_DIR=$(if $(filter final,$(CHECK_STAGE)),$(TILE_ROUTED),$(TILE)) \
+	  $(if $(filter-out $(TILE),$(TILE_ROUTED)),SPARES_ON_PLACED=$(CHECKS)/floorplan_tile_place.rpt) \
+	  REPORT=$(CHECKS)/floorplan_tile.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
 	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) \
 	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
@@ -622,8 +633,9 @@ probe = if ( $(2) ) > $(PROBES)/$(1).log 2>&1; then \
 damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES)/$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   $(call layout,$(PROBES)/break_$(3).log,flow/break_floorplan.tcl)
 
-# $(call floorplan_probe,LEVEL,STAGE,FOLDER): the floorplan check on a folder
-floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+# $(call floorplan_probe,LEVEL,STAGE,FOLDER[,SETTINGS]): the floorplan check
+# on a folder
+floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) $(4) \
   TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(3)/report.rpt \
   $(call layout,$(3)/check.log,flow/check_floorplan.tcl); code=$$?; cat $(3)/report.rpt; exit $$code
 
@@ -631,7 +643,7 @@ floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIE
 # parasitics or another database for the top's routes
 flat_probe = CORNER=SS SOURCE=routed REPORT=$(PROBES)/$(1).rpt TOP_NETLIST=$(TOP_NETLIST) \
   TILE_NETLIST=$(TILE_NETLIST) TOP_SPEF=$(2) TILE_SPEF=$(TILE_SIGNOFF)/parasitics/SS.spef \
-  TOP_DB=$(or $(3),$(CHECK_TOP)/final.odb) TILE_DB=$(TILE)/final.odb \
+  TOP_DB=$(or $(3),$(CHECK_TOP)/final.odb) TILE_DB=$(TILE_ROUTED)/final.odb \
   $(call layout,$(PROBES)/$(1).tcl.log,flow/flat_timing.tcl); code=$$?; cat $(PROBES)/$(1).rpt; exit $$code
 
 .PHONY: probes
@@ -653,6 +665,10 @@ probes: floorplan-targets
 	$(call damaged_floorplan,tile,place,slvt,$(TILE)) || status=1; \
 	$(call damaged_floorplan,top,final,channel,$(CHECK_TOP)) || status=1; \
 	$(call damaged_floorplan,top,final,aspect,$(CHECK_TOP)) || status=1; \
+	$(if $(SPARE_PROBES),\
+	  $(call damaged_floorplan,tile,final,spare_clocked,$(TILE_ROUTED)) || status=1; \
+	  $(call damaged_floorplan,top,final,spare_renamed,$(CHECK_TOP)) || status=1; \
+	  $(call damaged_floorplan,tile,final,spare_area,$(TILE_ROUTED)) || status=1;) \
 	{ \
 	$(call probe,flat_slow_clock_leaf,$(call flat_probe,flat_slow_clock_leaf,$(PROBES)/slow_leaf.spef)); \
 	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
@@ -666,6 +682,11 @@ probes: floorplan-targets
 	$(call probe,slvt_share,$(call floorplan_probe,tile,place,$(PROBES)/slvt)); \
 	$(call probe,channel_width,$(call floorplan_probe,top,final,$(PROBES)/channel)); \
 	$(call probe,aspect,$(call floorplan_probe,top,final,$(PROBES)/aspect)); \
+	$(if $(SPARE_PROBES),\
+	  $(call probe,spare_clocked,$(call floorplan_probe,tile,final,$(PROBES)/spare_clocked)); \
+	  $(call probe,spare_renamed,$(call floorplan_probe,top,final,$(PROBES)/spare_renamed)); \
+	  $(call probe,spare_area,$(call floorplan_probe,tile,final,$(PROBES)/spare_area,\
+	    SPARES_ON_PLACED=$(CHECKS)/floorplan_tile_place.rpt));) \
 	$(call probe,scan_shift_cut_chain,$(MAKE) -s --no-print-directory scan-shift CHECKS=$(PROBES)/scan \
 	  TOP_NETLIST=$(PROBES)/cut_chain.v); \
 	$(call probe,reset_x_short_reset,$(MAKE) -s --no-print-directory reset-x CHECKS=$(PROBES)/reset \
@@ -763,13 +784,16 @@ handoff-readback:
 # -----------------------------------------------------------------------------
 
 # Both levels from the RTL to GDS and the ECO top of release 1.1 from the
-# released top, then the tile of the 950 MHz grade; the whole sign-off of the
-# tile, the released top, the ECO top and the grade's tile; the grade's top,
-# built on views of its tile's sign-off parasitics, and its sign-off; then
+# released top, then the tile of the 950 MHz grade and the revision 2 tile
+# base; the whole sign-off of the tile, the released top, the ECO top, the
+# grade's tile and the tile base; the grade's top, built on views of its
+# tile's sign-off parasitics, and its sign-off; the revision 2 top base and
+# its metal-only change on the tile base's views, and their sign-off; then
 # the hand-off views with their read-back, flat timing, the path comparison,
-# the own checks and their probes, on the ECO top and on the grade. Only
-# SIGNOFF PASS counts, so an open level fails this target too.
-SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950
+# the own checks and their probes, on the ECO top, on the grade and on
+# revision 2, with the equivalence of the change and its probe. Only SIGNOFF
+# PASS counts, so an open level fails this target too.
+SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950 attn_tile_r2
 CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
@@ -780,14 +804,17 @@ signoff_config = signoff run -j $(THREADS) signoff/$(1).toml | tee build/signoff
 
 .PHONY: signoff release-checks level-checks
 signoff:
-	$(MAKE) --no-print-directory tile top-gds eco g950-tile
+	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(call signoff_config,$$config) || status=1; \
 	done; \
 	{ $(MAKE) --no-print-directory g950-top && $(call signoff_config,mushroom_attn_g950); } || status=1; \
+	{ $(MAKE) --no-print-directory r2-base && $(call signoff_config,mushroom_attn_r2base); } || status=1; \
+	{ $(MAKE) --no-print-directory r2-change r2-synth && $(call signoff_config,mushroom_attn_r2); } || status=1; \
 	$(MAKE) --no-print-directory release-checks || status=1; \
 	$(MAKE) --no-print-directory g950-checks || status=1; \
+	$(MAKE) --no-print-directory r2-checks r2-equiv r2-equiv-probe || status=1; \
 	exit $$status
 
 # The hand-off and the checks after sign-off of one top with its tile

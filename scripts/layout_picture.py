@@ -22,6 +22,10 @@ parser.add_argument("--new-since", metavar="DEF",
                     help="an earlier DEF of the same design: cells that it lacks are drawn in red")
 parser.add_argument("--cells-only", action="store_true",
                     help="leave out wires and straps, so that the cells show")
+parser.add_argument("--mark", metavar="REGEX",
+                    help="cells whose names match are drawn in red, at least seven pixels wide")
+parser.add_argument("--nets", metavar="FILE",
+                    help="a file of net names whose wires are drawn in black on top")
 arguments = parser.parse_args()
 
 # -----------------------------------------------------------------------------
@@ -72,6 +76,7 @@ config.macro_resolution_mode = 1
 config.special_routing_suffix = ".SPECIAL"
 config.special_routing_datatype = 5
 config.instance_property_name = 1
+config.net_property_name = 2
 
 source = db.Layout()
 source.read(arguments.def_file, options)
@@ -124,6 +129,7 @@ if arguments.new_since:
     if not earlier:
         raise SystemExit(f"layout_picture: no components in {arguments.new_since}")
 new_cells = layer("new cell", NEW, frame=mix(NEW, 0x000000, 0.4), stipple="two thirds")
+marked = re.compile(arguments.mark) if arguments.mark else None
 
 # Channels, macros and the upper mesh are part transparent, so that the wires
 # below them and the floorplan below the mesh still show
@@ -154,8 +160,12 @@ for instance in source_top.each_inst():
         tile_boxes.append((box, instance.property(1)))
     else:
         cells.insert(box)
-        if earlier and str(instance.property(1)).replace("\\", "") not in earlier:
+        name = str(instance.property(1)).replace("\\", "")
+        if earlier and name not in earlier:
             new_cells.insert(box)
+        if marked and marked.search(name):
+            new_cells.insert(box.enlarged(round(max(0, 7 * pixel - box.width()) / 2),
+                                          round(max(0, 7 * pixel - box.height()) / 2)))
 
 # Channels are the gaps between tiles of one row
 rows = {}
@@ -184,6 +194,26 @@ for metal in METALS:
             continue
         pins.insert(box.enlarged(round(max(0, marker - box.width()) / 2),
                                  round(max(0, marker - box.height()) / 2)))
+
+# Wires of the listed nets, on every metal
+if arguments.nets:
+    with open(arguments.nets) as handle:
+        wanted = {line.strip() for line in handle if line.strip()}
+    if not wanted:
+        raise SystemExit(f"layout_picture: no nets in {arguments.nets}")
+    changed = layer("listed net", 0x000000, width=OVERSAMPLING)
+    found = set()
+    for metal in METALS:
+        for suffix in ("", ".VIA"):
+            if metal + suffix not in layers:
+                continue
+            for shape in source_top.shapes(layers[metal + suffix]).each():
+                net = str(shape.property(2)).replace("\\", "")
+                if net in wanted:
+                    changed.insert(shape)
+                    found.add(net)
+    if not found:
+        raise SystemExit(f"layout_picture: no wire of a listed net in {arguments.def_file}")
 
 outline = layer("die", 0xffffff, frame=0x000000, stipple="hollow", width=OVERSAMPLING)
 outline.insert(die)

@@ -9,6 +9,11 @@ include = "signoff/mushroom_attn.limits.toml"
 name    = "mushroom_attn-r2base"
 design  = "build/eco/design.json"
 
+# The base tile's views on its sign-off parasitics. CI's early checks, which
+# run before any tile is signed off, pass the flow's views by -D.
+[vars]
+tile_views = "build/attn_tile_r2/signoff_views"
+
 [files]
 synth = "build/mushroom_attn_eco/synth.v"
 def   = "build/mushroom_attn_r2base/final.def"
@@ -86,9 +91,9 @@ model = ["tb/macros/fakeram7_256x32.v"]
 # corner a session (design review T5)
 [[macro]]
 name = "attn_tile"
-lef  = "build/attn_tile_r2/signoff_views/attn_tile.lef"
+lef  = "$tile_views/attn_tile.lef"
 gds  = "build/attn_tile_r2/final.gds"
-lib  = { slow = "build/attn_tile_r2/signoff_views/attn_tile_SS.lib", typical = "build/attn_tile_r2/signoff_views/attn_tile_TT.lib", fast = "build/attn_tile_r2/signoff_views/attn_tile_FF.lib" }
+lib  = { slow = "$tile_views/attn_tile_SS.lib", typical = "$tile_views/attn_tile_TT.lib", fast = "$tile_views/attn_tile_FF.lib" }
 report = "build/signoff/attn_tile-r2/report.json"
 
 # -----------------------------------------------------------------------------

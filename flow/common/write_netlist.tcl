@@ -2,12 +2,15 @@
 # write_netlist.tcl : placed netlist for the equivalence check
 # -----------------------------------------------------------------------------
 
-# Environment: LEVEL (tile or top).
+# Environment: LEVEL (tile or top), and STAGE for a database other than the
+# placed one, of which only the copy without scan outputs is written.
 
 source flow/$::env(LEVEL)/settings.tcl
 source flow/common/libraries.tcl
 
-read_db $build_dir/place.odb
+set stage place
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # Taps and fill have no function and no Liberty view, so they are dropped
@@ -18,7 +21,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_verilog $build_dir/place.v
+if {$stage eq "place"} { write_verilog $build_dir/place.v }
 
 # -----------------------------------------------------------------------------
 # Copy without scan outputs
@@ -40,8 +43,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_verilog $build_dir/place_noscan.v
+write_verilog $build_dir/${stage}_noscan.v
 
-set handle [open $build_dir/place_noscan.ports w]
+set handle [open $build_dir/${stage}_noscan.ports w]
 puts $handle [join $removed \n]
 close $handle

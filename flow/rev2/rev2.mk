@@ -149,3 +149,118 @@ $(R2_BASE)/final.gds: $(R2_BASE)/gds.inputs
 
 .PHONY: r2-base
 r2-base: $(R2_BASE)/final.gds
+
+# -----------------------------------------------------------------------------
+# Metal-only change
+# -----------------------------------------------------------------------------
+
+# Revision 2 synthesized afresh, as the change's reference netlist, with the
+# same script, options and tile view as the ECO's, so that CI can build it
+# before any tile is signed off
+$(R2_TOP)/synth.inputs: $(R2_DESIGN) $(R2_SRC)/rtl/PATCHED $(TOP_SDC) tools/synth.tcl \
+    $(call built_once,$(TILE_FILES)) FORCE
+	$(call stamp_with,$(TILE)/views/attn_tile_SS.lib)
+$(R2_TOP)/synth.v: $(R2_TOP)/synth.inputs
+	$(call synthesize,$(R2_TOP)/synth.log,design=$(R2_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
+	  out=$(R2_TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib)
+
+$(R2_TOP)/% r2-change%: export TILE_VIEWS = $(R2_VIEWS)
+
+# Spare gates connected on the top base, then the changed nets routed
+# around every held wire
+$(R2_TOP)/change.inputs: $(R2_BASE)/final.odb flow/spares/change.tcl flow/top/settings.tcl $(SPARE_SCRIPTS) FORCE
+	$(stamp)
+$(R2_TOP)/change.odb $(R2_TOP)/patched.def $(R2_TOP)/route_nets.txt &: $(R2_TOP)/change.inputs
+	START=$(R2_BASE)/final.odb BUILD_DIR=$(R2_TOP) $(call layout,$(R2_TOP)/change.log,flow/spares/change.tcl)
+$(eval $(call held_route,top,$(R2_TOP)))
+
+$(R2_TOP)/gds.inputs: $(R2_TOP)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef flow/top/gds.py FORCE
+	$(stamp)
+$(R2_TOP)/final.gds: $(R2_TOP)/gds.inputs
+	$(GDS_PYTHON) flow/top/gds.py $(R2_TOP)/final.def $(R2_TILE)/final.gds $@ > $(R2_TOP)/gds.log 2>&1
+
+# The changed netlist proved equal to the revision 2 RTL, with scan_en held
+# low and the scan outputs left out
+$(R2_TOP)/final_noscan.v $(R2_TOP)/final_noscan.ports &: $(R2_TOP)/final.odb flow/common/write_netlist.tcl
+	LEVEL=top STAGE=final BUILD_DIR=$(R2_TOP) $(call layout,$(R2_TOP)/netlist.log,flow/common/write_netlist.tcl)
+
+.PHONY: r2-equiv
+r2-equiv: $(R2_TOP)/final_noscan.v $(R2_TOP)/synth.v
+	$(call equivalence,design=$(R2_DESIGN) netlist=$(R2_TOP)/final_noscan.v \
+	  ports=$(R2_TOP)/final_noscan.ports stages=$(R2_TOP)/synth_stages out=$(R2_TOP)/equiv blackbox=attn_tile)
+
+# Hold after the reroute at FF in both modes, on the layout tool's
+# extraction; a miss would call for a repair from spare buffers.
+$(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt &: $(R2_TOP)/final.odb flow/spares/hold_survey.tcl
+	$(foreach mode,func shift,\
+	  CORNER=FF MODE=$(mode) START=$(R2_TOP)/final.odb SPEF= REPORT=$(R2_TOP)/hold_$(mode).rpt \
+	  $(call layout,$(R2_TOP)/hold_$(mode).log,flow/spares/hold_survey.tcl);)
+	@grep -h "^hold" $(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt
+	@! grep -q "^miss" $(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt
+
+.PHONY: r2-change r2-synth
+r2-change: $(R2_TOP)/final.gds $(R2_TOP)/hold_func.rpt
+r2-synth: $(R2_TOP)/synth.v
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+R2_CHECKS  ?= build/checks_r2
+R2_HANDOFF ?= build/handoff_r2
+
+# The level checks on the changed top and the base tile; the floorplan and
+# scan check on the top base as well
+CHECK_R2 = CHECK_TOP=$(R2_TOP) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-r2 \
+  CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(R2_RTL)' \
+  CHECK_TB=$(R2_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(R2_SRC)/tests/cases/ \
+  TILE_ROUTED=$(R2_TILE) TILE_SIGNOFF=$(R2_TILE_SIGNOFF) TOP_TILE_VIEWS=$(R2_VIEWS) \
+  CHECKS=$(R2_CHECKS) HANDOFF=$(R2_HANDOFF) SPARE_PROBES=1
+
+.PHONY: r2-checks
+r2-checks:
+	status=0; \
+	$(MAKE) --no-print-directory level-checks $(CHECK_R2) || status=1; \
+	$(MAKE) --no-print-directory floorplan-targets $(CHECK_R2) CHECK_TOP=$(R2_BASE) \
+	  CHECKS=$(R2_CHECKS)/base || status=1; \
+	exit $$status
+
+# The equivalence check must fail on the top base, which still reads
+# revision 1.
+$(R2_BASE)/final_noscan.v $(R2_BASE)/final_noscan.ports &: $(R2_BASE)/final.odb flow/common/write_netlist.tcl
+	LEVEL=top STAGE=final BUILD_DIR=$(R2_BASE) $(call layout,$(R2_BASE)/netlist.log,flow/common/write_netlist.tcl)
+
+.PHONY: r2-equiv-probe
+r2-equiv-probe: $(R2_BASE)/final_noscan.v $(R2_TOP)/synth.v
+	mkdir -p $(R2_CHECKS)
+	if $(call equivalence,design=$(R2_DESIGN) netlist=$(R2_BASE)/final_noscan.v \
+	  ports=$(R2_BASE)/final_noscan.ports stages=$(R2_TOP)/synth_stages out=$(R2_CHECKS)/equiv_probe \
+	  blackbox=attn_tile) > $(R2_CHECKS)/equiv_probe.log 2>&1; then \
+	  echo "r2-equiv-probe: the revision 1 base PASSED against revision 2, see $(R2_CHECKS)/equiv_probe.log"; exit 1; \
+	elif grep -q "^NOT-EQUIVALENT" $(R2_CHECKS)/equiv_probe.log; then \
+	  echo "r2-equiv-probe: the revision 1 base failed against revision 2 as it must"; \
+	else echo "r2-equiv-probe: no verdict, see $(R2_CHECKS)/equiv_probe.log"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Pictures and tables
+# -----------------------------------------------------------------------------
+
+# Both bases with their spares in red, and a close-up of the change at the
+# register block with its rerouted nets in black and the spare gates that it
+# took in red
+R2_USED = $(shell sed -n 's/^change.tcl: \(spare_[0-9]*_[a-z0-9]*_[0-9]*\), .*/\1/p' $(R2_TOP)/change.log | paste -sd'|')
+
+.PHONY: r2-pictures r2-integration-tables
+r2-pictures: $(R2_TILE)/final.def $(R2_BASE)/final.def $(R2_TOP)/final.def $(R2_VIEWS)/attn_tile.lef
+	$(GDS_PYTHON) scripts/layout_picture.py $(R2_TILE)/final.def doc/images/attn_tile_r2_spares.png \
+	  --width 500 --mark '^spare_'
+	$(GDS_PYTHON) scripts/layout_picture.py $(R2_BASE)/final.def doc/images/mushroom_attn_r2base_spares.png \
+	  --lef $(R2_VIEWS)/attn_tile.lef --width 800 --mark '^spare_' --cells-only
+	$(GDS_PYTHON) scripts/layout_picture.py $(R2_TOP)/final.def doc/images/mushroom_attn_r2_change.png \
+	  --lef $(R2_VIEWS)/attn_tile.lef --width 700 --window 0 160 45 200 --cells-only \
+	  --nets $(R2_TOP)/route_nets.txt --mark '^($(R2_USED))$$'
+
+# Spare map of the integration notes, and the cell lists beside it
+r2-integration-tables: $(R2_TILE)/final.def $(R2_BASE)/final.def
+	python3 scripts/spare_map.py --tile $(R2_TILE)/final.def --top $(R2_BASE)/final.def \
+	  --csv doc/spares --update doc/integration.rst

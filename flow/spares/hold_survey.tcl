@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # Environment: CORNER, MODE (func or shift), START (the routed top), SPEF
-# (sign-off's parasitics of that top at CORNER), TILE_VIEWS and REPORT. One
-# corner a session, as sign-off times it.
+# (sign-off's parasitics of that top at CORNER, or empty for the layout
+# tool's own extraction), TILE_VIEWS and REPORT. One corner a session, as
+# sign-off times it.
 
 set corner $::env(CORNER)
 source flow/top/settings.tcl
@@ -13,7 +14,12 @@ source flow/common/libraries.tcl
 read_db $::env(START)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_spef $::env(SPEF)
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+  source $hooks/extract.tcl
+}
 source $hooks/timer_options.tcl
 read_sdc [expr {$::env(MODE) eq "func" ? $sdc_func : $sdc_shift}]
 
