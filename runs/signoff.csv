@@ -25,6 +25,19 @@ attn_tile-g950,setup_slack_ns,0.053093
 attn_tile-g950,synth_cells,21551
 attn_tile-g950,timed_endpoints,15890
 attn_tile-g950,wire_length_um,113421
+attn_tile-r2,bench_block_cycles,256
+attn_tile-r2,cell_area_um2,3473.86
+attn_tile-r2,core_area_um2,5762.29
+attn_tile-r2,die_area_um2,6101.02
+attn_tile-r2,excepted_endpoints,0
+attn_tile-r2,exceptions,1
+attn_tile-r2,hold_slack_ns,0.01353
+attn_tile-r2,period_ns,1.176
+attn_tile-r2,power_mw,4.89701
+attn_tile-r2,setup_slack_ns,0.060254
+attn_tile-r2,synth_cells,21012
+attn_tile-r2,timed_endpoints,15890
+attn_tile-r2,wire_length_um,117017
 mushroom_attn,bench_block_cycles,256
 mushroom_attn,cell_area_um2,5512.38
 mushroom_attn,core_area_um2,79399.2
@@ -67,3 +80,31 @@ mushroom_attn-g950,setup_slack_ns,0.075262
 mushroom_attn-g950,synth_cells,24207
 mushroom_attn-g950,timed_endpoints,36586
 mushroom_attn-g950,wire_length_um,650985
+mushroom_attn-r2,bench_block_cycles,256
+mushroom_attn-r2,cell_area_um2,5636.61
+mushroom_attn-r2,core_area_um2,79399.2
+mushroom_attn-r2,die_area_um2,81853.3
+mushroom_attn-r2,excepted_endpoints,652
+mushroom_attn-r2,exceptions,7
+mushroom_attn-r2,hold_slack_ns,0.006529
+mushroom_attn-r2,max_delays_ns,1.176
+mushroom_attn-r2,period_ns,1.176
+mushroom_attn-r2,power_mw,116.873
+mushroom_attn-r2,setup_slack_ns,0.057262
+mushroom_attn-r2,synth_cells,23666
+mushroom_attn-r2,timed_endpoints,36586
+mushroom_attn-r2,wire_length_um,676411
+mushroom_attn-r2base,bench_block_cycles,256
+mushroom_attn-r2base,cell_area_um2,5636.61
+mushroom_attn-r2base,core_area_um2,79399.2
+mushroom_attn-r2base,die_area_um2,81853.3
+mushroom_attn-r2base,excepted_endpoints,652
+mushroom_attn-r2base,exceptions,7
+mushroom_attn-r2base,hold_slack_ns,0.006529
+mushroom_attn-r2base,max_delays_ns,1.176
+mushroom_attn-r2base,period_ns,1.176
+mushroom_attn-r2base,power_mw,116.355
+mushroom_attn-r2base,setup_slack_ns,0.057262
+mushroom_attn-r2base,synth_cells,23646
+mushroom_attn-r2base,timed_endpoints,36586
+mushroom_attn-r2base,wire_length_um,676112
