@@ -629,6 +629,14 @@ probe = if ( $(2) ) > $(PROBES)/$(1).log 2>&1; then \
     echo "$(1): PASSED a damaged input, see $(PROBES)/$(1).log"; status=1; \
   else echo "$(1): failed as it must ($$(grep -h -m1 FAIL $(PROBES)/$(1).log))"; fi
 
+# $(call probe_for,NAME,TEXT,COMMAND): as probe, and the failure must name
+# TEXT, so that a probe that breaks more than one rule shows the one it is for
+probe_for = if ( $(3) ) > $(PROBES)/$(1).log 2>&1; then \
+    echo "$(1): PASSED a damaged input, see $(PROBES)/$(1).log"; status=1; \
+  elif grep -q "FAIL.*$(2)" $(PROBES)/$(1).log; then \
+    echo "$(1): failed as it must ($$(grep -h -m1 "FAIL.*$(2)" $(PROBES)/$(1).log))"; \
+  else echo "$(1): failed, but not on $(2), see $(PROBES)/$(1).log"; status=1; fi
+
 # $(call damaged_floorplan,LEVEL,STAGE,BREAK,BUILD): a damaged database
 damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES)/$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
   $(call layout,$(PROBES)/break_$(3).log,flow/break_floorplan.tcl)
@@ -683,9 +691,9 @@ probes: floorplan-targets
 	$(call probe,channel_width,$(call floorplan_probe,top,final,$(PROBES)/channel)); \
 	$(call probe,aspect,$(call floorplan_probe,top,final,$(PROBES)/aspect)); \
 	$(if $(SPARE_PROBES),\
-	  $(call probe,spare_clocked,$(call floorplan_probe,tile,final,$(PROBES)/spare_clocked)); \
-	  $(call probe,spare_renamed,$(call floorplan_probe,top,final,$(PROBES)/spare_renamed)); \
-	  $(call probe,spare_area,$(call floorplan_probe,tile,final,$(PROBES)/spare_area,\
+	  $(call probe_for,spare_clocked,spare flop .* pins CLK,$(call floorplan_probe,tile,final,$(PROBES)/spare_clocked)); \
+	  $(call probe_for,spare_renamed,spare flop spare_probe,$(call floorplan_probe,top,final,$(PROBES)/spare_renamed)); \
+	  $(call probe_for,spare_area,utilization,$(call floorplan_probe,tile,final,$(PROBES)/spare_area,\
 	    SPARES_ON_PLACED=$(CHECKS)/floorplan_tile_place.rpt));) \
 	$(call probe,scan_shift_cut_chain,$(MAKE) -s --no-print-directory scan-shift CHECKS=$(PROBES)/scan \
 	  TOP_NETLIST=$(PROBES)/cut_chain.v); \

@@ -264,3 +264,8 @@ r2-pictures: $(R2_TILE)/final.def $(R2_BASE)/final.def $(R2_TOP)/final.def $(R2_
 r2-integration-tables: $(R2_TILE)/final.def $(R2_BASE)/final.def
 	python3 scripts/spare_map.py --tile $(R2_TILE)/final.def --top $(R2_BASE)/final.def \
 	  --csv doc/spares --update doc/integration.rst
+
+# The probes alone, on revision 2
+.PHONY: r2-probes
+r2-probes:
+	$(MAKE) --no-print-directory probes $(CHECK_R2)
