@@ -458,7 +458,87 @@ the following table.
      - sign-off's sdc and exceptions checks of mushroom_attn-g950
        (``max_delays_ns`` 1.05), the crossings check
 
-7 Runs
+7 Revision 2 review
+===================
+
+Revision 2 of the 850 MHz product, with spare cells in the base layers and
+its first change in metal alone (Specification, sections 7.7 and 13), was
+reviewed before its layouts were started, with the requirements, the plan
+and the layouts of release 1.1 as input. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two tied scan flops an island put 30 flops in the tile base and 44
+       in the top base on no chain, and the floorplan and scan check failed
+       every flop on no chain, with no stated reason for an exception.
+     - serious
+     - Spares carry the prefix ``spare_``. Spare flops stay off the chains
+       with CLK, D, SI and SE on tie cells, and the check accepts a flop off
+       the chains only with the prefix and all four pins tied. A change that
+       uses one stitches it into the nearest chain.
+     - make r2-checks: the scan check on the tile base, the top base and
+       the changed top, and the probes spare_clocked (a spare flop's clock
+       on a leaf of the tree) and spare_renamed (an ordinary flop off its
+       chain with the prefix)
+   * - S2
+     - The utilization check judged only placed stages. A base has none, so
+       it would read the released placed tile (58.25%) however many spares
+       went in, while the routed figure is not the one the target is judged
+       on.
+     - serious
+     - The tile's utilization is the released placed cells plus the spares,
+       over the core: 58.72% with 27.3 um2 of spares, against the bar of
+       59.0%, which caps the spares at 40 um2.
+     - make r2-checks: the floorplan check on the tile base with the judged
+       figure, and the probe spare_area (20 um2 more spares)
+   * - S3
+     - An access is performed 15 to 20 core cycles after ``reg_req`` rises,
+       at a phase-dependent cycle, so a fixed lag cannot be checked at the
+       pins, and no STATUS read of the released testbench falls inside a
+       steady wait, so bits 7:6 tied to 0 or swapped passed every run.
+     - serious
+     - The interface states a bound (1 if the port waited in every core
+       cycle from ``reg_req`` rising to ``reg_ack`` rising, 0 if in none,
+       either otherwise), and the specification gives the exact lag of two
+       core cycles.
+     - The revision 2 bench (rev2/tb.patch): every STATUS read against the
+       bound, reads in long output backpressure and a long load wait; the
+       faults r2_status_swapped and r2_bit6_tied planted in the sign-off of
+       mushroom_attn-r2
+   * - S4
+     - Sign-off's placement item and removed-cell figure count cells with
+       signal pins only, so fill listed under the frozen table's exceptions
+       would fail the table for naming nothing that changed, and placement
+       compares positions only, so a released cell resized in place would
+       pass it.
+     - minor
+     - No fill is listed under the exceptions; the run record names the fill
+       that the spares replaced. Goals bound cells moved, resized and
+       removed to 0 and cells added to the planned spares.
+     - The frozen and goal checks of attn_tile-r2 and mushroom_attn-r2base
+   * - S5
+     - CI took 879 s on 8 threads at release 1.2, and the copy of revision 1
+       added about 310 s, so a second patched copy with its bench, mutants,
+       synthesis and early checks, and early checks of both bases, would
+       reach about 1,200 s.
+     - minor
+     - One patched copy, that of revision 2, serves the bench, the mutants
+       and every early check in CI, in place of the copy of revision 1,
+       whose bench runs in the sign-off of mushroom_attn-eco. The bases'
+       early checks run on the placed tile and on the synthesized revision
+       2 top, which CI builds anyway.
+     - CI's elapsed time on a clean clone at 8 threads
+
+8 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs
@@ -514,3 +594,10 @@ first bench run, and claims none of the others.
    * - make reset-transfer
      - G4, outcomes of a register transfer caught by each reset at a given
        core_clk period
+   * - make r2-checks
+     - S1 and S2: the floorplan and scan check on both bases and the
+       changed top with its probes, with flat timing, the path comparison,
+       the hand-off read-back and the own checks of revision 2
+   * - make r2-equiv
+     - The changed top's routed netlist proved equal to the revision 2 RTL,
+       and make r2-equiv-probe, in which the top base must fail that proof

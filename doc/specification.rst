@@ -1215,3 +1215,86 @@ The grade's levels are signed off as ``attn_tile-g950`` and
 ``mushroom_attn-g950``, with the same clocks, modes and port names as the
 product. The top reads each tile through timing views written on the
 tile's sign-off parasitics.
+
+13 Spare cells and metal-only changes
+=====================================
+
+13.1 Spare islands
+------------------
+
+From revision 2 the 850 MHz product carries spare cells in the base layers
+of both levels, so that a later fix can be made in metal alone. The spares
+stand in islands of 14 cells each, listed in the following table, in LVT,
+the flavor that both levels use most. Every island has its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - SDFHx1 (scan flop)
+     - 2
+     - Low (CLK, D, SI, SE)
+   * - NAND2x1
+     - 2
+     - High
+   * - NOR2x1
+     - 2
+     - Low
+   * - AOI22x1
+     - 1
+     - High
+   * - OAI22x1
+     - 1
+     - Low
+   * - XOR2x1
+     - 1
+     - High
+   * - INVx1
+     - 2
+     - Low
+   * - BUFx4
+     - 1
+     - Low
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - None
+
+An island takes 1.82 um\ :sup:`2`. The small xp cells are not used, since
+the flow bars them for pin access. Spare instances are named
+``spare_NN_ROLE``, with NN the island's number, and their outputs are open.
+The spare flops hold no state and are on no scan chain. A change that uses
+one connects its clock to the nearest leaf of the tree and stitches it into
+the nearest chain.
+
+The tile base has 15 islands on a grid of 3 by 5 over the core (210 cells,
+0.9% of the tile's cells), so that every register lies within 14 um of an
+island's centre. The top base has 22 islands in the band (308 cells, 1.0%):
+three within 20 um of the register block, one at each channel mouth, where
+the changes of revision 1 were made, and the rest along the band's edges
+and between its macros. The islands stand in the space that fill held in
+release 1.1, and no released cell moved, changed size or was removed. A spare
+is placed only where no signal wire of the released layout crosses it on
+M2, so that its pins can be reached later around the held wires. The spare
+map is given in the Integration notes, section 11.
+
+The tile's utilization is judged as the placed cells of the released tile
+plus the spares, over the core. It comes to 58.72%, within the one point
+above 58% that section 6.2 allows, which caps the tile's spares at
+40 um\ :sup:`2` (22 islands).
+
+13.2 Metal-only changes
+-----------------------
+
+A metal-only change keeps every cell, its place and the fill of the base
+exactly. Spare gates are connected in place of the gates that a change
+replaces, whose outputs are then left open. Only the nets whose pins change,
+the new nets and the tie nets that lose pins are routed again. Every other
+net keeps its wires, the clock nets included, so that hold is not moved by
+the router. A change is proved equal to its RTL, and its hold is read at FF
+in both modes after the reroute. A hold miss is repaired with spare buffers.
+
+Revision 2 is the first such change (section 7.7). It takes seven spare
+gates from the three islands beside the register block and reroutes 20 nets.

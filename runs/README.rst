@@ -540,3 +540,43 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `rev2_spares <rev2_spares.rst>`__ (tile base, attempt 1)
+     - uncommitted (46bc490)
+     - tile (r2)
+     - spares in any fill run: router found no access to three spare pins under held wires (DRT-0073)
+     - -
+     - -
+     - -
+     - -
+     - stopped
+     - -
+   * - `rev2_spares <rev2_spares.rst>`__ (tile base)
+     - 46bc490
+     - tile (r2)
+     - 15 islands in fill runs clear of M2 wires, tie nets routed around held wires; whole sign-off with --record, PASS
+     - 0 (worst +60.3)
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 3,474
+   * - `rev2_spares <rev2_spares.rst>`__ (top base)
+     - b9d1514
+     - top (r2 base)
+     - no hold cell called for; 22 islands, tie nets routed around held wires; whole sign-off with --record, PASS
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,637
+   * - `rev2_spares <rev2_spares.rst>`__ (change)
+     - b9d1514
+     - top (r2)
+     - 7 spare gates, 20 nets rerouted around held wires, proved equal to revision 2; whole sign-off with --record, PASS; checks at ae8751e
+     - 0 (worst +57.3)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 5,637

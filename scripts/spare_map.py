@@ -103,17 +103,23 @@ for name, master, x, y, orient in tile_cells:
     if master.startswith("SDFH") and not name.startswith(arguments.prefix):
         farthest = max(farthest, min(math.hypot(x - cx, y - cy) for cx, cy in tile_centres))
 
-# Top islands by their place
-anchor = next((cell for cell in top_cells if cell[0] == "u_regs.core_rdata[6]$_DFFE_PP_"), None)
-if anchor is None:
-    fail("no read data register in the top")
+# Top islands by their place. The register block is taken as the box of
+# the read data register's 32 flops, beside which a register map change
+# lands.
+block = [cell for cell in top_cells if cell[0].startswith("u_regs.core_rdata[")]
+if len(block) != 32:
+    fail(f"{len(block)} read data flops found in the top, not 32")
+block_x = (min(cell[2] for cell in block), max(cell[2] for cell in block))
+block_y = (min(cell[3] for cell in block), max(cell[3] for cell in block))
 
 
 def place_of(group):
     x, y = centre(group)
-    distance = math.hypot(x - anchor[2], y - anchor[3])
-    if distance <= 25.0:
-        return f"register block, {distance:.1f} um from core_rdata"
+    dx = max(block_x[0] - x, 0.0, x - block_x[1])
+    dy = max(block_y[0] - y, 0.0, y - block_y[1])
+    distance = math.hypot(dx, dy)
+    if distance <= 20.0:
+        return f"register block, {distance:.1f} um from the read data register"
     if 128.0 <= x <= 146.0 and y > 250.0:
         return "north channel mouth"
     if 128.0 <= x <= 146.0 and y < 45.0:
