@@ -361,7 +361,7 @@ ci:
 	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile_early)
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
 	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
-	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory r2-sources)
+	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory eco-sources r2-sources)
 	@$(call timed,revision 2 function,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --only $(CI_CHECKS) \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_function)
 	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth)
