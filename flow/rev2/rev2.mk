@@ -139,8 +139,9 @@ $(R2_BASE)/hold_survey_func.rpt $(R2_BASE)/hold_survey_shift.rpt &: $(R2_BASE)/h
 r2-base-hold-survey: $(R2_BASE)/hold_survey_func.rpt
 
 # No hold cell was called for (hold_survey_*.rpt), so the islands go straight
-# into the ECO top.
+# into the ECO top. Its stages read the base tile's views.
 $(eval $(call spare_base,top,$(R2_BASE),$(ECO)/final.odb,$(ECO)/final.odb))
+$(R2_BASE)/spares.inputs $(R2_BASE)/held_route.inputs $(R2_BASE)/final.inputs: $(R2_VIEWS)/attn_tile.lef
 
 $(R2_BASE)/gds.inputs: $(R2_BASE)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef flow/top/gds.py FORCE
 	$(stamp)
@@ -148,7 +149,7 @@ $(R2_BASE)/final.gds: $(R2_BASE)/gds.inputs
 	$(GDS_PYTHON) flow/top/gds.py $(R2_BASE)/final.def $(R2_TILE)/final.gds $@ > $(R2_BASE)/gds.log 2>&1
 
 .PHONY: r2-base
-r2-base: $(R2_BASE)/final.gds
+r2-base: $(R2_BASE)/final.gds $(R2_BASE)/hold_survey_func.rpt
 
 # -----------------------------------------------------------------------------
 # Metal-only change
@@ -173,6 +174,7 @@ $(R2_TOP)/change.inputs: $(R2_BASE)/final.odb flow/spares/change.tcl flow/top/se
 $(R2_TOP)/change.odb $(R2_TOP)/patched.def $(R2_TOP)/route_nets.txt &: $(R2_TOP)/change.inputs
 	START=$(R2_BASE)/final.odb BUILD_DIR=$(R2_TOP) $(call layout,$(R2_TOP)/change.log,flow/spares/change.tcl)
 $(eval $(call held_route,top,$(R2_TOP)))
+$(R2_TOP)/change.inputs $(R2_TOP)/held_route.inputs $(R2_TOP)/final.inputs: $(R2_VIEWS)/attn_tile.lef
 
 $(R2_TOP)/gds.inputs: $(R2_TOP)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef flow/top/gds.py FORCE
 	$(stamp)
