@@ -3,33 +3,77 @@
 .. -----------------------------------------------------------------------------
 
 ==========================
-mushroom-attn Release 1.2
+mushroom-attn Release 1.3
 ==========================
 
 1 Release
 =========
 
-Release 1.2 of mushroom-attn is commit fe16068. It holds two products of
-one function, register map revision 1: the attention engine at 850 MHz of
-release 1.1 and the speed grade g950 at 952 MHz (core_clk at 1.050 ns).
-Both are eight ``attn_tile`` partitions of 64.746 x 94.230 um and the top
-``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the ASAP7
-kit. Each is handed to cluster integration as its top's hand-off views.
+Release 1.3 of mushroom-attn is commit 17681c9. It holds the 850 MHz
+product at revision 2, with spare cells in the base layers of both levels
+and its first change made in metal alone, beside the products of release
+1.2: the 850 MHz product at revision 1 (release 1.1) and the speed grade
+g950 at 952 MHz, which stays at revision 1 without spares. All are eight
+``attn_tile`` partitions of 64.746 x 94.230 um and the top ``mushroom_attn``
+of 278.640 x 293.760 um with its 14 SRAMs, in the ASAP7 kit. Each is handed
+to cluster integration as its top's hand-off views.
 
-The release was built from a clean checkout of that commit, with an empty
-build folder and the locked limits beside it. ``make signoff`` rebuilt the
-tile and top of release 1.0.1 from the RTL to GDS, built the ECO top of
-release 1.1 from the released top, built both levels of the grade from the
-patched RTL of release 1.1, ran the whole sign-off command on all five,
-built and read back the hand-off views of the ECO top and of the grade, and
-ran flat timing, the path comparison, the own checks and the probes on
-both. The sign-off command then ran on each of the five with its release
-bars. Every step passed (run record ``release_1_2``).
+The release was built from a clean checkout, with an empty build folder and
+the locked limits beside it. ``make signoff`` rebuilt the tile and top of
+release 1.0.1 from the RTL to GDS, built the ECO top of release 1.1 from the
+released top, built both levels of the grade, built the revision 2 tile
+base, top base and change from the released layouts, ran the whole sign-off
+command on all eight, built and read back the hand-off views of the ECO
+top, the grade and revision 2, and ran flat timing, the path comparison,
+the own checks and the probes on all three, with the equivalence of the
+change. The first run stopped at the top base, whose stages needed the
+tile base's views before any step had written them. After the fix (commit
+17681c9) the remaining steps ran in the same build folder, and the
+layouts of all eight came out identical to the working copy's. The sign-off
+command then ran on each of the eight with its release bars. Every step
+passed (run record ``release_1_3``).
 
-2 Changes from release 1.1
+2 Changes from release 1.2
 ==========================
 
-The cluster's faster parts clock the engine at 950 MHz. The grade g950 is a
+The 850 MHz product goes into the cluster's base masks, and from then on a
+fix must be possible in metal alone. The layouts of release 1.1 held no
+spare cell. Revision 2 puts 15 spare islands into the tile and 22 into the
+top's band, each of two scan flops, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, two inverters, a buffer of drive 4 and its own tie cells,
+into the space that fill held (Specification, section 13). No released cell
+moved, changed size or was removed. The spares stand clear of M2 signal
+wires, so their pins can be reached later around the held wires, and their
+tie nets were routed with every other net held. The top reads the tile
+base through views written on its sign-off parasitics, where the top's hold
+stayed at +6.5 ps, so no hold cell was added. The spare map is in the
+integration notes (section 11).
+
+Its first change, register map revision 2, shows the two wait events of
+revision 1 live: STATUS bit 6 reads ``load_wait_carrier`` and bit 7
+``output_wait_carrier``, so that the cluster's monitor can see which port
+holds an engine without reading two counters twice, and the ID reads
+0x4D410024 (Interface specification, section 5.5). The change took seven
+spare gates beside the register block and rerouted 20 nets, holding every
+other net, the clock nets included. It is proved equal to the revision 2
+RTL, and its sign-off keeps the base layers, ports, pins, pin order and
+outline of the top base (run record ``rev2_spares``). The RTL, testbench
+and model of revision 2 are patches in ``rev2/`` applied after those of
+revision 1, so releases 1.0.1, 1.1 and 1.2 still build and sign off from
+the same checkout. The floorplan and scan check accepts a spare flop off
+the chains only with the spare prefix and its clock, data, scan input and
+scan enable on tie cells, and judges the tile base's utilization as the
+released placed cells plus the spares (58.72%).
+
+CI carries one patched copy, that of revision 2, for its bench, mutants and
+early checks, and runs the bases' early checks on the placed tile and the
+synthesized revision 2 top.
+
+3 Changes of release 1.2
+========================
+
+The cluster's faster parts clock the engine at 950 MHz. Release 1.2
+(commit fe16068, run record ``release_1_2``) added the grade g950, a
 new implementation of release 1.1's function with core_clk at 1.050 ns
 (Specification, section 12), signed off as ``attn_tile-g950`` and
 ``mushroom_attn-g950``. It keeps the die and tile outlines, the pins with
@@ -62,7 +106,7 @@ Flat timing runs in both modes, and the path comparison leaves out tile
 paths that start or end at a port. The released tile, top and ECO top were
 rebuilt with the same final DEFs as in release 1.1.
 
-3 Changes of release 1.1
+4 Changes of release 1.1
 ========================
 
 The cluster's performance monitor needs to see where each engine waits.
@@ -83,7 +127,7 @@ The integration notes now hold the core reset until the cfg reset has
 acted at power-up (design review E4), and tell the cluster how to time
 shift mode with the kit's clock gates (design review T6).
 
-4 Changes of release 1.0.1
+5 Changes of release 1.0.1
 ==========================
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
@@ -109,9 +153,9 @@ difference (run record ``timing_agreement``, design review section 4).
   ps.
 - The hand-off's tile views are now written on the tile's sign-off
   parasitics, so they are no longer the flow's views that sign-off of the
-  top reads (section 6).
+  top reads (section 7).
 
-5 Signed off
+6 Signed off
 ============
 
 The following table lists what was signed off and by which run.
@@ -124,51 +168,66 @@ The following table lists what was signed off and by which run.
      - Run
    * - Tile, released top and ECO top, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_2
+     - release_1_3
    * - Tile and top of the g950 grade, whole sign-off and release bars
        (period goal and frozen outline, ports and pins included)
      - SIGNOFF PASS
-     - release_1_2
+     - release_1_3
+   * - Revision 2 tile base, top base and change, whole sign-off and release
+       bars (frozen tables, goals and the change's two faults included)
+     - SIGNOFF PASS
+     - release_1_3
+   * - Revision 2 change against its RTL, and the top base against it
+     - EQUIVALENT, and NOT-EQUIVALENT as it must
+     - release_1_3
+   * - Flat timing, SS and FF in both modes, revision 2 top with its tiles
+     - setup +57.2 ps (SS), hold +5.8 ps (FF), T0 to T11 met
+     - release_1_3
+   * - Own checks on revision 2 (floorplan and scan with spares, scan shift,
+       reset, clock gating, drop), probes and hand-off read-back
+     - pass
+     - release_1_3
    * - Flat timing, SS and FF in both modes, ECO top with its tiles
      - setup +57.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
-     - release_1_2
+     - release_1_3
    * - Flat timing, SS and FF in both modes, g950 grade at 1.050 ns
      - setup +53.0 ps (SS), hold +9.1 ps (FF), T0 to T11 met
-     - release_1_2
-   * - Tile paths alone, flat and at sign-off, both tiles
+     - release_1_3
+   * - Tile paths alone, flat and at sign-off, all three tiles
      - within 0.1 ps
-     - release_1_2
+     - release_1_3
    * - Own checks on the ECO top and on the grade (floorplan targets, scan
        shift, reset, clock gating, drop)
      - pass
-     - release_1_2
+     - release_1_3
    * - The grade against release 1.1 (die, macro places, pins, grid)
      - equal
-     - release_1_2
+     - release_1_3
    * - Equivalence of the grade's placed netlists with the RTL
      - EQUIVALENT at both levels
-     - release_1_2
+     - release_1_3
    * - Register transfers caught by a reset, at 1050 and 1176 ps
      - tables written, both runs pass
-     - release_1_2
+     - release_1_2 (not run again)
    * - Probes of the own checks and the read-backs
      - every probe fails as it must
-     - release_1_2
+     - release_1_3
    * - Hand-off read-back of the ECO top and of the grade, 2 ps on every arc
      - pass
-     - release_1_2
+     - release_1_3
 
 The figures of the specification's targets are given in the README's
 target tables, which are taken from this run.
 
-6 Hand-off views
+7 Hand-off views
 ================
 
-``make signoff`` writes the views of the ECO top to ``build/handoff`` and
-those of the g950 grade to ``build/handoff_g950`` once sign-off has run,
-and reads both back (``make handoff`` and ``make handoff-readback`` alone
-take the released top). No view is committed. The two sets have the same
-files.
+``make signoff`` writes the views of the ECO top to ``build/handoff``,
+those of the g950 grade to ``build/handoff_g950`` and those of revision 2
+to ``build/handoff_r2`` once sign-off has run, and reads all three back
+(``make handoff`` and ``make handoff-readback`` alone take the released
+top). No view is committed. The three sets have the same files, and the
+cluster takes revision 2's for the 850 MHz product from release 1.3 on.
 The views are listed in the following table. The integration notes
 (section 8) describe each of them.
 
@@ -195,11 +254,19 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-7 Open items and estimates
+8 Open items and estimates
 ==========================
 
 Nothing fails and the pending list is empty. The following stay open or
 rest on estimates.
+
+- No spare flop has been used yet, so clocking and stitching one is
+  untested. Some of the top's islands at the band's edges spread over up
+  to 9 um.
+- In the revision 2 bench only the registers run catches bit 6 tied to 0,
+  and the random runs never require a wait bit to read 1.
+- CI runs the bench and mutants of revision 2's copy in place of revision
+  1's. Revision 1's bench runs in the sign-off of ``mushroom_attn-eco``.
 
 - The g950 grade's placed tile stands at 58.81%, 0.19 point under the
   utilization bar, and its north mouth registers are clocked about 60 ps
@@ -225,18 +292,18 @@ rest on estimates.
 - A core reset released before the cfg reset acts at power-up can perform
   a stale register request (design review E4). The integration notes'
   bring-up avoids it, and no test covers it.
-- Sign-off of the product's top reads the tile through the flow's tile
-  views, written on the tile's own extraction, whose arcs differ from the
+- Sign-off of the tops of releases 1.0.1 and 1.1 reads the tile through
+  the flow's tile views, written on the tile's own extraction, whose arcs differ from the
   hand-off's tile views by up to 8.6 ps (7.8 ps on the unsafe side for hold
   at one tile output). Flat timing covers every path across the tile's
-  edge. The grade's top is signed off on views of its tile's sign-off
-  parasitics.
+  edge. The grade's top and both revision 2 tops are signed off on views of
+  their tile's sign-off parasitics.
 - The views' latency of core_clk lies 24.3 ps under the latest arrival of
   flat timing at SS. About 18 ps of it is the variation that the views'
   clock tree paths do not carry, and the rest was not traced. The
   integration notes give the flat figure to budget with.
 
-8 Tools
+9 Tools
 =======
 
 The tools and their versions are listed in the README of the ``tools``

@@ -580,3 +580,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,637
+   * - `release_1_3 <release_1_3.rst>`__
+     - 17681c9
+     - all
+     - clean checkout to GDS with the ECO, the g950 grade and revision 2; first make signoff stopped at the top base (views not yet written), fixed in 17681c9, revision 2 steps run again; whole sign-off and release bars of all eight configurations
+     - 0 (worst +53.1 tile g950, +57.3 top r2)
+     - 0
+     - +6.5 (FF, top r2)
+     - 0
+     - 0
+     - 5,637 (r2 top)
