@@ -141,7 +141,19 @@ following table.
 The reset-transfer simulations and the grade's drop-in comparison ran in
 the first ``make signoff`` and passed.
 
-3 Not run
+3 Continuous integration
+========================
+
+CI (``.ci/run`` with an empty HOME, 8 threads, installing what it uses)
+failed on a clean clone of cb944a9 after 809 s, at the top base's early
+check, which reads revision 1's design list that CI no longer wrote; commit
+9c7368c writes it. CI then passed on clean clones of 9c7368c in 960 s, with
+the release build sharing the machine, and of be5e1dd in 818 s on an
+otherwise idle machine, against the 1,200 s of design review S5. Its
+revision 2 steps took 300 s for the bench, coverage and mutants of the one
+patched copy, 6 s for synthesis and 15 to 20 s for each early check.
+
+4 Not run
 =========
 
 The tile's sign-off folder of the first ``make signoff`` was emptied by the
