@@ -590,3 +590,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,637 (r2 top)
+   * - `rev2_spares <rev2_spares.rst>`__ (first probes)
+     - ae8751e
+     - both (r2)
+     - make r2-checks: spare_renamed failed on the chains' balance ahead of its own rule; probes made to name their rule in cefda1c
+     - 0 (flat, worst +57.2)
+     - 0
+     - +5.8 (FF, flat)
+     - -
+     - -
+     - -
+   * - `release_1_3 <release_1_3.rst>`__ (first CI)
+     - cb944a9
+     - CI
+     - .ci/run failed after 809 s at the top base's early check (revision 1's design list not written); fixed in 9c7368c, then passed in 960 s and 818 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
