@@ -33,12 +33,14 @@ max    = 0
 
 # The base starts from the routed tile of release 1.0.1. Not kept:
 #   netlist, logic  the spares and their tie nets are new cells and nets
-#   clock_tree      kept in fact, since the spare flops' clocks sit on tie
-#                   cells, but the tree is not listed as a promise
 #   base_layers     the spares stand where fill stood
+# The spare flops are new cells with their clock pins on tie cells, so they
+# join no tree; the clock_tree table counts every added flop and leaves
+# them out by name.
 [frozen]
 start  = "build/attn_tile/final.def"
-keep   = ["ports", "placement", "pins", "pin_order", "outline"]
+keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_sdfh_*"]
 reason = "spare cells are added in the space of fill, and their tie nets are routed around the released wires"
 
 # The tile is tested where it stands, in the top's bench, which reads the

@@ -51,10 +51,9 @@ max    = 40
 #   netlist, logic  spare gates join the read multiplexer of
 #                   u_regs.core_rdata bits 7:4
 #   placement       implied by base_layers
-#   clock_tree      kept in fact, but not listed as a promise
 [frozen]
 start  = "build/mushroom_attn_r2base/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change rewires spare gates and reroutes only the changed nets"
 
 # -----------------------------------------------------------------------------
