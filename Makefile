@@ -23,8 +23,11 @@ TILE_ROUTED ?= $(TILE)
 # calls this file with the grade's folders. Empty for the 850 MHz product.
 GRADE ?=
 GRADE_FILES := $(if $(GRADE),flow/grades/$(GRADE).tcl)
-grade_suffix = $(if $(GRADE),_$(GRADE))
 export GRADE
+
+# Mode files of the grade; the low-power base reads the product's.
+GRADE_SDC ?= $(GRADE)
+grade_suffix = $(if $(GRADE_SDC),_$(GRADE_SDC))
 
 # Functional constraints of each level in the grade, and the period of
 # core_clk that they set, in ps
@@ -855,6 +858,15 @@ include flow/grades/grades.mk
 # -----------------------------------------------------------------------------
 
 include flow/rev2/rev2.mk
+
+# -----------------------------------------------------------------------------
+# Low-power base of release 1.4
+# -----------------------------------------------------------------------------
+
+include flow/lp/lp.mk
+include flow/spares/reach.mk
+include flow/power/power.mk
+include flow/power/arcs.mk
 
 # -----------------------------------------------------------------------------
 # Register transfers caught by a reset

@@ -11,6 +11,7 @@ read_db $build_dir/pdn.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/common/power.tcl
 
 # -----------------------------------------------------------------------------
 # First placement

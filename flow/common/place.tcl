@@ -11,6 +11,7 @@ read_db $build_dir/gplace.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/common/power.tcl
 
 # -----------------------------------------------------------------------------
 # Electrical repair
@@ -39,6 +40,7 @@ repair_timing -setup {*}$first_pass_options
 if {[sta::worst_slack -max] < 0} {
   repair_timing -setup
 }
+recover_power
 detailed_placement
 check_placement
 

@@ -9,6 +9,7 @@ read_db $build_dir/place.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/common/power.tcl
 
 # -----------------------------------------------------------------------------
 # Input buffers
@@ -36,6 +37,7 @@ set tree_slew     48
 
 set tree_options [list -root_buf $root_buffer -buf_list $tree_buffers]
 source $hooks/tree_options.tcl
+if {[info exists power_tree_options]} { lappend tree_options {*}$power_tree_options }
 clock_tree_synthesis {*}$tree_options
 
 # Port budgets count from the mean clock arrival, so the constraints are read
@@ -64,6 +66,7 @@ set hold_margin 10
 
 repair_design
 repair_timing -setup
+recover_power
 set hold_options {}
 source $hooks/hold_options.tcl
 unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/common/power.tcl
 
 source $hooks/repair_options.tcl
 
@@ -47,6 +48,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -skip_buffer_removal
+recover_power
 set hold_options {}
 source $hooks/hold_options.tcl
 unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/common/power.tcl
 
 source $hooks/repair_options.tcl
 
