@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Words: design=JSON sdc=FILE out=DIR threads=N [blackbox=MODULE boxlib=LIB]
+#        [power_weight=W effort=LEVEL]
 
 foreach word $argv {
   lassign [split $word =] key value
@@ -121,7 +122,13 @@ read_sdc -read_dir /opt/signoff $arg(sdc)
 # Build and write
 # -----------------------------------------------------------------------------
 
-synthesize -stages $arg(out)/synth_stages
+# A grade may weigh power against area (power_weight: 1% of power is worth
+# that many % of area) and ask for more effort.
+set synth_options {}
+if {[info exists arg(power_weight)]} { lappend synth_options -power $arg(power_weight) }
+if {[info exists arg(effort)]}       { lappend synth_options -effort $arg(effort) }
+
+synthesize {*}$synth_options -stages $arg(out)/synth_stages
 
 report_results                > $arg(out)/synth.rpt
 report_estimate -path_count 4 > $arg(out)/synth_paths.rpt

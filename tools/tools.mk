@@ -19,7 +19,7 @@ synthesize = gatesyn tools/synth.tcl threads=$(THREADS) $(2) > $(1) 2>&1
 # The stages source laypnr's own commands and options from the hooks.
 export FLOW_HOOKS := tools/hooks
 FLOW_HOOK_FILES := $(addprefix $(FLOW_HOOKS)/,extract.tcl hold_options.tcl repair_options.tcl \
-  route_options.tcl routed_repair.tcl setup_first_pass.tcl tree_options.tcl)
+  power_options.tcl route_options.tcl routed_repair.tcl setup_first_pass.tcl tree_options.tcl)
 
 # Timer settings of the sessions that only time a layout: flat timing, port
 # times and the hand-off views. The layout stages never read them.
