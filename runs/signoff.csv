@@ -25,6 +25,19 @@ attn_tile-g950,setup_slack_ns,0.053093
 attn_tile-g950,synth_cells,21551
 attn_tile-g950,timed_endpoints,15890
 attn_tile-g950,wire_length_um,113421
+attn_tile-lp,bench_block_cycles,256
+attn_tile-lp,cell_area_um2,3452.44
+attn_tile-lp,core_area_um2,5762.29
+attn_tile-lp,die_area_um2,6101.02
+attn_tile-lp,excepted_endpoints,0
+attn_tile-lp,exceptions,1
+attn_tile-lp,hold_slack_ns,0.013763
+attn_tile-lp,period_ns,1.176
+attn_tile-lp,power_mw,4.56343
+attn_tile-lp,setup_slack_ns,0.043138
+attn_tile-lp,synth_cells,21068
+attn_tile-lp,timed_endpoints,15890
+attn_tile-lp,wire_length_um,104405
 attn_tile-r2,bench_block_cycles,256
 attn_tile-r2,cell_area_um2,3473.86
 attn_tile-r2,core_area_um2,5762.29

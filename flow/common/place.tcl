@@ -19,6 +19,11 @@ source flow/common/power.tcl
 
 if {[info exists output_buffers] && $output_buffers} {
   buffer_ports -outputs
+} elseif {[info exists buffered_outputs]} {
+  foreach port [get_ports $buffered_outputs] {
+    insert_buffer -net [get_full_name [get_nets -of_objects $port]] -buffer_cell $output_buffer_cell \
+      -buffer_name output
+  }
 }
 
 estimate_parasitics -placement

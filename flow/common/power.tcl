@@ -15,3 +15,7 @@ proc recover_power {} {
     repair_timing -recover_power 100 -setup_margin $::recovery_margin
   }
 }
+
+if {[info exists power_weight]} {
+  source $hooks/power_options.tcl
+}

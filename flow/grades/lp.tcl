@@ -42,9 +42,23 @@ set extra_dont_use {
 # repair before routing.
 set recovery_margin 12
 
+# Placement and repair price power beside area: 1% of power is worth 2% of
+# area.
+set power_weight 2
+
+# Cells are placed at 88% density instead of 66% in the tile and 62% at the
+# top: spread evenly over the free rows they stretched every net, and wire
+# is most of the capacitance that a net switches.
+set density 0.88
+
 # The tile's leaf clusters take up to 30 sinks over 40 um, against the tree
 # builder's default of fewer and closer ones, which cut the tree's buffers
-# and leaf wire.
+# and leaf wire. Only the scan outputs keep port buffers, which sign-off
+# asks for where a port meets a register: a buffer on every data output drew
+# power at every toggle of its data, and the port budgets are met without.
 if {$design eq "attn_tile"} {
   set power_tree_options {-sink_clustering_size 30 -sink_clustering_max_diameter 40}
+  set output_buffers     0
+  set buffered_outputs   {scan_out[*]}
+  set output_buffer_cell BUFx2_ASAP7_75t_L
 }
