@@ -25,6 +25,12 @@ GRADE ?=
 GRADE_FILES := $(if $(GRADE),flow/grades/$(GRADE).tcl)
 export GRADE
 
+# Words of the grade's synthesis of each level (flow/grades/GRADE.LEVEL.synth),
+# if it has any
+TILE_SYNTH_WORDS := $(wildcard $(if $(GRADE),flow/grades/$(GRADE).tile.synth))
+TOP_SYNTH_WORDS  := $(wildcard $(if $(GRADE),flow/grades/$(GRADE).top.synth))
+synth_words = $(if $(1),$(shell grep -v '^\#' $(1)))
+
 # Mode files of the grade; the low-power base reads the product's.
 GRADE_SDC ?= $(GRADE)
 grade_suffix = $(if $(GRADE_SDC),_$(GRADE_SDC))
@@ -73,10 +79,12 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # A stamp holds the hashes of a step's inputs and is rewritten only when one
 # of them changes, so a step reruns on new content and not on a new date.
+# Sign-off chains run side by side and stamp shared sources at the same
+# time, so each writes a file of its own first.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
@@ -93,10 +101,10 @@ TOP_SYNTH_SDC  ?= $(TOP_FUNC_SDC)
 TILE_SDC := constraints/attn_tile.sdc $(foreach mode,func shift,constraints/attn_tile$(grade_suffix).$(mode).sdc) \
   $(GRADE_FILES)
 
-$(TILE)/synth.inputs: $(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_SDC) tools/synth.tcl FORCE
+$(TILE)/synth.inputs: $(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_SDC) $(TILE_SYNTH_WORDS) tools/synth.tcl FORCE
 	$(stamp)
 $(TILE)/synth.v: $(TILE)/synth.inputs
-	$(call synthesize,$(TILE)/synth.log,design=$(TILE_DESIGN) sdc=$(TILE_SYNTH_SDC) out=$(TILE))
+	$(call synthesize,$(TILE)/synth.log,design=$(TILE_DESIGN) sdc=$(TILE_SYNTH_SDC) out=$(TILE) $(call synth_words,$(TILE_SYNTH_WORDS)))
 
 $(TILE)/floorplan.inputs: $(TILE)/synth.v flow/tile/floorplan.tcl flow/tile/settings.tcl \
     flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TILE_SDC) FORCE
@@ -178,11 +186,12 @@ FLOW_TILE_VIEWS := $(TILE)/views/attn_tile.lef $(foreach corner,$(TILE_CORNERS),
 TOP_TILE_VIEWS ?= $(TILE)/views
 TILE_VIEWS := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/attn_tile_$(corner).lib)
 
-$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(TILE)/views/attn_tile_SS.lib tools/synth.tcl FORCE
+$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(TILE)/views/attn_tile_SS.lib \
+    $(TOP_SYNTH_WORDS) tools/synth.tcl FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,$(TOP)/synth.log,design=$(TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) \
-	  out=$(TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib)
+	  out=$(TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib $(call synth_words,$(TOP_SYNTH_WORDS)))
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl \
     flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TOP_SDC) FORCE
@@ -374,6 +383,10 @@ ci:
 	  --out $(CI_OUT)/r2_tile_early)
 	@$(call timed,top base early,signoff run -j $(THREADS) signoff/mushroom_attn_r2base.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_base_early)
+	@$(call timed,low-power tile early,signoff run -j $(THREADS) signoff/attn_tile_lp.toml --early $(TILE)/place.def \
+	  --out $(CI_OUT)/lp_tile_early)
+	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_TOP)/synth.v \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/lp_top_early)
 	@$(call timed,grade tile flow,$(MAKE) --no-print-directory g950-tile)
 	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def --out $(CI_OUT)/g950_tile_early)
 	@$(call timed,grade top synthesis,$(MAKE) --no-print-directory g950-top-synth)
@@ -794,39 +807,69 @@ handoff-readback:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
-# Both levels from the RTL to GDS and the ECO top of release 1.1 from the
-# released top, then the tile of the 950 MHz grade and the revision 2 tile
-# base; the whole sign-off of the tile, the released top, the ECO top, the
-# grade's tile and the tile base; the grade's top, built on views of its
-# tile's sign-off parasitics, and its sign-off; the revision 2 top base and
-# its metal-only change on the tile base's views, and their sign-off; then
-# the hand-off views with their read-back, flat timing, the path comparison,
-# the own checks and their probes, on the ECO top, on the grade and on
-# revision 2, with the equivalence of the change and its probe. Only SIGNOFF
-# PASS counts, so an open level fails this target too.
-SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950 attn_tile_r2
+# Every level is built first, one after the other: the tile and top of
+# release 1.0.1, the ECO top of release 1.1, the g950 grade's tile, the
+# revision 2 tile base and the low-power tile, with the patched sources that
+# the chains share. The sign-off of each
+# configuration then runs in chains side by side (SIGNOFF_JOBS of them),
+# each top built on its tile's sign-off views once that tile has passed,
+# and each pair of levels followed by its checks and probes. Only SIGNOFF
+# PASS counts, so an open level fails this target too. make release does
+# the same with the release bars (--release), in one pass.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
+SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950 mushroom_attn_g950 \
+  attn_tile_r2 mushroom_attn_r2base mushroom_attn_r2 attn_tile_lp mushroom_attn_lp
 CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
 
 # $(call signoff_config,CONFIG): its whole sign-off, logged; 1 unless it passes
-signoff_config = signoff run -j $(THREADS) signoff/$(1).toml | tee build/signoff_$(1).log; \
-  grep -q '^SIGNOFF PASS' build/signoff_$(1).log
+signoff_config = signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(1).toml > build/signoff_$(1).log 2>&1; \
+  grep -h '^SIGNOFF' build/signoff_$(1).log; grep -q '^SIGNOFF PASS' build/signoff_$(1).log
 
-.PHONY: signoff release-checks level-checks
+.PHONY: signoff release signoff-chains release-checks level-checks
 signoff:
-	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile
-	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  $(call signoff_config,$$config) || status=1; \
-	done; \
-	{ $(MAKE) --no-print-directory g950-top && $(call signoff_config,mushroom_attn_g950); } || status=1; \
-	{ $(MAKE) --no-print-directory r2-base && $(call signoff_config,mushroom_attn_r2base); } || status=1; \
-	{ $(MAKE) --no-print-directory r2-change r2-synth && $(call signoff_config,mushroom_attn_r2); } || status=1; \
-	$(MAKE) --no-print-directory release-checks || status=1; \
-	$(MAKE) --no-print-directory g950-checks || status=1; \
-	$(MAKE) --no-print-directory r2-checks r2-equiv r2-equiv-probe || status=1; \
+	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile lp-tile r2-sources
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-chains
+
+release:
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	echo "release: $$( [ $$status = 0 ] && echo PASS || echo FAIL ) in $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# One target a configuration, with the levels that its layout reads
+SIGNED := $(addprefix signed-,$(SIGNOFF_CONFIGS))
+.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp
+$(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2base signed-mushroom_attn_r2 \
+    signed-mushroom_attn_lp,$(SIGNED)):
+	$(call signoff_config,$(patsubst signed-%,%,$@))
+signed-mushroom_attn_g950: signed-attn_tile_g950
+	$(MAKE) --no-print-directory g950-top
+	$(call signoff_config,mushroom_attn_g950)
+signed-mushroom_attn_r2base: signed-attn_tile_r2 signed-mushroom_attn_eco
+	$(MAKE) --no-print-directory r2-base
+	$(call signoff_config,mushroom_attn_r2base)
+signed-mushroom_attn_r2: signed-mushroom_attn_r2base
+	$(MAKE) --no-print-directory r2-change r2-synth
+	$(call signoff_config,mushroom_attn_r2)
+signed-mushroom_attn_lp: signed-attn_tile_lp
+	$(MAKE) --no-print-directory lp-top
+	$(call signoff_config,mushroom_attn_lp)
+
+# The checks after sign-off: on the ECO top with the released tile, on the
+# grade, on revision 2 and on the low-power base
+checked-released: signed-attn_tile signed-mushroom_attn signed-mushroom_attn_eco
+	$(MAKE) --no-print-directory release-checks
+checked-g950: signed-attn_tile_g950 signed-mushroom_attn_g950
+	$(MAKE) --no-print-directory g950-checks
+checked-r2: signed-attn_tile_r2 signed-mushroom_attn_r2
+	$(MAKE) --no-print-directory r2-checks r2-equiv r2-equiv-probe
+checked-lp: signed-attn_tile_r2 signed-mushroom_attn_r2 signed-attn_tile_lp signed-mushroom_attn_lp
+	$(MAKE) --no-print-directory lp-release-checks
+
+signoff-chains: checked-released checked-g950 checked-r2 checked-lp
 
 # The hand-off and the checks after sign-off of one top with its tile
 level-checks:

@@ -26,8 +26,8 @@ built_once      = $(foreach file,$(1),$(if $(wildcard $(file)),,$(file)))
 # which are read but are no prerequisites
 define stamp_with
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) $(1) > $@.new.$$$$; \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # -----------------------------------------------------------------------------

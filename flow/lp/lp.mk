@@ -147,3 +147,56 @@ lp-pictures: $(LP_TILE_BASE)/final.def $(LP_TOP_BASE)/final.def $(LP_VIEWS)/attn
 	  --width 500 --mark '^spare_'
 	$(GDS_PYTHON) scripts/layout_picture.py $(LP_TOP_BASE)/final.def doc/images/mushroom_attn_lp_spares.png \
 	  --lef $(LP_VIEWS)/attn_tile.lef --width 800 --mark '^spare_' --cells-only
+
+# -----------------------------------------------------------------------------
+# Spare reach
+# -----------------------------------------------------------------------------
+
+# Every spare pin of both bases routed with every other wire held, and the
+# probe with one island of the tile base moved under M2 signal wires
+lp_reach = $(MAKE) --no-print-directory REACH_LEVEL=$(1) REACH_DEF=$(2)/final.def REACH_SPARES=$(2)/spares.txt \
+  REACH_TILE_VIEWS=$(LP_VIEWS) REACH_OUT=$(LP_CHECKS)/spare_reach_$(1) $(3)
+
+.PHONY: lp-reach
+lp-reach:
+	status=0; \
+	$(call lp_reach,tile,$(LP_TILE_BASE),spare-reach spare-reach-probe) || status=1; \
+	$(call lp_reach,top,$(LP_TOP_BASE),spare-reach) || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Tile boundary and power
+# -----------------------------------------------------------------------------
+
+# The low-power tile's FF view against revision 2's, arc by arc. An arc
+# worse for the top's hold is kept only with the top meeting hold in both
+# modes at sign-off, on these views (design review P5).
+LP_ARCS := $(LP_CHECKS)/arcs
+
+.PHONY: lp-arcs lp-power lp-release-checks
+lp-arcs:
+	mkdir -p $(LP_ARCS)
+	status=0; \
+	python3 scripts/arc_compare.py $(R2_VIEWS)/attn_tile_FF.lib $(LP_VIEWS)/attn_tile_FF.lib --tolerance 0.5 \
+	  --report $(LP_ARCS)/arcs.rpt --table $(LP_ARCS)/arcs.tsv > $(LP_ARCS)/arcs.log 2>&1; code=$$?; \
+	{ grep -h '^arcs: ' $(LP_ARCS)/arcs.rpt || echo "FAIL no comparison, see $(LP_ARCS)/arcs.log"; \
+	  if [ $$code -eq 1 ]; then \
+	    python3 scripts/hold_verdict.py $(LP_TOP_SIGNOFF)/report.json || status=1; \
+	  elif [ $$code -ne 0 ]; then echo "FAIL the comparison ended with exit $$code"; status=1; fi; \
+	} > $(LP_ARCS)/arcs.summary; \
+	$(call verdict,tile arcs,$(LP_ARCS)/arcs.summary)
+
+# The breakdown of both bases by class, unit and Vt, side by side
+lp-power:
+	$(MAKE) --no-print-directory power-breakdown POWER_OUT=$(LP_CHECKS)/power \
+	  POWER_RUNS="$(R2_TILE_SIGNOFF) $(SIGNOFF_OUT)/mushroom_attn-r2 $(LP_TILE_SIGNOFF) $(LP_TOP_SIGNOFF)" \
+	  POWER_COMPARE="$(R2_TILE_SIGNOFF):$(LP_TILE_SIGNOFF) $(SIGNOFF_OUT)/mushroom_attn-r2:$(LP_TOP_SIGNOFF)"
+
+# Every check of the base after its sign-off, with the probes of the new
+# checks
+lp-release-checks:
+	status=0; \
+	for target in lp-checks lp-reach lp-arcs arc-compare-probe lp-power power-breakdown-probe; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
