@@ -93,6 +93,21 @@ mushroom_attn-g950,setup_slack_ns,0.075262
 mushroom_attn-g950,synth_cells,24207
 mushroom_attn-g950,timed_endpoints,36586
 mushroom_attn-g950,wire_length_um,650985
+mushroom_attn-lp,bench_block_cycles,256
+mushroom_attn-lp,cell_area_um2,5230.17
+mushroom_attn-lp,core_area_um2,79399.2
+mushroom_attn-lp,die_area_um2,81853.3
+mushroom_attn-lp,excepted_endpoints,652
+mushroom_attn-lp,exceptions,7
+mushroom_attn-lp,hold_slack_ns,0.007248
+mushroom_attn-lp,max_delays_ns,1.176
+mushroom_attn-lp,own_cells_mw,14.607
+mushroom_attn-lp,period_ns,1.176
+mushroom_attn-lp,power_mw,111.609
+mushroom_attn-lp,setup_slack_ns,0.043185
+mushroom_attn-lp,synth_cells,23685
+mushroom_attn-lp,timed_endpoints,36586
+mushroom_attn-lp,wire_length_um,593156
 mushroom_attn-r2,bench_block_cycles,256
 mushroom_attn-r2,cell_area_um2,5636.61
 mushroom_attn-r2,core_area_um2,79399.2

@@ -24,8 +24,8 @@ LP_TOP_SIGNOFF  := $(SIGNOFF_OUT)/mushroom_attn-lp
 LP_VIEWS ?= $(LP_TILE_BASE)/signoff_views
 
 # The carry net of an adder cell on the low-power tile's worst setup path at
-# sign-off, for the path comparison's probe
-LP_ADDER_NET ?= _05894_
+# sign-off (FAx1 _34504_, its CON), for the path comparison's probe
+LP_ADDER_NET ?= _16706_
 
 # $(call lp_make,TARGETS): the Makefile's rules on the base's folders
 lp_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(TOP)/final.def \
@@ -200,3 +200,10 @@ lp-release-checks:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Spare map of the base in the integration notes, and its cell lists
+.PHONY: lp-integration-tables
+lp-integration-tables: $(LP_TILE_BASE)/final.def $(LP_TOP_BASE)/final.def
+	python3 scripts/spare_map.py --tile $(LP_TILE_BASE)/final.def --top $(LP_TOP_BASE)/final.def \
+	  --csv doc/spares --tile-csv attn_tile_lp.csv --top-csv mushroom_attn_lp.csv --label low-power base \
+	  --update doc/integration.rst
