@@ -44,10 +44,12 @@ CORE_PERIOD   := $(if $(GRADE),$(GRADE_PERIOD),1176)
 export TILE_FUNC_SDC TOP_FUNC_SDC TOP_SHIFT_SDC CORE_PERIOD
 
 # The top that the hand-off and the checks after sign-off read: its build
-# folder, sign-off folder, scan chain log, RTL, testbench and test cases.
+# folder, synthesized netlist, sign-off folder, scan chain log, RTL,
+# testbench and test cases.
 # By default the released top; make signoff passes the ECO top of release
 # 1.1 (flow/eco/eco.mk).
 CHECK_TOP         ?= $(TOP)
+CHECK_TOP_SYNTH   ?= $(CHECK_TOP)/synth.v
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn
 CHECK_TOP_CHAINS  ?= $(TOP)/gplace.log
 CHECK_TOP_RTL     ?= $(TOP_RTL)
@@ -594,7 +596,7 @@ reset-x: $(CHECKS)/cells.v
 	status=0; \
 	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(CHECK_TOP_RTL) $(MACRO_MODELS) \
 	  tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
-	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(CHECK_TOP)/synth.v \
+	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(CHECK_TOP_SYNTH) \
 	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
 	for run in rtl synth; do \
 	  echo "$$run"; \

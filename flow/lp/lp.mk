@@ -32,7 +32,8 @@ lp_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(T
   $(MAKE) --no-print-directory GRADE=lp GRADE_SDC= GRADE_PERIOD=1176 \
   TILE=$(LP_TILE) TOP=$(LP_TOP) TILE_DESIGN=designs/attn_tile.json TOP_DESIGN=$(R2_DESIGN) \
   TILE_SIGNOFF=$(LP_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(LP_TOP_SIGNOFF) TOP_TILE_VIEWS=$(LP_VIEWS) \
-  TILE_ROUTED=$(LP_TILE_BASE) CHECK_TOP=$(LP_TOP_BASE) CHECK_TOP_CHAINS=$(LP_TOP)/gplace.log \
+  TILE_ROUTED=$(LP_TILE_BASE) CHECK_TOP=$(LP_TOP_BASE) CHECK_TOP_SYNTH=$(LP_TOP)/synth.v \
+  CHECK_TOP_CHAINS=$(LP_TOP)/gplace.log \
   CHECK_TOP_RTL='$$(R2_RTL)' CHECK_TB=$(R2_SRC)/tb/mushroom_attn_tb.sv \
   CHECK_CASES=+cases=$(R2_SRC)/tests/cases/ CHECKS=$(LP_CHECKS) HANDOFF=$(LP_HANDOFF) \
   SPARE_PROBES=1 PROBE_ADDER_NET=$(LP_ADDER_NET) $(1)
@@ -119,6 +120,11 @@ lp-checks: r2-sources
 lp-equiv: r2-sources
 	$(call lp_make,equiv-tile equiv-top)
 
+# Any one check of the Makefile on the base's folders, such as
+# make lp-check-own-checks
+lp-check-%: r2-sources
+	$(call lp_make,$*)
+
 # The base's routed tile and top against revision 2's: die, macro places,
 # pins and power grid must be the same.
 LP_DROPIN := $(LP_CHECKS)/dropin
@@ -176,9 +182,9 @@ LP_ARCS := $(LP_CHECKS)/arcs
 .PHONY: lp-arcs lp-power lp-release-checks
 lp-arcs:
 	mkdir -p $(LP_ARCS)
-	status=0; \
+	status=0; code=0; \
 	python3 scripts/arc_compare.py $(R2_VIEWS)/attn_tile_FF.lib $(LP_VIEWS)/attn_tile_FF.lib --tolerance 0.5 \
-	  --report $(LP_ARCS)/arcs.rpt --table $(LP_ARCS)/arcs.tsv > $(LP_ARCS)/arcs.log 2>&1; code=$$?; \
+	  --report $(LP_ARCS)/arcs.rpt --table $(LP_ARCS)/arcs.tsv > $(LP_ARCS)/arcs.log 2>&1 || code=$$?; \
 	{ grep -h '^arcs: ' $(LP_ARCS)/arcs.rpt || echo "FAIL no comparison, see $(LP_ARCS)/arcs.log"; \
 	  if [ $$code -eq 1 ]; then \
 	    python3 scripts/hold_verdict.py $(LP_TOP_SIGNOFF)/report.json || status=1; \
@@ -201,9 +207,12 @@ lp-release-checks:
 	done; \
 	exit $$status
 
-# Spare map of the base in the integration notes, and its cell lists
+# Spare map of the base in the integration notes with its cell lists, and
+# the tables of its hand-off views as they stand
 .PHONY: lp-integration-tables
 lp-integration-tables: $(LP_TILE_BASE)/final.def $(LP_TOP_BASE)/final.def
 	python3 scripts/spare_map.py --tile $(LP_TILE_BASE)/final.def --top $(LP_TOP_BASE)/final.def \
-	  --csv doc/spares --tile-csv attn_tile_lp.csv --top-csv mushroom_attn_lp.csv --label low-power base \
+	  --csv doc/spares --tile-csv attn_tile_lp.csv --top-csv mushroom_attn_lp.csv --label 'low-power base' \
 	  --update doc/integration.rst
+	python3 scripts/liberty_summary.py $(LP_HANDOFF)/mushroom_attn_SS.lib $(LP_HANDOFF)/mushroom_attn_FF.lib \
+	  --grade lp --update doc/integration.rst

@@ -10,7 +10,7 @@
 
 ARC_OLD       ?= build/attn_tile_r2/signoff_views/attn_tile_FF.lib
 ARC_NEW       ?= $(or $(LP_VIEWS),build/attn_tile_lp_base/signoff_views)/attn_tile_FF.lib
-ARC_OUT       ?= build/h_arcs
+ARC_OUT       ?= $(LP_CHECKS)/arc_compare
 ARC_TOLERANCE ?= 0.5
 # Further options of the comparison, such as --whole for every table point
 ARC_WORDS     ?=
