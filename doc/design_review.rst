@@ -538,7 +538,80 @@ following table.
        2 top, which CI builds anyway.
      - CI's elapsed time on a clean clone at 8 threads
 
-8 Runs
+8 Low-power base review
+=======================
+
+The low-power base of the 850 MHz product (Specification, section 8.1) was
+reviewed before its layouts were started, with the requirements, the plan
+and the sign-off runs of revision 2 as input. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Leakage is about 0.02 mW of the tile's 4.90 mW at TT, where sign-off
+       takes power, while RVT cells are about a quarter slower at SS. A
+       plan that counts on Vt choice spends the slack that the clock
+       network and sizing need.
+     - serious
+     - Vt choice is not counted on. The breakdown's leakage row and the Vt
+       mix of the new base are reported beside revision 2's.
+     - make lp-power: leakage 0.042 and 0.034 mW in the tile, 0.097 and
+       0.048 mW in the top's own cells; SLVT cells 1,241 and 636 in the
+       tile, 3,437 and 463 at the top (revision 2 and the base, run record
+       lp_power)
+   * - P2
+     - A new enable or clock gate in the RTL changes a register's
+       next-state function, which the register-by-register proof against
+       revision 2's RTL and the locked testbench's mutant bars do not admit.
+     - serious
+     - No RTL change in this base. A cause of that kind is listed for a
+       later revision of the function. Synthesis found no register enable
+       left to gate in the tile.
+     - Sign-off's equiv and rtl checks of attn_tile-lp and
+       mushroom_attn-lp, make lp-equiv, and sign-off's mutants on the
+       locked testbench
+   * - P3
+     - The top's power_mw counts each tile at its own run's power, so a
+       goal on it alone can be met by the tiles with no saving in the top's
+       own cells.
+     - serious
+     - Goals at least 5% below revision 2 where the implementation owns
+       the cells: the tile's power_mw at most 4.65 mW, the top's own cells
+       (power_mw - macro_power_mw) at most 16.1 mW and its power_mw at most
+       114.0 mW, committed before the first run.
+     - Sign-off's goals of attn_tile-lp and mushroom_attn-lp, with the
+       formula own_cells_mw recorded in runs/signoff.csv
+   * - P4
+     - Spare pins shut in by held wires pass every check of a base, and
+       the first metal-only change then fails (revision 2 met DRT-0073).
+     - serious
+     - Spares go in after routing, clear of M2 signal wires, and every
+       spare pin, outputs included, is routed on scratch nets with every
+       other wire held.
+     - make lp-reach: both bases, and the probe with one island of the
+       tile base moved under M2 signal wires
+   * - P5
+     - Sizing, hold-cell and clock-tree changes in the tile move its FF
+       view, and the top's hold was +6.5 ps. A top built on faster outputs
+       or larger hold requirements can miss hold or pay for it in hold
+       cells.
+     - serious
+     - The new tile's FF view is compared with revision 2's arc by arc,
+       and a worse arc is kept only with the top, laid out on the new
+       views, meeting hold in both modes at sign-off with its hold cells
+       counted.
+     - make lp-arcs, flat timing at FF in both modes (make lp-checks), and
+       the hold cells of both tops in the breakdown
+
+9 Runs
 ======
 
 The covering runs are the runs of the top-level testbench and the flow runs

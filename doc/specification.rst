@@ -1007,6 +1007,88 @@ record ``signoff_pass``), so its drop figures count 60.7 mW of macro power
 and err on the high side. The standard cell activity comes
 from the sustained workload run of the testbench.
 
+8.1 Power at the workload
+-------------------------
+
+Power is signed off at TT on the sustained workload of the testbench, at
+core_clk of 1.176 ns, with the activity of a run without cell delays. The
+power of revision 2 by cell class is listed in the following table, from
+the sign-off runs of ``attn_tile-r2`` and ``mushroom_attn-r2`` (run record
+``rev2_spares``), summed by ``make power-breakdown``
+(``scripts/power_breakdown.py``). The top's figure counts each tile at its
+own run's 4.897 mW and each SRAM at its Liberty power plus the power that
+section 8 states for the IR analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - attn_tile (mW)
+     - mushroom_attn, own cells (mW)
+     - Cells (tile, top)
+   * - Clock tree buffers and inverters
+     - 0.768
+     - 2.710
+     - 223, 408
+   * - Clock gates
+     - 0.237
+     - 0.033
+     - 48, 17
+   * - Flops SDFHx1
+     - 2.135
+     - 2.980
+     - 3,613, 4,432
+   * - Flops SDFHx2 to x4
+     - 0.226
+     - 5.082
+     - 233, 3,123
+   * - Hold and delay cells
+     - 0.059
+     - 0.082
+     - 916, 645
+   * - Repair buffers
+     - 0.296
+     - 3.747
+     - 668, 6,783
+   * - Logic, LVT
+     - 1.044
+     - 1.921
+     - 15,906, 13,904
+   * - Logic, SLVT
+     - 0.132
+     - 0.643
+     - 1,161, 2,209
+   * - Spare and tie cells
+     - 0.000
+     - 0.000
+     - 210, 316
+   * - Total of the own cells
+     - 4.897
+     - 17.197
+     -
+   * - Internal, switching, leakage
+     - 3.050, 1.805, 0.042
+     - 9.671, 7.430, 0.097
+     -
+
+The top's power_mw of 116.873 mW adds to its own cells the eight tiles
+(39.176 mW), the SRAMs' Liberty power (23.500 mW) and the stated SRAM power
+(37.000 mW). Leakage is under 1% of the own cells at TT, so the threshold
+voltage of a cell is chosen for speed and not for power. Every flop of the
+tile is clocked in every cycle of the workload, since its registers are
+gated only where they hold data, so the tile's 2.36 mW of flops is set by
+the RTL.
+
+The low-power base of the 850 MHz product (release 1.4) keeps revision 2's
+function, outlines, pins, macro places and grid, and lays both levels out
+afresh to spend setup slack on power. Scan flops stay at SDFHx1 and clock
+gates at ICGx1 and ICGx2, the tile is synthesized with power weighed
+against area, placement and repair price power, cells are placed at 88%
+density, the tile's leaf clusters take up to 30 sinks, and only its scan
+outputs keep port buffers. It draws 4.563 mW a tile and 111.61 mW in total
+at the workload, the top's own cells 14.61 mW (run record ``lp_power``).
+
 9 Test
 ======
 

@@ -610,3 +610,43 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `lp_power <lp_power.rst>`__ (attempt 1)
+     - uncommitted (26f851b)
+     - tile (lp)
+     - layout tool's power pricing and flop bar: estimate 0.2% above revision 2, slack spent; dropped
+     - 0 (worst +29.9, flow)
+     - 0
+     - +14.0 (FF, flow)
+     - 0
+     - 0
+     - 3,383 (placed)
+   * - `lp_power <lp_power.rst>`__ (attempt 2)
+     - 26f851b
+     - tile and top (lp)
+     - flop and clock gate bars, tile clusters; whole sign-off: tile FAIL on its power goal (4.754 mW), top PASS but the tile's level (113.82 mW)
+     - 0 (worst +51.4 tile, +33.6 top)
+     - 0
+     - +13.5, +8.0 (FF)
+     - 0
+     - 0
+     - 3,441 (tile)
+   * - `lp_power <lp_power.rst>`__ (attempt 3, tile)
+     - 112386a
+     - tile (lp)
+     - power-weighted synthesis, power priced in layout, 88% density, scan-only port buffers; whole sign-off with --record, PASS, 4.563 mW
+     - 0 (worst +43.1)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0
+     - 3,452
+   * - `lp_power <lp_power.rst>`__ (attempt 3, top)
+     - 73a2e94
+     - top (lp)
+     - on the tile's sign-off views, 88% density; whole sign-off with --record, PASS, 111.61 mW, own cells 14.61 mW
+     - 0 (worst +43.2)
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 5,230

@@ -111,15 +111,17 @@ mW and ``power_mw`` at most 114.0 mW. The tile's goal is expected to be
 missed unless the clock tree gives more than planned. The product's figure
 then needs the top's own cells at about 15.5 mW.
 
-3 Trial layouts
-===============
+3 Attempts
+==========
 
 The trials were laid out in a scratch folder with the base's scripts and
-settings varied, and judged by the layout tool's power estimate on the
-workload activity of revision 2's sign-off run, except where a sign-off
-power run is named. The estimate reads the routed tile of revision 2 at
-4.972 mW against 4.897 mW at sign-off, and its differences between layouts
-followed sign-off's within 0.1 mW where both were taken.
+settings varied, and judged by sign-off's power check (``signoff run
+--only power,slack`` on a scratch configuration of the same limits) or, for
+quick comparisons, by the layout tool's power estimate on the workload
+activity of revision 2's sign-off run (``flow/power_estimate.tcl``). The
+estimate reads the routed tile of revision 2 at 4.972 mW against 4.897 mW
+at sign-off. Layouts are deterministic, so a trial and the real build of
+the same settings gave the same DEF.
 
 Attempt 1 priced power in the layout tool's own steps (power priced beside
 area, slack given to area and power, registers drawn together on their
@@ -128,19 +130,184 @@ out 0.2% above revision 2 (4.814 against 4.804 mW on placement
 estimates), with its setup slack spent (29.9 ps): the steps added logic
 area and the clock tree grew. It was dropped.
 
-Attempt 2 left the layout tool's pricing off and added the clock gate bar
-and the leaf clusters. Sign-off power of the tile (``signoff run --only
-power,slack`` on the trial) read 4.753 mW, 2.9% below revision 2, with
-setup +51.5 ps and hold +13.5 ps. The classes moved as planned except the
-clock tree (clock gates 0.237 to 0.069 mW, flops 2.361 to 2.332 mW, tree
-buffers 0.768 to 0.809 mW). The recovery after setup repair was taken back
-by the layout tool in every stage, because it judges the trade by area.
-The top with the flop bar on revision 2's tile views read 115.28 mW with
-revision 2's tile, own cells 15.61 mW (flops 8.06 to 6.82 mW, repair
-buffers 3.75 to 3.24 mW, hold cells 620 to 1,548 and 0.08 to 0.25 mW); the
-same top without the bar read 117.65 mW.
+Attempt 2 left that pricing off and added the clock gate bar and the leaf
+clusters. ``attn_tile-lp`` passed every check but its goal, at 4.754 mW
+(commit 26f851b): clock gates 0.237 to 0.069 mW and flops 2.361 to 2.332
+mW as planned, but tree buffers 0.768 to 0.809 mW. The top on those views
+passed every check but the tile's level, at 113.82 mW with its own cells
+at 15.30 mW, the goals of the top met. The recovery after each setup repair
+was taken back by the layout tool in every stage, since it judges the trade
+by area. Variants of the tile's tree (default clusters, clusters of 40, a
+60 ps slew aim, only small tree buffers) moved the estimate by under 0.5%.
+Synthesis with clock gating found no register enable to gate in the tile
+(every register is gated where the RTL holds data), which confirms that
+the tile's 2.3 mW of flops is the RTL's (design review P2).
 
-Attempt 3 varied the tile's clock tree on attempt 2: the default clusters,
-clusters of 40, a 60 ps slew aim, only small tree buffers, and no output
-port buffers. None moved the estimate by more than 0.5% from attempt 2
-(4.810 to 4.876 mW against 4.830 mW), so attempt 2's tile stands.
+Attempt 3 went after the wire and the logic, which the breakdown showed as
+the rest of the tile's power. Synthesis weighs power against area at high
+effort (``flow/grades/lp.tile.synth``): at weight 2 the tile read 4.660 mW
+and at weight 1 4.661 mW, against 4.816 mW at high effort alone and 4.844
+mW at weight 3 and the default effort. Placement and repair price power at
+2% of area for 1% (``power_weight``). The tile's data outputs lost their
+port buffers (sign-off's electrical check asks for them only on the scan
+outputs, where a port meets a register). The decisive step was placement
+density: at 66% the tile's cells were spread evenly over the core, and at
+72%, 80% and 88% the tile read 4.606, 4.557 and 4.563 mW in sign-off's
+power check, with 0 router markers. The top, laid out at 62%, 72%, 80%
+and 88% on the tile's views, read its own cells at 15.56, 15.26, 14.82 and
+14.59 mW. Both levels take 88%, which kept the tile's placed utilization
+lowest (58.31%) and its setup slack highest (+43.1 ps in the trial).
+
+4 Result
+========
+
+Both levels gave SIGNOFF PASS with ``--record`` (commits 112386a and
+73a2e94), every goal met. The figures are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 2
+     - Low-power base
+     - Goal
+   * - attn_tile power_mw
+     - 4.897
+     - 4.563 (-6.8%)
+     - 4.65
+   * - mushroom_attn own cells (power_mw - macro_power_mw)
+     - 17.197
+     - 14.607 (-15.1%)
+     - 16.1
+   * - mushroom_attn power_mw
+     - 116.873
+     - 111.609 (-4.5%)
+     - 114.0
+   * - Setup slack at SS, tile and top (ps)
+     - +60.3, +57.3
+     - +43.1, +43.2
+     - 0
+   * - Hold slack at FF, tile and top (ps)
+     - +13.5, +6.5
+     - +13.8, +7.2
+     - 0
+   * - Static drop, tile and top, VDD
+     - 0.195%, 1.568%
+     - 0.169%, 1.507%
+     - 1.0%, 2.0%
+   * - Tile cell area at sign-off (um2)
+     - 3,473.9
+     - 3,452.4
+     - -
+
+The classes moved as listed in the following table (``make lp-power``,
+from the four sign-off runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile, revision 2 (mW)
+     - Tile, low power (mW)
+     - Top own, revision 2 (mW)
+     - Top own, low power (mW)
+   * - Clock tree buffers and inverters
+     - 0.768
+     - 0.753
+     - 2.710
+     - 2.419
+   * - Clock gates
+     - 0.237
+     - 0.067
+     - 0.033
+     - 0.016
+   * - Flops, all drives
+     - 2.361
+     - 2.315
+     - 8.062
+     - 6.774
+   * - Hold and delay cells
+     - 0.059
+     - 0.061
+     - 0.082
+     - 0.241
+   * - Repair buffers
+     - 0.296
+     - 0.142
+     - 3.747
+     - 2.566
+   * - Logic, LVT
+     - 1.044
+     - 1.147
+     - 1.921
+     - 2.534
+   * - Logic, SLVT
+     - 0.132
+     - 0.078
+     - 0.643
+     - 0.056
+   * - Total
+     - 4.897
+     - 4.563
+     - 17.197
+     - 14.607
+
+The hold cells at the top rose from 620 to 1,571 (0.081 to 0.239 mW),
+because the low-power tile's inputs ask for more hold (design review P5).
+Leakage fell from 0.042 to 0.034 mW in the tile and from 0.097 to 0.048 mW
+in the top's own cells, and SLVT cells from 1,241 to 636 in the tile and
+from 3,437 to 463 at the top. Vt was not counted on, and these figures come
+from the power weight and the slack that the denser placement left.
+
+The summary lines of the two sign-off runs were these::
+
+    PASS  frozen       4 of 4 items passed        (attn_tile-lp)
+    PASS  power        3 of 3 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS attn_tile-lp: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        36 of 36 items passed      (mushroom_attn-lp)
+    PASS  power        4 of 4 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS mushroom_attn-lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+    attn_tile-lp:     power_mw=4.5634 setup_slack_ns=0.043138 hold_slack_ns=0.013763
+    mushroom_attn-lp: power_mw=111.61 own_cells_mw=14.607 setup_slack_ns=0.043185
+                      hold_slack_ns=0.007248 bench_block_cycles=256
+
+5 Checks
+========
+
+``make lp-release-checks`` ran on commit 73a2e94 with the reset check and
+the arc comparison mended in 76d0805, and every part passed, as listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Hand-off views read back, 2 ps on every arc
+     - PASS
+   * - Flat timing, SS and FF in both modes
+     - setup +43.1 ps (SS), hold +4.1 ps (FF), insertion 391.8 ps and skew
+       71.1 ps at SS, T0 to T11 met
+   * - Path comparison of the tile, alone, flat and at sign-off
+     - PASS
+   * - Floorplan targets, scan shift, reset, clock gating, drop in total
+     - PASS (tile 58.78% with spares, SLVT 2.82% and 1.40%, drop 1.677%
+       VDD in total)
+   * - Probes of the own checks and read-backs
+     - every probe failed as it must
+   * - Drop-in comparison with revision 2 (die, macro places, pins, grid)
+     - PASS
+   * - Both placed netlists against the RTL
+     - EQUIVALENT at both levels
+   * - Spare pins routed with every other wire held
+     - 645 of 645 (tile), 946 of 946 (top); the tile with island spare_07
+       moved under M2 wires fails on that island
+   * - Tile FF view against revision 2's, arc by arc
+     - 316 of 818 arcs worse for hold by over 0.5 ps (at most 41.2 ps at
+       ``acc_rd_data[43]``); the top meets hold at FF in both modes (+7.2
+       ps), so the change stands
+   * - Power breakdown of both bases, and its probes
+     - PASS, classes reconciled with the reports
