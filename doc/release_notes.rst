@@ -3,38 +3,65 @@
 .. -----------------------------------------------------------------------------
 
 ==========================
-mushroom-attn Release 1.3
+mushroom-attn Release 1.4
 ==========================
 
 1 Release
 =========
 
-Release 1.3 of mushroom-attn is commit 17681c9. It holds the 850 MHz
-product at revision 2, with spare cells in the base layers of both levels
-and its first change made in metal alone, beside the products of release
-1.2: the 850 MHz product at revision 1 (release 1.1) and the speed grade
-g950 at 952 MHz, which stays at revision 1 without spares. All are eight
-``attn_tile`` partitions of 64.746 x 94.230 um and the top ``mushroom_attn``
-of 278.640 x 293.760 um with its 14 SRAMs, in the ASAP7 kit. Each is handed
-to cluster integration as its top's hand-off views.
+Release 1.4 of mushroom-attn adds the low-power base of the 850 MHz
+product beside the products of release 1.3: the 850 MHz product at
+revision 2 with its spare cells and metal-only change (release 1.3), at
+revision 1 (release 1.1), and the speed grade g950 at 952 MHz (release
+1.2). All are eight ``attn_tile`` partitions of 64.746 x 94.230 um and the
+top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the
+ASAP7 kit. Each is handed to cluster integration as its top's hand-off
+views.
 
-The release was built from a clean checkout, with an empty build folder and
-the locked limits beside it. ``make signoff`` rebuilt the tile and top of
-release 1.0.1 from the RTL to GDS, built the ECO top of release 1.1 from the
-released top, built both levels of the grade, built the revision 2 tile
-base, top base and change from the released layouts, ran the whole sign-off
-command on all eight, built and read back the hand-off views of the ECO
-top, the grade and revision 2, and ran flat timing, the path comparison,
-the own checks and the probes on all three, with the equivalence of the
-change. The first run stopped at the top base, whose stages needed the
-tile base's views before any step had written them. After the fix (commit
-17681c9) the remaining steps ran in the same build folder, and the
-layouts of all eight came out identical to the working copy's. The sign-off
-command then ran on each of the eight with its release bars. Every step
-passed (run record ``release_1_3``).
-
-2 Changes from release 1.2
+2 Changes from release 1.3
 ==========================
+
+The accelerator carries sixteen engines, so every milliwatt of the engine
+counts sixteen times. The low-power base lays revision 2 out afresh at
+1.176 ns in its outlines, pins, macro places and power grid, with the same
+RTL, function, spare islands and limits, and spends setup slack on power
+(Specification, section 8.1). It is signed off as ``attn_tile-lp`` and
+``mushroom_attn-lp`` and drops into the cluster's floorplan like revision
+2. The tile draws 4.563 mW against 4.897 mW, the top's own cells 14.61 mW
+against 17.20 mW, and the engine 111.61 mW against 116.87 mW at the
+sustained workload (run record ``lp_power``).
+
+The savings come from the classes that the layout owns. Scan flops stay at
+SDFHx1, since a stronger flop draws up to three times the clock power at
+every edge, which cut the top's flops from 8.06 to 6.77 mW. Clock gates
+stay at ICGx1 and ICGx2, with the tree buffering behind them, which cut the
+tile's gates from 0.24 to 0.07 mW. Cells are placed at 88% density instead
+of 66% in the tile and 62% at the top, which shortened the nets that switch.
+The tile is synthesized with power weighed against area, and placement and
+repair price power. Only the tile's scan outputs keep port buffers. The
+tile's flops, 2.3 mW of its power, are clocked in every cycle of the
+workload and stay as the RTL sets them, and no RTL changed. The tile's
+timing view asks for more hold at its inputs than revision 2's, and the top
+built on it meets hold with 1,571 hold cells against 620.
+
+The frozen tables of the three revision 2 configurations now keep the
+clock tree as well, with the spare flops of the bases left out by name,
+since their clock pins sit on tie cells and they join no tree.
+
+``make release`` builds every level, signs off all ten configurations
+under the release bars in chains side by side, and runs every check and
+probe in one pass. New checks serve the base: the power breakdown by class
+(``make lp-power``), the reach of every spare pin with every other wire
+held (``make lp-reach``), and the comparison of the tile's FF view with
+revision 2's arc by arc (``make lp-arcs``), each with probes that must
+fail. CI adds the early checks of both low-power levels.
+
+3 Changes of release 1.3
+========================
+
+Release 1.3 (commit 17681c9, run record ``release_1_3``) built and signed
+off the eight configurations of releases 1.0.1 to 1.3 from a clean
+checkout, in steps that the run record lists.
 
 The 850 MHz product goes into the cluster's base masks, and from then on a
 fix must be possible in metal alone. The layouts of release 1.1 held no
@@ -69,7 +96,7 @@ CI carries one patched copy, that of revision 2, for its bench, mutants and
 early checks, and runs the bases' early checks on the placed tile and the
 synthesized revision 2 top.
 
-3 Changes of release 1.2
+4 Changes of release 1.2
 ========================
 
 The cluster's faster parts clock the engine at 950 MHz. Release 1.2
@@ -106,7 +133,7 @@ Flat timing runs in both modes, and the path comparison leaves out tile
 paths that start or end at a port. The released tile, top and ECO top were
 rebuilt with the same final DEFs as in release 1.1.
 
-4 Changes of release 1.1
+5 Changes of release 1.1
 ========================
 
 The cluster's performance monitor needs to see where each engine waits.
@@ -127,7 +154,7 @@ The integration notes now hold the core reset until the cfg reset has
 acted at power-up (design review E4), and tell the cluster how to time
 shift mode with the kit's clock gates (design review T6).
 
-5 Changes of release 1.0.1
+6 Changes of release 1.0.1
 ==========================
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
@@ -155,7 +182,7 @@ difference (run record ``timing_agreement``, design review section 4).
   parasitics, so they are no longer the flow's views that sign-off of the
   top reads (section 7).
 
-6 Signed off
+7 Signed off
 ============
 
 The following table lists what was signed off and by which run.
@@ -219,7 +246,7 @@ The following table lists what was signed off and by which run.
 The figures of the specification's targets are given in the README's
 target tables, which are taken from this run.
 
-7 Hand-off views
+8 Hand-off views
 ================
 
 ``make signoff`` writes the views of the ECO top to ``build/handoff``,
@@ -254,11 +281,20 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-8 Open items and estimates
+9 Open items and estimates
 ==========================
 
 Nothing fails and the pending list is empty. The following stay open or
 rest on estimates.
+
+- The low-power base places cells densely, so some of its spare islands
+  spread wide (up to 37.2 x 16.7 um in the top), which lengthens a later
+  change's wires there. Every spare pin was reached with every other wire
+  held.
+- The low-power tile's FF view asks for up to 21 ps more hold at its inputs
+  and gives outputs up to 41 ps earlier than revision 2's. The low-power
+  top meets hold with it (+7.2 ps), and a top built on revision 2's tile
+  would need its own check before it takes the low-power tile.
 
 - No spare flop has been used yet, so clocking and stitching one is
   untested. Some of the top's islands at the band's edges spread over up
@@ -303,8 +339,8 @@ rest on estimates.
   clock tree paths do not carry, and the rest was not traced. The
   integration notes give the flat figure to budget with.
 
-9 Tools
-=======
+10 Tools
+========
 
 The tools and their versions are listed in the README of the ``tools``
 folder (section 1, Versions), which also names the tool that runs each
