@@ -847,6 +847,8 @@ SIGNED := $(addprefix signed-,$(SIGNOFF_CONFIGS))
 $(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2base signed-mushroom_attn_r2 \
     signed-mushroom_attn_lp,$(SIGNED)):
 	$(call signoff_config,$(patsubst signed-%,%,$@))
+# A top's power, drop and level checks read its tile's sign-off report.
+signed-mushroom_attn signed-mushroom_attn_eco: signed-attn_tile
 signed-mushroom_attn_g950: signed-attn_tile_g950
 	$(MAKE) --no-print-directory g950-top
 	$(call signoff_config,mushroom_attn_g950)
@@ -856,7 +858,8 @@ signed-mushroom_attn_r2base: signed-attn_tile_r2 signed-mushroom_attn_eco
 signed-mushroom_attn_r2: signed-mushroom_attn_r2base
 	$(MAKE) --no-print-directory r2-change r2-synth
 	$(call signoff_config,mushroom_attn_r2)
-signed-mushroom_attn_lp: signed-attn_tile_lp
+# The low-power top's frozen table starts from the revision 2 top base.
+signed-mushroom_attn_lp: signed-attn_tile_lp signed-mushroom_attn_r2base
 	$(MAKE) --no-print-directory lp-top
 	$(call signoff_config,mushroom_attn_lp)
 
