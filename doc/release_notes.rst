@@ -18,6 +18,17 @@ top ``mushroom_attn`` of 278.640 x 293.760 um with its 14 SRAMs, in the
 ASAP7 kit. Each is handed to cluster integration as its top's hand-off
 views.
 
+Release 1.4 is commit d407c50. It was built from a clean clone of that
+commit beside the locked limits, with an empty build folder, in one ``make
+release``: every level built from its sources, the ten configurations
+signed off under the release bars in three chains side by side, and the
+hand-off views, read-backs, flat timing, path comparisons, own checks and
+probes of the ECO top, the grade, revision 2 and the low-power base. It
+passed in 78 min 14 s, and the layouts of releases 1.0.1 to 1.3 came out
+identical to theirs (run record ``release_1_4``). A first clone was
+stopped because two tops were signed off before their tile's report
+existed; the fix is in d407c50.
+
 2 Changes from release 1.3
 ==========================
 
@@ -195,53 +206,63 @@ The following table lists what was signed off and by which run.
      - Run
    * - Tile, released top and ECO top, whole sign-off and release bars
      - SIGNOFF PASS
-     - release_1_3
+     - release_1_4
    * - Tile and top of the g950 grade, whole sign-off and release bars
        (period goal and frozen outline, ports and pins included)
      - SIGNOFF PASS
-     - release_1_3
+     - release_1_4
    * - Revision 2 tile base, top base and change, whole sign-off and release
-       bars (frozen tables, goals and the change's two faults included)
+       bars (frozen tables with the clock tree, goals and the change's two
+       faults included)
      - SIGNOFF PASS
-     - release_1_3
+     - release_1_4
+   * - Low-power tile and top, whole sign-off and release bars (power goals
+       and frozen outline, ports and pins included)
+     - SIGNOFF PASS, 4.563 mW a tile, 111.61 mW in total
+     - release_1_4
+   * - Low-power base: read-back, flat timing, path comparison, own checks,
+       probes, drop-in, equivalence, spare reach, tile arcs with the top's
+       hold, power breakdown
+     - pass; flat setup +43.1 ps (SS), hold +4.1 ps (FF), T0 to T11 met
+     - release_1_4
    * - Revision 2 change against its RTL, and the top base against it
      - EQUIVALENT, and NOT-EQUIVALENT as it must
-     - release_1_3
+     - release_1_4
    * - Flat timing, SS and FF in both modes, revision 2 top with its tiles
      - setup +57.2 ps (SS), hold +5.8 ps (FF), T0 to T11 met
-     - release_1_3
+     - release_1_4
    * - Own checks on revision 2 (floorplan and scan with spares, scan shift,
        reset, clock gating, drop), probes and hand-off read-back
      - pass
-     - release_1_3
+     - release_1_4
    * - Flat timing, SS and FF in both modes, ECO top with its tiles
      - setup +57.2 ps (SS), hold +5.7 ps (FF), T0 to T11 met
-     - release_1_3
+     - release_1_4
    * - Flat timing, SS and FF in both modes, g950 grade at 1.050 ns
      - setup +53.0 ps (SS), hold +9.1 ps (FF), T0 to T11 met
-     - release_1_3
+     - release_1_4
    * - Tile paths alone, flat and at sign-off, all three tiles
      - within 0.1 ps
-     - release_1_3
+     - release_1_4
    * - Own checks on the ECO top and on the grade (floorplan targets, scan
        shift, reset, clock gating, drop)
      - pass
-     - release_1_3
+     - release_1_4
    * - The grade against release 1.1 (die, macro places, pins, grid)
      - equal
-     - release_1_3
+     - release_1_4
    * - Equivalence of the grade's placed netlists with the RTL
      - EQUIVALENT at both levels
-     - release_1_3
+     - release_1_4
    * - Register transfers caught by a reset, at 1050 and 1176 ps
      - tables written, both runs pass
-     - release_1_2 (not run again)
+     - release_1_4
    * - Probes of the own checks and the read-backs
      - every probe fails as it must
-     - release_1_3
+     - release_1_4
    * - Hand-off read-back of the ECO top and of the grade, 2 ps on every arc
      - pass
-     - release_1_3
+     - release_1_4
 
 The figures of the specification's targets are given in the README's
 target tables, which are taken from this run.
@@ -250,11 +271,13 @@ target tables, which are taken from this run.
 ================
 
 ``make signoff`` writes the views of the ECO top to ``build/handoff``,
-those of the g950 grade to ``build/handoff_g950`` and those of revision 2
-to ``build/handoff_r2`` once sign-off has run, and reads all three back
+those of the g950 grade to ``build/handoff_g950``, those of revision 2 to
+``build/handoff_r2`` and those of the low-power base to
+``build/handoff_lp`` once sign-off has run, and reads all four back
 (``make handoff`` and ``make handoff-readback`` alone take the released
-top). No view is committed. The three sets have the same files, and the
-cluster takes revision 2's for the 850 MHz product from release 1.3 on.
+top). No view is committed. The four sets have the same files, and the
+cluster takes revision 2's or the low-power base's for the 850 MHz
+product from release 1.4 on.
 The views are listed in the following table. The integration notes
 (section 8) describe each of them.
 

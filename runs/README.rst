@@ -650,3 +650,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,230
+   * - `release_1_4 <release_1_4.rst>`__ (first clone)
+     - 64010c3
+     - all ten
+     - make release in a clean clone: tops of 1.0.1 and 1.1 signed off beside their tile found no tile report; stopped after 40 min, fixed in d407c50
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release_1_4 <release_1_4.rst>`__
+     - d407c50
+     - all ten
+     - one make release in a fresh clone: ten SIGNOFF PASS under the release bars, every check and probe, 4694 s; layouts identical
+     - 0 (lp +43.1, +43.2)
+     - 0
+     - +13.8, +7.2 (lp, FF)
+     - 0
+     - 0
+     - -
