@@ -154,6 +154,9 @@ was built for, and this is listed as a weakness in the README.
 3 Not run
 =========
 
-CI is not part of ``make release``, and ran apart on the final commit
-(README). The bench of revision 1 runs only in ``mushroom_attn-eco``'s
-sign-off, as in release 1.3.
+CI is not part of ``make release``. It ran apart (``.ci/run`` with an
+empty HOME and 8 threads) on a clean clone of 272440f, the record commit
+after the release, and passed in 938 s against the bar of 1,200 s. The
+early checks of the two low-power levels took 22 s and 15 s of it. The
+bench of revision 1 runs only in ``mushroom_attn-eco``'s sign-off, as in
+release 1.3.
