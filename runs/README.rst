@@ -630,6 +630,26 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,441 (tile)
+   * - `lp_power <lp_power.rst>`__ (attempt 3, first tile)
+     - uncommitted (4ec19bf)
+     - tile (lp)
+     - power-weighted synthesis and pricing, no output port buffers; whole sign-off FAIL on electrical (scan_out ports without buffers), 4.632 mW
+     - 0 (worst +51.1)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 3,462
+   * - `lp_power <lp_power.rst>`__ (attempt 3, second tile)
+     - uncommitted (4ec19bf)
+     - tile (lp)
+     - scan outputs buffered, 66% density; whole sign-off FAIL on its goal only, 4.653 mW against 4.65
+     - 0 (worst +36.8)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 3,476
    * - `lp_power <lp_power.rst>`__ (attempt 3, tile)
      - 112386a
      - tile (lp)

@@ -158,6 +158,13 @@ and 88% on the tile's views, read its own cells at 15.56, 15.26, 14.82 and
 14.59 mW. Both levels take 88%, which kept the tile's placed utilization
 lowest (58.31%) and its setup slack highest (+43.1 ps in the trial).
 
+Two whole sign-offs of attempt 3's tile failed before the one that passed.
+The first, with no port buffer on any output, read 4.632 mW but failed the
+electrical check (``port_buffers``: ``scan_out[0]`` to ``scan_out[3]``
+meet logic with no buffer), so the scan outputs got their buffers back.
+The second, still at 66% density, passed every check but its goal at
+4.653 mW, 0.003 mW over; the density trials above followed from it.
+
 4 Result
 ========
 
