@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Words: design=JSON sdc=FILE out=DIR threads=N [blackbox=MODULE boxlib=LIB]
-#        [power_weight=W effort=LEVEL]
+#        [power_weight=W effort=LEVEL macros=NAME,NAME]
 
 foreach word $argv {
   lassign [split $word =] key value
@@ -77,7 +77,10 @@ foreach flavor {LVT SLVT} {
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]
 
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+# SRAM views: the product's two, or those that the words name
+set macro_libs {fakeram_256x128 fakeram7_256x32}
+if {[info exists arg(macros)]} { set macro_libs [split $arg(macros) ,] }
+foreach macro $macro_libs {
   read_liberty $lib_dir/$macro.lib
 }
 if {[info exists arg(boxlib)]} {
