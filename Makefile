@@ -11,6 +11,11 @@ SHELL := /bin/bash
 TILE ?= build/attn_tile
 TOP  ?= build/mushroom_attn
 
+# Module names of the two hardened levels; the six-row derivative has its own
+TILE_MODULE ?= attn_tile
+TOP_MODULE  ?= mushroom_attn
+export TILE_MODULE TOP_MODULE
+
 # Reports of the sign-off command, one folder per level
 SIGNOFF_OUT ?= build/signoff
 TILE_SIGNOFF ?= $(SIGNOFF_OUT)/attn_tile
@@ -114,7 +119,9 @@ $(TILE)/floorplan.inputs: $(TILE)/synth.v flow/tile/floorplan.tcl flow/tile/sett
 $(TILE)/floorplan.odb: $(TILE)/floorplan.inputs
 	$(call layout,$(TILE)/floorplan.log,flow/tile/floorplan.tcl)
 
-$(TILE)/pdn.inputs: $(TILE)/floorplan.odb flow/tile/pdn.tcl flow/tile/settings.tcl $(LIBRARIES) FORCE
+SPARE_RESERVE := flow/spares/reserve.tcl flow/spares/centers.tcl flow/spares/settings.tcl
+
+$(TILE)/pdn.inputs: $(TILE)/floorplan.odb flow/tile/pdn.tcl flow/tile/settings.tcl $(SPARE_RESERVE) $(LIBRARIES) FORCE
 	$(stamp)
 $(TILE)/pdn.odb: $(TILE)/pdn.inputs
 	$(call layout,$(TILE)/pdn.log,flow/tile/pdn.tcl)
@@ -169,11 +176,11 @@ TILE_CORNERS    := SS TT FF
 $(TILE)/views.inputs: $(TILE)/$(TILE_VIEW_STAGE).odb $(FLOW_HOOK_FILES) flow/tile/views.tcl flow/tile/settings.tcl \
     $(LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
-$(TILE)/views/attn_tile.lef: $(TILE)/views.inputs
+$(TILE)/views/$(TILE_MODULE).lef: $(TILE)/views.inputs
 	rm -rf $(TILE)/views
 	$(foreach corner,$(TILE_CORNERS),\
 	  CORNER=$(corner) VIEW_STAGE=$(TILE_VIEW_STAGE) $(call layout,$(TILE)/views_$(corner).log,flow/tile/views.tcl);)
-$(TILE)/views/attn_tile_SS.lib $(TILE)/views/attn_tile_TT.lib $(TILE)/views/attn_tile_FF.lib: $(TILE)/views/attn_tile.lef
+$(foreach corner,$(TILE_CORNERS),$(TILE)/views/$(TILE_MODULE)_$(corner).lib): $(TILE)/views/$(TILE_MODULE).lef
 
 # -----------------------------------------------------------------------------
 # Top
@@ -181,19 +188,19 @@ $(TILE)/views/attn_tile_SS.lib $(TILE)/views/attn_tile_TT.lib $(TILE)/views/attn
 
 TOP_SDC   := constraints/mushroom_attn.sdc $(foreach mode,func shift,constraints/mushroom_attn$(grade_suffix).$(mode).sdc) \
   $(GRADE_FILES)
-FLOW_TILE_VIEWS := $(TILE)/views/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/attn_tile_$(corner).lib)
+FLOW_TILE_VIEWS := $(TILE)/views/$(TILE_MODULE).lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/$(TILE_MODULE)_$(corner).lib)
 
 # The tile views that the top's layout reads: the flow's own, unless a grade
 # names the views on the tile's sign-off parasitics
 TOP_TILE_VIEWS ?= $(TILE)/views
-TILE_VIEWS := $(TOP_TILE_VIEWS)/attn_tile.lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/attn_tile_$(corner).lib)
+TILE_VIEWS := $(TOP_TILE_VIEWS)/$(TILE_MODULE).lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE_VIEWS)/$(TILE_MODULE)_$(corner).lib)
 
-$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(TILE)/views/attn_tile_SS.lib \
+$(TOP)/synth.inputs: $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_SDC) $(TILE)/views/$(TILE_MODULE)_SS.lib \
     $(TOP_SYNTH_WORDS) tools/synth.tcl FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,$(TOP)/synth.log,design=$(TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) \
-	  out=$(TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib $(call synth_words,$(TOP_SYNTH_WORDS)))
+	  out=$(TOP) blackbox=$(TILE_MODULE) boxlib=$(TILE)/views/$(TILE_MODULE)_SS.lib $(call synth_words,$(TOP_SYNTH_WORDS)))
 
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl \
     flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TOP_SDC) FORCE
@@ -201,7 +208,7 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl flo
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call layout,$(TOP)/floorplan.log,flow/top/floorplan.tcl)
 
-$(TOP)/pdn.inputs: $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/settings.tcl $(LIBRARIES) FORCE
+$(TOP)/pdn.inputs: $(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/settings.tcl $(SPARE_RESERVE) $(LIBRARIES) FORCE
 	$(stamp)
 $(TOP)/pdn.odb: $(TOP)/pdn.inputs
 	$(call layout,$(TOP)/pdn.log,flow/top/pdn.tcl)
@@ -243,7 +250,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/route.inputs
 	$(call layout,$(TOP)/route.log,flow/top/route.tcl)
 
 # The top's GDS holds the routed tile's own layout.
-$(TOP)/gds.inputs: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/attn_tile.lef flow/top/gds.py FORCE
+$(TOP)/gds.inputs: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/$(TILE_MODULE).lef flow/top/gds.py FORCE
 	$(stamp)
 $(TOP)/final.gds: $(TOP)/gds.inputs
 	$(GDS_PYTHON) flow/top/gds.py $(TOP)/final.def $(TILE)/final.gds $@ > $(TOP)/gds.log 2>&1
@@ -339,7 +346,7 @@ equiv-tile: $(TILE)/place_noscan.v $(TILE)/synth.v
 	  ports=$(TILE)/place_noscan.ports stages=$(TILE)/synth_stages out=$(TILE)/equiv)
 equiv-top: $(TOP)/place_noscan.v $(TOP)/synth.v
 	$(call equivalence,design=$(TOP_DESIGN) netlist=$(TOP)/place_noscan.v \
-	  ports=$(TOP)/place_noscan.ports stages=$(TOP)/synth_stages out=$(TOP)/equiv blackbox=attn_tile)
+	  ports=$(TOP)/place_noscan.ports stages=$(TOP)/synth_stages out=$(TOP)/equiv blackbox=$(TILE_MODULE))
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -700,7 +707,7 @@ probes: floorplan-targets
 	$(call probe,flat_missing_parasitics,$(call flat_probe,flat_missing_parasitics,$(PROBES)/bare_net.spef)); \
 	$(call probe,flat_route_tile_as_top,$(call flat_probe,flat_route_tile_as_top,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(TILE)/final.odb)); \
 	$(call probe,flat_route_unrouted_top,$(call flat_probe,flat_route_unrouted_top,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(TOP)/grt.odb)); \
-	$(call probe,path_compare_slow_adder_net,mkdir -p $(PROBES)/paths && \
+	$(call probe_for,path_compare_slow_adder_net,slack .* at sign-off,mkdir -p $(PROBES)/paths && \
 	  cp $(PATHS_OUT)/paths.txt $(PATHS_OUT)/flat_SS.rpt $(PROBES)/paths/ && \
 	  $(call path_run,SS,setup,tile,$(PROBES)/paths,$(PROBES)/slow_adder_net.spef) && \
 	  $(call path_verdict,SS,setup,setup,$(PROBES)/paths)); \
@@ -915,6 +922,12 @@ include flow/lp/lp.mk
 include flow/spares/reach.mk
 include flow/power/power.mk
 include flow/power/arcs.mk
+
+# -----------------------------------------------------------------------------
+# Six-row derivative q6
+# -----------------------------------------------------------------------------
+
+include flow/q6/q6.mk
 
 # -----------------------------------------------------------------------------
 # Register transfers caught by a reset

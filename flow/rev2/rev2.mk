@@ -51,7 +51,7 @@ R2_TILE := build/attn_tile_r2
 R2_BASE := build/mushroom_attn_r2base
 R2_TOP  := build/mushroom_attn_r2
 
-SPARE_SCRIPTS := flow/spares/settings.tcl $(LIBRARIES)
+SPARE_SCRIPTS := flow/spares/settings.tcl flow/spares/centers.tcl $(LIBRARIES)
 
 # $(call held_route,LEVEL,BUILD): the nets of BUILD/route_nets.txt routed
 # around every held wire of BUILD/patched.def, spliced into it, and the

@@ -16,6 +16,31 @@ set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Reserved boxes
+# -----------------------------------------------------------------------------
+
+# A level built with spare_reserve holds each island's box free of cells and
+# of M2 wires (reserve.tcl): both holds go, and the box's empty sites join
+# the free space below.
+set m2 [[ord::get_db_tech] findLayer M2]
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+  set hold [$obstruction getBBox]
+  if {[$hold getTechLayer] ne $m2} continue
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$hold xMin] && [$box yMin] <= [$hold yMin] &&
+        [$box xMax] >= [$hold xMax] && [$box yMax] >= [$hold yMax]} {
+      lappend reserved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+      break
+    }
+  }
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $reserved_boxes]} { puts "reserved boxes: [llength $reserved_boxes]" }
+
+# -----------------------------------------------------------------------------
 # Free space
 # -----------------------------------------------------------------------------
 
@@ -44,12 +69,46 @@ dict for {y pieces} $fill_by_row {
 }
 puts "fill runs: [llength $runs]"
 
+# Empty sites of the reserved boxes, row by row
+set first_row  [lindex [$block getRows] 0]
+set row_height [[$first_row getSite] getHeight]
+if {[llength $reserved_boxes]} {
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set taken_by_row [dict create]
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    for {set y [$ibox yMin]} {$y < [$ibox yMax]} {incr y $row_height} {
+      dict lappend taken_by_row $y [list [$ibox xMin] [$ibox xMax]]
+    }
+  }
+}
+foreach box $reserved_boxes {
+  lassign $box bx0 by0 bx1 by1
+  for {set y $by0} {$y < $by1} {incr y $row_height} {
+    set taken {}
+    if {[dict exists $taken_by_row $y]} {
+      foreach span [dict get $taken_by_row $y] {
+        lassign $span t0 t1
+        if {$t1 > $bx0 && $t0 < $bx1} { lappend taken $span }
+      }
+    }
+    set start $bx0
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span t0 t1
+      if {$t0 > $start} { lappend runs [list $y $start $t0 [dict get $row_orient $y]] }
+      set start [expr {max($start, $t1)}]
+    }
+    if {$start < $bx1} { lappend runs [list $y $start $bx1 [dict get $row_orient $y]] }
+  }
+}
+if {[llength $reserved_boxes]} { puts "free runs with the reserved boxes: [llength $runs]" }
+
 # A spare under a signal wire on M2 can be shut in: the router then finds no
 # access to its pins around the held wires of a metal-only change. Runs are
 # cut where such a wire, widened by a track, crosses them.
-set m2 [[ord::get_db_tech] findLayer M2]
-set first_row  [lindex [$block getRows] 0]
-set row_height [[$first_row getSite] getHeight]
 set row_y0     [expr {[lindex [$first_row getOrigin] 1] % $row_height}]
 set margin 36
 set covered [dict create]
@@ -96,20 +155,8 @@ puts "fill runs clear of M2 wires: [llength $runs]"
 # Island centers
 # -----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set centers {}
-if {$::env(LEVEL) eq "tile"} {
-  lassign $tile_grid columns rows
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      lappend centers \
-        [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $columns)}] \
-        [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / $rows)}]
-    }
-  }
-} else {
-  foreach value $top_islands { lappend centers [expr {round($value * $dbu)}] }
-}
+source flow/spares/centers.tcl
+set centers [island_centers $block $::env(LEVEL)]
 
 # -----------------------------------------------------------------------------
 # Spare cells

@@ -41,8 +41,9 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 
 # A speed grade keeps the released outline, read from the SIZE of the
 # released view (released_view in its settings), so that it drops into the
-# top's floorplan unchanged. The core keeps its margin inside it.
-if {$grade ne "" && ![info exists released_view]} {
+# top's floorplan unchanged. The core keeps its margin inside it. A
+# derivative (new_outline in its settings) is sized here like the product.
+if {$grade ne "" && ![info exists released_view] && ![info exists new_outline]} {
   error "floorplan.tcl: grade $grade has no released outline to keep"
 }
 if {[info exists released_view]} {

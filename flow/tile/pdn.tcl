@@ -39,5 +39,8 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# Room for spare islands, where the settings ask for it
+if {[info exists spare_reserve]} { set spare_level tile; source flow/spares/reserve.tcl }
+
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def

@@ -42,7 +42,7 @@ foreach inst $macros {
   if {[$inst getOrient] ne [dict get $wanted $name]} {
     fail "macro $name is in [$inst getOrient], not [dict get $wanted $name]"
   }
-  if {[[$inst getMaster] getName] eq "attn_tile"} { lappend tiles $inst }
+  if {[[$inst getMaster] getName] eq $tile_design} { lappend tiles $inst }
 }
 if {[llength $tiles] != 8} { fail "[llength $tiles] tiles are placed, not 8" }
 

@@ -11,9 +11,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 set corners  {SS FF}
 
-set sram_views [list \
-  [dict create lef $platform/lef/fakeram_256x128.lef lib $lib_dir/fakeram_256x128.lib] \
-  [dict create lef $platform/lef/fakeram7_256x32.lef lib $lib_dir/fakeram7_256x32.lib]]
+set sram_views [lmap master [concat $kv_sram_master $small_sram_masters] {
+  dict create lef $platform/lef/$master.lef lib $lib_dir/$master.lib
+}]
 
 define_corners {*}$corners
 
@@ -27,7 +27,7 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach view $sram_views {
   read_lef [dict get $view lef]
 }
-read_lef $tile_views/attn_tile.lef
+read_lef $tile_views/$tile_design.lef
 
 # -----------------------------------------------------------------------------
 # Timing views
@@ -45,7 +45,7 @@ foreach corner $corners {
   foreach view $sram_views {
     read_liberty -corner $corner [dict get $view lib]
   }
-  read_liberty -corner $corner $tile_views/attn_tile_$corner.lib
+  read_liberty -corner $corner $tile_views/${tile_design}_$corner.lib
 }
 
 # -----------------------------------------------------------------------------

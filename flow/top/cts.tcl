@@ -65,7 +65,7 @@ foreach buffer $trunk_cells {
 set hung_pins {}
 foreach iterm [$tap_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+  if {[[$inst getMaster] getName] in $small_sram_masters} {
     lappend hung_pins $iterm
     $iterm disconnect
   }
@@ -203,7 +203,7 @@ foreach gate [$block getInsts] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} { continue }
-      if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+      if {[[$inst getMaster] getName] eq $kv_sram_master} {
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         if {$latest eq "" || $arrival > $latest} { set latest $arrival }
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {

@@ -36,7 +36,7 @@ proc place {inst x y orientation} {
 # Outline
 # -----------------------------------------------------------------------------
 
-set tile_master [[ord::get_db] findMaster attn_tile]
+set tile_master [[ord::get_db] findMaster $tile_design]
 set tile_width  [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 
@@ -51,7 +51,7 @@ set die_height [snap_up [expr {2 * $edge_margin + 2 * $tile_height + $band_heigh
 # released layout (released_layout in its settings). Tiles, macros and pins
 # are placed from it as in the release, and a die derived otherwise from the
 # tile's view would have moved them, so that stops the floorplan.
-if {$grade ne "" && ![info exists released_layout]} {
+if {$grade ne "" && ![info exists released_layout] && ![info exists new_outline]} {
   error "floorplan.tcl: grade $grade has no released outline to keep"
 }
 if {[info exists released_layout]} {
@@ -102,11 +102,10 @@ foreach {row orientation tiles} $tile_rows {
 # Band macros
 # -----------------------------------------------------------------------------
 
-set kv_master   [[ord::get_db] findMaster fakeram_256x128]
+set kv_master   [[ord::get_db] findMaster $kv_sram_master]
 set kv_width    [um [$kv_master getWidth]]
 set kv_height   [um [$kv_master getHeight]]
-set small_width [um [[[ord::get_db] findMaster fakeram7_256x32] getWidth]]
-set small_height [um [[[ord::get_db] findMaster fakeram7_256x32] getHeight]]
+set small_height [um [[[ord::get_db] findMaster [lindex $small_sram_masters 0]] getHeight]]
 set macro_y [snap [expr {$band_bottom + ($band_height - $kv_height) / 2}] $macro_step_y]
 
 # K/V pairs: the first of each pair at the channel's west side, the second
@@ -128,15 +127,20 @@ set east_width [expr {4 * $kv_width + 2 * $kv_channel}]
 set east_start [snap [expr {$die_width - $edge_margin - $macro_halo - $east_width}] $macro_step_x]
 kv_group $kv_east $east_start
 
-# Center: codes column, center logic, first bias column, its channel, second
-# bias column, centred between the K/V groups
-set center_width [expr {3 * $small_width + $center_logic_width + $center_channel}]
+# Center: columns of small macros with the gaps of the settings between
+# them (the center logic and the bias channels), centred between the K/V
+# groups
+if {![info exists center_gaps]} { set center_gaps [list $center_logic_width $center_channel 0] }
+set column_widths [lmap column $center_columns {
+  um [[[macro [lindex $column 1 0]] getMaster] getWidth]
+}]
+set center_width [expr [join [concat $column_widths $center_gaps] +]]
 set room [expr {$east_start - $west_end}]
 if {$center_width + 4 * $macro_halo > $room} {
   error "floorplan.tcl: the center needs $center_width um and has $room um"
 }
 set x [snap [expr {$west_end + ($room - $center_width) / 2}] $macro_step_x]
-foreach column $center_columns gap [list $center_logic_width $center_channel 0] {
+foreach column $center_columns gap $center_gaps width $column_widths {
   lassign $column orientation instances
   set y $macro_y
   foreach pattern $instances {
@@ -145,7 +149,7 @@ foreach column $center_columns gap [list $center_logic_width $center_channel 0] 
     # clear of the lower one's edge
     set y [expr {$y + $small_height + $macro_step_y}]
   }
-  set x [snap [expr {$x + $small_width + $gap}] $macro_step_x]
+  set x [snap [expr {$x + $width + $gap}] $macro_step_x]
 }
 
 # -----------------------------------------------------------------------------

@@ -12,14 +12,20 @@ if len(sys.argv) != 4:
 def_file, tile_gds, gds_file = sys.argv[1:]
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-tile_views = os.environ.get("TILE_VIEWS", "build/attn_tile/views")
+tile_design = os.environ.get("TILE_MODULE", "attn_tile")
+
+# The SRAM masters that the routed design places
+with open(def_file) as handle:
+    def_text = handle.read()
+sram_masters = [master for master in ("fakeram_256x128", "fakeram7_256x32", "fakeram_256x64")
+                if f" {master} " in def_text]
+tile_views = os.environ.get("TILE_VIEWS", f"build/{tile_design}/views")
 lef_files = [
     os.path.join(platform, "lef/asap7_tech_1x_201209.lef"),
     os.path.join(platform, "lef/asap7sc7p5t_28_L_1x_220121a.lef"),
     os.path.join(platform, "lef/asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(platform, "lef/fakeram_256x128.lef"),
-    os.path.join(platform, "lef/fakeram7_256x32.lef"),
-    os.path.join(tile_views, "attn_tile.lef"),
+] + [os.path.join(platform, f"lef/{master}.lef") for master in sram_masters] + [
+    os.path.join(tile_views, f"{tile_design}.lef"),
 ]
 cell_layouts = [
     os.path.join(platform, "gds/asap7sc7p5t_28_L_220121a.gds"),
@@ -28,7 +34,7 @@ cell_layouts = [
 ]
 
 # The kit ships no layout for its SRAMs, so they stay empty black boxes.
-black_boxes = {"fakeram_256x128", "fakeram7_256x32"}
+black_boxes = set(sram_masters)
 
 # -----------------------------------------------------------------------------
 # Routed design

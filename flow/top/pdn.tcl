@@ -37,7 +37,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set tile_columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "attn_tile"} { continue }
+  if {[[$inst getMaster] getName] ne $tile_design} { continue }
   set box [$inst getBBox]
   lappend tile_columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
 }
@@ -67,11 +67,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $cut_pitch M8]
 # -----------------------------------------------------------------------------
 
 # Tiles: their M6 straps are the supply pins and meet the M7 straps above.
-define_pdn_grid -name tiles -macro -cells attn_tile -voltage_domains CORE
+define_pdn_grid -name tiles -macro -cells $tile_design -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch [dict get $cut_pitch M6]
 
 # SRAMs: M5 straps across their M4 rails, up to the band's M6 straps.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_256x32} \
+define_pdn_grid -name srams -macro -cells [concat $kv_sram_master $small_sram_masters] \
   -voltage_domains CORE -halo $sram_grid_halo
 lassign $sram_straps layer width spacing pitch offset
 add_pdn_stripe -grid srams -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
@@ -82,6 +82,9 @@ pdngen
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+
+# Room for spare islands, where the settings ask for it
+if {[info exists spare_reserve]} { set spare_level top; source flow/spares/reserve.tcl }
 
 write_db  $build_dir/pdn.odb
 write_def $build_dir/pdn.def

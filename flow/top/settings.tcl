@@ -9,7 +9,9 @@ if {[info exists ::env(BUILD_DIR)]} { set build_dir $::env(BUILD_DIR) }
 # Commands and options of the layout tool's own stand in these hooks
 set hooks $::env(FLOW_HOOKS)
 
-set tile_views build/attn_tile/views
+set tile_design attn_tile
+if {[info exists ::env(TILE_MODULE)]} { set tile_design $::env(TILE_MODULE) }
+set tile_views build/$tile_design/views
 if {[info exists ::env(TILE_VIEWS)]} { set tile_views $::env(TILE_VIEWS) }
 
 # A speed grade (GRADE in the environment, such as g950) has mode files of
@@ -20,14 +22,24 @@ if {[info exists ::env(GRADE)]} { set grade $::env(GRADE) }
 set sdc_func  constraints/mushroom_attn[expr {$grade eq "" ? "" : "_$grade"}].func.sdc
 set sdc_shift constraints/mushroom_attn[expr {$grade eq "" ? "" : "_$grade"}].shift.sdc
 
+# SRAM masters: the K/V banks, and the codes and bias macros, which hang on
+# the register tree
+set kv_sram_master     fakeram_256x128
+set small_sram_masters {fakeram7_256x32}
+
 # Macros read beside the cells; the tile views follow the corner in use
-set macros [list \
-  [dict create lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-               lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib] \
-  [dict create lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
-               lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib] \
-  [dict create lef $tile_views/attn_tile.lef \
-               lib $tile_views/attn_tile_[expr {[info exists corner] ? $corner : "SS"}].lib]]
+proc macro_views {} {
+  global kv_sram_master small_sram_masters tile_views tile_design corner
+  set views {}
+  foreach master [concat $kv_sram_master $small_sram_masters] {
+    lappend views [dict create lef $::env(FLOW_HOME)/platforms/asap7/lef/$master.lef \
+                               lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$master.lib]
+  }
+  lappend views [dict create lef $tile_views/$tile_design.lef \
+                             lib $tile_views/${tile_design}_[expr {[info exists corner] ? $corner : "SS"}].lib]
+  return $views
+}
+set macros [macro_views]
 
 # -----------------------------------------------------------------------------
 # Floorplan

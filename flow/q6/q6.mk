@@ -1,0 +1,116 @@
+# -----------------------------------------------------------------------------
+# q6.mk : the six-row derivative q6, sources and layouts
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after flow/lp/lp.mk. The derivative's RTL, bench
+# and model are patches in q6/, applied after revision 2's to copies in
+# build/q6. Its levels are built by the Makefile's own rules, called with
+# the derivative's folders, module names and settings (flow/grades/q6.tcl).
+
+Q6_SRC      ?= build/q6
+Q6_TILE     ?= build/attn_tile_q6
+Q6_TOP      ?= build/mushroom_attn_q6
+Q6_TILE_BASE ?= build/attn_tile_q6_base
+Q6_TOP_BASE  ?= build/mushroom_attn_q6_base
+Q6_CHECKS   ?= build/checks_q6
+
+Q6_TILE_SIGNOFF := $(SIGNOFF_OUT)/attn_tile-q6
+Q6_TOP_SIGNOFF  := $(SIGNOFF_OUT)/mushroom_attn-q6
+
+Q6_TILE_DESIGN := designs/attn_tile_q6.json
+Q6_DESIGN      := designs/mushroom_attn_q6.json
+
+# The top reads the tile base through views written on its sign-off
+# parasitics, one corner a session.
+Q6_VIEWS ?= $(Q6_TILE_BASE)/signoff_views
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+# Each copy is revision 2's copy in build/r2 with the patch of q6/ applied
+# after it; its stamp holds the hashes of the patched files.
+Q6_RTL_PATCH   ?= q6/rtl.patch
+Q6_TB_PATCH    ?= q6/tb.patch
+Q6_MODEL_PATCH ?= q6/model.patch
+
+define q6_copy
+$(Q6_SRC)/$(1).inputs: $(2) $(R2_SRC)/$(1)/PATCHED FORCE
+	$$(stamp)
+$(Q6_SRC)/$(1)/PATCHED: $(Q6_SRC)/$(1).inputs
+	rm -rf $(Q6_SRC)/$(1)
+	mkdir -p $(Q6_SRC)
+	cp -r $(R2_SRC)/$(1) $(Q6_SRC)/$(1)
+	rm -f $(Q6_SRC)/$(1)/PATCHED
+	patch -p1 -s -d $(Q6_SRC) --fuzz=0 --no-backup-if-mismatch < $(2)
+	cd $(Q6_SRC) && find $(1) -type f ! -name PATCHED | sort | xargs sha256sum > $(1)/PATCHED
+endef
+$(eval $(call q6_copy,rtl,$(Q6_RTL_PATCH)))
+$(eval $(call q6_copy,tb,$(Q6_TB_PATCH)))
+$(eval $(call q6_copy,model,$(Q6_MODEL_PATCH)))
+
+# The test cases at ROWS = 6, written by the patched model
+$(Q6_SRC)/tests/cases/GENERATED: $(Q6_SRC)/model/PATCHED
+	rm -rf $(Q6_SRC)/tests/cases
+	cd $(Q6_SRC) && python3 model/gen_cases.py > /dev/null
+	cd $(Q6_SRC) && find tests/cases -type f ! -name GENERATED | sort | xargs sha256sum > tests/cases/GENERATED
+
+.PHONY: q6-rtl q6-sources
+q6-rtl: $(Q6_SRC)/rtl/PATCHED
+q6-sources: $(Q6_SRC)/rtl/PATCHED $(Q6_SRC)/tb/PATCHED $(Q6_SRC)/tests/cases/GENERATED
+
+# $(call q6_make,TARGETS): the Makefile's rules on the derivative's folders
+q6_make = $(MAKE) --no-print-directory GRADE=q6 GRADE_PERIOD=1176 \
+  TILE=$(Q6_TILE) TOP=$(Q6_TOP) TILE_MODULE=attn_tile_q6 TOP_MODULE=mushroom_attn_q6 \
+  TILE_DESIGN=$(Q6_TILE_DESIGN) TOP_DESIGN=$(Q6_DESIGN) \
+  TILE_SIGNOFF=$(Q6_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(Q6_TOP_SIGNOFF) TOP_TILE_VIEWS=$(Q6_VIEWS) \
+  TILE_ROUTED=$(Q6_TILE_BASE) CHECK_TOP=$(Q6_TOP_BASE) CHECK_TOP_SYNTH=$(Q6_TOP)/synth.v \
+  CHECK_TOP_CHAINS=$(Q6_TOP)/gplace.log CHECK_TOP_RTL='$$(call design_files,$(Q6_DESIGN))' \
+  CHECK_TB=$(Q6_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(Q6_SRC)/tests/cases/ \
+  CHECKS=$(Q6_CHECKS) SPARE_PROBES=1 $(1)
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+
+.PHONY: q6-tile-synth q6-tile-place q6-tile-flow
+q6-tile-synth: q6-rtl
+	$(call q6_make,$(Q6_TILE)/synth.v)
+
+q6-tile-place: q6-rtl
+	$(call q6_make,$(Q6_TILE)/place.odb)
+
+q6-tile-flow: q6-rtl
+	$(call q6_make,$(Q6_TILE)/final.def $(Q6_TILE)/final.gds $(Q6_TILE)/views/attn_tile_q6.lef)
+
+# Spare islands in the routed tile, as in revision 2, with the derivative's
+# settings
+$(Q6_TILE_BASE)/% $(Q6_TOP_BASE)/%: export GRADE = q6
+$(Q6_TILE_BASE)/% $(Q6_TOP_BASE)/%: export TILE_MODULE = attn_tile_q6
+$(eval $(call spare_base,tile,$(Q6_TILE_BASE),$(Q6_TILE)/final.odb,$(Q6_TILE)/final.odb))
+
+$(Q6_TILE_BASE)/gds.inputs: $(Q6_TILE_BASE)/final.def flow/common/gds.py FORCE
+	$(stamp)
+$(Q6_TILE_BASE)/final.gds: $(Q6_TILE_BASE)/gds.inputs
+	$(GDS_PYTHON) flow/common/gds.py $(Q6_TILE_BASE)/final.def $@ > $(Q6_TILE_BASE)/gds.log 2>&1
+
+.PHONY: q6-tile
+q6-tile: q6-tile-flow
+	$(MAKE) --no-print-directory $(Q6_TILE_BASE)/final.gds
+
+# Views of the tile base on its sign-off parasitics, one corner a session,
+# for the top
+$(Q6_VIEWS).inputs: $(Q6_TILE_BASE)/final.odb \
+    $(foreach corner,$(TILE_CORNERS),$(Q6_TILE_SIGNOFF)/parasitics/$(corner).spef) \
+    $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) flow/tile/handoff_views.tcl flow/tile/settings.tcl \
+    flow/grades/q6.tcl $(LIBRARIES) FORCE
+	$(stamp)
+$(Q6_VIEWS)/attn_tile_q6.lef: $(Q6_VIEWS).inputs
+	rm -rf $(Q6_VIEWS)
+	$(foreach corner,$(TILE_CORNERS),\
+	  GRADE=q6 CORNER=$(corner) OUT=$(Q6_VIEWS) BUILD_DIR=$(Q6_TILE_BASE) \
+	  SPEF=$(Q6_TILE_SIGNOFF)/parasitics/$(corner).spef \
+	  $(call layout,$(Q6_TILE_BASE)/signoff_views_$(corner).log,flow/tile/handoff_views.tcl);)
+
+.PHONY: q6-tile-views
+q6-tile-views: $(Q6_VIEWS)/attn_tile_q6.lef
