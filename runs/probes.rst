@@ -82,3 +82,99 @@ reset_x_short_reset and ir_total_missing_report.
 Both route probes failed at every top net of the report, T0 and T4 to T11,
 while T1 to T3, whose nets lie inside the tile, were measured as in the
 undamaged run.
+
+Path comparison probe of the g950 grade
+=======================================
+
+``path_compare_slow_adder_net`` makes every resistor of one carry net
+1,000 times larger in a copy of the tile's SS sign-off parasitics, times
+the listed setup paths again in the tile alone and compares them with
+sign-off's report. Each level names its own net: ``_05894_`` for the
+product, ``_16706_`` for the low-power base and ``_07444_`` (the CON
+output of the full adder ``_26544_``) for g950.
+
+In the g950 grade the probe failed with an empty failure line, because the
+comparison stopped at the first launch pin of sign-off's worst path that
+the tile alone did not report:
+
+::
+
+    path_compare_slow_adder_net: failed as it must ()
+    path_compare.py: _26528_/Y differs in cell or is missing in the tile alone
+
+The run read the grade's own sign-off netlist, damaged parasitics,
+functional constraints and paths list, and the undamaged comparison on the
+same inputs passed. The pin was missing because the slowed net turns the
+worst path between the same two registers onto the other edge of
+``_26544_/CON``, and that edge is reached through ``_26499_/Y`` and
+``_26543_/A`` instead of ``_26528_/Y``. The slack from
+``g_row[1].u_accum.term_shift[5]`` to ``g_row[1].u_accum.acc[1][15]`` on
+each edge, timed in the tile alone, is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge at ``_26544_/CON``
+     - Undamaged
+     - Slowed net
+   * - rising, sign-off's route through ``_26528_/Y``
+     - 53.0 ps
+     - -41.4 ps
+   * - falling, through ``_26499_/Y`` and ``_26543_/A``
+     - 71.0 ps
+     - -45.0 ps
+
+A pin of sign-off's route that is missing in the tile alone now fails that
+path with its own FAIL line, and the comparison goes on to the other
+paths. A pin that is present with another cell still stops the
+comparison, since the two netlists then differ. The probe is now written
+with ``probe_for`` and counts only a failing path (``slack ... at
+sign-off``), so a comparison that stops without one no longer passes it.
+The comparison as it stood at commit facc844, run under ``probe_for`` on
+the same damaged report, gives ``failed, but not on slack .* at
+sign-off``.
+
+The path comparison and the probes ran in the working copy of commit
+facc844 for the product, the low-power base and g950, once as committed
+and once with the change, and with the change for revision 2 and the ECO
+top, with the checks folder set to a scratch folder each time. The probe's lines before and after
+follow. The before lines of revision 2 and the ECO top are those of their
+stored checks folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - product
+     - FAIL ``term_shift[4] -> acc[1][43]``, slack 62.1 ps at sign-off,
+       -16.6 alone, stage 85.3
+     - the same
+   * - low-power base
+     - FAIL ``u_delay.g_stage[11].data[26] -> term[3][21]``, slack 43.1 ps
+       at sign-off, -62.2 alone, stage 119.0
+     - the same
+   * - revision 2, ECO top
+     - FAIL ``term_shift[4] -> acc[1][43]``, slack 62.1 ps at sign-off,
+       -16.6 alone, stage 85.3
+     - the same
+   * - g950
+     - empty
+     - FAIL ``term_shift[5] -> acc[1][15]``, slack 53.1 ps at sign-off,
+       -45.0 alone, another route alone, not through ``_26528_/Y``
+
+The g950 line in full:
+
+::
+
+    path_compare_slow_adder_net: failed as it must (FAIL g_row[1].u_accum.term_shift[5]$_DFF_P_ -> g_row[1].u_accum.acc[1][15]$_DFF_P_: slack 53.1 ps at sign-off, -45.0 alone, 53.0 to 53.0 flat, stage another route alone, not through _26528_/Y, clock 6.4)
+
+The path to ``acc[1][14]``, which shares the adder, failed in the same way
+at -47.7 ps. The clock term differs by 6.4 ps because the path alone ends
+on the other edge of the data pin, whose setup time differs. Every other
+probe line and both path comparisons of each level were the same as
+before, apart from one added sentence in the comparison's legend, and
+``make path-compare`` passed at all five levels. ``make g950-checks`` was
+not run, because it rewrites the grade's hand-off folder, so the grade's
+other checks were not run again with the change.

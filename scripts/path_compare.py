@@ -100,31 +100,43 @@ def command_compare(args):
         # same time from one pin of the path to the next. Sign-off's report
         # has no input pins, so a stage runs from one output pin to the next.
         launch = {stage["pin"]: stage for stage in mine["stages"] if stage["side"] == "launch"}
-        stage_gap, previous = 0.0, None
+        stage_gap, previous, detour = 0.0, None, None
         # The clock port's row is left out: sign-off's report counts the wire
         # behind the port into it, and the other reports into the next row.
         for stage in (stage for stage in reference["stages"] if stage["side"] == "launch" and stage["cell"] != "in"):
             twin = launch.get(stage["pin"])
-            if twin is None or twin["cell"] != stage["cell"]:
-                fail(f"{stage['pin']} differs in cell or is missing in the tile alone")
+            # A slower net can turn the worst path between the same registers
+            # onto another edge and route, so a missing pin fails that path
+            # only. Another cell on the same pin means another netlist.
+            if twin is None:
+                detour = stage["pin"]
+                break
+            if twin["cell"] != stage["cell"]:
+                fail(f"{stage['pin']} is {twin['cell']} in the tile alone, {stage['cell']} at sign-off")
             if previous is not None:
                 step = (twin["time"] - previous[1]["time"]) - (stage["time"] - previous[0]["time"])
                 stage_gap = max(stage_gap, abs(step))
             previous = (stage, twin)
         clock_gap = max(abs(mine["terms"].get(name, 0.0) - reference["terms"].get(name, 0.0))
                         for name in set(mine["terms"]) | set(reference["terms"]))
-        worst_stage, worst_clock = max(worst_stage, stage_gap), max(worst_clock, clock_gap)
+        worst_clock = max(worst_clock, clock_gap)
+        if detour is None:
+            worst_stage = max(worst_stage, stage_gap)
+            stage_text, stage_column = f"{stage_gap:.1f}", f"{stage_gap:6.1f}"
+        else:
+            stage_text, stage_column = f"another route alone, not through {detour}", f"{'route':>6}"
         copies = [path["slack"] for _, path in flat[key]]
         gaps = [abs(mine["slack"] - reference["slack"])] + [abs(copy - reference["slack"]) for copy in copies]
-        if max(gaps + [stage_gap, clock_gap]) > args.margin:
+        if detour is not None or max(gaps + [stage_gap, clock_gap]) > args.margin:
             failures.append(f"FAIL {key[0]} -> {key[1]}: slack {reference['slack']:.1f} ps at sign-off, "
                             f"{mine['slack']:.1f} alone, {min(copies):.1f} to {max(copies):.1f} flat, "
-                            f"stage {stage_gap:.1f}, clock {clock_gap:.1f}")
+                            f"stage {stage_text}, clock {clock_gap:.1f}")
         lines.append(f"{reference['slack']:8.1f} {mine['slack']:8.1f} {min(copies):8.1f} {max(copies):8.1f} "
-                     f"{stage_gap:6.1f} {clock_gap:6.1f}  {key[0]} -> {key[1]}")
+                     f"{stage_column} {clock_gap:6.1f}  {key[0]} -> {key[1]}")
     lines += ["", "signoff, alone, flat: slack in ps. stage: largest difference of one launch stage (clock and data), "
               "clock: largest difference of uncertainty, pessimism removal and the library check, "
-              "both alone against sign-off.", f"largest stage difference {worst_stage:.1f} ps, "
+              "both alone against sign-off. route: the path alone leaves sign-off's route.",
+              f"largest stage difference {worst_stage:.1f} ps, "
               f"largest clock term difference {worst_clock:.1f} ps, allowed {args.margin:.1f} ps", ""]
     lines += failures + [f"{len(failures)} failures", ""]
     open(args.report, "w").write("\n".join(lines))
