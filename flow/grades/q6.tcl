@@ -33,22 +33,33 @@ if {$design eq "attn_tile_q6"} {
 # -----------------------------------------------------------------------------
 
 # The codes banks are 256x64 macros, as tall as the bias replicas and twice
-# as wide. The eight small macros stand two high in four columns: the codes
-# banks face the center logic from the west, and three columns of bias
-# replicas follow east of it, the second and third facing channels of their
-# own.
+# as wide. The eight small macros stand in one row across the middle of the
+# band, in pairs that face a shared channel with their pins (MY on the west,
+# R0 on the east), the codes pair second from the west. Stacked two high in
+# four columns, as first planned, they left the horizontal traffic between
+# the center and the tiles only M6 across 91 um of the band, and the first
+# global route overflowed there by 19,587 tracks (run record q6_first_pass).
+# In one row they leave strips of about 29 um above and below for it.
 if {$design eq "mushroom_attn_q6"} {
   set small_sram_masters {fakeram7_256x32 fakeram_256x64}
   set macros [macro_views]
 
   set center_columns {
-    {MY {u_gather.g_codes[0].u_sram.u_macro u_gather.g_codes[1].u_sram.u_macro}}
-    {R0 {u_gather.g_bias[0].u_sram.u_macro  u_gather.g_bias[1].u_sram.u_macro}}
-    {R0 {u_gather.g_bias[2].u_sram.u_macro  u_gather.g_bias[3].u_sram.u_macro}}
-    {R0 {u_gather.g_bias[4].u_sram.u_macro  u_gather.g_bias[5].u_sram.u_macro}}
+    {MY {u_gather.g_bias[0].u_sram.u_macro}}
+    {R0 {u_gather.g_bias[1].u_sram.u_macro}}
+    {MY {u_gather.g_codes[0].u_sram.u_macro}}
+    {R0 {u_gather.g_codes[1].u_sram.u_macro}}
+    {MY {u_gather.g_bias[2].u_sram.u_macro}}
+    {R0 {u_gather.g_bias[3].u_sram.u_macro}}
+    {MY {u_gather.g_bias[4].u_sram.u_macro}}
+    {R0 {u_gather.g_bias[5].u_sram.u_macro}}
   }
-  set center_logic_width 37.584
-  set center_gaps [list $center_logic_width $center_channel $center_channel 0]
+  # Pairs stand back to back one macro step apart, so that the snap to the
+  # step never overlaps them.
+  set codes_channel 8.64
+  set center_gaps [list $center_channel $macro_step_x $codes_channel $macro_step_x \
+    $center_channel $macro_step_x $center_channel 0]
+  set center_offset [expr {($band_height - 42.0) / 2}]
 
   # Load and output pin registers with the wait flops that sample each
   # port's event beside them, and out_ready's gates in the north mouth, as
@@ -96,3 +107,16 @@ set tile_grid {4 5}
 # every island lands within a few um of its center. An island's cells take
 # 6.75 um of row, and the box has 8.64.
 set spare_reserve {2.16 4}
+
+# The top's islands in um: three beside the register block, one at each
+# channel mouth, eight along the band's south edge and six along its north
+# edge, one in each K/V channel, two in the center logic and one in each gap
+# beside the center's macros.
+set top_islands {
+  7     190    7     150    20    213
+  167.75 32   167.75 303
+  40  120.5   80  120.5   120 120.5   160 120.5   200 120.5   250 120.5   290 120.5   325 120.5
+  60  213.5   110 213.5   160 213.5   230 213.5   280 213.5   325 213.5
+  36.9 167    84.8 167    261.1 167   309 167
+  163 150     163 190     118 167     228 167
+}

@@ -114,3 +114,24 @@ $(Q6_VIEWS)/attn_tile_q6.lef: $(Q6_VIEWS).inputs
 
 .PHONY: q6-tile-views
 q6-tile-views: $(Q6_VIEWS)/attn_tile_q6.lef
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+# Trials may pass Q6_TOP_VIEWS=$(Q6_TILE)/views, the flow's own tile views,
+# before the tile is signed off.
+Q6_TOP_VIEWS ?= $(Q6_VIEWS)
+
+.PHONY: q6-top-synth q6-top-place q6-top-grt q6-top-flow
+q6-top-synth: q6-rtl
+	$(call q6_make,$(Q6_TOP)/synth.v)
+
+q6-top-place: q6-rtl $(Q6_TOP_VIEWS)/attn_tile_q6.lef
+	$(call q6_make,$(Q6_TOP)/place.odb TOP_TILE_VIEWS=$(Q6_TOP_VIEWS))
+
+q6-top-grt: q6-rtl $(Q6_TOP_VIEWS)/attn_tile_q6.lef
+	$(call q6_make,$(Q6_TOP)/grt.odb TOP_TILE_VIEWS=$(Q6_TOP_VIEWS))
+
+q6-top-flow: q6-rtl $(Q6_TOP_VIEWS)/attn_tile_q6.lef
+	$(call q6_make,$(Q6_TOP)/final.odb TOP_TILE_VIEWS=$(Q6_TOP_VIEWS))

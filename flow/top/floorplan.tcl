@@ -140,9 +140,13 @@ if {$center_width + 4 * $macro_halo > $room} {
   error "floorplan.tcl: the center needs $center_width um and has $room um"
 }
 set x [snap [expr {$west_end + ($room - $center_width) / 2}] $macro_step_x]
+# A settings' center_offset stands the center's macros that far above the
+# band's bottom edge instead of level with the K/V macros.
+set center_y $macro_y
+if {[info exists center_offset]} { set center_y [snap [expr {$band_bottom + $center_offset}] $macro_step_y] }
 foreach column $center_columns gap $center_gaps width $column_widths {
   lassign $column orientation instances
-  set y $macro_y
+  set y $center_y
   foreach pattern $instances {
     place [macro $pattern] $x $y $orientation
     # one row between stacked macros keeps the upper one's lowest M4 pin
