@@ -35,14 +35,20 @@ foreach flavor {LVT SLVT} {
   }
 }
 read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib*]
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeram_256x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Module names of the levels: the product's, or a derivative's from the
+# environment
+set top_module  [expr {[info exists ::env(TOP_MODULE)] ? $::env(TOP_MODULE) : "mushroom_attn"}]
+set tile_module [expr {[info exists ::env(TILE_MODULE)] ? $::env(TILE_MODULE) : "attn_tile"}]
 
 read_verilog $::env(TILE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier mushroom_attn
+link_design -hier $top_module
 
-set tiles [get_cells -quiet -filter "ref_name == attn_tile" *]
+set tiles [get_cells -quiet -filter "ref_name == $tile_module" *]
 if {[llength $tiles] != 8} { error "flat_timing.tcl: [llength $tiles] tile instances linked, not 8" }
 source $::env(FLOW_HOOKS)/timer_options.tcl
 

@@ -135,3 +135,46 @@ q6-top-grt: q6-rtl $(Q6_TOP_VIEWS)/attn_tile_q6.lef
 
 q6-top-flow: q6-rtl $(Q6_TOP_VIEWS)/attn_tile_q6.lef
 	$(call q6_make,$(Q6_TOP)/final.odb TOP_TILE_VIEWS=$(Q6_TOP_VIEWS))
+
+# Spare islands in the routed top, whose stages read the tile views that
+# the top was built on
+$(Q6_TOP_BASE)/%: export TILE_VIEWS = $(Q6_TOP_VIEWS)
+$(eval $(call spare_base,top,$(Q6_TOP_BASE),$(Q6_TOP)/final.odb,$(Q6_TOP)/final.odb))
+$(Q6_TOP_BASE)/spares.inputs $(Q6_TOP_BASE)/held_route.inputs $(Q6_TOP_BASE)/final.inputs: \
+    $(Q6_TOP_VIEWS)/attn_tile_q6.lef
+
+$(Q6_TOP_BASE)/gds.inputs: $(Q6_TOP_BASE)/final.def $(Q6_TILE_BASE)/final.gds $(Q6_TOP_VIEWS)/attn_tile_q6.lef \
+    flow/top/gds.py FORCE
+	$(stamp)
+$(Q6_TOP_BASE)/final.gds: $(Q6_TOP_BASE)/gds.inputs
+	$(GDS_PYTHON) flow/top/gds.py $(Q6_TOP_BASE)/final.def $(Q6_TILE_BASE)/final.gds $@ > $(Q6_TOP_BASE)/gds.log 2>&1
+
+.PHONY: q6-top
+q6-top: q6-top-flow
+	$(MAKE) --no-print-directory $(Q6_TOP_BASE)/final.gds
+
+# Supply feed points of the top's configuration, from its grid
+.PHONY: q6-bumps
+q6-bumps: $(Q6_TOP)/pdn.odb
+	python3 scripts/bump_sources.py $(Q6_TOP)/pdn.def --update signoff/mushroom_attn_q6.toml
+
+# -----------------------------------------------------------------------------
+# Checks of the first pass
+# -----------------------------------------------------------------------------
+
+# Flat timing at SS and FF in both modes with the round trip, on sign-off's
+# netlists and parasitics of both levels
+.PHONY: q6-flat-timing q6-reach
+q6-flat-timing:
+	$(call q6_make,flat-timing)
+
+# Every spare pin routed to around every held wire, in both bases, and the
+# probe with one tile island moved under M2 wires
+q6_reach = $(MAKE) --no-print-directory REACH_LEVEL=$(1) REACH_DEF=$(2)/final.def REACH_SPARES=$(2)/spares.txt \
+  REACH_TILE_VIEWS=$(Q6_VIEWS) REACH_OUT=$(Q6_CHECKS)/spare_reach_$(1) GRADE=q6 TILE_MODULE=attn_tile_q6 $(3)
+
+q6-reach:
+	status=0; \
+	$(call q6_reach,tile,$(Q6_TILE_BASE),spare-reach spare-reach-probe) || status=1; \
+	$(call q6_reach,top,$(Q6_TOP_BASE),spare-reach) || status=1; \
+	exit $$status
