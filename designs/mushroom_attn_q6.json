@@ -64,6 +64,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload +cases=build/q6/tests/cases/",
+      "+test=bursts +cases=build/q6/tests/cases/",
       "+test=backpressure +cases=build/q6/tests/cases/",
       "+test=short_blocks +cases=build/q6/tests/cases/",
       "+test=nodes +cases=build/q6/tests/cases/",
@@ -73,8 +74,7 @@
       "+test=registers +cases=build/q6/tests/cases/",
       "+test=core_reset +cases=build/q6/tests/cases/",
       "+test=cfg_reset +cases=build/q6/tests/cases/",
-      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/q6/tests/cases/",
-      "+test=random +seed=2 +cases=build/q6/tests/cases/"
+      "+test=both_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3 +cases=build/q6/tests/cases/"
     ]
   },
   "spec": "doc/specification.rst",

@@ -42,7 +42,7 @@ $(Q6_SRC)/$(1)/PATCHED: $(Q6_SRC)/$(1).inputs
 	mkdir -p $(Q6_SRC)
 	cp -r $(R2_SRC)/$(1) $(Q6_SRC)/$(1)
 	rm -f $(Q6_SRC)/$(1)/PATCHED
-	patch -p1 -s -d $(Q6_SRC) --fuzz=0 --no-backup-if-mismatch < $(2)
+	patch -p1 -s -E -d $(Q6_SRC) --fuzz=0 --no-backup-if-mismatch < $(2)
 	cd $(Q6_SRC) && find $(1) -type f ! -name PATCHED | sort | xargs sha256sum > $(1)/PATCHED
 endef
 $(eval $(call q6_copy,rtl,$(Q6_RTL_PATCH)))
