@@ -611,8 +611,104 @@ following table.
      - make lp-arcs, flat timing at FF in both modes (make lp-checks), and
        the hold cells of both tops in the breakdown
 
-9 Runs
-======
+9 Derivative q6 review
+======================
+
+The derivative q6 (Specification, section 14) was reviewed with the
+requirements, the product's plan and its section on the derivative, the
+plan review of section 1, the released specification, interface and
+integration notes, the run records rows_trial and lp_power, parts of the RTL
+and testbench, and the Liberty and LEF views of the three SRAM macros as
+input, and no tool was run. The findings are listed in the following table,
+with the run or check that covers each of them. The results of these runs
+stand in the run record q6_first_pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The normalizer held 16 credits, and the credits of a beat come back
+       from the output feeder about 16 cycles after its eighth read, so the
+       normalizer read 16 results every 23 cycles. At ROWS = 6 the
+       shadow's 192 results then took about 268 cycles and the shadow was
+       busy about 276, so a block took about 276 cycles with ``out_ready``
+       tied high. At ROWS = 4 the readout of 128 results needs about 185
+       cycles, which is why the product never showed it.
+     - serious
+     - 32 credits, which cover the return of a beat's credits and its
+       eight reads (at least 24), and an output queue of four beats. The
+       shadow drains at one result a cycle and is busy at most 200 cycles
+       a block (Specification, section 14.5).
+     - The q6 workload (FIGURE block_cycles at most 256), and the
+       testbench's check that with ``out_ready`` held high a block's 24
+       beats leave within 200 cycles of its first beat
+   * - Q2
+     - Eight staging beats of two keys held 16 words, 16 cycles of the fill
+       against 32 at ROWS = 4. The next tile's K/V, in bursts of about 24
+       beats (116 beats a block), emptied the FIFO after 16 cycles and
+       stalled the fill for 8 to 10 cycles, about 265 cycles a block. With
+       the codes and then the Q of each block in strict order, 0 to 3
+       cycles were left before the next start.
+     - serious
+     - The staging FIFO holds 16 beats at ROWS = 6. The integration notes
+       give the codes rate (one beat every two cycles during a fill) and the
+       largest burst of other beats (K, V and Q) that the FIFO absorbs, 24
+       beats, each followed by at least as many codes beats back to back
+       (Integration Notes, section 13).
+     - The q6 workload in the beat order of the integration notes, and its
+       run with K/V in 24-beat bursts
+   * - Q3
+     - A block leaves 116 load cycles for K/V beside its codes and Q,
+       against 184 at ROWS = 4. The product's workload case, two jobs of
+       six blocks, gives the next tile's 1,024 K/V beats about 696 of them
+       (6 x 116), so the next job's first block started about 200 cycles
+       late (block_cycles about 450). The plan's figures held only for jobs
+       of 43 blocks.
+     - serious
+     - The derivative's workload runs jobs of 43 blocks on 256-node tiles,
+       at least two, with the codes at the fill rate. The specification and
+       the integration notes state the smallest job whose next-tile load is
+       hidden, 11 blocks (Specification, section 14.3).
+     - The q6 workload across the job boundary, and the short-job probe, a
+       job of 8 blocks that must fail FIGURE block_cycles at most 256
+   * - Q4
+     - The plan's tile core of 79 x 115 um holds 9,085 um2, and 4,960 um2
+       of cell area at sign-off fills 54.6% of it, under the utilization
+       check's floor of 57%. The check counts the placed cells and spares,
+       about 4,880 um2.
+     - minor
+     - A core of about 8,420 um2 (about 76 x 111 um), which the placed
+       cells and spares fill to about 58%, and a die of about
+       332 x 333 um.
+     - The floorplan and utilization check on the first placed tile (run
+       record q6_first_pass)
+   * - Q5
+     - The 256 queries of a node tile fill 43 blocks, 256 / 43 = 5.95
+       useful rows a block, so a result at the low-power base's energy
+       allows 111.6 x 256 / 43 / 4 = 166.1 mW. A goal of 167 mW passed a
+       top of 166.5 mW that spends more energy a result.
+     - minor
+     - The top's goal is power_mw at most 166 mW (Specification, section
+       14.9).
+     - The goals of mushroom_attn-q6 at sign-off
+   * - Q6
+     - CI took 938 s at release 1.4, about 300 s of it for revision 2's
+       testbench, coverage and mutants. The derivative's, at six rows and
+       with jobs of 43 blocks, take longer, and run beside revision 2's
+       they would lengthen CI further.
+     - minor
+     - The derivative's testbench, coverage and mutants take the place of
+       revision 2's in CI, and revision 2's then run in make signoff.
+     - CI's elapsed time on a clean clone at 8 threads
+
+10 Runs
+=======
 
 The covering runs are the runs of the top-level testbench and the flow runs
 listed in the following table. Each testbench run is selected by its

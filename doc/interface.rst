@@ -17,7 +17,9 @@ gives what is seen at these ports and at the registers. The data formats
 and the internal pipeline are given in the Specification.
 
 All outputs of the top and of the tile are driven by flops. Each figure
-here is for ROWS = 4 unless it is written as a formula.
+here is for ROWS = 4 unless it is written as a formula. The derivative q6
+(Specification, section 14) has the same ports and register map at
+ROWS = 6, and its figures are given beside the product's where they differ.
 
 2 Ports
 =======
@@ -291,6 +293,9 @@ After reset Q set 0 is active and ``q_`` writes go to set 1. The tile reset
 clears the valid, marker and control flops and the Q set pointer, and the
 datapath registers have no reset.
 
+The tile of the derivative q6, ``attn_tile_q6``, has these ports at
+ROWS = 6 (Specification, section 14.7).
+
 3 Load port
 ===========
 
@@ -354,12 +359,20 @@ where h is the half given by the beat number.
 A code byte holds the edge type in bits 7:4 and the clipped shortest-path
 distance in bits 3:0, and it is the bias table address (0 to 255). A bias
 beat writes the same words to all bias replicas, one word per cycle on four
-consecutive cycles. The codes layout is defined for ROWS up to 4.
+consecutive cycles. The codes layout of the table is defined for ROWS up
+to 4.
+
+At ROWS = 6 (the derivative q6) a key's code word has 48 bits and a codes
+beat carries two keys. Beat n of a block holds the code word of key 2n in
+bits 47:0 and that of key 2n+1 in bits 111:64, with the code of row r in
+bits 8r+7:8r of each word, and bits 63:48 and 127:112 are ignored
+(Specification, section 14.1). A block then takes 128 codes beats.
 
 K and V are always loaded for all 256 keys, whatever N is. K and V beats of
 one bank may interleave, and the bank becomes full when both counters reach
 512. The load pointer then moves to the other bank. A 513th K (or V) beat for
-one bank is dropped with ERRORS.KV. Codes are always 64 beats per block.
+one bank is dropped with ERRORS.KV. Codes are always 64 beats per block,
+and 128 at ROWS = 6.
 
 3.3 Waits
 ---------
@@ -385,6 +398,9 @@ all 64 of its codes beats are taken. A beat waits in the following cases:
 5. A Q beat that finds the next block's complete Q in the idle set, or a
    codes beat that finds complete codes of two unstarted blocks already
    taken, while the next block is ready by itself.
+
+At ROWS = 6 the next block is ready by itself only when all 128 of its codes
+beats are taken, and the staging FIFO of case 3 holds 16 beats.
 
 Each of these waits ends without further action of the host. The beat of
 case 5 is dropped as a protocol error only if the next block is still not
@@ -477,7 +493,8 @@ Each block gives 4 * ROWS beats, and blocks are delivered in the order in
 which they started. Beat 4r+g of a block holds row r, dimensions 8g to
 8g+7, with the BF16 result of dimension 8g+i in bits 16i+15:16i.
 ``out_valid`` stays high until the beat is taken, and ``out_data`` is stable
-while it waits.
+while it waits. At ROWS = 6 a block gives 24 beats, beats 0 to 23 for rows
+0 to 5.
 
 5 Register port
 ===============
@@ -575,7 +592,8 @@ and in the 950 MHz grade, and 2 in the 850 MHz product from release 1.3 on.
 Revision 0 has no LOAD_WAITS and OUTPUT_WAITS, and its ID reads 0x4D410004.
 There, addresses 0x18 and 0x1C read 0 and ignore writes like the other
 unused addresses, so a host reads ID bits 7:4 before it uses them. Revision
-1 reads 0x4D410014, and its STATUS bits 7:6 read 0.
+1 reads 0x4D410014, and its STATUS bits 7:6 read 0. The derivative q6 has
+register map revision 2 at ROWS = 6, and its ID reads 0x4D410026.
 
 The STATUS bits are listed in the following table.
 

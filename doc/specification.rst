@@ -1244,9 +1244,10 @@ following table.
      - 8
      - 16
 
-At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks would
-use the 64-bit macro. The codes beat layout of the Interface specification,
-section 3.2, is defined for ROWS up to 4 only.
+At ROWS of 5 or 6 a code word needs 40 or 48 bits, so the codes banks use
+the 64-bit macro. The codes beat layout of the Interface specification,
+section 3.2, is defined for ROWS up to 4. The layout at ROWS = 6, which the
+derivative q6 uses, is given in section 14.1, and ROWS = 5 has none.
 
 12 Speed grade g950
 ===================
@@ -1380,3 +1381,334 @@ in both modes after the reroute. A hold miss is repaired with spare buffers.
 
 Revision 2 is the first such change (section 7.7). It takes seven spare
 gates from the three islands beside the register block and reroutes 20 nets.
+
+14 Derivative q6
+================
+
+The derivative q6 is the engine of this specification at ROWS = 6. It runs
+one six-row query block against a node tile of 256 nodes every 256 cycles
+at 850 MHz, which gives a cluster 1.5 times the attention throughput of the
+product at the same clock. It is a new design of the family, with its own
+module names, memories, outlines and pins, and it does not drop into the
+product's floorplan. The hardened modules are ``attn_tile_q6`` and
+``mushroom_attn_q6``. Both default to ROWS = 6 and are instantiated without
+a parameter override, and the other modules keep their names.
+
+The function is that of register map revision 2 (section 7.7), and every
+rule of this specification that is written as a formula in ROWS holds at 6.
+The round trip (T0 to T11, 11 cycles), the delay line, the number formats,
+the waits and protocol errors, the resets, the register transfers, the wait
+counters and the live wait bits are those of revision 2. The ID register
+reads 0x4D410026, with ROWS = 6 in bits 3:0 and revision 2 in bits 7:4. The
+sections below give what differs from the product.
+
+14.1 Code word and codes beats
+------------------------------
+
+The code word of key j has 48 bits, with the code byte of row r in bits
+8r+7:8r (distance in bits 3:0, edge type in bits 7:4). A codes beat carries
+two keys. Beat i of a block holds keys 2i and 2i+1 as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents
+   * - 47:0
+     - Code word of key 2i
+   * - 63:48
+     - Ignored
+   * - 111:64
+     - Code word of key 2i+1
+   * - 127:112
+     - Ignored
+
+A block takes 128 codes beats whatever N is. Start rule 3 (section 5.2)
+counts these 128 beats, and rule 2 counts the block's 12 Q beats
+(2 * ROWS).
+
+14.2 Codes fill and staging
+---------------------------
+
+The codes banks are filled and read in the cycles of section 4.3. The fill
+writes one word a cycle, and a beat carries two words, so the fill takes
+one codes beat every two cycles. The staging FIFO holds 16 beats, which is
+32 words or 32 cycles of the fill, as the product's 8 beats of four words
+are. Each staging entry has its own clock gate, as in section 7.5
+(i = 0 to 15).
+
+The K and V beats of the next node tile share the load port with the codes.
+No codes beat is taken in the cycle of another beat, while the fill goes on
+drawing one word a cycle from the FIFO. A burst is a run of beats other than
+codes (K, V and Q together). Bursts may hold at most 24 beats, and each is
+followed by at least as many codes beats back to back, those of the next
+block included. A full FIFO lasts 32 cycles, so it covers a burst of 24
+beats with 8 cycles to spare and holds 8 words (4 beats) at its end. The codes beats that follow bring two words a cycle
+against the fill's one, and 24 of them refill the FIFO (4 + 24 - 12 = 16
+beats) before the next burst. Five such bursts carry 120 beats, more than
+the 116 load cycles that a block leaves for K/V (section 14.3), and 120 of
+the block's 128 codes beats follow them.
+
+14.3 Load cycles and job length
+-------------------------------
+
+In each block of 256 cycles the load port takes the 128 codes beats and the
+12 Q beats of the next block. About 256 - 128 - 12 = 116 cycles are left for
+K/V, against 256 - 64 - 8 = 184 at ROWS = 4.
+
+The next node tile's bank can be loaded only after the ``ctl_done`` of the
+job that used it (Interface specification, section 4.1). At one block
+every 256 cycles the last block of that job issues its last key in the
+cycle before the running job's first block starts. Its copy and the
+shadow's 192 reads follow, so this ``ctl_done`` comes more than 200 cycles
+into the running job's first block.
+A job of n blocks therefore leaves about 116 (n - 1) load cycles for the
+next tile's 1,024 K/V beats. This needs n - 1 >= 1,024 / 116 = 8.8, so
+10 blocks are the least by this count, with about 60 cycles to spare: the
+testbench's host, which starts the next tile's load 78 cycles after the
+``ctl_done``, measured 270 cycles between blocks at the boundary of 10-block
+jobs and 256 at 11 blocks. The smallest job that hides the next tile's load
+is therefore 11 blocks, and 10 blocks serve only a host that starts the
+load within about 60 cycles of the ``ctl_done``. A shorter job is allowed,
+but the next job's first block then starts late. A job of 8 blocks leaves
+about 7 x 116 = 812 load cycles, and the testbench's probe of such jobs
+measured 610 cycles between blocks at the boundary.
+
+14.4 Last block of a job
+------------------------
+
+The 256 queries of a node tile fill 43 blocks, 42 full ones and a last
+block with 4 used rows (256 = 42 x 6 + 4). A job whose query count is not a
+multiple of six loads the unused rows of its last block as zero rows, in
+which every Q byte is zero. Their results are computed and output like any
+other and are dropped by the consumer. The testbench checks them against the
+reference model like the other results.
+
+A 256-node tile thus carries 256 / 43 = 5.95 useful rows a block. Its
+queries take 43 blocks against the product's 64, which is 1.49 times the
+product's rate.
+
+14.5 Normalizer and output
+--------------------------
+
+The normalizer reads the shadow at one result a cycle. It holds 32 credits,
+one for each result that the output feeder can still take, and the feeder's
+output queue holds four beats. The eight credits of a beat return from the
+feeder about 16 cycles after the beat's eighth read, so at least 16 + 8 = 24
+credits keep the reads going in every cycle. The product's 16 credits do not
+cover this loop (design review Q1), and 32 match the four-beat queue. Each
+queue entry has its own clock gate, as in section 7.5 (i = 0 to 3).
+
+With ``out_ready`` high the shadow is busy at most 200 cycles a block, which
+are the 192 reads and the cycles of the start after the copy and of the
+release. A block gives 6 x 32 = 192 results in 24 output beats (4 * ROWS),
+in block start order and in the layout of the Interface specification,
+section 4.3. With ``out_ready`` held high the 24 beats of a block leave
+within 200 cycles of its first beat.
+
+14.6 Memories
+-------------
+
+The derivative holds 16 SRAMs in the top's band, listed in the following
+table. The codes banks use the 64-bit macro behind the wrapper
+``attn_sram_256x64``, and the other memories are those of section 4.1 with
+two more bias replicas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 7 13 27 26
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Word
+     - Use
+   * - K/V
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84
+     - 16 dimensions of one key
+     - Banks A and B, as in section 4.1
+   * - Codes
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42
+     - Code word of key j in bits 47:0, bits 63:48 written as zero and never
+       read
+     - One bank per query block, alternating
+   * - Bias
+     - fakeram7_256x32
+     - 6
+     - 8.36 x 42
+     - Bias word of one code
+     - One replica per row, all written with the same word
+
+The testbench's model of fakeram_256x64 is the project's own and reads
+before it writes, as those of section 4.1 do. Like the other two macros it
+has Liberty for the typical corner only, so it carries the same 10% timing
+derate and any figure that rests on it is an estimate.
+
+The drop analysis takes 2.5 mW for each fakeram_256x64, beside the 3.5 mW
+and 1.5 mW of section 8. A line between 1.5 mW at 8 kbit (fakeram7_256x32)
+and 3.5 mW at 32 kbit (fakeram_256x128) gives
+1.5 + 2.0 x (16 - 8) / (32 - 8) = 2.17 mW at the 16 kbit of the 256x64
+macro. The 2.5 mW taken lies above this line, so the drop figures err on
+the high side as those of the product do. The stated SRAM power is
+8 x 3.5 + 2 x 2.5 + 6 x 1.5 = 42.0 mW, against the product's 37.0 mW.
+
+14.7 Tile pins
+--------------
+
+The pins of ``attn_tile_q6`` are the tile ports of the Interface
+specification, section 2.2, at ROWS = 6. They are listed in the following
+table, 248 inputs and 283 outputs, 531 pins against the product's 409.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Group
+     - Ports
+     - Width
+     - Direction
+   * - Clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - 1 each
+     - in
+   * - Scan
+     - ``scan_en``
+     - 1
+     - in
+   * -
+     - ``scan_in``
+     - 4
+     - in
+   * -
+     - ``scan_out``
+     - 4
+     - out
+   * - Keys
+     - ``kv_valid``, ``kv_first``
+     - 1 each
+     - in
+   * -
+     - ``kv_k``, ``kv_v``
+     - 32 each
+     - in
+   * - Q load
+     - ``q_valid``
+     - 1
+     - in
+   * -
+     - ``q_row``
+     - 3
+     - in
+   * -
+     - ``q_data``
+     - 32
+     - in
+   * - Partial scores
+     - ``ps_score``
+     - 234 (39 x 6)
+     - out
+   * - Broadcast
+     - ``bc_weight``
+     - 96 (16 x 6)
+     - in
+   * -
+     - ``bc_shift``
+     - 36 (6 x 6)
+     - in
+   * -
+     - ``bc_copy``
+     - 1
+     - in
+   * - Shadow readout
+     - ``acc_rd_valid``
+     - 1
+     - in
+   * -
+     - ``acc_rd_row``
+     - 3
+     - in
+   * -
+     - ``acc_rd_dim``
+     - 2
+     - in
+   * -
+     - ``acc_rd_data``
+     - 44
+     - out
+   * - Status
+     - ``nan_seen``
+     - 1
+     - out
+
+``q_row`` and ``acc_rd_row`` keep their 3 bits and carry rows 0 to 5.
+
+14.8 Planned sizes
+------------------
+
+The cell counts planned before the first synthesis are listed in the
+following table, with the ceilings of the sign-off limits, twice the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Part
+     - Planned cells
+     - Ceiling
+   * - Tile ``attn_tile_q6``
+     - 30,000 each
+     - 60,000
+   * - Top ``mushroom_attn_q6``, own cells
+     - 29,000
+     - 58,000
+   * - Design with its eight tiles
+     - about 269,000 (8 x 30,000 + 29,000)
+     -
+
+The tile's figure lies near the trial synthesis's 33,639 cells at ROWS = 6
+(section 11) scaled by the ratio that the product's synthesis found at
+ROWS = 4 (21,012 against 23,335), which gives about 30,300. The first
+synthesis corrects these figures. Its counts will stand in the run record
+q6_first_pass, and the outlines follow from them.
+
+14.9 Sign-off levels and goals
+------------------------------
+
+The derivative is signed off at the levels listed in the following table,
+with the clocks, uncertainties and port budgets of section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Level
+     - Module
+     - Cell ceiling
+     - Static drop share
+   * - attn_tile-q6
+     - ``attn_tile_q6``
+     - 60,000
+     - 1.0%
+   * - mushroom_attn-q6
+     - ``mushroom_attn_q6``
+     - 58,000 own cells
+     - 2.0%
+
+The sign-off of mushroom_attn-q6 holds two goals. FIGURE ``block_cycles`` of
+the testbench's workload run must be at most 256. That run takes jobs of 43
+blocks on 256-node tiles, at least two, with the codes at the fill rate and
+the next tile's K/V beside them in the order of the Integration Notes,
+section 13. The top's ``power_mw`` must be at most 166 mW, so that a useful
+result costs no more energy than in the low-power base, which draws
+111.6 mW for four rows every 256 cycles (section 8.1, run record
+``lp_power``). The derivative carries 256 / 43 = 5.953 useful rows in the
+same time, so equal energy a result allows 111.6 x 5.953 / 4 = 166.1 mW,
+and the goal is rounded down to 166 mW. Both figures count the stated SRAM power of
+section 8 and are estimates.
