@@ -208,7 +208,8 @@ foreach bterm [$block getBTerms] {
 # -----------------------------------------------------------------------------
 
 # Each chain is traced from its input through SI and QN to its output, also
-# through the buffers and inverters that repair put on the way. Every flop
+# through the buffers and inverters that repair put on the way (clock
+# inverters among them, which repair may take for a long data wire). Every flop
 # must be a scan flop and lie on exactly one chain.
 proc scan_reach {net} {
   set flops {}
@@ -226,7 +227,7 @@ proc scan_reach {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }

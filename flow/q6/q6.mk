@@ -83,6 +83,13 @@ q6-tile-place: q6-rtl
 q6-tile-flow: q6-rtl
 	$(call q6_make,$(Q6_TILE)/final.def $(Q6_TILE)/final.gds $(Q6_TILE)/views/attn_tile_q6.lef)
 
+# CI: the tile through placement, held to its constraints and targets, then
+# routed for the views that the top's synthesis reads
+.PHONY: q6-ci-flow
+q6-ci-flow: q6-rtl
+	$(call q6_make,check-tile)
+	$(call q6_make,$(Q6_TILE)/views/attn_tile_q6.lef)
+
 # Spare islands in the routed tile, as in revision 2, with the derivative's
 # settings
 $(Q6_TILE_BASE)/% $(Q6_TOP_BASE)/%: export GRADE = q6
@@ -178,3 +185,17 @@ q6-reach:
 	$(call q6_reach,tile,$(Q6_TILE_BASE),spare-reach spare-reach-probe) || status=1; \
 	$(call q6_reach,top,$(Q6_TOP_BASE),spare-reach) || status=1; \
 	exit $$status
+
+# Layout pictures of both bases with their spares in red
+.PHONY: q6-pictures
+q6-pictures: $(Q6_TILE_BASE)/final.def $(Q6_TOP_BASE)/final.def $(Q6_VIEWS)/attn_tile_q6.lef
+	$(GDS_PYTHON) scripts/layout_picture.py $(Q6_TILE_BASE)/final.def doc/images/attn_tile_q6_spares.png \
+	  --width 500 --mark '^spare_'
+	$(GDS_PYTHON) scripts/layout_picture.py $(Q6_TOP_BASE)/final.def doc/images/mushroom_attn_q6_spares.png \
+	  --lef $(Q6_VIEWS)/attn_tile_q6.lef --width 800 --mark '^spare_' --cells-only
+
+# The floorplan and scan targets of both levels: utilization with spares,
+# channels, aspect, pin sides, macro orientation, chains and SLVT share
+.PHONY: q6-floorplan-targets
+q6-floorplan-targets:
+	$(call q6_make,floorplan-targets)
