@@ -38,6 +38,19 @@ attn_tile-lp,setup_slack_ns,0.043138
 attn_tile-lp,synth_cells,21068
 attn_tile-lp,timed_endpoints,15890
 attn_tile-lp,wire_length_um,104405
+attn_tile-q6,bench_block_cycles,256
+attn_tile-q6,cell_area_um2,5071.76
+attn_tile-q6,core_area_um2,8598.04
+attn_tile-q6,die_area_um2,9010.48
+attn_tile-q6,excepted_endpoints,0
+attn_tile-q6,exceptions,1
+attn_tile-q6,hold_slack_ns,0.014247
+attn_tile-q6,period_ns,1.176
+attn_tile-q6,power_mw,10.3865
+attn_tile-q6,setup_slack_ns,0.041202
+attn_tile-q6,synth_cells,30795
+attn_tile-q6,timed_endpoints,22706
+attn_tile-q6,wire_length_um,160864
 attn_tile-r2,bench_block_cycles,256
 attn_tile-r2,cell_area_um2,3473.86
 attn_tile-r2,core_area_um2,5762.29
