@@ -1675,8 +1675,11 @@ following table, with the ceilings of the sign-off limits, twice the plan.
 The tile's figure lies near the trial synthesis's 33,639 cells at ROWS = 6
 (section 11) scaled by the ratio that the product's synthesis found at
 ROWS = 4 (21,012 against 23,335), which gives about 30,300. The first
-synthesis corrects these figures. Its counts will stand in the run record
-q6_first_pass, and the outlines follow from them.
+synthesis of the q6 RTL gave 30,795 cells a tile and 30,732 of the top's
+own, 277,092 in all (run record q6_first_pass). These counts replace the
+planned ones, and the outlines follow from them: a tile of
+78.894 x 114.210 um and a die of 335.664 x 334.800 um (Integration Notes,
+section 13.4).
 
 14.9 Sign-off levels and goals
 ------------------------------

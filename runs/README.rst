@@ -690,3 +690,43 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - `q6_first_pass <q6_first_pass.rst>`__ (four columns)
+     - 400f841
+     - top (q6)
+     - global route, small macros stacked two high in four columns, snapshot RTL, flow tile views
+     - -124.8
+     - -2,165.8
+     - +3.9 (FF)
+     - 21,838
+     - -
+     - 7,210
+   * - `q6_first_pass <q6_first_pass.rst>`__ (one row)
+     - 20ad601
+     - top (q6)
+     - global route, small macros in one row of facing pairs
+     - 0 (worst +16.4)
+     - 0
+     - +5.1 (FF)
+     - 90
+     - -
+     - -
+   * - `q6_first_pass <q6_first_pass.rst>`__ (tile)
+     - 7a57c24
+     - tile (q6)
+     - whole sign-off with --record, PASS, 10.39 mW
+     - 0 (worst +41.2)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 5,072
+   * - `q6_first_pass <q6_first_pass.rst>`__ (top)
+     - e761a17
+     - top (q6)
+     - on the tile's sign-off views; whole sign-off with --record, FAIL on the goal power_mw (179.64 mW, at most 166); flat skew 103.2 ps at SS
+     - 0 (worst +39.5)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 6,693

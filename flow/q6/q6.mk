@@ -199,3 +199,30 @@ q6-pictures: $(Q6_TILE_BASE)/final.def $(Q6_TOP_BASE)/final.def $(Q6_VIEWS)/attn
 .PHONY: q6-floorplan-targets
 q6-floorplan-targets:
 	$(call q6_make,floorplan-targets)
+
+# -----------------------------------------------------------------------------
+# First pass
+# -----------------------------------------------------------------------------
+
+# Both q6 levels from committed files: the tile built and signed off, its
+# views written on sign-off's parasitics, the top built on them and signed
+# off, then the checks of the first pass. The q6 levels are not part of make
+# signoff yet.
+.PHONY: q6-tile-signoff q6-top-signoff q6-first-pass
+q6-tile-signoff: q6-sources
+	$(MAKE) --no-print-directory q6-tile
+	$(call signoff_config,attn_tile_q6)
+
+q6-top-signoff: q6-sources
+	$(MAKE) --no-print-directory q6-tile-views
+	$(MAKE) --no-print-directory q6-top
+	$(call signoff_config,mushroom_attn_q6)
+
+q6-first-pass:
+	status=0; \
+	$(MAKE) --no-print-directory q6-tile-signoff || status=1; \
+	$(MAKE) --no-print-directory q6-top-signoff || status=1; \
+	for target in q6-flat-timing q6-floorplan-targets q6-reach; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
