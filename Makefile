@@ -383,8 +383,6 @@ ci:
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
 	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
 	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory eco-sources r2-sources)
-	@$(call timed,revision 2 function,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --only $(CI_CHECKS) \
-	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_function)
 	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth)
 	@$(call timed,revision 2 early,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_early)
@@ -396,6 +394,15 @@ ci:
 	  --out $(CI_OUT)/lp_tile_early)
 	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/lp_top_early)
+	@$(call timed,q6 sources,$(MAKE) --no-print-directory q6-sources q6-model-rows4)
+	@$(call timed,q6 tile flow,$(MAKE) --no-print-directory q6-ci-flow)
+	@$(call timed,q6 tile early,signoff run -j $(THREADS) signoff/attn_tile_q6.toml --early $(Q6_TILE)/place.def \
+	  --out $(CI_OUT)/q6_tile_early)
+	@$(call timed,q6 top synthesis,$(MAKE) --no-print-directory q6-top-synth)
+	@$(call timed,q6 top early,signoff run -j $(THREADS) signoff/mushroom_attn_q6.toml --early $(Q6_TOP)/synth.v \
+	  -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6_top_early)
+	@$(call timed,q6 function,signoff run -j $(THREADS) signoff/mushroom_attn_q6.toml --only $(CI_CHECKS) \
+	  -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6_function)
 	@$(call timed,grade tile flow,$(MAKE) --no-print-directory g950-tile)
 	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def --out $(CI_OUT)/g950_tile_early)
 	@$(call timed,grade top synthesis,$(MAKE) --no-print-directory g950-top-synth)

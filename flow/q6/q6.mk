@@ -55,9 +55,16 @@ $(Q6_SRC)/tests/cases/GENERATED: $(Q6_SRC)/model/PATCHED
 	cd $(Q6_SRC) && python3 model/gen_cases.py > /dev/null
 	cd $(Q6_SRC) && find tests/cases -type f ! -name GENERATED | sort | xargs sha256sum > tests/cases/GENERATED
 
-.PHONY: q6-rtl q6-sources
+.PHONY: q6-rtl q6-sources q6-model-rows4
 q6-rtl: $(Q6_SRC)/rtl/PATCHED
 q6-sources: $(Q6_SRC)/rtl/PATCHED $(Q6_SRC)/tb/PATCHED $(Q6_SRC)/tests/cases/GENERATED
+
+# The q6 model at ROWS = 4 writes revision 2's cases byte for byte.
+q6-model-rows4: $(Q6_SRC)/model/PATCHED $(R2_SRC)/tests/cases/GENERATED
+	rm -rf $(Q6_SRC)/rows4
+	cd $(Q6_SRC) && python3 model/gen_cases.py --rows 4 --output rows4 > /dev/null
+	diff -r -x GENERATED $(Q6_SRC)/rows4 $(R2_SRC)/tests/cases
+	@echo "q6-model-rows4: the model at ROWS = 4 writes revision 2's cases"
 
 # $(call q6_make,TARGETS): the Makefile's rules on the derivative's folders
 q6_make = $(MAKE) --no-print-directory GRADE=q6 GRADE_PERIOD=1176 \
