@@ -257,6 +257,14 @@ What failed, by class, is listed in the following table.
      - 103.2 ps
      - 100 ps
 
+The skew comes from both ends of the top's tree. The SRAM clock pins are
+hung on the register tree about 40 ps ahead of the registers' mean arrival
+by design, so that the macros' hold needs few buffers, and a bias SRAM's
+pin is the earliest sink (374.6 ps at SS). The broadcast repeaters at the
+tile columns are the latest (477.8 ps), about 60 ps after the mean. A
+smaller SRAM lead in the q6 top, or a shorter branch to the repeaters,
+would bring the skew under 100 ps, and either is left to the closure.
+
 Nothing else failed at either level. The power breakdown of the top
 (``scripts/power_breakdown.py`` on both runs) is 83.12 mW for the eight
 tiles at their own run, 29.28 mW of SRAM power from Liberty and 42.0 mW of
@@ -308,7 +316,36 @@ goals are listed in the following table.
    * - Band
      - 100.44 um high, 16 SRAMs
 
-6 Not run
+6 Releases that stay
+====================
+
+The q6 work changed scripts that the released levels read: the top's
+floorplan, grid, clock tree and corner scripts take the tile and SRAM
+masters from the settings, the center's macros their own widths, the spare
+islands their centers from one script, the synthesis script its SRAM views
+from a word, flat timing the module names, and the path comparison and the
+floorplan check were mended. A clean clone of 70eb2af ran ``make signoff``
+(4 threads, two chains side by side): exit 0 after 6,744 s, all ten
+configurations of release 1.4 SIGNOFF PASS, and every check and probe of
+the four check sets passed, the g950 path comparison probe failing on its
+slowed path. The final DEFs equal release 1.4's, as listed in the following
+table (first eight hex digits of SHA-256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - DEF
+   * - attn_tile, mushroom_attn, mushroom_attn_eco
+     - 2c68c1c6, bfb252c2, 9af3e265
+   * - attn_tile_g950, mushroom_attn_g950
+     - 1166bf2e, 242e538c
+   * - attn_tile_r2, mushroom_attn_r2base, mushroom_attn_r2
+     - 74cc0e14, 4106bd70, 5bc004b3
+   * - attn_tile_lp_base, mushroom_attn_lp_base
+     - 0265d11c, 88cb350c
+
+7 Not run
 =========
 
 The hand-off views of the derivative (GDS, LEF, Liberty at SS and FF,
