@@ -328,8 +328,10 @@ floorplan check were mended. A clean clone of 70eb2af ran ``make signoff``
 (4 threads, two chains side by side): exit 0 after 6,744 s, all ten
 configurations of release 1.4 SIGNOFF PASS, and every check and probe of
 the four check sets passed, the g950 path comparison probe failing on its
-slowed path. The final DEFs equal release 1.4's, as listed in the following
-table (first eight hex digits of SHA-256).
+slowed path. The same clone, brought to d194cbf, ran the four check sets
+again (``make release-checks g950-checks r2-checks lp-release-checks``) with
+the later scripts: all passed in 690 s. The final DEFs equal release 1.4's,
+as listed in the following table (first eight hex digits of SHA-256).
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +346,17 @@ table (first eight hex digits of SHA-256).
      - 74cc0e14, 4106bd70, 5bc004b3
    * - attn_tile_lp_base, mushroom_attn_lp_base
      - 0265d11c, 88cb350c
+
+A clean clone of 2f7fc62 ran ``make q6-first-pass`` from committed files
+and built the q6 levels again with the same DEFs as the pass above (tile
+base 912ddbd2, top dfb083d7, top base 4abec483), and attn_tile-q6 gave
+SIGNOFF PASS there with its recorded figures.
+
+CI (``.ci/run`` with an empty HOME and 8 threads) passed on a clean clone of
+d194cbf in 1,125 s, while the release clone's sign-off ran beside it. Its q6
+steps took 499 s (the top's bench, coverage and mutants 386 s of it), and
+revision 2's bench, coverage and mutants left it for its whole sign-off in
+``make signoff``.
 
 7 Not run
 =========
