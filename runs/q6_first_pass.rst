@@ -286,6 +286,36 @@ tile's. They
 want better tests, which the closure job adds; the design and the draw stay
 as they are.
 
+The rows Q1 to Q6 of the derivative's design review were covered as listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Covered by
+     - Result
+   * - Q1
+     - workload and bursts runs, and the bench's check on a block's output
+       span with out_ready high
+     - block_cycles 256; the longest span 184 cycles against 200
+   * - Q2
+     - workload (K/V one beat at a time) and bursts (24-beat bursts)
+     - block_cycles 256 in both
+   * - Q3
+     - both runs across the job boundary, and ``make q6-short-job-probe``
+       (three jobs of 8 blocks)
+     - 256 across the boundary; the probe fails as it must at 610 cycles
+   * - Q4
+     - floorplan and utilization check on the placed and the final tile
+     - 57.55% placed, 57.97% with spares
+   * - Q5
+     - the goal power_mw of mushroom_attn-q6
+     - 179.64 mW against 166 mW, failed (section 4)
+   * - Q6
+     - CI on a clean clone with 8 threads
+     - 1,125 s (section 6)
+
 5 RTL freeze
 ============
 

@@ -229,7 +229,23 @@ q6-first-pass:
 	status=0; \
 	$(MAKE) --no-print-directory q6-tile-signoff || status=1; \
 	$(MAKE) --no-print-directory q6-top-signoff || status=1; \
-	for target in q6-flat-timing q6-floorplan-targets q6-reach; do \
+	for target in q6-flat-timing q6-floorplan-targets q6-reach q6-short-job-probe; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# The short-job probe: three jobs of 8 blocks, shorter than the smallest job
+# that hides the next tile's load, on the bench that the top's sign-off
+# built. It must fail the bound on block_cycles.
+Q6_BENCH := $(Q6_TOP_SIGNOFF)/bench/obj/bench
+
+.PHONY: q6-short-job-probe
+q6-short-job-probe:
+	mkdir -p $(Q6_CHECKS)
+	test -x $(Q6_BENCH) || { echo "q6-short-job-probe: no bench at $(Q6_BENCH), run the top's sign-off first"; exit 1; }
+	if $(Q6_BENCH) +verilator+seed+1 +test=short_job +cases=$(Q6_SRC)/tests/cases/ +period_ns=1.176 \
+	    > $(Q6_CHECKS)/short_job.log 2>&1; then \
+	  echo "q6-short-job-probe: PASSED, see $(Q6_CHECKS)/short_job.log"; exit 1; \
+	elif grep -q "BENCH FAIL block_cycles" $(Q6_CHECKS)/short_job.log; then \
+	  echo "q6-short-job-probe: failed as it must ($$(grep -h -m1 'BENCH FAIL' $(Q6_CHECKS)/short_job.log))"; \
+	else echo "q6-short-job-probe: failed, but not on block_cycles, see $(Q6_CHECKS)/short_job.log"; exit 1; fi
