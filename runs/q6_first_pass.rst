@@ -378,9 +378,13 @@ as listed in the following table (first eight hex digits of SHA-256).
      - 0265d11c, 88cb350c
 
 A clean clone of 2f7fc62 ran ``make q6-first-pass`` from committed files
-and built the q6 levels again with the same DEFs as the pass above (tile
-base 912ddbd2, top dfb083d7, top base 4abec483), and attn_tile-q6 gave
-SIGNOFF PASS there with its recorded figures.
+in 2,081 s and built the q6 levels again with the same DEFs as the pass
+above (tile base 912ddbd2, top dfb083d7, top base 4abec483). Its results
+were those of this record: attn_tile-q6 SIGNOFF PASS, mushroom_attn-q6
+failing only the goal power_mw at 179.64 mW with both records checked,
+flat timing failing only the skew at 103.2 ps, and the floorplan targets
+and spare reach passing. The target then ended with an error, as it must
+while the two misses stand.
 
 CI (``.ci/run`` with an empty HOME and 8 threads) passed on a clean clone of
 d194cbf in 1,125 s, while the release clone's sign-off ran beside it. Its q6
