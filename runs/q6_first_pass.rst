@@ -13,9 +13,9 @@ of both levels through sign-off, and the figures of the RTL freeze.
 Both levels were synthesized at the slow corner with the q6 RTL (``make
 q6-tile-synth``, ``make q6-top-synth``), the tile with power weighed
 against area at high effort as in the low-power base. The counts below are
-those of the synthesis report (``synth.rpt``); the top's exclude its 16
-SRAMs and 8 tiles. They are compared with the plan (architecture plan,
-section 17) and with the low-power base at ROWS = 4 in the following
+those of the synthesis report (``synth.rpt``), the top's less its 16 SRAMs
+and 8 tiles. They are compared with the planned counts (Specification,
+section 14.8) and with the low-power base at ROWS = 4 in the following
 table.
 
 .. list-table::
