@@ -695,7 +695,7 @@ stand in the run record q6_first_pass.
        top of 166.5 mW that spends more energy a result.
      - minor
      - The top's goal is power_mw at most 166 mW (Specification, section
-       14.9).
+       14.10).
      - The goals of mushroom_attn-q6 at sign-off
    * - Q6
      - CI took 938 s at release 1.4, about 300 s of it for revision 2's

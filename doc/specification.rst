@@ -1681,8 +1681,39 @@ planned ones, and the outlines follow from them: a tile of
 78.894 x 114.210 um and a die of 335.664 x 334.800 um (Integration Notes,
 section 13.4).
 
-14.9 Sign-off levels and goals
-------------------------------
+14.9 Floorplan
+--------------
+
+The derivative keeps the product's topology (section 6): tiles 0, 1, 4 and
+5 above a central band and 2, 3, 6 and 7 below it in mirrored instances,
+dimensions 0 to 15 on the west half, every tile pin on the edge that faces
+the band. The tile is 78.894 x 114.210 um, its core sized from the first
+synthesis at 58% with the spare islands counted. The die is 335.664 x
+334.800 um, with side channels of 2.16 um and middle channels of 11.826 um
+that carry the load port (south) and the output port (north), their pin
+registers at the channel mouths.
+
+The band is 100.44 um high, as the K/V macros set it. From west to east it
+holds the register port, the four K/V macros of dimensions 0 to 15 in pairs
+that face a channel, the center, and the four K/V macros of dimensions 16
+to 31. The center's eight small macros stand in one row across the middle
+of the band, in pairs that face a shared channel with their pins: bias 0
+and 1, the codes banks, bias 2 and 3, bias 4 and 5. The center logic lies
+in the strips of about 29 um above and below the row, which carry the
+horizontal traffic between the center and the tiles (1,872 bits of partial
+scores, the broadcast and the readout) on every layer. The macros block
+M1 to M4, and stacked two high in columns they left that traffic only M6
+(run record q6_first_pass).
+
+The tile holds 20 spare islands on a grid of 4 x 5 over its core, so that
+no point of it lies more than 15 um from one, and the top 27 in the band:
+three beside the register block, one at each channel mouth and the rest
+along the band's edges, in the K/V channels and beside the center's row.
+Each island's box is kept free of cells and M2 wires until the islands go
+in after routing.
+
+14.10 Sign-off levels and goals
+-------------------------------
 
 The derivative is signed off at the levels listed in the following table,
 with the clocks, uncertainties and port budgets of section 10.

@@ -76,8 +76,8 @@ aspect 1.003), with side channels of 2.16 um and middle channels of 11.826
 um for the load and output ports. The band is 100.44 um high, as in the
 product, since the K/V macros (84 um) set it.
 
-The plan stacked the eight small macros two high in four columns between
-the K/V groups. The first global route of that floorplan, on a snapshot of
+The first floorplan stacked the eight small macros two high in four
+columns between the K/V groups, as the derivative was first planned. The first global route of that floorplan, on a snapshot of
 the q6 RTL and the flow's tile views, overflowed by 21,838 tracks, all of it
 in the small macros' columns (M6 14,445, M2 6,054, M4 1,322). The macros
 block M1 to M4, so the columns left only M6 for the horizontal traffic
