@@ -314,7 +314,7 @@ in the following table.
      - 179.64 mW against 166 mW, failed (section 4)
    * - Q6
      - CI on a clean clone with 8 threads
-     - 1,125 s (section 6)
+     - 1,108 s (section 6)
 
 5 RTL freeze
 ============
@@ -387,10 +387,12 @@ and spare reach passing. The target then ended with an error, as it must
 while the two misses stand.
 
 CI (``.ci/run`` with an empty HOME and 8 threads) passed on a clean clone of
-d194cbf in 1,125 s, while the release clone's sign-off ran beside it. Its q6
-steps took 499 s (the top's bench, coverage and mutants 386 s of it), and
-revision 2's bench, coverage and mutants left it for its whole sign-off in
-``make signoff``.
+d194cbf in 1,125 s, while the release clone's sign-off ran beside it, and on
+a clean clone of 0ba22f9 in 1,108 s on an otherwise idle machine, against
+the bar of 1,200 s. Its q6 steps took about 500 s (the top's bench,
+coverage and mutants 387 s of it), and revision 2's bench, coverage and
+mutants left it for its whole sign-off in ``make signoff``. CI has 92 s to
+spare.
 
 7 Not run
 =========
