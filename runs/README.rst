@@ -690,6 +690,16 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - `q6_first_pass <q6_first_pass.rst>`__ (islands without boxes)
+     - 400f841
+     - tile (q6)
+     - routed tile with spare islands put into fill only: islands up to 15.8 x 18.6 um, so island boxes were reserved from the grid stage (1.7 x 1.4 um after)
+     - 0 (worst +18.3)
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 5,017
    * - `q6_first_pass <q6_first_pass.rst>`__ (four columns)
      - 400f841
      - top (q6)
@@ -710,6 +720,26 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 90
      - -
      - -
+   * - `q6_first_pass <q6_first_pass.rst>`__ (first tile sign-off)
+     - ac15b7e
+     - tile (q6)
+     - whole sign-off without --record: FAIL on record alone (no row in runs/signoff.csv), every other check passed
+     - 0 (worst +41.2)
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 5,072
+   * - `q6_first_pass <q6_first_pass.rst>`__ (scan trace)
+     - 70eb2af
+     - top (q6)
+     - floorplan and scan targets: FAIL, chains 32 and 34 called broken (2,444 failures) where repair had put clock inverters; the trace was mended and the check passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,926
    * - `q6_first_pass <q6_first_pass.rst>`__ (tile)
      - 7a57c24
      - tile (q6)
@@ -730,3 +760,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,693
+   * - `q6_first_pass <q6_first_pass.rst>`__ (release 1.4 levels)
+     - 70eb2af
+     - all ten
+     - make signoff in a clean clone, 6,744 s: ten SIGNOFF PASS, every check and probe, DEFs equal to release 1.4; check sets again on d194cbf, PASS
+     - 0
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - `q6_first_pass <q6_first_pass.rst>`__ (q6 rebuild)
+     - 2f7fc62
+     - both (q6)
+     - make q6-first-pass in a clean clone, 2,081 s: same DEFs and results (tile PASS, top FAIL on power_mw, flat skew 103.2 ps)
+     - 0 (worst +41.2, +39.5)
+     - 0
+     - +14.2, +9.8 (FF)
+     - 0
+     - 0
+     - -

@@ -265,6 +265,13 @@ tile columns are the latest (477.8 ps), about 60 ps after the mean. A
 smaller SRAM lead in the q6 top, or a shorter branch to the repeaters,
 would bring the skew under 100 ps, and either is left to the closure.
 
+The tile's first whole sign-off (before its figures were recorded) failed
+only on the check record, which found no row of attn_tile-q6 in
+``runs/signoff.csv``; the run with ``--record`` then passed. Both misses
+stand in ``signoff/pending`` with their figures (``mushroom_attn-q6:goals:
+power_mw`` and ``q6_flat_skew``). A run of ``--only power,goals`` with the
+rows in place marked the power miss open.
+
 Nothing else failed at either level. The power breakdown of the top
 (``scripts/power_breakdown.py`` on both runs) is 83.12 mW for the eight
 tiles at their own run, 29.28 mW of SRAM power from Liberty and 42.0 mW of
