@@ -398,8 +398,10 @@ d194cbf in 1,125 s, while the release clone's sign-off ran beside it, and on
 a clean clone of 0ba22f9 in 1,108 s on an otherwise idle machine, against
 the bar of 1,200 s. Its q6 steps took about 500 s (the top's bench,
 coverage and mutants 387 s of it), and revision 2's bench, coverage and
-mutants left it for its whole sign-off in ``make signoff``. CI has 92 s to
-spare.
+mutants left it for its whole sign-off in ``make signoff``. On the clean
+clone of c7cf686, with the pending rows in place, CI passed in 1,155 s.
+Between 45 and 92 s are left to spare, so the next step that CI takes on
+must give time back elsewhere.
 
 7 Not run
 =========
