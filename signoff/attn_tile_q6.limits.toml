@@ -22,3 +22,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 78.894 x 114.210 um, sized for 58% utilization with spares
+[[goal]]
+figure = "die_area_um2"
+max = 9010.5

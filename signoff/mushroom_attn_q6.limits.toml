@@ -86,3 +86,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 256
+
+# Outline fixed at RTL freeze: 335.664 x 334.800 um, aspect 1:1.003
+[[goal]]
+figure = "die_area_um2"
+max = 112380.4
