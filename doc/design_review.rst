@@ -707,6 +707,55 @@ stand in the run record q6_first_pass.
        revision 2's in CI, and revision 2's then run in make signoff.
      - CI's elapsed time on a clean clone at 8 threads
 
+The first full pass raised three more findings, listed in the following
+table. Their results stand in the run records q6_first_pass and q6_power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q7
+     - The small macros stacked two high in four columns block M1 to M4,
+       so across 91 um of the band only M6 carried the horizontal traffic
+       between the center and the tiles. The first global route overflowed
+       by 21,838 tracks over those columns, setup -124.8 ps at global
+       route.
+     - serious
+     - The eight small macros stand in one row across the band's middle,
+       in pairs that face a shared channel with their pins, with strips of
+       about 29 um above and below for the traffic (Specification,
+       section 14.9).
+     - The top's global route overflow and setup at every layout of
+       mushroom_attn-q6
+   * - Q8
+     - The goal of 166 mW rests on the low-power base's 111.6 mW, measured
+       on the product's workload, whose engine issues keys in 51% of its
+       cycles; the derivative's workload issues them in 88%. The first pass
+       drew 179.64 mW.
+     - serious
+     - The goal stands. The power was taken down at its causes, the tiles
+       first: SRAMs clocked only with an access, the load feeder's data
+       registers loaded only with their own beats, pair sums in the tile's
+       score stage and a value ring in place of the delay line
+       (Specification, section 14.11). The energy of a result of both
+       designs at their own workloads is stated there too.
+     - The goal check of mushroom_attn-q6 and the breakdown of the attempt
+       in the run record q6_power
+   * - Q9
+     - The SRAM clock pins led the registers' mean arrival by about 40 ps
+       by design, and the broadcast repeaters landed about 60 ps after it,
+       so the flat skew was 103.2 ps at SS against 100 ps.
+     - minor
+     - The derivative's SRAM pins lead by 25 ps, behind their own clock
+       gates, which the tree builder's branches then feed early by the
+       measured delay to the pin.
+     - Flat timing of the derivative at SS and FF in both modes
+
 10 Runs
 =======
 

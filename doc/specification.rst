@@ -1088,6 +1088,9 @@ against area, placement and repair price power, cells are placed at 88%
 density, the tile's leaf clusters take up to 30 sinks, and only its scan
 outputs keep port buffers. It draws 4.563 mW a tile and 111.61 mW in total
 at the workload, the top's own cells 14.61 mW (run record ``lp_power``).
+Its workload issues a key in 51% of the core cycles, and a result (one
+query row against a 256-node tile) costs 16.4 nJ. Section 14.11 compares
+this with the derivative q6 at its own workload.
 
 9 Test
 ======
@@ -1746,3 +1749,88 @@ result costs no more energy than in the low-power base, which draws
 same time, so equal energy a result allows 111.6 x 5.953 / 4 = 166.1 mW,
 and the goal is rounded down to 166 mW. Both figures count the stated SRAM power of
 section 8 and are estimates.
+
+14.11 Power at the workload
+---------------------------
+
+The first pass drew 179.64 mW at the workload against the goal of 166 mW,
+with 10.39 mW in each tile (run record ``q6_first_pass``). Four changes to
+the RTL took the power down at its causes, each keeping the function and
+the cycle timing at every port. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change
+   * - SRAMs
+     - Every SRAM is clocked through a clock gate of its own, enabled in
+       cycles with a read or a write. A macro's Liberty charges its clock
+       pin in every cycle, and the bias replicas and codes banks were
+       clocked in every cycle, the K/V slices of a bank being filled
+       together whenever one of them was written.
+   * - Load feeder
+     - The K/V write data, the Q data towards the tiles and the bias write
+       data are loaded only with a beat of their own kind. They had loaded
+       every beat, so the Q bus to the eight tiles and the data pins of the
+       K/V macros switched with every codes and K/V beat.
+   * - Tile score stage T2
+     - The stage holds the two pair sums of the four aligned products (38
+       bits each) instead of the four products (37 bits each), 76 flops a
+       row instead of 148. T3 adds the two sums. The score is the same.
+   * - Tile value delay
+     - The value of a key stays in one of 11 entries for 11 cycles instead
+       of moving through 11 registers, so only the entry written is
+       clocked. A one-hot slot register steps every cycle and selects the
+       entry that is read and then written.
+
+With these changes the derivative draws 161.81 mW at the workload, within
+the goal of 166 mW: 8.588 mW in each tile, 26.60 mW of SRAM power from
+Liberty, the stated 42.0 mW and 24.51 mW in the top's own cells (run record
+``q6_power``). Setup slack is +37.5 ps in the tile and +55.7 ps at the
+top, and the tile's outline stays that of the RTL freeze. The tile's delay
+line gates are ``u_delay.g_entry[i].u_gate`` here, one for each entry,
+where section 7.5 names the product's ``g_stage[k]``.
+
+The energy of a result, one query row against a 256-node tile, is compared
+at each design's own workload in the following table. The two workloads
+keep the engine busy to different degrees, as the share of core cycles in
+which a key is issued shows, so the two designs are compared by the energy
+of a result and not by their power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Low-power base (ROWS = 4)
+     - q6, first pass
+     - q6, final
+   * - Power at the workload
+     - 111.61 mW
+     - 179.64 mW
+     - 161.81 mW
+   * - Workload run
+     - 2 jobs of 6 blocks, 5,995 cycles
+     - 2 jobs of 43 blocks, 25,128 cycles
+     - 2 jobs of 43 blocks, 25,128 cycles
+   * - Keys issued, share of cycles
+     - 3,072, 51%
+     - 22,016, 88%
+     - 22,016, 88%
+   * - Results (useful rows)
+     - 48
+     - 512
+     - 512
+   * - Energy of a result
+     - 16.4 nJ
+     - 10.4 nJ
+     - 9.3 nJ
+
+The energy is the power times the run's length at 1.176 ns a cycle,
+divided by the results. The base's figure comes from the run record
+``lp_power`` and the testbench log of its sign-off, the derivative's from
+``q6_first_pass`` and ``q6_power``. The goal of 166 mW scales the base's
+power by the useful rows a block (section 14.10), which keeps its energy a
+result only at equal activity.

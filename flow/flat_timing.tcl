@@ -148,7 +148,7 @@ foreach {check side} {setup max hold min} {
 set stages {
   T0  tile {key_data key_valid key_first value_data}
   T1  tile {g_row[*].u_score.product g_row[*].u_score.product_shift u_qstore.active_set}
-  T2  tile {g_row[*].u_score.aligned}
+  T2  tile {g_row[*].u_score.aligned g_row[*].u_score.pair_sum}
   T3  tile {g_row[*].u_score.score}
   T4  top  {u_center.g_row[*].u_row.partial_captured u_gather.bias_word}
   T5  top  {u_center.g_row[*].u_row.score}

@@ -39,18 +39,18 @@ attn_tile-lp,synth_cells,21068
 attn_tile-lp,timed_endpoints,15890
 attn_tile-lp,wire_length_um,104405
 attn_tile-q6,bench_block_cycles,256
-attn_tile-q6,cell_area_um2,5071.76
+attn_tile-q6,cell_area_um2,5108.79
 attn_tile-q6,core_area_um2,8598.04
 attn_tile-q6,die_area_um2,9010.48
 attn_tile-q6,excepted_endpoints,0
 attn_tile-q6,exceptions,1
-attn_tile-q6,hold_slack_ns,0.014247
+attn_tile-q6,hold_slack_ns,0.013972
 attn_tile-q6,period_ns,1.176
-attn_tile-q6,power_mw,10.3865
-attn_tile-q6,setup_slack_ns,0.041202
-attn_tile-q6,synth_cells,30795
-attn_tile-q6,timed_endpoints,22706
-attn_tile-q6,wire_length_um,160864
+attn_tile-q6,power_mw,8.58799
+attn_tile-q6,setup_slack_ns,0.037473
+attn_tile-q6,synth_cells,32290
+attn_tile-q6,timed_endpoints,21022
+attn_tile-q6,wire_length_um,157148
 attn_tile-r2,bench_block_cycles,256
 attn_tile-r2,cell_area_um2,3473.86
 attn_tile-r2,core_area_um2,5762.29
@@ -122,19 +122,19 @@ mushroom_attn-lp,synth_cells,23685
 mushroom_attn-lp,timed_endpoints,36586
 mushroom_attn-lp,wire_length_um,593156
 mushroom_attn-q6,bench_block_cycles,256
-mushroom_attn-q6,cell_area_um2,6692.76
+mushroom_attn-q6,cell_area_um2,6878.33
 mushroom_attn-q6,core_area_um2,109503
 mushroom_attn-q6,die_area_um2,112380
 mushroom_attn-q6,excepted_endpoints,652
 mushroom_attn-q6,exceptions,7
-mushroom_attn-q6,hold_slack_ns,0.009824
+mushroom_attn-q6,hold_slack_ns,0.005339
 mushroom_attn-q6,max_delays_ns,1.176
 mushroom_attn-q6,period_ns,1.176
-mushroom_attn-q6,power_mw,179.645
-mushroom_attn-q6,setup_slack_ns,0.03954
-mushroom_attn-q6,synth_cells,30732
-mushroom_attn-q6,timed_endpoints,46846
-mushroom_attn-q6,wire_length_um,810792
+mushroom_attn-q6,power_mw,161.811
+mushroom_attn-q6,setup_slack_ns,0.055716
+mushroom_attn-q6,synth_cells,30677
+mushroom_attn-q6,timed_endpoints,46880
+mushroom_attn-q6,wire_length_um,811093
 mushroom_attn-r2,bench_block_cycles,256
 mushroom_attn-r2,cell_area_um2,5636.61
 mushroom_attn-r2,core_area_um2,79399.2

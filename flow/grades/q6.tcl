@@ -28,6 +28,13 @@ if {$design eq "attn_tile_q6"} {
   set aspect           1.46
 }
 
+# The RTL freeze fixed the tile's outline at 78.894 x 114.210 um (run record
+# q6_first_pass), which the top's floorplan and the limits follow. Later
+# RTL changes for power keep it.
+if {$design eq "attn_tile_q6"} {
+  set frozen_outline {78.894 114.210}
+}
+
 # -----------------------------------------------------------------------------
 # Top floorplan
 # -----------------------------------------------------------------------------
@@ -68,6 +75,11 @@ if {$design eq "mushroom_attn_q6"} {
     load_mouth   south [concat [lindex $mouth_registers 2] {u_load.load_wait*}] \
     output_mouth north [concat [lindex $mouth_registers 5] {u_out.output_wait*}]]
   set mouth_cones {output_mouth out_ready}
+
+  # Every SRAM pin leads the registers' mean by 25 ps instead of 40. With 40
+  # the bias pins were the earliest sinks and the broadcast repeaters the
+  # latest, 103.2 ps apart at SS in flat timing (run record q6_first_pass).
+  set sram_lead 25.0
 }
 
 # -----------------------------------------------------------------------------

@@ -46,13 +46,20 @@ set die_height  [expr {$core_height + 2 * $core_margin}]
 if {$grade ne "" && ![info exists released_view] && ![info exists new_outline]} {
   error "floorplan.tcl: grade $grade has no released outline to keep"
 }
-if {[info exists released_view]} {
-  set handle [open $released_view]
-  set text [read $handle]
-  close $handle
-  set pattern [format {\nMACRO %s\n.*?\n\s*SIZE (\S+) BY (\S+) ;} $design]
-  if {![regexp $pattern $text -> die_width die_height]} {
-    error "floorplan.tcl: no SIZE of $design in $released_view"
+# A derivative past its RTL freeze keeps the outline of the freeze
+# (frozen_outline in its settings, width and height in um), which its
+# limits hold as a goal.
+if {[info exists released_view] || [info exists frozen_outline]} {
+  if {[info exists released_view]} {
+    set handle [open $released_view]
+    set text [read $handle]
+    close $handle
+    set pattern [format {\nMACRO %s\n.*?\n\s*SIZE (\S+) BY (\S+) ;} $design]
+    if {![regexp $pattern $text -> die_width die_height]} {
+      error "floorplan.tcl: no SIZE of $design in $released_view"
+    }
+  } else {
+    lassign $frozen_outline die_width die_height
   }
   set core_width  [expr {$die_width - 2 * $core_margin}]
   set core_height [expr {$die_height - 2 * $core_margin}]
@@ -61,7 +68,7 @@ if {[info exists released_view]} {
       error "floorplan.tcl: the released outline leaves a core of $length um, off the $step um grid"
     }
   }
-  puts "floorplan.tcl: outline of $released_view"
+  puts "floorplan.tcl: outline of [expr {[info exists released_view] ? $released_view : {the RTL freeze}}]"
 }
 
 puts [format "floorplan.tcl: cells %.1f um2 (scan), core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -109,7 +109,7 @@ estimate_parasitics -placement
 # net near it whose arrival lets the pin lead the registers by about 40 ps.
 # That lead keeps the macros' hold demand small. A far net costs 0.3 ps/um,
 # and the buffer stands just outside the macro's pin edge.
-set sram_lead      40.0
+if {![info exists sram_lead]} { set sram_lead 40.0 }
 set sram_buffer    BUFx8_ASAP7_75t_L
 set sram_buffer_ps 25.0
 set distance_cost  0.3
@@ -191,9 +191,11 @@ foreach entry $sram_buffers {
     [[$iterm getInst] getName] [$best getName] $delay]
 }
 
-# The K/V SRAMs stand behind their bank's clock gate, whose branch the tree
-# builder balances with the registers. The gate's clock input is moved to
-# an earlier net instead, by the measured delay from it to its latest SRAM.
+# SRAMs behind a clock gate (the K/V banks, and every SRAM of the q6
+# derivative) are on a branch that the tree builder balances with the
+# registers. The gate's clock input is moved to an earlier net instead, by
+# the measured delay from it to its latest SRAM.
+set gated_sram_masters [concat $kv_sram_master $small_sram_masters]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} { continue }
   set latest ""
@@ -203,7 +205,7 @@ foreach gate [$block getInsts] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal]} { continue }
-      if {[[$inst getMaster] getName] eq $kv_sram_master} {
+      if {[[$inst getMaster] getName] in $gated_sram_masters} {
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         if {$latest eq "" || $arrival > $latest} { set latest $arrival }
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {
