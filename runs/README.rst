@@ -780,3 +780,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - `q6_power <q6_power.rst>`__ (tile)
+     - 467df08
+     - tile (q6)
+     - SRAM and load-data gates, pair sums, value ring; frozen outline; whole sign-off with --record, SIGNOFF PASS at 8.588 mW
+     - 0 (worst +37.5)
+     - 0
+     - +14.0 (FF)
+     - 0
+     - 0
+     - 5,109
+   * - `q6_power <q6_power.rst>`__ (top)
+     - 467df08
+     - top (q6)
+     - on the tile's sign-off views; whole sign-off with --record, power_mw 161.81 (at most 166), FAIL only on the stale pending row; flat skew 59.0 ps at SS
+     - 0 (worst +55.7)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 6,878
