@@ -2,12 +2,114 @@
 .. release_notes.rst : release notes of mushroom-attn
 .. -----------------------------------------------------------------------------
 
-==========================
-mushroom-attn Release 1.4
-==========================
+===========================
+mushroom-attn Release Notes
+===========================
 
-1 Release
-=========
+1 Release 1.5, in preparation
+=============================
+
+Release 1.5 will hand off the levels of release 1.4 unchanged beside the
+six-row derivative q6 (Specification, section 14). The derivative is the
+engine at ROWS = 6, one six-row query block against a 256-node tile every
+256 cycles at 850 MHz, with its own modules (``attn_tile_q6``,
+``mushroom_attn_q6``), 16 SRAMs, outlines, pins and floorplan. Its RTL,
+model and testbench are patches in ``q6/`` applied after revision 2's, and
+its RTL is frozen at commit ac15b7e. ``make q6-first-pass`` builds and signs
+off both levels. The q6 levels are not part of ``make signoff`` or ``make
+release`` yet.
+
+The derivative has its own limits, locked with the product's targets and
+cell ceilings of 60,000 and 58,000, and its configurations' goals were
+committed before their first runs. Its first full pass is not signed off.
+The tile gives SIGNOFF PASS, and the top passes every check but its goal
+power_mw. Its targets and figures are listed in the following table. Every
+figure comes from the sign-off runs with ``--record`` of run record
+``q6_first_pass`` (on the working copies of 7a57c24 and e761a17) and its own
+checks, unless the row names another run. The closure of the derivative
+will replace them.
+
+.. image:: images/mushroom_attn_q6_spares.png
+   :width: 400
+   :alt: Routed q6 top, its small macros in one row across the band and its
+         27 spare islands in red
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Measured
+     - Run and commit
+   * - Throughput (bench_block_cycles)
+     - 256 cycles, six rows a block
+     - 256 (two jobs of 43 blocks, K/V one beat at a time and in 24-beat
+       bursts)
+     - q6_first_pass, e761a17
+   * - Clock, setup at SS with 5% OCV
+     - 1.176 ns, WNS 0
+     - tile +41.2 ps, top +39.5 ps (sign-off)
+     - q6_first_pass, 7a57c24, e761a17
+   * - Hold at SS and FF, func and shift
+     - 0
+     - tile +14.2 ps, top +9.8 ps (sign-off)
+     - q6_first_pass, 7a57c24, e761a17
+   * - Round trip T0 to T11, flat
+     - 12 cycles, setup and hold met
+     - 11 cycles, met at SS and FF in both modes
+     - q6_first_pass, flat timing
+   * - core_clk insertion delay and skew, flat
+     - 595 ps, 100 ps
+     - 477.8 ps, 103.2 ps at SS (fails)
+     - q6_first_pass, flat timing
+   * - Tile utilization, placed cells plus spares
+     - 58% within one point
+     - 57.97% (57.55% placed)
+     - q6_first_pass, floorplan targets
+   * - Outlines, aspect and channels
+     - aspect within 1:1.25, channels 12 um or less
+     - tile 78.894 x 114.210 um, die 335.664 x 334.800 um (1:1.003),
+       channels 11.826 um
+     - q6_first_pass
+   * - SLVT share
+     - 28% of cells
+     - 3.10% in all
+     - q6_first_pass, floorplan targets
+   * - Static IR drop, VDD
+     - tile 1.0%, top 2.0%
+     - tile 0.22%, top 1.74%
+     - q6_first_pass
+   * - Power at the workload (power_mw)
+     - 166 mW (goal)
+     - 179.64 mW (fails)
+     - q6_first_pass, e761a17
+   * - Cells from synthesis
+     - 60,000 tile, 58,000 top's own (ceilings)
+     - 30,795 tile, 30,732 top's own
+     - q6_first_pass
+   * - Spare islands
+     - every tile register within about 15 um of one, each island within
+       about 10 um of its centre
+     - 20 in the tile and 27 in the top, within 2.0 x 1.6 um and
+       2.0 x 3.0 um; every spare pin reached
+     - q6_first_pass, spare reach
+
+Both misses stand in ``signoff/pending`` with their figures
+(``mushroom_attn-q6:goals:power_mw`` and the own check's ``q6_flat_skew``).
+The hand-off views of the derivative, their read-back, the path comparison,
+the scan shift and reset simulations, the drop-in and arc comparisons and
+the equivalence proof of the placed netlists were not run in the first pass.
+
+The q6 work changed scripts that the released levels read. A clean clone of
+70eb2af ran ``make signoff``, in which all ten configurations of release 1.4
+gave SIGNOFF PASS and every check and probe passed, and the final DEFs equal
+those of release 1.4 (run record ``q6_first_pass``, section 6).
+
+2 Release 1.4
+=============
+
+2.1 Build
+---------
 
 Release 1.4 of mushroom-attn adds the low-power base of the 850 MHz
 product beside the products of release 1.3: the 850 MHz product at
@@ -20,17 +122,18 @@ views.
 
 Release 1.4 is commit d407c50. It was built from a clean clone of that
 commit beside the locked limits, with an empty build folder, in one ``make
-release``: every level built from its sources, the ten configurations
-signed off under the release bars in three chains side by side, and the
-hand-off views, read-backs, flat timing, path comparisons, own checks and
-probes of the ECO top, the grade, revision 2 and the low-power base. It
-passed in 78 min 14 s, and the layouts of releases 1.0.1 to 1.3 came out
-identical to theirs (run record ``release_1_4``). A first clone was
-stopped because two tops were signed off before their tile's report
-existed; the fix is in d407c50.
+release``. Every level was built from its sources, the ten configurations
+were signed off under the release bars in three chains side by side, and
+the hand-off views, read-backs, flat timing, path comparisons, own checks
+and probes of the ECO top, the grade, revision 2 and the low-power base
+were run. It passed in 78 min 14 s, and the layouts of releases 1.0.1 to
+1.3 came out identical to theirs (run record ``release_1_4``). A first
+clone was stopped because two tops were signed off before their tile's
+report existed, and the fix is in d407c50. CI passed apart from the release
+on a clean clone of 272440f in 938 s.
 
-2 Changes from release 1.3
-==========================
+2.2 Changes from release 1.3
+----------------------------
 
 The accelerator carries sixteen engines, so every milliwatt of the engine
 counts sixteen times. The low-power base lays revision 2 out afresh at
@@ -67,136 +170,130 @@ held (``make lp-reach``), and the comparison of the tile's FF view with
 revision 2's arc by arc (``make lp-arcs``), each with probes that must
 fail. CI adds the early checks of both low-power levels.
 
-3 Changes of release 1.3
-========================
+2.3 Targets and figures
+-----------------------
 
-Release 1.3 (commit 17681c9, run record ``release_1_3``) built and signed
-off the eight configurations of releases 1.0.1 to 1.3 from a clean
-checkout, in steps that the run record lists.
+The low-power base keeps the function, spare islands and limits of
+revision 2, and its goals were committed before the levels' first runs.
+Its targets and measured figures are listed in the following table. Every
+figure comes from the sign-off runs with ``--record`` of run record
+``lp_power`` (commits 112386a and 73a2e94) and the checks of ``make
+lp-release-checks`` on 73a2e94 with the reset check and the arc comparison
+mended in 76d0805, all run again in the release build of d407c50 (run
+record ``release_1_4``), unless the row names another run.
 
-The 850 MHz product goes into the cluster's base masks, and from then on a
-fix must be possible in metal alone. The layouts of release 1.1 held no
-spare cell. Revision 2 puts 15 spare islands into the tile and 22 into the
-top's band, each of two scan flops, two NAND2, two NOR2, an AOI22, an
-OAI22, an XOR2, two inverters, a buffer of drive 4 and its own tie cells,
-into the space that fill held (Specification, section 13). No released cell
-moved, changed size or was removed. The spares stand clear of M2 signal
-wires, so their pins can be reached later around the held wires, and their
-tie nets were routed with every other net held. The top reads the tile
-base through views written on its sign-off parasitics, where the top's hold
-stayed at +6.5 ps, so no hold cell was added. The spare map is in the
-integration notes (section 11).
+.. image:: images/attn_tile_lp_spares.png
+   :width: 300
+   :alt: Routed low-power tile, its cells packed at 88% density and its 15
+         spare islands in red
 
-Its first change, register map revision 2, shows the two wait events of
-revision 1 live: STATUS bit 6 reads ``load_wait_carrier`` and bit 7
-``output_wait_carrier``, so that the cluster's monitor can see which port
-holds an engine without reading two counters twice, and the ID reads
-0x4D410024 (Interface specification, section 5.5). The change took seven
-spare gates beside the register block and rerouted 20 nets, holding every
-other net, the clock nets included. It is proved equal to the revision 2
-RTL, and its sign-off keeps the base layers, ports, pins, pin order and
-outline of the top base (run record ``rev2_spares``). The RTL, testbench
-and model of revision 2 are patches in ``rev2/`` applied after those of
-revision 1, so releases 1.0.1, 1.1 and 1.2 still build and sign off from
-the same checkout. The floorplan and scan check accepts a spare flop off
-the chains only with the spare prefix and its clock, data, scan input and
-scan enable on tie cells, and judges the tile base's utilization as the
-released placed cells plus the spares (58.72%).
+.. list-table::
+   :header-rows: 1
 
-CI carries one patched copy, that of revision 2, for its bench, mutants and
-early checks, and runs the bases' early checks on the placed tile and the
-synthesized revision 2 top.
+   * - Target
+     - Limit or goal
+     - Measured
+     - Run and commit
+   * - Tile power at the workload (power_mw)
+     - 4.65 mW (goal)
+     - 4.563 mW (revision 2: 4.897 mW)
+     - lp_power, 112386a
+   * - Top's own cells (power_mw - macro_power_mw)
+     - 16.1 mW (goal)
+     - 14.607 mW (revision 2: 17.197 mW)
+     - lp_power, 73a2e94
+   * - Product power (top power_mw)
+     - 114.0 mW (goal)
+     - 111.609 mW (revision 2: 116.873 mW)
+     - lp_power, 73a2e94
+   * - Clock, setup at SS with 5% OCV
+     - 1.176 ns, WNS 0
+     - tile +43.1 ps, top +43.2 ps (sign-off)
+     - lp_power, 112386a, 73a2e94
+   * - Hold at SS and FF, func and shift
+     - 0
+     - tile +13.8 ps, top +7.2 ps (sign-off)
+     - lp_power, 112386a, 73a2e94
+   * - Tile utilization, placed cells plus spares
+     - 58% within one point
+     - 58.78% (58.31% placed)
+     - lp_power, 112386a
+   * - Static IR drop, VDD
+     - tile 1.0%, top 2.0%
+     - tile 0.169%, top 1.507%
+     - lp_power, 112386a, 73a2e94
+   * - Throughput (bench_block_cycles)
+     - 256 cycles
+     - 256
+     - lp_power, 73a2e94
+   * - Spare islands
+     - about 15 in the tile, every register within about 15 um; about 22
+       in the top's band, three within 20 um of the register block, one at
+       each channel mouth
+     - 15, 14.1 um at most; 22, six within 20 um, one at each mouth
+       (integration notes, section 12.3)
+     - lp_power, 73a2e94
 
-4 Changes of release 1.2
-========================
+The power of revision 2 and of the low-power base by cell class is listed
+in the following table (``make lp-power`` on the four sign-off runs).
 
-The cluster's faster parts clock the engine at 950 MHz. Release 1.2
-(commit fe16068, run record ``release_1_2``) added the grade g950, a
-new implementation of release 1.1's function with core_clk at 1.050 ns
-(Specification, section 12), signed off as ``attn_tile-g950`` and
-``mushroom_attn-g950``. It keeps the die and tile outlines, the pins with
-their places and order, the places of the tiles and SRAMs and the power
-grid of release 1.1, so it drops into the cluster's floorplan unchanged.
-Its port budgets keep their absolute times, and the bounds on the reset
-pins and the register crossing follow its period. The RTL and the
-testbench are those of release 1.1, and the testbench runs at
-``+period_ns=1.05``.
+.. list-table::
+   :header-rows: 1
 
-Timed at 1.050 ns, the layouts of release 1.1 missed by 68.8 ps in the
-tile's multiply-accumulate and score adders, the center's running maximum
-and exponent stages and the divider. The grade closes it by synthesis at
-its own period, which gave faster adders and shifters inside the released
-tile outline (58.81% placed against 58.25%), and by holding out_ready's
-gates beside the skid and output registers at the north mouth, which also
-removed the mouth's congestion on the global route (run record
-``g950_closure``). Sign-off gives +53.1 ps in the tile and +75.3 ps in the
-top.
+   * - Class
+     - Tile, rev. 2 (mW)
+     - Tile, low power (mW)
+     - Top own, rev. 2 (mW)
+     - Top own, low power (mW)
+   * - Clock tree buffers and inverters
+     - 0.768
+     - 0.753
+     - 2.710
+     - 2.419
+   * - Clock gates
+     - 0.237
+     - 0.067
+     - 0.033
+     - 0.016
+   * - Flops
+     - 2.361
+     - 2.315
+     - 8.062
+     - 6.774
+   * - Hold and delay cells
+     - 0.059
+     - 0.061
+     - 0.082
+     - 0.241
+   * - Repair buffers
+     - 0.296
+     - 0.142
+     - 3.747
+     - 2.566
+   * - Logic
+     - 1.176
+     - 1.225
+     - 2.564
+     - 2.590
+   * - Total
+     - 4.897
+     - 4.563
+     - 17.197
+     - 14.607
 
-For both products the table of register transfers caught by a reset
-(Interface specification, section 6.4) now comes from a kept simulation
-(``make reset-transfer``). Its cfg_rst_n rows are one cycle lower than in
-release 1.1, and two core_rst_n boundaries moved by one. The integration
-notes give the table at the grade's clock ratio (section 10).
+``make lp-release-checks`` runs on the low-power base the hand-off
+read-back, flat timing, the path comparison, the own checks and the
+probes, the drop-in comparison with revision 2, the equivalence of both
+placed netlists with the RTL, the reach of every spare pin with its probe,
+the arc comparison of the tile's FF view with revision 2's beside the top's
+hold in both modes, and the power breakdown beside revision 2 with the
+probes of the breakdown and the arc comparison. The low-power base
+review's findings (design review, section 8) are closed in ``lp_power``.
 
-The constraints of both products now take the period of core_clk from one
-variable, and the product's constraints give the same figures as before.
-Flat timing runs in both modes, and the path comparison leaves out tile
-paths that start or end at a port. The released tile, top and ECO top were
-rebuilt with the same final DEFs as in release 1.1.
+2.4 Signed off
+--------------
 
-5 Changes of release 1.1
-========================
-
-The cluster's performance monitor needs to see where each engine waits.
-Release 1.1 (commit a91e324, run record ``release_1_1``) added the
-registers LOAD_WAITS (0x18) and OUTPUT_WAITS (0x1C),
-which count the core_clk cycles in which the load or the output port holds
-a beat that is not taken, and the ID reads 0x4D410014, with the revision in
-bits 7:4 (Interface specification, section 5.4; Specification, section
-7.6). The change was made after RTL freeze as a functional ECO: the RTL,
-testbench and scripts of release 1.0.1 stay as they are and still build
-and sign off the released top, the change stands as patches in ``eco/``,
-and a scripted stage added 632 cells to the released routed top, removed
-37, moved none and rerouted 1,786 nets (run record ``eco_wait_counters``).
-The tiles, the pins and the outline do not change. ``reg_wdata[31:16]`` is
-read from revision 1 on.
-
-The integration notes now hold the core reset until the cfg reset has
-acted at power-up (design review E4), and tell the cluster how to time
-shift mode with the kit's clock gates (design review T6).
-
-6 Changes of release 1.0.1
-==========================
-
-Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
-layouts of release 1.0. Release 1.0 gave two sets of timing figures that
-disagreed, and the integrator's margins would have been spent on the
-difference (run record ``timing_agreement``, design review section 4).
-
-- Flat timing read +5.2 ps of setup at SS inside two of the eight tiles,
-  where the tile's sign-off read +62.1 ps on the same path. The layout
-  tool's timer added a joint delay for gate inputs that it took to switch
-  together, a model that sign-off's timer and the Liberty views lack. The
-  timing-only sessions turn it off, and flat setup at SS is now +57.2 ps.
-  A new check, ``make path-compare``, times the tile's worst paths alone,
-  in every flat instance and against sign-off, and fails above 2 ps.
-- The top's hand-off views read up to 18.0 ps short on the late output
-  arcs and up to 15.7 ps long on the scan hold arcs, against flat timing,
-  and the read-back allowed the clock uncertainty. The output error lay in
-  the read-back, which left the pin's own capacitance out of the load. The
-  scan error came from views written on the layout tool's own extraction.
-  The views of the top and of the tile are now written on sign-off's
-  parasitics of each corner, the read-back counts the pin capacitance, and
-  its bar is 2 ps on every arc. The largest error on the unsafe side is 1.3
-  ps.
-- The hand-off's tile views are now written on the tile's sign-off
-  parasitics, so they are no longer the flow's views that sign-off of the
-  top reads (section 7).
-
-7 Signed off
-============
-
-The following table lists what was signed off and by which run.
+The following table lists what release 1.4 signed off and by which run.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +361,407 @@ The following table lists what was signed off and by which run.
      - pass
      - release_1_4
 
-The figures of the specification's targets are given in the README's
-target tables, which are taken from this run.
+The figures of the specification's targets for each release are given in
+its own section, with the runs that made them.
+
+3 Release 1.3
+=============
+
+Release 1.3 is revision 2 of the 850 MHz product (commit 17681c9, run
+record ``release_1_3``). It built and signed off the eight configurations
+of releases 1.0.1 to 1.3 from a clean checkout, in steps that the run
+record lists.
+
+The 850 MHz product goes into the cluster's base masks, and from then on a
+fix must be possible in metal alone. The layouts of release 1.1 held no
+spare cell. Revision 2 puts 15 spare islands into the tile and 22 into the
+top's band, each of two scan flops, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, two inverters, a buffer of drive 4 and its own tie cells,
+into the space that fill held (Specification, section 13). No released cell
+moved, changed size or was removed. The spares stand clear of M2 signal
+wires, so their pins can be reached later around the held wires, and their
+tie nets were routed with every other net held. The top reads the tile
+base through views written on its sign-off parasitics, where the top's hold
+stayed at +6.5 ps, so no hold cell was added. The spare map is in the
+integration notes (section 11).
+
+Its first change, register map revision 2, was made in metal alone on
+those spares and shows the two wait events of revision 1 live. STATUS bit 6
+reads ``load_wait_carrier`` and bit 7 ``output_wait_carrier``, so that the
+cluster's monitor can see which port holds an engine without reading two
+counters twice, and the ID reads 0x4D410024 (Interface specification,
+section 5.5). The change took seven spare gates beside the register block
+and rerouted 20 nets, holding every other net, the clock nets included. It
+is proved equal to the revision 2 RTL, and its sign-off keeps the base
+layers, ports, pins, pin order and outline of the top base (run record
+``rev2_spares``). The RTL, testbench and model of revision 2 are patches
+in ``rev2/`` applied after those of revision 1, so releases 1.0.1, 1.1 and
+1.2 still build and sign off from the same checkout. The floorplan and scan
+check accepts a spare flop off the chains only with the spare prefix and
+its clock, data, scan input and scan enable on tie cells, and judges the
+tile base's utilization as the released placed cells plus the spares
+(58.72%).
+
+The tile base ``attn_tile-r2``, the top base ``mushroom_attn-r2base`` and
+the changed top ``mushroom_attn-r2`` give SIGNOFF PASS with their frozen
+tables, goals and, for the change, its two planted faults. ``make
+r2-checks`` runs the hand-off read-back, flat timing, the path comparison,
+the own checks and the probes on the changed top with the tile base, and
+the floorplan and scan check on the top base. ``make r2-equiv`` proves the
+changed top equal to the revision 2 RTL, and ``make r2-equiv-probe`` shows
+the top base failing that proof. The revision 2 review's findings (design
+review, section 7) are closed in ``rev2_spares``. CI carried one patched
+copy, that of revision 2, for its bench, mutants and early checks, and ran
+the bases' early checks on the placed tile and the synthesized revision 2
+top.
+
+The targets of revision 2 and its measured figures are listed in the
+following table. The limits are the product's, and the goals of the three
+revision 2 configurations were set before their first runs. Every figure
+comes from the working copy's runs of run record ``rev2_spares`` (sign-off
+at commits 46bc490 and b9d1514 with ``--record``, checks at ae8751e),
+unless the row names another run.
+
+.. image:: images/mushroom_attn_r2base_spares.png
+   :width: 480
+   :alt: Top base of revision 2 with its 22 spare islands marked in red
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run and commit
+   * - Clock, setup at SS with 5% OCV
+     - 1.176 ns, WNS 0
+     - tile base +60.3 ps, top base +57.3 ps, changed top +57.3 ps
+       (sign-off), flat +57.2 ps
+     - rev2_spares, 46bc490, b9d1514, ae8751e
+   * - Hold at SS and FF, func and shift
+     - 0
+     - tile base +13.5 ps, top base and changed top +6.5 ps (sign-off);
+       flat +20.6 ps (SS), +5.8 ps (FF)
+     - rev2_spares, 46bc490, b9d1514, ae8751e
+   * - Round trip T0 to T11, insertion delay, skew
+     - met, 595 ps, 100 ps
+     - met at SS and FF, 388.2 ps and 74.2 ps at SS (flat)
+     - rev2_spares, ae8751e
+   * - Released cells in the bases: moved, resized, removed
+     - 0 (goals)
+     - 0, 0, 0 at both levels
+     - rev2_spares, 46bc490, b9d1514
+   * - Spare cells added
+     - tile 210, top 308 and counted hold cells (goals)
+     - tile 210 (15 islands), top 308 (22 islands), no hold cell called for
+     - rev2_spares, 46bc490, b9d1514
+   * - Spare placement
+     - every tile register within about 15 um of an island; three islands
+       within 20 um of the register block, one at each channel mouth
+     - 14.0 um at most; 2.6, 4.5 and 7.4 um from the read data
+       register's box; one at each mouth (integration notes, section 11.1)
+     - rev2_spares, b9d1514
+   * - Tile utilization, placed cells plus spares
+     - 58% within one point
+     - 58.72%
+     - rev2_spares, ae8751e
+   * - Metal-only change: cells added, removed, moved, resized
+     - 0 (goals)
+     - 0, 0, 0, 0; base layers unchanged (sign-off's frozen check)
+     - rev2_spares, b9d1514
+   * - Nets rerouted by the change
+     - 40 (goal, from its 20 changed nets)
+     - 20
+     - rev2_spares, b9d1514
+   * - Changed top against the revision 2 RTL
+     - proved equal
+     - EQUIVALENT (make r2-equiv); the top base fails the proof
+     - rev2_spares, ae8751e
+   * - Throughput (bench_block_cycles)
+     - 256 cycles
+     - 256
+     - rev2_spares, b9d1514
+   * - Static IR drop
+     - tile 1.0%, top 2.0%, 3% in total
+     - total 1.763% (VDD), 1.645% (VSS)
+     - rev2_spares, ae8751e
+   * - Hand-off views read back
+     - 2 ps on every arc
+     - 828 arcs within the bar, slacks within 0.5 ps
+     - rev2_spares, ae8751e
+
+4 Release 1.2
+=============
+
+The cluster's faster parts clock the engine at 950 MHz. Release 1.2
+(commit fe16068, run record ``release_1_2``) added the grade g950, a
+new implementation of release 1.1's function with core_clk at 1.050 ns
+(952 MHz, Specification, section 12), signed off as ``attn_tile-g950`` and
+``mushroom_attn-g950``. It keeps the die and tile outlines, the pins with
+their places and order, the places of the tiles and SRAMs and the power
+grid of release 1.1, so it drops into the cluster's floorplan unchanged.
+Its port budgets keep their absolute times, and the bounds on the reset
+pins and the register crossing follow its period. The RTL and the
+testbench are those of release 1.1, and the testbench runs at
+``+period_ns=1.05``. A clean checkout's ``make signoff`` built and signed
+off the tile and top of release 1.0.1, the ECO top of release 1.1 and both
+levels of the grade, and all five passed the sign-off command's release
+bars.
+
+Timed at 1.050 ns, the layouts of release 1.1 missed by 68.8 ps in the
+tile's multiply-accumulate and score adders, the center's running maximum
+and exponent stages and the divider. The grade closes it by synthesis at
+its own period, which gave faster adders and shifters inside the released
+tile outline (58.81% placed against 58.25%), and by holding out_ready's
+gates beside the skid and output registers at the north mouth, which also
+removed the mouth's congestion on the global route (run record
+``g950_closure``). Sign-off gives +53.1 ps in the tile and +75.3 ps in the
+top. The speed grade review's findings (design review, section 6) are
+closed in ``g950_closure``.
+
+For both products the table of register transfers caught by a reset
+(Interface specification, section 6.4) now comes from a kept simulation
+(``make reset-transfer``). Its cfg_rst_n rows are one cycle lower than in
+release 1.1, and two core_rst_n boundaries moved by one. The integration
+notes give the table at the grade's clock ratio (section 10).
+
+The constraints of both products now take the period of core_clk from one
+variable, and the product's constraints give the same figures as before.
+Flat timing runs in both modes, and the path comparison leaves out tile
+paths that start or end at a port. The released tile, top and ECO top were
+rebuilt with the same final DEFs as in release 1.1.
+
+The targets of the g950 grade and its measured figures are listed in the
+following table. Every figure comes from the release run of commit fe16068
+(run record ``release_1_2``), unless the row names another run. The limits
+are the product's, except the period of core_clk and the bounds that
+follow from it (Specification, section 12).
+
+.. image:: images/mushroom_attn_g950_final.png
+   :width: 480
+   :alt: Routed top of the g950 grade, in the released outline
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run and commit
+   * - Clock, setup at SS with 5% OCV
+     - 1.050 ns, WNS 0
+     - tile +53.1 ps, top +75.3 ps (sign-off), flat +53.0 ps
+     - release_1_2, fe16068
+   * - Hold at SS and FF, func and shift
+     - 0
+     - tile +13.3 ps, top +10.2 ps (sign-off); flat +26.5 ps (SS), +9.1
+       ps (FF)
+     - release_1_2, fe16068
+   * - Round trip T0 to T11, every stage at 1.050 ns
+     - setup and hold met
+     - met at SS and FF (worst setup +70.0 ps at T3), longest hop 56.3 ps
+       on a 211.6 um top net at T7 (SS)
+     - release_1_2, fe16068
+   * - Throughput (bench_block_cycles) at ``+period_ns=1.05``
+     - 256 cycles
+     - 256
+     - release_1_2, fe16068
+   * - core_clk insertion delay, top pin to any sink
+     - 595 ps
+     - 376.6 ps at SS (flat)
+     - release_1_2, fe16068
+   * - Clock skew
+     - 100 ps
+     - 54.3 ps at SS over 38,219 sinks (flat)
+     - release_1_2, fe16068
+   * - Outlines, pins, macro places and grid of release 1.1
+     - equal
+     - equal (sign-off's frozen check and make g950-dropin)
+     - release_1_2, fe16068
+   * - Tile utilization
+     - 58%
+     - 58.81% placed (60.88% routed, reported)
+     - release_1_2, fe16068
+   * - SLVT share
+     - 28% per level and in total
+     - tile 8.47%, top 12.92%, total 9.18%
+     - release_1_2, fe16068
+   * - Static IR drop
+     - tile 1.0%, top 2.0%, 3% in total
+     - tile 0.20%, top 1.72%, total 1.92% (VDD)
+     - release_1_2, fe16068
+   * - Power at 952 MHz, sustained workload
+     - none given
+     - tile 5.13 mW, top 122.4 mW with its SRAM figures (estimate)
+     - release_1_2, fe16068
+   * - Hand-off views read back
+     - 2 ps on every arc
+     - 828 arcs at SS and FF within the bar, slacks within 0.1 ps
+     - release_1_2, fe16068
+
+5 Release 1.1
+=============
+
+The cluster's performance monitor needs to see where each engine waits.
+Release 1.1 (commit a91e324, run record ``release_1_1``) added the
+registers LOAD_WAITS (0x18) and OUTPUT_WAITS (0x1C), which count the
+core_clk cycles in which the load or the output port holds a beat that is
+not taken, and the ID reads 0x4D410014, with the revision in bits 7:4
+(Interface specification, section 5.4; Specification, section 7.6). This
+is register map revision 1. The change was made after RTL freeze as a
+functional ECO. The RTL, testbench and scripts of release 1.0.1 stay as
+they are and still build and sign off the released top, the change stands
+as patches in ``eco/``, and a scripted stage added 632 cells to the
+released routed top, removed 37, moved none and rerouted 1,786 nets (run
+record ``eco_wait_counters``). The tiles, the pins and the outline do not
+change. ``reg_wdata[31:16]`` is read from revision 1 on. The wait-counter
+review's findings (design review, section 5) are closed in
+``eco_wait_counters``.
+
+The integration notes now hold the core reset until the cfg reset has
+acted at power-up (design review E4), and tell the cluster how to time
+shift mode with the kit's clock gates (design review T6).
+
+The targets of the specification and the figures of the tile and the ECO
+top that release 1.1 hands off are listed in the following table. Every
+figure comes from the release run of commit a91e324 (run record
+``release_1_1``), unless the row names another run. The released top of
+1.0.1, which the same run signed off again, keeps the figures of release
+1.0.1, and the run record ``eco_wait_counters`` compares the two tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run and commit
+   * - Clock, setup at SS with 5% OCV
+     - 1.176 ns, WNS 0
+     - tile +60.3 ps, top +57.3 ps (sign-off), flat +57.2 ps
+     - release_1_1, a91e324
+   * - Hold at SS and FF
+     - 0
+     - tile +13.5 ps, top +6.5 ps (sign-off); flat +20.6 ps (SS), +5.7 ps (FF)
+     - release_1_1, a91e324
+   * - Round trip T0 to T11, every stage
+     - setup and hold met
+     - met at SS and FF (worst setup +57.2 ps at T7), longest hop 42.5 ps
+       on a 146.6 um top net at T8 (SS)
+     - release_1_1, a91e324
+   * - Round trip T0 to T11
+     - 12 cycles or fewer
+     - 11 (by design)
+     - RTL, 3e586eb
+   * - Throughput (bench_block_cycles)
+     - 256 cycles
+     - 256
+     - release_1_1, a91e324
+   * - core_clk insertion delay, top pin to any sink
+     - 595 ps
+     - 388.2 ps at SS (flat)
+     - release_1_1, a91e324
+   * - Clock skew
+     - 100 ps
+     - 74.2 ps at SS over 38,219 sinks (flat)
+     - release_1_1, a91e324
+   * - Outline (goal of RTL freeze)
+     - tile 6,101.1 um2, top 81,854 um2
+     - tile 6,101.0 um2, top 81,853.3 um2
+     - release_1_1, a91e324
+   * - Tile utilization
+     - 58%
+     - 58.25% placed (60.33% routed, reported)
+     - release_1_1, a91e324
+   * - Channels between tiles
+     - 12 um
+     - 11.718 um (side channels 2.16 um)
+     - release_1_1, a91e324
+   * - Die aspect
+     - 1:1.25
+     - 1:1.054 (278.640 x 293.760 um)
+     - release_1_1, a91e324
+   * - SLVT share
+     - 28% per level and in total
+     - tile 5.45%, top 10.90%, total 6.25%
+     - release_1_1, a91e324
+   * - Static IR drop
+     - tile 1.0%, top 2.0%, 3% in total
+     - tile 0.20%, top 1.55%, total 1.75% (VDD)
+     - release_1_1, a91e324
+   * - Power at 850 MHz, sustained workload
+     - none given
+     - tile 4.90 mW, top 116.4 mW with its SRAM figures (estimate)
+     - release_1_1, a91e324
+   * - Cells (estimates of the requirements)
+     - tile 26,000, top 16,000, 224,000 placed
+     - tile 21,012 and top 23,646 after synthesis (23,178 released)
+     - release_1_1, a91e324
+   * - ECO on the released top (goals set before the run)
+     - 0 cells moved, 800 added, 100 removed, 1,800 nets rerouted
+     - 0 moved, 632 added, 37 removed, 1,786 rerouted
+     - release_1_1, a91e324
+
+The top's own logic is larger than the requirement's estimate. The routed
+top holds 30,956 cells, of them 616 hold cells, 408 clock tree cells and
+6,862 other cells from repair (``make buffer-report`` in the run record
+``buffer_classes``, commit eccf82c, with the same layout rebuilt by release
+1.0.1), and the ECO top 632 more and 37 fewer. Sign-off's size check holds
+the synthesized top to the locked ceiling of 32,000 cells and passes at
+both tops. The closure review's findings (design review, section 3) are
+closed in ``buffer_classes``.
+
+6 Release 1.0.1
+===============
+
+Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
+layouts of release 1.0. Release 1.0 gave two sets of timing figures that
+disagreed, and the integrator's margins would have been spent on the
+difference (run record ``timing_agreement``, design review section 4,
+whose findings are closed there).
+
+- Flat timing read +5.2 ps of setup at SS inside two of the eight tiles,
+  where the tile's sign-off read +62.1 ps on the same path. The layout
+  tool's timer added a joint delay for gate inputs that it took to switch
+  together, a model that sign-off's timer and the Liberty views lack. The
+  timing-only sessions turn it off, and flat setup at SS is now +57.2 ps.
+  A new check, ``make path-compare``, times the tile's worst paths alone,
+  in every flat instance and against sign-off, and fails above 2 ps.
+- The top's hand-off views read up to 18.0 ps short on the late output
+  arcs and up to 15.7 ps long on the scan hold arcs, against flat timing,
+  and the read-back allowed the clock uncertainty. The output error lay in
+  the read-back, which left the pin's own capacitance out of the load. The
+  scan error came from views written on the layout tool's own extraction.
+  The views of the top and of the tile are now written on sign-off's
+  parasitics of each corner, the read-back counts the pin capacitance, and
+  its bar is 2 ps on every arc. The largest error on the unsafe side is 1.3
+  ps.
+- The hand-off's tile views are now written on the tile's sign-off
+  parasitics, so they are no longer the flow's views that sign-off of the
+  top reads (section 9).
+
+7 Release 1.0
+=============
+
+Release 1.0 is commit e717fa6, the first layout of the 850 MHz product.
+The RTL is frozen at commit 22f091a with ROWS = 4, a tile outline of
+64.746 x 94.230 um (6,101.0 um2) and a die of 278.640 x 293.760 um
+(81,853.3 um2). Coverage of lines and branches is 100% at both levels. The
+run record ``rtl_freeze`` gives the basis, and a later RTL change needs a
+reason from a report, a review or a failing test.
+
+A clean checkout's ``make signoff`` built both levels from the RTL to GDS
+and signed them off, and the sign-off command passed at each level with its
+release bars (run record ``release_1_0``). The tile gave +60.3 ps of setup
+at SS and +13.5 ps of hold at FF, the top +57.3 ps and +6.5 ps, and the
+static drop on VDD was 0.195% in the tile and 1.582% in the top. The tile
+drew 4.90 mW and the top 117.3 mW (estimate) at the sustained workload,
+with 21,012 and 23,178 cells after synthesis. Release 1.0.1 keeps these
+layouts, and section 5 gives the figures that later releases hand off.
+
+.. image:: images/attn_tile_final.png
+   :width: 240
+   :alt: Routed tile of release 1.0
 
 8 Hand-off views
 ================
@@ -277,9 +773,9 @@ those of the g950 grade to ``build/handoff_g950``, those of revision 2 to
 (``make handoff`` and ``make handoff-readback`` alone take the released
 top). No view is committed. The four sets have the same files, and the
 cluster takes revision 2's or the low-power base's for the 850 MHz
-product from release 1.4 on.
-The views are listed in the following table. The integration notes
-(section 8) describe each of them.
+product from release 1.4 on. No view of the q6 derivative has been
+written yet. The views are listed in the following table. The integration
+notes (section 8) describe each of them.
 
 .. list-table::
    :header-rows: 1
@@ -304,63 +800,94 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-9 Open items and estimates
-==========================
+9 Open items and weaknesses
+===========================
 
-Nothing fails and the pending list is empty. The following stay open or
-rest on estimates.
+Nothing of the released levels fails, and the pending list holds only the
+two rows of the q6 derivative (section 1). The weaknesses of the released
+levels, and the figures that rest on estimates, are listed below. Those of
+the derivative are listed in the README.
 
-- The low-power base places cells densely, so some of its spare islands
-  spread wide (up to 37.2 x 16.7 um in the top), which lengthens a later
-  change's wires there. Every spare pin was reached with every other wire
-  held.
-- The low-power tile's FF view asks for up to 21 ps more hold at its inputs
-  and gives outputs up to 41 ps earlier than revision 2's. The low-power
-  top meets hold with it (+7.2 ps), and a top built on revision 2's tile
-  would need its own check before it takes the low-power tile.
-
-- No spare flop has been used yet, so clocking and stitching one is
-  untested. Some of the top's islands at the band's edges spread over up
-  to 9 um.
-- In the revision 2 bench only the registers run catches bit 6 tied to 0,
-  and the random runs never require a wait bit to read 1.
-- CI runs the bench and mutants of revision 2's copy in place of revision
-  1's. Revision 1's bench runs in the sign-off of ``mushroom_attn-eco``.
-
-- The g950 grade's placed tile stands at 58.81%, 0.19 point under the
-  utilization bar, and its north mouth registers are clocked about 60 ps
-  before the mean arrival from which the output port's budget counts. No
-  useful skew was added.
-- The table of register transfers caught by a reset comes from a
-  simulation without delays, for a host at rising cfg_clk edges, with
-  minimum-length resets. Metastability can move a boundary by one more
-  cycle.
-
-- Mutant survivors of sign-off's draw: the top's control survivor (a cfg
-  request term whose extra reload repeats a stable bus) and ten in the
-  tile. Nine of the tile's change only when gated clocks run, which the
-  sign-off testbench may not watch. The own check ``make clock-gating``
-  catches all nine on mutated copies of the RTL. The tenth (first markers
-  not reset) has a written argument only (run record ``mutant_survivors``).
-- The SRAM macros have typical-only views. Timing, power and drop figures
-  that rest on them are estimates.
-- The routed tile is at 60.33% utilization. The specification's 58% is
-  judged on the placed tile (58.25%).
-- The ECO met its goal on rerouted nets with 14 nets to spare, in the third
-  of three attempts (run record ``eco_wait_counters``).
-- A core reset released before the cfg reset acts at power-up can perform
-  a stale register request (design review E4). The integration notes'
-  bring-up avoids it, and no test covers it.
-- Sign-off of the tops of releases 1.0.1 and 1.1 reads the tile through
-  the flow's tile views, written on the tile's own extraction, whose arcs differ from the
-  hand-off's tile views by up to 8.6 ps (7.8 ps on the unsafe side for hold
-  at one tile output). Flat timing covers every path across the tile's
-  edge. The grade's top and both revision 2 tops are signed off on views of
-  their tile's sign-off parasitics.
+- Mutant survivors of sign-off's draw (release_1_1, a91e324): the control
+  survivor of both tops (a cfg request term whose extra reload repeats a
+  stable bus) and the tile's 4 of 30 and 6 of 20. Nine of the tile's ten
+  survivors change only when gated clocks run, which the sign-off testbench
+  may not watch, and the own check ``make clock-gating`` catches all nine
+  on mutated copies of the RTL. The tenth (first markers not reset) has a
+  written argument only (run record ``mutant_survivors``, commits 2fb11d6
+  and a36a461). The draw on the ECO's patched RTL landed on no wait-counter
+  logic, so three faults planted there stand in its sign-off, and each
+  fails the testbench.
+- The SRAM macros have typical-only views, so timing, power and drop
+  figures that rest on them are estimates. The drop analysis adds the
+  requirement's SRAM powers to the macros' own Liberty power
+  (Specification, section 8), so it errs high.
+- Tile utilization is judged on the placed tile (58.25%), as the CI check
+  of the requirements reads it. The routed tile is at 60.33% (release_1_1,
+  a91e324).
+- Sign-off of the tops of releases 1.0.1 and 1.1 reads the tile through the
+  flow's tile views, written on the tile's own extraction, whose arcs differ
+  from views on the tile's sign-off parasitics by up to 8.6 ps, 7.8 ps of it
+  on the unsafe side for hold at one tile output. Flat timing covers every
+  path across the tile's edge (run record ``timing_agreement``, section 3).
+  The grade's top and both revision 2 tops are signed off on views of their
+  tile's sign-off parasitics, where the top's hold stayed at +6.5 ps.
 - The views' latency of core_clk lies 24.3 ps under the latest arrival of
   flat timing at SS. About 18 ps of it is the variation that the views'
   clock tree paths do not carry, and the rest was not traced. The
   integration notes give the flat figure to budget with.
+- The layout tool's timer took a joint-input delay in two of eight tile
+  instances only, for a reason inside the tool that was not traced. The
+  timing-only sessions turn that model off.
+- The ECO met its goal on rerouted nets with 14 nets to spare, in attempt
+  3 of 3 (run record ``eco_wait_counters``).
+- A core reset released before the cfg reset acts at power-up can perform
+  a stale register request (design review E4). The integration notes'
+  bring-up avoids it, and no test covers it.
+- The table of register transfers caught by a reset (Interface
+  specification, section 6.4) comes from a kept simulation (``make
+  reset-transfer``, run record ``reset_transfer``). Its cfg_rst_n rows came
+  out one cycle lower than in the table of release 1.1, whose simulation
+  was not kept, and two core_rst_n boundaries moved by one with the way a
+  run is classed. The simulation is of the RTL without delays, so
+  metastability can move a boundary by one more cycle. Its core_rst_n rows
+  hold for a host at rising cfg_clk edges, and longer resets and requests
+  held through a cfg reset are not swept.
+- The g950 grade's placed tile stands at 58.81%, 0.19 point under the
+  utilization bar. Its north mouth registers are clocked about 60 ps before
+  the mean arrival from which the output port's budget counts, and no
+  useful skew was added (run record ``g950_closure``).
+- No spare flop has been used yet, so the procedure for clocking and
+  stitching one (Specification, section 13.1) is untested. Some of the
+  top's islands at the band's edges spread over up to 9 um, because fill
+  runs clear of M2 wires are scarce there.
+- In the revision 2 bench only the registers run can catch bit 6 tied to 0,
+  since no case stream holds ``ld_ready`` low for a whole register
+  transfer, and the random runs never require a wait bit to read 1.
+- CI runs the bench, coverage and mutants of the product's tile and top and
+  of the q6 top. Those of revision 2's patched copy, which holds revision
+  1's patches too, run only in its whole sign-off within ``make signoff``,
+  and revision 1's own bench only in the sign-off of ``mushroom_attn-eco``.
+- The tile base's first sign-off ran with its goals in the configuration a
+  few minutes before they were committed, at the same values (run record
+  ``rev2_spares``).
+- The low-power base places cells at 88% density, so fill runs clear of M2
+  signal wires are rare near some island centres. Some spare islands spread
+  wide, up to 15.3 x 6.5 um in the tile and 37.2 x 16.7 um in the top
+  (integration notes, section 12.3), which lengthens the wires of a later
+  metal-only change there. Every pin was reached with every other wire
+  held.
+- The low-power tile's FF view asks for up to 21 ps more hold at its inputs
+  and gives outputs up to 41 ps earlier than revision 2's (``make
+  lp-arcs``). The low-power top meets hold with it, at +7.2 ps, with 1,571
+  hold cells against 620, which cost 0.16 mW of the saving. A top built on
+  revision 2's tile would need its own check before it takes the low-power
+  tile.
+- Trial layouts of the low-power base were judged partly by the layout
+  tool's power estimate, which reads activity by cell name from revision
+  2's sign-off run. It is a guide only. Where names differ it read the top
+  wrongly, and every decision of the run record rests on sign-off's power
+  check.
 
 10 Tools
 ========
