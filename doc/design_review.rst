@@ -751,9 +751,11 @@ table. Their results stand in the run records q6_first_pass and q6_power.
        by design, and the broadcast repeaters landed about 60 ps after it,
        so the flat skew was 103.2 ps at SS against 100 ps.
      - minor
-     - The derivative's SRAM pins lead by 25 ps, behind their own clock
-       gates, which the tree builder's branches then feed early by the
-       measured delay to the pin.
+     - Every SRAM of the derivative stands behind a clock gate of its own,
+       whose clock input the flow moves to an earlier tree net by the
+       measured delay to the pin, keeping the lead of 40 ps that holds the
+       macros' hold repair small. The tree is built anew around the gates
+       (run record q6_power).
      - Flat timing of the derivative at SS and FF in both modes
 
 10 Runs

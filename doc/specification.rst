@@ -1454,6 +1454,13 @@ beats) before the next burst. Five such bursts carry 120 beats, more than
 the 116 load cycles that a block leaves for K/V (section 14.3), and 120 of
 the block's 128 codes beats follow them.
 
+The q6 limit cases (``make q6-limits`` and ``q6-limit-probes``) check the rule at its edge: two
+43-block jobs with every burst exactly 24 beats keep 256 cycles between
+blocks, and bursts of 25 beats are a probe that the stream check of the
+testbench rejects. The FIFO held the block time at 256 in scratch runs up
+to bursts of 30 beats and lost 4 cycles a block at 31, so the rule keeps 6
+beats in hand.
+
 14.3 Load cycles and job length
 -------------------------------
 
@@ -1785,10 +1792,10 @@ the cycle timing at every port. They are listed in the following table.
        clocked. A one-hot slot register steps every cycle and selects the
        entry that is read and then written.
 
-With these changes the derivative draws 161.81 mW at the workload, within
+With these changes the derivative draws 161.60 mW at the workload, within
 the goal of 166 mW: 8.588 mW in each tile, 26.60 mW of SRAM power from
-Liberty, the stated 42.0 mW and 24.51 mW in the top's own cells (run record
-``q6_power``). Setup slack is +37.5 ps in the tile and +55.7 ps at the
+Liberty, the stated 42.0 mW and 24.30 mW in the top's own cells (run record
+``q6_power``). Setup slack is +37.5 ps in the tile and +51.4 ps at the
 top, and the tile's outline stays that of the RTL freeze. The tile's delay
 line gates are ``u_delay.g_entry[i].u_gate`` here, one for each entry,
 where section 7.5 names the product's ``g_stage[k]``.
@@ -1810,7 +1817,7 @@ of a result and not by their power.
    * - Power at the workload
      - 111.61 mW
      - 179.64 mW
-     - 161.81 mW
+     - 161.60 mW
    * - Workload run
      - 2 jobs of 6 blocks, 5,995 cycles
      - 2 jobs of 43 blocks, 25,128 cycles

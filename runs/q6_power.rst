@@ -94,7 +94,7 @@ With the change, the tile's RTL outgrew the outline of the RTL freeze by
 now keeps the frozen outline (``frozen_outline`` in the derivative's
 settings), which its limits hold as a goal. The SRAM clock pins behind
 their gates are fed early by the measured delay to the pin, as the K/V
-banks' were, with a lead of 25 ps (section 4).
+banks' were, with the product's lead of 40 ps (section 4).
 
 The locked testbench passed the changed RTL at every run, and the layout
 tool's timing was met at both levels before sign-off.
@@ -120,12 +120,12 @@ table.
      - 10.386
      - 8.588
      - 179.64
-     - 161.81
+     - 161.60
    * - Setup, hold slack
      - +41.2, +14.2 ps
      - +37.5, +14.0 ps
      - +39.5, +9.8 ps
-     - +55.7, +5.3 ps
+     - +51.4, +6.7 ps
    * - Cells from synthesis
      - 30,795
      - 32,290
@@ -145,14 +145,16 @@ table.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - FAIL on power_mw
-     - FAIL only on the pending row of power_mw
+     - SIGNOFF PASS
 
-attn_tile-q6 gave SIGNOFF PASS. mushroom_attn-q6 passed 28 checks and met
-the power goal (``pass power_mw 161.81 (at most 166)``); its goals check
+attn_tile-q6 gave SIGNOFF PASS. The top's first run of the attempt, with
+a lead of 25 ps at the SRAM clock pins, met the power goal at 161.81 mW and
 failed only because ``signoff/pending`` still held the row of the first
 pass's miss (``nothing fails under the pending row ... remove the row``).
-The row was removed. A sign-off of the tile's function checks with the
-gating bench of the q6 tests as an extra bench followed (section 5).
+The row was removed, the lead went back to 40 ps (section 4), and the top
+was built and signed off again: SIGNOFF PASS at 161.60 mW (the figures in
+the table). A sign-off of the tile's function checks with the gating bench
+of the q6 tests as an extra bench followed (section 5).
 
 The breakdown before and after, by class, in mW:
 
@@ -169,69 +171,96 @@ The breakdown before and after, by class, in mW:
      - 1.607
      - 1.348
      - 3.616
-     - 3.569
+     - 3.563
    * - Clock gates
      - 0.125
      - 0.111
      - 0.023
-     - 0.048
+     - 0.047
    * - Flops
      - 5.088
      - 3.966
      - 11.390
-     - 11.224
+     - 11.153
    * - Hold and delay cells
      - 0.112
      - 0.053
      - 0.341
-     - 0.387
+     - 0.251
    * - Repair buffers
      - 0.577
      - 0.578
      - 5.075
-     - 4.419
+     - 4.357
    * - Logic
      - 2.878
      - 2.533
      - 4.828
-     - 4.864
+     - 4.933
    * - Total
      - 10.386
      - 8.588
      - 25.273
-     - 24.511
+     - 24.305
 
-The top's 161.81 mW are eight tiles at 8.588 mW (68.70 mW), 26.60 mW of
-SRAM power by Liberty (29.28 before), the stated 42.0 mW and 24.51 mW of
+The top's 161.60 mW are eight tiles at 8.588 mW (68.70 mW), 26.60 mW of
+SRAM power by Liberty (29.28 before), the stated 42.0 mW and 24.30 mW of
 own cells. The tile's flops fell by 421 and their power by 1.12 mW, and
 its logic by 0.35 mW; its 32 query data flops drew 0.033 mW against
-0.048 mW. The top's repair buffers fell by 0.66 mW with the Q and K/V data
-buses quiet between their beats. The top now has 2,982 SLVT logic cells against 803 and
-2,314 hold cells against 1,957; the SLVT share is judged by the own checks
-of the release.
+0.048 mW. The top's repair buffers fell by 0.72 mW with the Q and K/V data
+buses quiet between their beats. The top now has 3,593 SLVT logic cells
+against 803, and 1,903 hold cells against 1,957. The SLVT share is judged
+by the own checks.
 
 4 Flat skew
 ===========
 
 The first pass's flat skew was 103.2 ps at SS, from a bias SRAM's clock
-pin, led 40 ps by design, to the broadcast repeaters (review Q9). With the
-SRAMs behind their own gates and a lead of 25 ps, ``make q6-flat-timing``
-on the sign-off netlists and parasitics read:
+pin, led 40 ps by design, to the broadcast repeaters (review Q9). With
+every SRAM behind its own gate, the tree was built anew around the gates,
+and the first top of the attempt, with a lead of 25 ps, read 59.0 ps of
+skew at SS. The lead costs hold repair at the SRAM inputs, so the same top
+was laid out again with 25 and 40 ps and the hold cells on paths into SRAM
+input pins were counted in the routed netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Lead
+     - SRAM input pins behind hold cells
+     - Hold cells on them
+     - Hold cells of the top
+   * - 25 ps
+     - 84
+     - 109
+     - 2,314
+   * - 40 ps
+     - 25
+     - 25
+     - 1,903
+
+The lead stays 40 ps, as in the first pass, so the SRAMs need no more hold
+repair. ``make q6-flat-timing`` on the sign-off netlists and parasitics of
+the final top read:
 
 .. code-block:: text
 
    corner      SS
    mode        func
-   insertion      424.7 ps at u_load.bias_write_data[13]$_DFF_P_/CLK (limit 595)
-   earliest       365.7 ps at g_bank[0].g_slice[1].u_sram.u_macro/clk
-   skew            59.0 ps over 50429 sinks (limit 100)
+   setup       WNS     37.5 ps  TNS        0.0 ps
+   hold        WNS     26.9 ps  TNS        0.0 ps
+   insertion      419.9 ps at u_load.bias_write_data[13]$_DFF_P_/CLK (limit 595)
+   earliest       345.7 ps at g_bank[0].g_slice[2].u_sram.u_macro/clk
+   skew            74.1 ps over 50429 sinks (limit 100)
    corner      FF
-   insertion      248.4 ps at u_load.bias_write_data[13]$_DFF_P_/CLK (limit 595)
-   skew            34.0 ps over 50429 sinks (limit 100)
+   hold        WNS      6.2 ps  TNS        0.0 ps
+   insertion      247.5 ps at u_load.bias_write_data[13]$_DFF_P_/CLK (limit 595)
+   skew            48.1 ps over 50429 sinks (limit 100)
    flat timing: PASS
 
-Shift mode gave the same figures, and T0 to T11 met setup and hold at both
-corners. The row ``q6_flat_skew`` left ``signoff/pending``.
+Shift mode gave the same insertion and skew, and T0 to T11 met setup and
+hold at both corners. The row ``q6_flat_skew`` left ``signoff/pending``.
 
 5 Not run or left open
 ======================
@@ -240,4 +269,7 @@ The tile's mutants at the release bars count only the design's testbench,
 which gives 29 of 30 and 14 of 20, exactly the control bar. The gating
 bench catches the control survivors but one (the reset of the delay line's
 first markers, which no pin or gate shows) and counts only outside a
-release.
+release. The hold cells on paths into SRAM input pins were counted by
+following hold cells back from each SRAM input pin in the routed netlists
+(``final.v``); the first pass's count was not taken before its layout was
+replaced.

@@ -122,19 +122,19 @@ mushroom_attn-lp,synth_cells,23685
 mushroom_attn-lp,timed_endpoints,36586
 mushroom_attn-lp,wire_length_um,593156
 mushroom_attn-q6,bench_block_cycles,256
-mushroom_attn-q6,cell_area_um2,6878.33
+mushroom_attn-q6,cell_area_um2,6853.24
 mushroom_attn-q6,core_area_um2,109503
 mushroom_attn-q6,die_area_um2,112380
 mushroom_attn-q6,excepted_endpoints,652
 mushroom_attn-q6,exceptions,7
-mushroom_attn-q6,hold_slack_ns,0.005339
+mushroom_attn-q6,hold_slack_ns,0.006723
 mushroom_attn-q6,max_delays_ns,1.176
 mushroom_attn-q6,period_ns,1.176
-mushroom_attn-q6,power_mw,161.811
-mushroom_attn-q6,setup_slack_ns,0.055716
+mushroom_attn-q6,power_mw,161.604
+mushroom_attn-q6,setup_slack_ns,0.051436
 mushroom_attn-q6,synth_cells,30677
 mushroom_attn-q6,timed_endpoints,46880
-mushroom_attn-q6,wire_length_um,811093
+mushroom_attn-q6,wire_length_um,812106
 mushroom_attn-r2,bench_block_cycles,256
 mushroom_attn-r2,cell_area_um2,5636.61
 mushroom_attn-r2,core_area_um2,79399.2

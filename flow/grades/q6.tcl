@@ -75,11 +75,6 @@ if {$design eq "mushroom_attn_q6"} {
     load_mouth   south [concat [lindex $mouth_registers 2] {u_load.load_wait*}] \
     output_mouth north [concat [lindex $mouth_registers 5] {u_out.output_wait*}]]
   set mouth_cones {output_mouth out_ready}
-
-  # Every SRAM pin leads the registers' mean by 25 ps instead of 40. With 40
-  # the bias pins were the earliest sinks and the broadcast repeaters the
-  # latest, 103.2 ps apart at SS in flat timing (run record q6_first_pass).
-  set sram_lead 25.0
 }
 
 # -----------------------------------------------------------------------------

@@ -109,7 +109,7 @@ estimate_parasitics -placement
 # net near it whose arrival lets the pin lead the registers by about 40 ps.
 # That lead keeps the macros' hold demand small. A far net costs 0.3 ps/um,
 # and the buffer stands just outside the macro's pin edge.
-if {![info exists sram_lead]} { set sram_lead 40.0 }
+set sram_lead      40.0
 set sram_buffer    BUFx8_ASAP7_75t_L
 set sram_buffer_ps 25.0
 set distance_cost  0.3
