@@ -800,3 +800,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,878
+   * - `q6_power <q6_power.rst>`__ (top, 40 ps lead)
+     - 2d49ab8
+     - top (q6)
+     - SRAM lead back to 40 ps; whole sign-off with --record, SIGNOFF PASS at 161.60 mW; flat skew 74.1 ps at SS, insertion 419.9 ps
+     - 0 (worst +51.4)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 6,853
