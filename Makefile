@@ -935,6 +935,7 @@ include flow/power/arcs.mk
 # -----------------------------------------------------------------------------
 
 include flow/q6/q6.mk
+include q6/tests/q6_tests.mk
 
 # -----------------------------------------------------------------------------
 # Register transfers caught by a reset

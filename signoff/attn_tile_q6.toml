@@ -65,3 +65,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# Clock gates and held outputs of the tile, judged from its own pins. The
+# design's testbench runs the tile through the top, where a gate that
+# pulses without work changes no output.
+[[extra_bench]]
+top      = "q6_tile_gating_tb"
+files    = ["q6/tests/gating/q6_gate_watch.sv", "q6/tests/gating/q6_tile_gating_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +reset_permille=8", "+seed=3 +idle_permille=200 +read_permille=50"]
