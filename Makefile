@@ -259,6 +259,7 @@ $(TOP)/final.gds: $(TOP)/gds.inputs
 # parasitics and constraints by mode
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_LOGS    ?= $(CHECK_TOP)
 
 # Every timing model of the hand-off is written on sign-off's parasitics of
 # its corner, the tile's first, so that the top's model sees its scan chain
@@ -266,26 +267,31 @@ HANDOFF_CORNERS := SS TT FF
 $(HANDOFF).inputs: $(CHECK_TOP)/final.odb $(CHECK_TOP)/final.v $(CHECK_TOP)/final.gds $(TILE_ROUTED)/final.odb \
     $(FLOW_HOOK_FILES) $(TIMER_HOOK_FILES) $(foreach corner,$(HANDOFF_CORNERS),\
     $(TILE_SIGNOFF)/parasitics/$(corner).spef $(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef) \
-    flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/top/views.tcl flow/top/settings.tcl \
+    flow/tile/handoff_views.tcl flow/tile/settings.tcl flow/top/views.tcl flow/top/views_flat.tcl flow/top/settings.tcl \
     $(LIBRARIES) $(TILE_SDC) $(TOP_SDC) FORCE
 	$(stamp)
-$(HANDOFF)/mushroom_attn.lef: $(HANDOFF).inputs
+$(HANDOFF)/$(TOP_MODULE).lef: $(HANDOFF).inputs
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/attn_tile
+	mkdir -p $(HANDOFF)/$(TILE_MODULE)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) OUT=$(HANDOFF)/attn_tile BUILD_DIR=$(TILE_ROUTED) SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
-	  $(call layout,$(CHECK_TOP)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
+	  CORNER=$(corner) OUT=$(HANDOFF)/$(TILE_MODULE) BUILD_DIR=$(TILE_ROUTED) SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
+	  $(call layout,$(HANDOFF_LOGS)/handoff_tile_$(corner).log,flow/tile/handoff_views.tcl);)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile BUILD_DIR=$(CHECK_TOP) \
+	  CORNER=$(corner) HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/$(TILE_MODULE) BUILD_DIR=$(CHECK_TOP) \
 	  SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef \
-	  $(call layout,$(CHECK_TOP)/handoff_$(corner).log,flow/top/views.tcl);)
-	cp $(CHECK_TOP)/final.gds $(HANDOFF)/mushroom_attn.gds
-	cp $(CHECK_TOP)/final.v $(HANDOFF)/mushroom_attn.v
-	cp $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/mushroom_attn.spef
+	  $(call layout,$(HANDOFF_LOGS)/handoff_$(corner).log,flow/top/views.tcl);)
+	$(if $(HANDOFF_FLAT_MODEL),$(foreach corner,$(HANDOFF_CORNERS),\
+	  CORNER=$(corner) HANDOFF=$(HANDOFF) DESIGN=$(TOP_MODULE) TILE_DESIGN=$(TILE_MODULE) SDC=$(TOP_FUNC_SDC) \
+	  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(corner).spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$(corner).spef \
+	  $(call layout,$(HANDOFF_LOGS)/handoff_flat_$(corner).log,flow/top/views_flat.tcl);))
+	cp $(CHECK_TOP)/final.gds $(HANDOFF)/$(TOP_MODULE).gds
+	cp $(CHECK_TOP)/final.v $(HANDOFF)/$(TOP_MODULE).v
+	cp $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef $(HANDOFF)/$(TOP_MODULE).spef
 
 # Size and SHA-256 of every view, and the commit they were built from. A
 # tree with changes to tracked files is marked dirty.
-$(HANDOFF)/MANIFEST: $(HANDOFF)/mushroom_attn.lef
+$(HANDOFF)/MANIFEST: $(HANDOFF)/$(TOP_MODULE).lef
 	commit=$$(git rev-parse HEAD); \
 	[ -z "$$(git status --porcelain --untracked-files=no)" ] || commit=$$commit-dirty; \
 	{ echo "commit $$commit"; \
@@ -509,10 +515,11 @@ flat-timing: $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 # must agree with sign-off's within PATH_MARGIN ps.
 PATH_MARGIN   := 2
 PATHS_OUT     := $(CHECKS)/paths
+PATH_SCRIPT   ?= flow/path_compare.tcl
 path_run      = CORNER=$(1) CHECK=$(2) LEVEL=$(3) PATHS=$(PATHS_OUT)/paths.txt OUT=$(4)/$(3)_$(1).rpt \
   TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v TILE_SPEF=$(5) \
   TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(1).spef \
-  $(call layout,$(4)/$(3)_$(1).log,flow/path_compare.tcl)
+  $(call layout,$(4)/$(3)_$(1).log,$(PATH_SCRIPT))
 path_verdict  = python3 scripts/path_compare.py compare --check $(2) --corner $(1) --margin $(PATH_MARGIN) \
   --signoff $(TILE_SIGNOFF)/timing/func/$(1)/$(3).rpt --alone $(4)/tile_$(1).rpt --flat $(4)/flat_$(1).rpt \
   --report $(4)/$(2)_$(1).rpt
@@ -583,6 +590,9 @@ floorplan-targets:
 	$(call verdict,floorplan targets,$(CHECKS)/floorplan_targets.summary)
 
 # Scan shift through every chain of each level's netlist
+SCAN_TILE_DUT ?= tb/scan/attn_tile_scan_dut.sv
+SCAN_TOP_DUT  ?= tb/scan/mushroom_attn_scan_dut.sv
+
 scan-shift: $(CHECKS)/cells.v $(if $(filter placed,$(CHECK_SOURCE)),placed-netlists)
 	mkdir -p $(CHECKS)/scan
 	rm -f $(CHECKS)/scan/*.log $(CHECKS)/scan_shift.summary
@@ -590,10 +600,10 @@ scan-shift: $(CHECKS)/cells.v $(if $(filter placed,$(CHECK_SOURCE)),placed-netli
 	python3 tb/scan/chain_lengths.py tile $(TILE)/gplace.log > $(CHECKS)/scan/tile_chains.txt || status=1; \
 	python3 tb/scan/chain_lengths.py top $(TILE)/gplace.log $(CHECK_TOP_CHAINS) > $(CHECKS)/scan/top_chains.txt || status=1; \
 	$(call simulate,$(CHECKS)/scan/tile.log,scan_shift_tb,$(call sim_parameter,CHAINS,4) \
-	  $(CHECKS)/cells.v $(TILE_NETLIST) tb/scan/attn_tile_scan_dut.sv tb/scan/scan_shift_tb.sv \
+	  $(CHECKS)/cells.v $(TILE_NETLIST) $(SCAN_TILE_DUT) tb/scan/scan_shift_tb.sv \
 	  +chains=$(CHECKS)/scan/tile_chains.txt) || status=1; \
 	$(call simulate,$(CHECKS)/scan/top.log,scan_shift_tb,$(call sim_parameter,CHAINS,37) \
-	  $(CHECKS)/cells.v $(MACRO_MODELS) $(TILE_NETLIST) $(TOP_NETLIST) tb/scan/mushroom_attn_scan_dut.sv \
+	  $(CHECKS)/cells.v $(MACRO_MODELS) $(TILE_NETLIST) $(TOP_NETLIST) $(SCAN_TOP_DUT) \
 	  tb/scan/scan_shift_tb.sv +chains=$(CHECKS)/scan/top_chains.txt) || status=1; \
 	for level in tile top; do \
 	  echo "$$level ($(CHECK_SOURCE) netlist)"; \
@@ -604,14 +614,16 @@ scan-shift: $(CHECKS)/cells.v $(if $(filter placed,$(CHECK_SOURCE)),placed-netli
 
 # Control outputs after both resets at their minimum length, on the RTL and
 # on the synthesized netlists
+RESET_X_BENCH ?= tb/reset/reset_x_tb.sv
+
 reset-x: $(CHECKS)/cells.v
 	mkdir -p $(CHECKS)/reset
 	rm -f $(CHECKS)/reset/*.log $(CHECKS)/reset_x.summary
 	status=0; \
 	$(call simulate,$(CHECKS)/reset/rtl.log,reset_x_tb,$(CHECKS)/cells.v $(CHECK_TOP_RTL) $(MACRO_MODELS) \
-	  tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
+	  $(RESET_X_BENCH) $(RESET_X_ARGS)) || status=1; \
 	$(call simulate,$(CHECKS)/reset/synth.log,reset_x_tb,$(CHECKS)/cells.v $(TILE)/synth.v $(CHECK_TOP_SYNTH) \
-	  $(MACRO_MODELS) tb/reset/reset_x_tb.sv $(RESET_X_ARGS)) || status=1; \
+	  $(MACRO_MODELS) $(RESET_X_BENCH) $(RESET_X_ARGS)) || status=1; \
 	for run in rtl synth; do \
 	  echo "$$run"; \
 	  grep -h "reset_x_tb: at " $(CHECKS)/reset/$$run.log | head -3 || true; \
@@ -767,7 +779,12 @@ READBACK_DERATE       := 0.95 1.05
 READBACK_ARC_MARGIN   := 2
 READBACK_SLACK_MARGIN := 2
 
-readback_pins = $(GDS_PYTHON) scripts/handoff_readback.py pins $(1) $(HANDOFF)/mushroom_attn.gds \
+# Timing scripts of the read-back. A derivative with its own module names
+# runs copies of them.
+READBACK_PORTS_SCRIPT  ?= flow/handoff_ports.tcl
+READBACK_RETIME_SCRIPT ?= flow/handoff_retime.tcl
+
+readback_pins = $(GDS_PYTHON) scripts/handoff_readback.py pins $(1) $(HANDOFF)/$(TOP_MODULE).gds \
   --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --settings flow/top/settings.tcl --report $(2)
 readback_arcs = python3 scripts/handoff_readback.py arcs $(1) $(READBACK)/flat_ports_$(2).tsv \
   --load $(READBACK_LOAD) --derate $(READBACK_DERATE) --tolerance $(READBACK_ARC_MARGIN) \
@@ -779,39 +796,39 @@ handoff-readback:
 	mkdir -p $(PROBES) $(READBACK)/lib
 	status=0; \
 	python3 scripts/handoff_readback.py manifest $(HANDOFF) --report $(READBACK)/manifest.rpt > /dev/null 2>&1 || status=1; \
-	$(call readback_pins,$(HANDOFF)/mushroom_attn.lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
+	$(call readback_pins,$(HANDOFF)/$(TOP_MODULE).lef,$(READBACK)/pins.rpt) > $(READBACK)/pins.log 2>&1 || status=1; \
 	for corner in SS FF; do \
 	  CORNER=$$corner OUT=$(READBACK)/flat_ports_$$corner.tsv \
 	  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TILE_NETLIST=$(TILE_SIGNOFF)/layout/final.v \
 	  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$$corner.spef TILE_SPEF=$(TILE_SIGNOFF)/parasitics/$$corner.spef \
-	    $(call layout,$(READBACK)/flat_ports_$$corner.log,flow/handoff_ports.tcl) || status=1; \
-	  $(call readback_arcs,$(HANDOFF)/mushroom_attn_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
+	    $(call layout,$(READBACK)/flat_ports_$$corner.log,$(READBACK_PORTS_SCRIPT)) || status=1; \
+	  $(call readback_arcs,$(HANDOFF)/$(TOP_MODULE)_$$corner.lib,$$corner,$(READBACK)/arcs_$$corner) \
 	    > $(READBACK)/arcs_$$corner.log 2>&1 || status=1; \
 	  for flavor in LVT SLVT; do \
 	    sed '/when : "(ENA) + (!ENA \* SE)";/d' $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$${flavor}_$${corner}_nldm_220123.lib \
 	      > $(READBACK)/lib/asap7sc7p5t_SEQ_$${flavor}_$${corner}_nldm_220123.lib || status=1; \
 	  done; \
 	  for mode in func shift; do \
-	    CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/attn_tile SEQ_LIBS=$(READBACK)/lib \
+	    CORNER=$$corner MODE=$$mode HANDOFF=$(HANDOFF) TILE_VIEWS=$(HANDOFF)/$(TILE_MODULE) SEQ_LIBS=$(READBACK)/lib \
 	    OUT=$(READBACK)/retime_$${mode}_$$corner.rpt \
-	      sta -threads $(THREADS) -no_splash -exit flow/handoff_retime.tcl > $(READBACK)/retime_$${mode}_$$corner.log 2>&1 \
+	      sta -threads $(THREADS) -no_splash -exit $(READBACK_RETIME_SCRIPT) > $(READBACK)/retime_$${mode}_$$corner.log 2>&1 \
 	      || status=1; \
 	  done; \
 	done; \
 	python3 scripts/handoff_readback.py slack $(CHECK_TOP_SIGNOFF)/report.json \
 	  $(foreach run,func_SS shift_SS func_FF shift_FF,$(READBACK)/retime_$(run).rpt) \
 	  --tolerance $(READBACK_SLACK_MARGIN) --report $(READBACK)/slack.rpt > /dev/null 2>&1 || status=1; \
-	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/mushroom_attn.lef > $(PROBES)/renamed_pin.lef; \
-	python3 scripts/handoff_readback.py drop-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/dropped_arc.lib \
+	sed 's/\bctl_start\b/ctl_begin/' $(HANDOFF)/$(TOP_MODULE).lef > $(PROBES)/renamed_pin.lef; \
+	python3 scripts/handoff_readback.py drop-arc $(HANDOFF)/$(TOP_MODULE)_SS.lib $(PROBES)/dropped_arc.lib \
 	  --pin ctl_start --type hold_rising || status=1; \
-	python3 scripts/handoff_readback.py shorten-arc $(HANDOFF)/mushroom_attn_SS.lib $(PROBES)/short_arc.lib \
+	python3 scripts/handoff_readback.py shorten-arc $(HANDOFF)/$(TOP_MODULE)_SS.lib $(PROBES)/short_arc.lib \
 	  --pin 'out_data[0]' --by 4 || status=1; \
 	{ \
 	$(call probe,renamed_pin,$(call readback_pins,$(PROBES)/renamed_pin.lef,$(PROBES)/renamed_pin.rpt)); \
 	$(call probe,dropped_arc,$(call readback_arcs,$(PROBES)/dropped_arc.lib,SS,$(PROBES)/dropped_arc)); \
 	$(call probe,short_arc,$(call readback_arcs,$(PROBES)/short_arc.lib,SS,$(PROBES)/short_arc)); \
 	} > $(READBACK)/probes.rpt; \
-	sha256sum $(foreach corner,SS FF,$(HANDOFF)/attn_tile/attn_tile_$(corner).lib) > $(READBACK)/tile_views.rpt || status=1; \
+	sha256sum $(foreach corner,SS FF,$(HANDOFF)/$(TILE_MODULE)/$(TILE_MODULE)_$(corner).lib) > $(READBACK)/tile_views.rpt || status=1; \
 	for report in manifest tile_views pins arcs_SS arcs_FF slack probes; do \
 	  echo "-- $$report"; \
 	  if [ -s $(READBACK)/$$report.rpt ]; then cat $(READBACK)/$$report.rpt; \
@@ -942,3 +959,9 @@ include q6/tests/q6_tests.mk
 # -----------------------------------------------------------------------------
 
 include tests/transfer/transfer.mk
+
+# -----------------------------------------------------------------------------
+# Checks of the six-row derivative after sign-off
+# -----------------------------------------------------------------------------
+
+include flow/q6/checks.mk

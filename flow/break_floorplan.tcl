@@ -77,14 +77,17 @@ switch $::env(BREAK) {
     $flop rename spare_probe_[$flop getId]
   }
   spare_area {
-    # 20 um2 more of spare gates, stacked on the first spare.
+    # 20 um2 more of spare gates, stacked on the first spare, or the area
+    # that SPARE_AREA gives for a tile with more margin to its limit.
     set first [lindex [lmap inst [$block getInsts] {
       expr {[string match spare_* [$inst getName]] ? $inst : [continue]}
     }] 0]
     if {$first eq ""} { error "break_floorplan.tcl: no spare cell" }
+    set extra 20.0
+    if {[info exists ::env(SPARE_AREA)]} { set extra $::env(SPARE_AREA) }
     set master [$db findMaster XOR2x1_ASAP7_75t_L]
     set area 0.0
-    for {set count 0} {$area < 20.0} {incr count} {
+    for {set count 0} {$area < $extra} {incr count} {
       set inst [odb::dbInst_create $block $master spare_probe_$count]
       $inst setLocation {*}[$first getLocation]
       $inst setPlacementStatus PLACED

@@ -19,7 +19,13 @@ set mode    $::env(MODE)
 set handoff $::env(HANDOFF)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-foreach file [list $handoff/mushroom_attn.v $handoff/mushroom_attn.spef $handoff/mushroom_attn.$mode.sdc \
+# A hand-off with constraints for each corner is timed on this corner's.
+set constraints $handoff/mushroom_attn.$mode.sdc
+if {[file exists $handoff/mushroom_attn.$mode.$corner.sdc]} {
+  set constraints $handoff/mushroom_attn.$mode.$corner.sdc
+}
+
+foreach file [list $handoff/mushroom_attn.v $handoff/mushroom_attn.spef $constraints \
                 $::env(TILE_VIEWS)/attn_tile_$corner.lib] {
   if {![file readable $file]} { error "handoff_retime.tcl: $file is missing" }
 }
@@ -65,7 +71,7 @@ foreach line [lrange [split [string trim $annotation] \n] 1 end] {
 # Slack
 # -----------------------------------------------------------------------------
 
-read_sdc $handoff/mushroom_attn.$mode.sdc
+read_sdc $constraints
 
 set handle [open $::env(OUT) w]
 puts $handle "# corner $corner, mode $mode, $unannotated unannotated drivers, $bare of them with loads"

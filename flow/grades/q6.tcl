@@ -75,6 +75,9 @@ if {$design eq "mushroom_attn_q6"} {
     load_mouth   south [concat [lindex $mouth_registers 2] {u_load.load_wait*}] \
     output_mouth north [concat [lindex $mouth_registers 5] {u_out.output_wait*}]]
   set mouth_cones {output_mouth out_ready}
+
+  # Hand-off constraints for every corner (views.tcl)
+  set corner_constraints 1
 }
 
 # -----------------------------------------------------------------------------

@@ -32,6 +32,17 @@ read_sdc $sdc_func
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $handoff/${design}_$corner.lib
 
+# The derivative's constraints are written at every corner too, since the
+# register nearest the mean arrival, which the port budgets count from,
+# differs between corners (corner_constraints in its settings).
+if {[info exists corner_constraints]} {
+  set port_drivers 1
+  foreach {mode sdc} [list func $sdc_func shift $sdc_shift] {
+    read_sdc $sdc
+    write_sdc $handoff/$design.$mode.$corner.sdc
+  }
+}
+
 if {$corner ne "SS"} { exit }
 
 # -----------------------------------------------------------------------------
