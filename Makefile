@@ -362,14 +362,20 @@ CI_OUT      := build/signoff_ci
 CI_CHECKS   := lock,design,bench,coverage,mutants
 CI_GENERATE := build/ci_generated
 
-# $(call timed,LABEL,COMMAND): one step of ci, with its elapsed time
-timed = start=$$(date +%s); echo "ci: $(1)"; \
+# The steps run in two lanes, one step a lane at a time, and each takes half
+# of THREADS, so that no more than THREADS are busy. Two steps at four
+# threads each finish sooner than one after the other at eight, because
+# neither the function checks nor the flows keep eight threads busy.
+CI_LANES := 2
+
+# $(call timed,LABEL,COMMAND): one step of ci, with its start and elapsed time
+timed = start=$$(date +%s); echo "ci: $(1), started at $$(( start - $$(cat $(CI_OUT)/start 2> /dev/null || echo $$start) )) s"; \
   $(2) || { echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
   echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
 
 # The generators write to fixed paths below the folder they run in, so they
 # run in a scratch folder and their output is compared with the checkout.
-.PHONY: ci ci-generated
+.PHONY: ci ci-generated ci-steps
 ci-generated:
 	rm -rf $(CI_GENERATE)
 	mkdir -p $(CI_GENERATE)
@@ -377,44 +383,113 @@ ci-generated:
 	cmp rtl/attn_exp2_table.sv $(CI_GENERATE)/rtl/attn_exp2_table.sv
 	diff -r -x README.rst tests/cases $(CI_GENERATE)/tests/cases
 
+# Each step's output is held back until it ends, so that the lanes do not
+# interleave.
 ci:
 	@mkdir -p $(CI_OUT) && date +%s > $(CI_OUT)/start
+	@threads=$$(( $(THREADS) / $(CI_LANES) )); [ $$threads -ge 1 ] || threads=1; \
+	echo "ci: $(CI_LANES) lanes, $$threads threads each"; \
+	$(MAKE) --no-print-directory -j $(CI_LANES) --output-sync=recurse THREADS=$$threads ci-steps \
+	  || { echo "ci: failed after $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"; exit 1; }
+	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
+
+# Each lane starts with its longest chain, the q6 function checks behind
+# their sources and tile in the first and the top's and tile's function
+# checks in the second, after the checks of the model and generated files.
+# The flows and early checks fill both lanes so that they end at about the
+# same time. A step that reads results of the other lane waits for them.
+CI_LANE_1 := ci-r2-sources ci-q6-sources ci-q6-tile-flow ci-q6-function \
+  ci-q6-top-synthesis ci-q6-top-early ci-q6-tile-early ci-tile-base-early ci-lp-tile-early
+CI_LANE_2 := ci-model ci-generated-files ci-top-function ci-tile-function \
+  ci-tile-flow ci-top-synthesis ci-grade-tile-flow ci-r2-synthesis ci-grade-top-synthesis ci-grade-top-early \
+  ci-grade-tile-early ci-r2-early ci-top-base-early ci-lp-top-early ci-top-early ci-tile-early ci-tile-equivalence
+
+# $(call ci_lane,STEPS): each step after the one before it
+ci_lane = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_lane,$(CI_LANE_1))
+$(call ci_lane,$(CI_LANE_2))
+
+.PHONY: $(CI_LANE_1) $(CI_LANE_2)
+ci-steps: $(CI_LANE_1) $(CI_LANE_2)
+
+# Model and generated files
+ci-model:
 	@$(call timed,model,python3 model/test_model.py)
+ci-generated-files:
 	@$(call timed,generated files,$(MAKE) --no-print-directory ci-generated)
-	@$(call timed,top function,signoff run -j $(THREADS) signoff/mushroom_attn.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function)
-	@$(call timed,tile function,signoff run -j $(THREADS) signoff/attn_tile.toml --only $(CI_CHECKS) --out $(CI_OUT)/tile_function)
+
+# Function checks
+ci-top-function:
+	@$(call timed,top function,signoff run -j $(THREADS) signoff/mushroom_attn.toml --only $(CI_CHECKS) \
+	  --out $(CI_OUT)/top_function)
+ci-tile-function:
+	@$(call timed,tile function,signoff run -j $(THREADS) signoff/attn_tile.toml --only $(CI_CHECKS) \
+	  --out $(CI_OUT)/tile_function)
+
+# Tile and top
+ci-tile-flow:
 	@$(call timed,tile flow,$(MAKE) --no-print-directory ci-flow)
+ci-tile-equivalence: ci-tile-flow
 	@$(call timed,tile equivalence,$(MAKE) --no-print-directory equiv-tile)
-	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def --out $(CI_OUT)/tile_early)
+ci-tile-early: ci-tile-flow
+	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def \
+	  --out $(CI_OUT)/tile_early)
+ci-top-synthesis: ci-tile-flow
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
-	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v --out $(CI_OUT)/top_early)
+ci-top-early: ci-top-synthesis
+	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v \
+	  --out $(CI_OUT)/top_early)
+
+# Revision 2 and the low-power base
+ci-r2-sources:
 	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory eco-sources r2-sources)
+ci-r2-synthesis: ci-r2-sources ci-top-synthesis
 	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth)
+ci-r2-early: ci-r2-synthesis
 	@$(call timed,revision 2 early,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_early)
+ci-tile-base-early: ci-tile-flow
 	@$(call timed,tile base early,signoff run -j $(THREADS) signoff/attn_tile_r2.toml --early $(TILE)/place.def \
 	  --out $(CI_OUT)/r2_tile_early)
+ci-top-base-early: ci-r2-synthesis
 	@$(call timed,top base early,signoff run -j $(THREADS) signoff/mushroom_attn_r2base.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_base_early)
+ci-lp-tile-early: ci-tile-flow
 	@$(call timed,low-power tile early,signoff run -j $(THREADS) signoff/attn_tile_lp.toml --early $(TILE)/place.def \
 	  --out $(CI_OUT)/lp_tile_early)
+ci-lp-top-early: ci-r2-synthesis
 	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/lp_top_early)
+
+# Six-row derivative q6
+ci-q6-sources: ci-r2-sources
 	@$(call timed,q6 sources,$(MAKE) --no-print-directory q6-sources q6-model-rows4)
+ci-q6-tile-flow: ci-q6-sources
 	@$(call timed,q6 tile flow,$(MAKE) --no-print-directory q6-ci-flow)
+ci-q6-tile-early: ci-q6-tile-flow
 	@$(call timed,q6 tile early,signoff run -j $(THREADS) signoff/attn_tile_q6.toml --early $(Q6_TILE)/place.def \
 	  --out $(CI_OUT)/q6_tile_early)
+ci-q6-top-synthesis: ci-q6-tile-flow
 	@$(call timed,q6 top synthesis,$(MAKE) --no-print-directory q6-top-synth)
+ci-q6-top-early: ci-q6-top-synthesis
 	@$(call timed,q6 top early,signoff run -j $(THREADS) signoff/mushroom_attn_q6.toml --early $(Q6_TOP)/synth.v \
 	  -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6_top_early)
+ci-q6-function: ci-q6-tile-flow
 	@$(call timed,q6 function,signoff run -j $(THREADS) signoff/mushroom_attn_q6.toml --only $(CI_CHECKS) \
 	  -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6_function)
+
+# 950 MHz grade, whose tile reads the released tile's view and revision 1's
+# sources
+ci-grade-tile-flow: ci-top-synthesis ci-r2-sources
 	@$(call timed,grade tile flow,$(MAKE) --no-print-directory g950-tile)
-	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def --out $(CI_OUT)/g950_tile_early)
+ci-grade-tile-early: ci-grade-tile-flow
+	@$(call timed,grade tile early,signoff run -j $(THREADS) signoff/attn_tile_g950.toml --early $(G950_TILE)/place.def \
+	  --out $(CI_OUT)/g950_tile_early)
+ci-grade-top-synthesis: ci-grade-tile-flow
 	@$(call timed,grade top synthesis,$(MAKE) --no-print-directory g950-top-synth)
+ci-grade-top-early: ci-grade-top-synthesis
 	@$(call timed,grade top early,signoff run -j $(THREADS) signoff/mushroom_attn_g950.toml --early $(G950_TOP)/synth.v \
 	  -D tile_views=$(G950_TILE)/views --out $(CI_OUT)/g950_top_early)
-	@echo "ci: passed in $$(( $$(date +%s) - $$(cat $(CI_OUT)/start) )) s"
 
 # -----------------------------------------------------------------------------
 # Targets
