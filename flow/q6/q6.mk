@@ -249,3 +249,17 @@ q6-short-job-probe:
 	elif grep -q "BENCH FAIL block_cycles" $(Q6_CHECKS)/short_job.log; then \
 	  echo "q6-short-job-probe: failed as it must ($$(grep -h -m1 'BENCH FAIL' $(Q6_CHECKS)/short_job.log))"; \
 	else echo "q6-short-job-probe: failed, but not on block_cycles, see $(Q6_CHECKS)/short_job.log"; exit 1; fi
+
+# -----------------------------------------------------------------------------
+# Integration notes
+# -----------------------------------------------------------------------------
+
+# Spare map of both q6 levels with its cell lists, and the tables of the
+# top's hand-off views as they stand
+.PHONY: q6-integration-tables
+q6-integration-tables: $(Q6_TILE_BASE)/final.def $(Q6_TOP_BASE)/final.def
+	python3 scripts/spare_map.py --tile $(Q6_TILE_BASE)/final.def --top $(Q6_TOP_BASE)/final.def \
+	  --csv doc/spares --tile-csv attn_tile_q6.csv --top-csv mushroom_attn_q6.csv --label 'q6 derivative' \
+	  --update doc/integration.rst
+	python3 scripts/liberty_summary.py build/handoff_q6/mushroom_attn_q6_SS.lib build/handoff_q6/mushroom_attn_q6_FF.lib \
+	  --grade q6 --update doc/integration.rst
