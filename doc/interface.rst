@@ -20,6 +20,9 @@ All outputs of the top and of the tile are driven by flops. Each figure
 here is for ROWS = 4 unless it is written as a formula. The derivative q6
 (Specification, section 14) has the same ports and register map at
 ROWS = 6, and its figures are given beside the product's where they differ.
+Its outline, pin sides, DMA rules, hand-off views with their clock and port
+tables, and its power at the workload are given in the Integration Notes,
+section 13.
 
 2 Ports
 =======
