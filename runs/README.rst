@@ -810,3 +810,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 6,853
+   * - `ci_lanes <ci_lanes.rst>`__
+     - 7862534
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, two lanes of 4 threads: passed in 801 s (1,155 s serial before)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
