@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 # Words: design=JSON netlist=FILE ports=FILE stages=DIR out=DIR threads=N
-#        budget=SECONDS [blackbox=MODULE]
+#        budget=SECONDS [blackbox=MODULE macros=NAME,NAME stage_boxes=1]
 
 package require json
 
@@ -38,7 +38,12 @@ foreach flavor {LVT SLVT} {
     lappend libraries {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*]
   }
 }
-foreach macro {fakeram_256x128 fakeram7_256x32} {
+
+# SRAM views: the product's two, or those that the words name, as in
+# synthesis
+set macros {fakeram_256x128 fakeram7_256x32}
+if {[info exists arg(macros)]} { set macros [split $arg(macros) ,] }
+foreach macro $macros {
   lappend libraries $lib_dir/$macro.lib
 }
 
@@ -67,6 +72,24 @@ foreach library $libraries { lappend command --lib $library }
 foreach port $removed { lappend command --remove-port $port }
 if {[info exists arg(blackbox)]} { lappend command --blackbox $arg(blackbox) }
 exec {*}$command {*}$files > $work/ref.log 2>@1
+
+# -----------------------------------------------------------------------------
+# Stage ladder
+# -----------------------------------------------------------------------------
+
+# The stages of a top hold the black box only as instances, and eqcheck
+# leaves out a ladder whose netlists lack a module. With stage_boxes=1 each
+# copied stage takes the reference's box file, so that the ladder is read.
+if {[info exists arg(stage_boxes)] && $arg(stage_boxes)} {
+  set handle [open $work/in/ref.v.boxes]
+  set boxes [read $handle]
+  close $handle
+  foreach stage [glob -nocomplain $work/in/stages/*.v] {
+    set handle [open $stage a]
+    puts -nonewline $handle \n$boxes
+    close $handle
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Job
