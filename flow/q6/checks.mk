@@ -139,7 +139,11 @@ $(Q6_EQUIV)/top/final_noscan.v $(Q6_EQUIV)/top/final_noscan.ports &: $(Q6_EQUIV)
 	  $(call layout,$(Q6_EQUIV)/top/netlist.log,flow/common/write_netlist.tcl)
 
 # Both netlists proved equal to the q6 RTL with scan_en held low. The top
-# keeps the tile as a black box compared at its pins.
+# keeps the tile as a black box compared at its pins, reads the SRAM models
+# of its synthesis words, and gives its synthesis stages the box, without
+# which the checker finds no relation between the registers.
+Q6_TOP_MACROS := $(filter macros=%,$(call synth_words,flow/grades/q6.top.synth))
+
 q6_proof = $(call equivalence,design=$(2) netlist=$(Q6_EQUIV)/$(1)/final_noscan.v \
   ports=$(Q6_EQUIV)/$(1)/final_noscan.ports stages=$(3)/synth_stages out=$(Q6_EQUIV)/$(1)/proof $(4)) \
   > $(Q6_EQUIV)/$(1).log 2>&1
@@ -150,7 +154,7 @@ q6-equiv: q6-rtl $(Q6_EQUIV)/tile/final_noscan.v $(Q6_EQUIV)/top/final_noscan.v
 	rm -f $(Q6_EQUIV_SUMMARY)
 	failed=0; \
 	$(call q6_step,equivalence tile,$(call q6_proof,tile,$(Q6_TILE_DESIGN),$(Q6_TILE)),$(Q6_EQUIV_SUMMARY)); \
-	$(call q6_step,equivalence top,$(call q6_proof,top,$(Q6_DESIGN),$(Q6_TOP),blackbox=attn_tile_q6),$(Q6_EQUIV_SUMMARY)); \
+	$(call q6_step,equivalence top,$(call q6_proof,top,$(Q6_DESIGN),$(Q6_TOP),blackbox=attn_tile_q6 $(Q6_TOP_MACROS) stage_boxes=1),$(Q6_EQUIV_SUMMARY)); \
 	for level in tile top; do echo "-- $$level"; cat $(Q6_EQUIV)/$$level.log; done; \
 	cat $(Q6_EQUIV_SUMMARY); \
 	[ $$failed = 0 ]
