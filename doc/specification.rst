@@ -1798,7 +1798,12 @@ Liberty, the stated 42.0 mW and 24.30 mW in the top's own cells (run record
 ``q6_power``). Setup slack is +37.5 ps in the tile and +51.4 ps at the
 top, and the tile's outline stays that of the RTL freeze. The tile's delay
 line gates are ``u_delay.g_entry[i].u_gate`` here, one for each entry,
-where section 7.5 names the product's ``g_stage[k]``.
+where section 7.5 names the product's ``g_stage[k]``. The gates of the
+three load feeder data registers and of the SRAMs are enabled by their
+beats and accesses alone, with the reset ORed in only at the SRAMs, since
+those data registers have no reset and hold nothing that a reset must
+clear; every other flop still sees an edge during reset, as section 7.2
+requires.
 
 The energy of a result, one query row against a 256-node tile, is compared
 at each design's own workload in the following table. The two workloads
