@@ -6,28 +6,155 @@
 mushroom-attn Release Notes
 ===========================
 
-1 Release 1.5, in preparation
-=============================
+1 Release 1.5
+=============
 
-Release 1.5 will hand off the levels of release 1.4 unchanged beside the
-six-row derivative q6 (Specification, section 14). The derivative is the
-engine at ROWS = 6, one six-row query block against a 256-node tile every
-256 cycles at 850 MHz, with its own modules (``attn_tile_q6``,
-``mushroom_attn_q6``), 16 SRAMs, outlines, pins and floorplan. Its RTL,
-model and testbench are patches in ``q6/`` applied after revision 2's, and
-its RTL is frozen at commit ac15b7e. ``make q6-first-pass`` builds and signs
-off both levels. The q6 levels are not part of ``make signoff`` or ``make
-release`` yet.
+1.1 Build
+---------
+
+Release 1.5 hands off the six-row derivative q6 (Specification, section 14)
+beside the levels of release 1.4, which it keeps unchanged. The derivative
+is the engine at ROWS = 6, one six-row query block against a 256-node tile
+every 256 cycles at 850 MHz, 1.5 times the product's rate, with its own
+modules (``attn_tile_q6``, ``mushroom_attn_q6``), 16 SRAMs, outlines, pins
+and floorplan. Its RTL, model and testbench are patches in ``q6/`` applied
+after revision 2's. It is not a drop-in for the product's slot.
+
+Release 1.5 is commit 83cacc3. It was built from a clean clone of that
+commit beside the locked limits, with an empty build folder, in one ``make
+release THREADS=4 SIGNOFF_JOBS=4``. Every level was built from its sources,
+the twelve configurations were signed off under the release bars in four
+chains side by side, and the hand-off views, read-backs, flat timing, path
+comparisons, own checks, equivalence proofs, tests and probes of the ECO
+top, the grade, revision 2, the low-power base and q6 were run. It passed
+in 96 min 2 s, and the layouts of releases 1.0.1 to 1.4 came out identical
+to theirs, those of q6 to the working copy's (run record ``release_1_5``).
+A first clone, made where the locked limits did not lie beside it, was
+stopped after 52 minutes, because its sign-offs could not count the lock
+check. CI passed apart from the release on a clean clone of 7862534 in
+801 s (run record ``ci_lanes``).
+
+1.2 Changes from release 1.4
+----------------------------
+
+- The derivative q6 and its two configurations, ``signoff/attn_tile_q6.toml``
+  and ``signoff/mushroom_attn_q6.toml``, with their locked limits and the
+  outline goals of the RTL freeze, join ``make signoff`` and ``make release``,
+  which now sign off twelve configurations in four chains and run the q6
+  release checks, the q6 tests and the short-job probe after them.
+- The derivative's power was taken down at its causes after the first pass
+  (run record ``q6_power``): every SRAM clocked only with an access, the
+  load feeder's data registers loaded only with their own beats, pair sums
+  in the tile's score stage and a value ring in place of its delay line.
+- Shared scripts gained settings that only the derivative sets: the tile's
+  frozen outline, hand-off constraints at every corner, a top hand-off
+  Liberty written on the flat netlist, the spare-area probe's area, the
+  equivalence script's SRAM views and stage ladder. The SRAMs behind clock
+  gates are fed early by the top's tree script as the K/V banks were.
+- CI runs its steps in two lanes of four threads and passed in 801 s
+  (run record ``ci_lanes``).
+
+1.3 Targets and figures of the derivative
+-----------------------------------------
+
+The targets of the derivative and its measured figures after the closure
+are listed in the following table. Every figure comes from the sign-off
+runs with ``--record`` of run record ``q6_power`` (commits 467df08 for the
+tile and 2d49ab8 for the top) and the checks on those layouts, unless the
+row names another run. The release run gave the same figures under the
+release bars (run record ``release_1_5``).
+
+.. image:: images/mushroom_attn_q6_spares.png
+   :width: 400
+   :alt: Routed q6 top, its small macros in one row across the band and its
+         27 spare islands in red
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit or goal
+     - Measured
+     - Run and commit
+   * - Throughput (bench_block_cycles)
+     - 256 cycles, six rows a block
+     - 256 (two jobs of 43 blocks, K/V one beat at a time and in 24-beat
+       bursts); 256 at the largest allowed burst and in 11-block jobs
+     - q6_power; q6 tests
+   * - Clock, setup at SS with 5% OCV
+     - 1.176 ns, WNS 0
+     - tile +37.5 ps, top +51.4 ps (sign-off)
+     - q6_power, 467df08, 2d49ab8
+   * - Hold at SS and FF, func and shift
+     - 0
+     - tile +14.0 ps, top +6.7 ps (sign-off)
+     - q6_power, 467df08, 2d49ab8
+   * - Round trip T0 to T11, flat
+     - 12 cycles, setup and hold met
+     - 11 cycles, met at SS and FF in both modes
+     - q6_power, flat timing
+   * - core_clk insertion delay and skew, flat
+     - 595 ps, 100 ps
+     - 419.9 ps, 74.1 ps at SS; 247.5 ps, 48.1 ps at FF
+     - q6_power, flat timing
+   * - Tile utilization, placed cells plus spares
+     - 58% within one point
+     - 58.17%
+     - q6_power, floorplan targets
+   * - Outlines, aspect and channels
+     - goals 9,010.5 and 112,380.4 um2, aspect within 1:1.25, channels
+       12 um or less
+     - tile 78.894 x 114.210 um (9,010.5 um2), die 335.664 x 334.800 um
+       (112,380.3 um2, 1:1.003), channels 11.826 um
+     - q6_power
+   * - SLVT share
+     - 28% of cells
+     - tile 3.80%, top 11.45%, 4.79% in all
+     - q6_power, floorplan targets
+   * - Static IR drop, VDD
+     - tile 1.0%, top 2.0%, 3.0% in all
+     - tile 0.225%, top 1.882%, 2.108% in all
+     - q6_power, ir total
+   * - Power at the workload (power_mw)
+     - 166 mW (goal)
+     - 161.60 mW (tiles 68.70, SRAMs 26.60 by Liberty and 42.0 stated,
+       own cells 24.30); 9.3 nJ a result
+     - q6_power, 2d49ab8
+   * - Cells from synthesis
+     - 60,000 tile, 58,000 top's own (ceilings)
+     - 32,290 tile, 30,677 top's own
+     - q6_power
+   * - Mutants caught, all and control
+     - 26 of 30, 14 of 20
+     - tile 29 and 14, top 28 and 17
+     - q6_power
+   * - Hand-off read-back
+     - 2 ps on every arc and slack
+     - 1.4 ps on the 828 arcs of each corner, 0.1 ps on every slack
+     - q6 release checks
+   * - Equivalence of the final netlists with the q6 RTL
+     - EQUIVALENT
+     - EQUIVALENT at both levels
+     - q6 release checks
+   * - Spare islands
+     - every tile register within about 15 um of one, each island within
+       about 10 um of its centre
+     - 20 in the tile and 27 in the top; every spare pin reached (860 and
+       1,161)
+     - q6 release checks, spare reach
+
+1.4 First pass of the derivative
+--------------------------------
 
 The derivative has its own limits, locked with the product's targets and
 cell ceilings of 60,000 and 58,000, and its configurations' goals were
-committed before their first runs. Its first full pass is not signed off.
-The tile gives SIGNOFF PASS, and the top passes every check but its goal
-power_mw. Its targets and figures are listed in the following table. Every
+committed before their first runs. Its first full pass was not signed off:
+the tile gave SIGNOFF PASS, and the top passed every check but its goal
+power_mw. The figures of that pass are listed in the following table. Every
 figure comes from the sign-off runs with ``--record`` of run record
 ``q6_first_pass`` (on the working copies of 7a57c24 and e761a17) and its own
-checks, unless the row names another run. The closure of the derivative
-will replace them.
+checks, unless the row names another run. Section 1.3 gives the figures
+after the closure.
 
 .. image:: images/mushroom_attn_q6_spares.png
    :width: 400
@@ -104,6 +231,42 @@ The q6 work changed scripts that the released levels read. A clean clone of
 70eb2af ran ``make signoff``, in which all ten configurations of release 1.4
 gave SIGNOFF PASS and every check and probe passed, and the final DEFs equal
 those of release 1.4 (run record ``q6_first_pass``, section 6).
+
+
+1.5 Signed off
+--------------
+
+The following table lists what release 1.5 signed off and by which run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - The ten configurations of release 1.4, whole sign-off and release
+       bars
+     - SIGNOFF PASS, final DEFs identical to release 1.4
+     - release_1_5
+   * - q6 tile and top, whole sign-off and release bars (power and outline
+       goals, throughput goal)
+     - SIGNOFF PASS, 8.588 mW a tile, 161.60 mW in total
+     - release_1_5
+   * - q6 checks: hand-off read-back, flat timing with T0 to T11, path
+       comparison, floorplan and scan targets, scan shift, four-state
+       reset, total drop, probes, equivalence of both final netlists, spare
+       reach
+     - pass, 0 of 12 failed
+     - release_1_5
+   * - q6 tests: largest allowed burst, 11-block jobs and their probes,
+       reset runs, four-state resets, tile gating bench, reset in every
+       cycle of a register transfer; short-job probe
+     - pass, and the probes fail as they must
+     - release_1_5
+   * - Checks of the ECO top, the grade, revision 2 and the low-power base,
+       as in release 1.4
+     - pass
+     - release_1_5
 
 2 Release 1.4
 =============
@@ -773,9 +936,13 @@ those of the g950 grade to ``build/handoff_g950``, those of revision 2 to
 (``make handoff`` and ``make handoff-readback`` alone take the released
 top). No view is committed. The four sets have the same files, and the
 cluster takes revision 2's or the low-power base's for the 850 MHz
-product from release 1.4 on. No view of the q6 derivative has been
-written yet. The views are listed in the following table. The integration
-notes (section 8) describe each of them.
+product from release 1.4 on. ``make q6-checks`` writes the derivative's
+to ``build/handoff_q6`` with the names ``mushroom_attn_q6`` and
+``attn_tile_q6``, and adds constraints for each corner
+(``mushroom_attn_q6.func.FF.sdc`` and the other corners and mode); its
+Liberty is written on the flat netlist (Integration Notes, section 13.5).
+The views are listed in the following table. The integration notes
+(section 8) describe each of them.
 
 .. list-table::
    :header-rows: 1
@@ -803,10 +970,10 @@ notes (section 8) describe each of them.
 9 Open items and weaknesses
 ===========================
 
-Nothing of the released levels fails, and the pending list holds only the
-two rows of the q6 derivative (section 1). The weaknesses of the released
-levels, and the figures that rest on estimates, are listed below. Those of
-the derivative are listed in the README.
+Nothing of the released levels or of the q6 derivative fails, and the
+pending list is empty. The weaknesses of the released levels, and the
+figures that rest on estimates, are listed below. Those of the derivative
+are listed in the README, section 5.
 
 - Mutant survivors of sign-off's draw (release_1_1, a91e324): the control
   survivor of both tops (a cfg request term whose extra reload repeats a

@@ -820,3 +820,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `release_1_5 <release_1_5.rst>`__
+     - 83cacc3
+     - all twelve
+     - make release in a clean clone beside the limits, 5,762 s: twelve SIGNOFF PASS under the release bars, every check, test and probe; DEFs of releases 1.0.1 to 1.4 unchanged, q6 as the working copy
+     - 0
+     - 0
+     - -
+     - 0
+     - 0
+     - -
