@@ -31,8 +31,8 @@ in 96 min 2 s, and the layouts of releases 1.0.1 to 1.4 came out identical
 to theirs, those of q6 to the working copy's (run record ``release_1_5``).
 A first clone, made where the locked limits did not lie beside it, was
 stopped after 52 minutes, because its sign-offs could not count the lock
-check. CI passed apart from the release on a clean clone of 7862534 in
-801 s (run record ``ci_lanes``).
+check. CI passed apart from the release on a clean clone of 83cacc3 in
+798 s (run records ``ci_lanes`` and ``release_1_5``).
 
 1.2 Changes from release 1.4
 ----------------------------

@@ -830,3 +830,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - -
+   * - `release_1_5 <release_1_5.rst>`__ (CI)
+     - 83cacc3
+     - all
+     - .ci/run on a clean clone of the release commit, empty HOME, THREADS=8: passed in 798 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

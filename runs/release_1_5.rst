@@ -174,12 +174,10 @@ The reset-in-every-transfer sweep on the q6 top passed against the
 interface's table at 1176 ps. In all, 206 probe lines of the release
 failed as they must, and none passed a damaged input.
 
-3 Not run
-=========
+3 CI
+====
 
 CI is not part of ``make release``. It ran apart (``.ci/run`` with an empty
-HOME and 8 threads) on a clean clone of 7862534, and passed in 801 s
-against the bar of 1,080 s (run record ``ci_lanes``). The commits between
-7862534 and the release commit added optional words to the equivalence
-script, which CI's tile proof does not pass, and changed the q6 checks and
-documents.
+HOME and 8 threads, installing what it uses) on a clean clone of the
+release commit 83cacc3 after the release, and passed in 798 s against the
+bar of 1,080 s, in two lanes of four threads (run record ``ci_lanes``).
