@@ -840,3 +840,43 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `q6_power <q6_power.rst>`__ (tile, first sign-off)
+     - 467df08 (working copy before)
+     - tile (q6)
+     - changed RTL, core sized from synthesis again: FAIL on rtl (value ring read as a memory), goals (die 9,056.5 um2, at most 9,010.5) and record; led to per-entry registers and the frozen outline
+     - 0 (worst +39.8)
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 5,082
+   * - `q6_power <q6_power.rst>`__ (top, 40 ps lead trial)
+     - 2d49ab8 (scratch copy)
+     - top (q6)
+     - layout only with the 40 ps SRAM lead: 25 SRAM input pins behind 25 hold cells against 84 and 109 with 25 ps; decided the lead
+     - 0 (worst +42.1)
+     - 0
+     - +9.6 (layout)
+     - 0
+     - 0
+     - -
+   * - `q6_power <q6_power.rst>`__ (first q6 checks)
+     - 2d49ab8
+     - both (q6)
+     - q6 release checks: FAIL 3 of 12 (read-back 4.2 and 2.6 ps off at FF, spare-area probe passed its damaged input, top equivalence undecided); led to per-corner constraints, the flat top model, SPARE_AREA and the stage ladder
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release_1_5 <release_1_5.rst>`__ (first clone)
+     - 83cacc3
+     - all twelve
+     - make release in a folder without the locked limits beside it: lock check not applicable, stopped after 52 min with eight configurations passed; rebuilt beside the limits
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

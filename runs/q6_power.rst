@@ -262,7 +262,42 @@ the final top read:
 Shift mode gave the same insertion and skew, and T0 to T11 met setup and
 hold at both corners. The row ``q6_flat_skew`` left ``signoff/pending``.
 
-5 Not run or left open
+5 Runs that failed
+==================
+
+Three runs of the attempt failed and decided a change.
+
+- The tile's first sign-off of the changed RTL failed ``rtl``, ``goals``
+  and ``record``. Synthesis read the value ring's entries, one array
+  written under eleven clocks, as a memory (``$mem_v2 ... in no Liberty
+  file``), so each entry became a register of its own generate block. The
+  floorplan had sized the core from the larger synthesis again, to a die
+  of 9,056.5 um2 against the goal of 9,010.5 (``die_area_um2 9056.5 (at
+  most 9010.5)``), so the tile now keeps the frozen outline. ``record``
+  failed only because the figures had moved from the first pass; the
+  deciding run wrote them with ``--record``.
+- The first top of the attempt (lead 25 ps) failed only on the stale
+  pending row of the power goal (section 3).
+- The first run of the q6 checks after sign-off on these layouts failed 3
+  of 12: the hand-off read-back (FF setup slack 4.2 ps off sign-off's,
+  because the constraints written at SS count the port budgets from
+  another register than sign-off's FF run does, and the late
+  clock-to-output of ``scan_out[19]`` 2.6 ps early at FF in a top model
+  built on the tile's views), the spare-area probe (its 20 um2 left the
+  larger tile inside its bar, 58.17% to 58.40%) and the top's equivalence
+  proof (undecided after 6 minutes without the stage ladder). The
+  hand-off now carries constraints for each corner and a top Liberty
+  written on the flat netlist, the probe adds 100 um2 for q6, and the
+  proof reads the ladder (``stage_boxes=1``). The next run passed 12 of
+  12, and so did the release (run record ``release_1_5``).
+
+A layout-only trial of the top with the 40 ps lead, in a scratch copy,
+gave the 40 ps counts of section 4 before the top was built again with
+that lead, and the rebuilt top came out the same (25 SRAM input pins, 1,903
+hold cells).
+
+6 Not run or left open
+
 ======================
 
 The tile's mutants at the release bars count only the design's testbench,
