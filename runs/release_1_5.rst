@@ -181,3 +181,5 @@ CI is not part of ``make release``. It ran apart (``.ci/run`` with an empty
 HOME and 8 threads, installing what it uses) on a clean clone of the
 release commit 83cacc3 after the release, and passed in 798 s against the
 bar of 1,080 s, in two lanes of four threads (run record ``ci_lanes``).
+It passed again on a clean clone of f26ce96, whose later commits changed
+documents and records only, in 804 s.
