@@ -1052,3 +1052,9 @@ include tests/transfer/transfer.mk
 # -----------------------------------------------------------------------------
 
 include flow/q6/checks.mk
+
+# -----------------------------------------------------------------------------
+# Register map revision 3: metal-only changes on the low-power and q6 tops
+# -----------------------------------------------------------------------------
+
+include flow/r3/r3.mk

@@ -10,6 +10,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design JSON of the released top")
 parser.add_argument("copy", help="folder that holds the patched rtl/ and tb/")
 parser.add_argument("--output", required=True)
+parser.add_argument("--base", default="",
+                    help="folder of the base's own patched copy that the design list names "
+                         "(build/q6 for the derivative); its paths move to the new copy too")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -22,6 +25,9 @@ prefixes = ("rtl/", "tb/", "model/", "tests/cases")
 
 
 def moved(path):
+    base = args.base.rstrip("/")
+    if base and path.startswith(base + "/"):
+        path = path[len(base) + 1:]
     if path.startswith(prefixes):
         return f"{args.copy.rstrip('/')}/{path}"
     return path
@@ -34,7 +40,9 @@ try:
     bench["inc"] = [moved(path) for path in bench.get("inc", [])]
     bench["data"] = [moved(path) for path in bench.get("data", [])]
     cases = f"{args.copy.rstrip('/')}/tests/cases/"
-    bench["plusargs"] = [f"{run} +cases={cases}" for run in bench["plusargs"]]
+    runs = [" ".join(word for word in run.split() if not word.startswith("+cases="))
+            for run in bench["plusargs"]]
+    bench["plusargs"] = [f"{run} +cases={cases}" for run in runs]
     design["model"] = moved(design["model"])
 except (KeyError, TypeError) as error:
     sys.exit(f"eco_design.py: {args.design} lacks a file list ({error})")
