@@ -56,3 +56,72 @@ $(Q6R3_DESIGN): $(Q6_DESIGN) scripts/eco_design.py $(Q6R3_SRC)/rtl/PATCHED $(Q6R
 
 .PHONY: r3-sources
 r3-sources: $(R3_DESIGN) $(Q6R3_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Metal-only changes
+# -----------------------------------------------------------------------------
+
+R3_TOP   := build/mushroom_attn_r3
+Q6R3_TOP := build/mushroom_attn_q6r3
+
+$(R3_TOP)/% r3-lp-%:     export GRADE = lp
+$(R3_TOP)/% r3-lp-%:     export TILE_VIEWS = $(LP_VIEWS)
+$(Q6R3_TOP)/% r3-q6-%:   export GRADE = q6
+$(Q6R3_TOP)/% r3-q6-%:   export TILE_MODULE = attn_tile_q6
+$(Q6R3_TOP)/% r3-q6-%:   export TILE_VIEWS = $(Q6_VIEWS)
+
+# Revision 3 synthesized afresh as each change's reference netlist, with
+# the script, words and tile view of its base's own synthesis
+$(R3_TOP)/synth.inputs: $(R3_DESIGN) $(R3_SRC)/rtl/PATCHED constraints/mushroom_attn.func.sdc tools/synth.tcl \
+    $(LP_TILE)/views/attn_tile_SS.lib FORCE
+	$(stamp)
+$(R3_TOP)/synth.v: $(R3_TOP)/synth.inputs
+	$(call synthesize,$(R3_TOP)/synth.log,design=$(R3_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
+	  out=$(R3_TOP) blackbox=attn_tile boxlib=$(LP_TILE)/views/attn_tile_SS.lib)
+
+$(Q6R3_TOP)/synth.inputs: $(Q6R3_DESIGN) $(Q6R3_SRC)/rtl/PATCHED constraints/mushroom_attn_q6.func.sdc tools/synth.tcl \
+    flow/grades/q6.top.synth $(Q6_TILE)/views/attn_tile_q6_SS.lib FORCE
+	$(stamp)
+$(Q6R3_TOP)/synth.v: $(Q6R3_TOP)/synth.inputs
+	$(call synthesize,$(Q6R3_TOP)/synth.log,design=$(Q6R3_DESIGN) sdc=constraints/mushroom_attn_q6.func.sdc \
+	  out=$(Q6R3_TOP) blackbox=attn_tile_q6 boxlib=$(Q6_TILE)/views/attn_tile_q6_SS.lib \
+	  $(call synth_words,flow/grades/q6.top.synth))
+
+# $(call r3_change,BUILD,BASE,BASE_SIGNOFF,EDITS,CHAINS,TILE_BASE,TILE_VIEW_LEF): hold of the
+# base's clock leaves at FF in both modes on its sign-off parasitics, the
+# spares connected, the changed nets routed around every held wire, and the
+# layout saved with its netlist and GDS
+define r3_change
+$(1)/survey.inputs: $(2)/final.odb $(3)/parasitics/FF.spef flow/r3/leaf_survey.tcl flow/top/settings.tcl \
+    $(TIMER_HOOK_FILES) $(LIBRARIES) $(TOP_SDC) $(7) FORCE
+	$$(stamp)
+$(1)/survey_func.rpt $(1)/survey_shift.rpt &: $(1)/survey.inputs
+	$$(foreach mode,func shift,\
+	  CORNER=FF MODE=$$(mode) START=$(2)/final.odb SPEF=$(3)/parasitics/FF.spef REPORT=$(1)/survey_$$(mode).rpt \
+	  $$(call layout,$(1)/survey_$$(mode).log,flow/r3/leaf_survey.tcl);)
+	@grep -h "^leaf" $(1)/survey_func.rpt $(1)/survey_shift.rpt
+
+$(1)/change.inputs: $(2)/final.odb $(1)/survey_func.rpt $(1)/survey_shift.rpt $(5) flow/r3/change.tcl $(4) \
+    flow/top/settings.tcl flow/eco/scan.tcl $(SPARE_SCRIPTS) FORCE
+	$$(stamp)
+$(1)/change.odb $(1)/patched.def $(1)/route_nets.txt $(1)/scan_chains.log &: $(1)/change.inputs
+	START=$(2)/final.odb BUILD_DIR=$(1) EDITS=$(4) SURVEY="$(1)/survey_func.rpt $(1)/survey_shift.rpt" \
+	  CHAINS_IN=$(5) $$(call layout,$(1)/change.log,flow/r3/change.tcl)
+	@grep -h "^change.tcl:" $(1)/change.log
+
+$(call held_route,top,$(1))
+$(1)/survey.inputs $(1)/change.inputs $(1)/held_route.inputs $(1)/final.inputs: $(7)
+
+$(1)/gds.inputs: $(1)/final.def $(6)/final.gds $(7) flow/top/gds.py FORCE
+	$$(stamp)
+$(1)/final.gds: $(1)/gds.inputs
+	$(GDS_PYTHON) flow/top/gds.py $(1)/final.def $(6)/final.gds $$@ > $(1)/gds.log 2>&1
+endef
+
+$(eval $(call r3_change,$(R3_TOP),$(LP_TOP_BASE),$(LP_TOP_SIGNOFF),flow/r3/edits_lp.tcl,$(LP_TOP)/gplace.log,$(LP_TILE_BASE),$(LP_VIEWS)/attn_tile.lef))
+$(eval $(call r3_change,$(Q6R3_TOP),$(Q6_TOP_BASE),$(Q6_TOP_SIGNOFF),flow/r3/edits_q6.tcl,$(Q6_TOP)/gplace.log,$(Q6_TILE_BASE),$(Q6_VIEWS)/attn_tile_q6.lef))
+
+.PHONY: r3-lp-change r3-q6-change r3-changes
+r3-lp-change: $(R3_TOP)/final.gds $(R3_TOP)/synth.v
+r3-q6-change: $(Q6R3_TOP)/final.gds $(Q6R3_TOP)/synth.v
+r3-changes: r3-lp-change r3-q6-change
