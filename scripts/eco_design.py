@@ -13,6 +13,8 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--base", default="",
                     help="folder of the base's own patched copy that the design list names "
                          "(build/q6 for the derivative); its paths move to the new copy too")
+parser.add_argument("--run", action="append", default=[],
+                    help="plusargs of a bench run that the copy's bench adds to the base's runs")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -41,7 +43,7 @@ try:
     bench["data"] = [moved(path) for path in bench.get("data", [])]
     cases = f"{args.copy.rstrip('/')}/tests/cases/"
     runs = [" ".join(word for word in run.split() if not word.startswith("+cases="))
-            for run in bench["plusargs"]]
+            for run in bench["plusargs"]] + args.run
     bench["plusargs"] = [f"{run} +cases={cases}" for run in runs]
     design["model"] = moved(design["model"])
 except (KeyError, TypeError) as error:

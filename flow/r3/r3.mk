@@ -125,3 +125,104 @@ $(eval $(call r3_change,$(Q6R3_TOP),$(Q6_TOP_BASE),$(Q6_TOP_SIGNOFF),flow/r3/edi
 r3-lp-change: $(R3_TOP)/final.gds $(R3_TOP)/synth.v
 r3-q6-change: $(Q6R3_TOP)/final.gds $(Q6R3_TOP)/synth.v
 r3-changes: r3-lp-change r3-q6-change
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# Each changed netlist, written without its scan outputs, proved equal to
+# its revision 3 RTL with scan_en held low, the tile a black box compared
+# at its pins. The q6 top reads the SRAM models of its synthesis words and
+# gives its synthesis stages the box, as for its base.
+$(R3_TOP)/final_noscan.v $(R3_TOP)/final_noscan.ports &: $(R3_TOP)/final.odb flow/common/write_netlist.tcl
+	LEVEL=top STAGE=final BUILD_DIR=$(R3_TOP) $(call layout,$(R3_TOP)/netlist.log,flow/common/write_netlist.tcl)
+$(Q6R3_TOP)/final_noscan.v $(Q6R3_TOP)/final_noscan.ports &: $(Q6R3_TOP)/final.odb flow/common/write_netlist.tcl
+	LEVEL=top STAGE=final BUILD_DIR=$(Q6R3_TOP) $(call layout,$(Q6R3_TOP)/netlist.log,flow/common/write_netlist.tcl)
+
+R3_EQUIV_lp = design=$(R3_DESIGN) netlist=$(R3_TOP)/final_noscan.v ports=$(R3_TOP)/final_noscan.ports \
+  stages=$(R3_TOP)/synth_stages out=$(R3_TOP)/equiv blackbox=attn_tile
+R3_EQUIV_q6 = design=$(Q6R3_DESIGN) netlist=$(Q6R3_TOP)/final_noscan.v ports=$(Q6R3_TOP)/final_noscan.ports \
+  stages=$(Q6R3_TOP)/synth_stages out=$(Q6R3_TOP)/equiv blackbox=attn_tile_q6 $(Q6_TOP_MACROS) stage_boxes=1
+
+.PHONY: r3-lp-equiv r3-q6-equiv
+r3-lp-equiv: $(R3_TOP)/final_noscan.v $(R3_TOP)/synth.v
+	$(call equivalence,$(R3_EQUIV_lp)) > $(R3_TOP)/equiv.log 2>&1 || { tail -n 20 $(R3_TOP)/equiv.log; exit 1; }
+	tail -n 5 $(R3_TOP)/equiv.log
+r3-q6-equiv: $(Q6R3_TOP)/final_noscan.v $(Q6R3_TOP)/synth.v
+	$(call equivalence,$(R3_EQUIV_q6)) > $(Q6R3_TOP)/equiv.log 2>&1 || { tail -n 20 $(Q6R3_TOP)/equiv.log; exit 1; }
+	tail -n 5 $(Q6R3_TOP)/equiv.log
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# A close-up of each change beside the register block: the rerouted nets in
+# black and the spares that it took in red
+r3_used = $(shell paste -sd'|' $(1)/spares_used.txt)
+
+.PHONY: r3-pictures
+r3-pictures: $(R3_TOP)/final.def $(Q6R3_TOP)/final.def $(LP_VIEWS)/attn_tile.lef $(Q6_VIEWS)/attn_tile_q6.lef
+	$(GDS_PYTHON) scripts/layout_picture.py $(R3_TOP)/final.def doc/images/mushroom_attn_r3_change.png \
+	  --lef $(LP_VIEWS)/attn_tile.lef --width 700 --window 0 172 42 202 --cells-only \
+	  --nets $(R3_TOP)/route_nets.txt --mark '^($(call r3_used,$(R3_TOP)))$$'
+	$(GDS_PYTHON) scripts/layout_picture.py $(Q6R3_TOP)/final.def doc/images/mushroom_attn_q6r3_change.png \
+	  --lef $(Q6_VIEWS)/attn_tile_q6.lef --width 700 --window 0 180 45 218 --cells-only \
+	  --nets $(Q6R3_TOP)/route_nets.txt --mark '^($(call r3_used,$(Q6R3_TOP)))$$'
+
+# -----------------------------------------------------------------------------
+# Checks after sign-off
+# -----------------------------------------------------------------------------
+
+R3_CHECKS      ?= build/checks_r3
+Q6R3_CHECKS    ?= build/checks_q6r3
+R3_SIGNOFF     := $(SIGNOFF_OUT)/mushroom_attn-r3
+Q6R3_SIGNOFF   := $(SIGNOFF_OUT)/mushroom_attn-q6r3
+
+# The layouts are taken as they stand (make -o), as for the q6 checks: the
+# calls below set the bases' grades, which their stamps did not list.
+R3_LAYOUTS   := $(addprefix -o ,$(LP_TILE_BASE)/final.odb $(addprefix $(LP_TOP_BASE)/,final.odb final.v final.gds) \
+  $(addprefix $(R3_TOP)/,final.odb final.v final.gds))
+Q6R3_LAYOUTS := $(addprefix -o ,$(Q6_LAYOUTS) $(addprefix $(Q6R3_TOP)/,final.odb final.v final.gds))
+
+# $(call r3_lp_check,TARGETS) and $(call r3_q6_check,TARGETS): the
+# Makefile's checks on a changed top with its base's tile, the revision 3
+# bench and cases, and the stitching log of the change. The four-state reset
+# run reads the changed netlist in place of the synthesized one.
+r3_lp_check = $(call lp_make,$(R3_LAYOUTS) CHECK_TOP=$(R3_TOP) CHECK_TOP_SIGNOFF=$(R3_SIGNOFF) \
+  CHECK_TOP_SYNTH=$(R3_SIGNOFF)/layout/final.v CHECK_TOP_CHAINS=$(R3_TOP)/scan_chains.log \
+  CHECK_TOP_RTL='$$(R3_RTL)' CHECK_TB=$(R3_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(R3_SRC)/tests/cases/ \
+  CHECKS=$(R3_CHECKS) HANDOFF=build/handoff_r3 $(1))
+r3_q6_check = $(call q6_check,$(Q6R3_LAYOUTS) CHECK_TOP=$(Q6R3_TOP) CHECK_TOP_SIGNOFF=$(Q6R3_SIGNOFF) \
+  CHECK_TOP_SYNTH=$(Q6R3_SIGNOFF)/layout/final.v CHECK_TOP_CHAINS=$(Q6R3_TOP)/scan_chains.log \
+  CHECK_TOP_RTL='$$(call design_files,$(Q6R3_DESIGN))' CHECK_TB=$(Q6R3_SRC)/tb/mushroom_attn_tb.sv \
+  CHECK_CASES=+cases=$(Q6R3_SRC)/tests/cases/ CHECKS=$(Q6R3_CHECKS) HANDOFF=build/handoff_q6r3 \
+  HANDOFF_LOGS=$(Q6R3_CHECKS)/handoff_logs $(1))
+
+# Hold at FF in both modes of the sinks of the leaf that took the flops and
+# of its neighbours, on the change's sign-off parasitics, against the
+# base's survey
+$(R3_CHECKS)/survey_func.rpt $(R3_CHECKS)/survey_shift.rpt &: $(R3_TOP)/final.odb $(R3_SIGNOFF)/parasitics/FF.spef \
+    flow/r3/leaf_survey.tcl
+	mkdir -p $(R3_CHECKS)
+	$(foreach mode,func shift,\
+	  CORNER=FF MODE=$(mode) START=$(R3_TOP)/final.odb SPEF=$(R3_SIGNOFF)/parasitics/FF.spef \
+	  REPORT=$(R3_CHECKS)/survey_$(mode).rpt GRADE=lp TILE_VIEWS=$(LP_VIEWS) \
+	  $(call layout,$(R3_CHECKS)/survey_$(mode).log,flow/r3/leaf_survey.tcl);)
+$(Q6R3_CHECKS)/survey_func.rpt $(Q6R3_CHECKS)/survey_shift.rpt &: $(Q6R3_TOP)/final.odb $(Q6R3_SIGNOFF)/parasitics/FF.spef \
+    flow/r3/leaf_survey.tcl
+	mkdir -p $(Q6R3_CHECKS)
+	$(foreach mode,func shift,\
+	  CORNER=FF MODE=$(mode) START=$(Q6R3_TOP)/final.odb SPEF=$(Q6R3_SIGNOFF)/parasitics/FF.spef \
+	  REPORT=$(Q6R3_CHECKS)/survey_$(mode).rpt GRADE=q6 TILE_MODULE=attn_tile_q6 TILE_VIEWS=$(Q6_VIEWS) \
+	  $(call layout,$(Q6R3_CHECKS)/survey_$(mode).log,flow/r3/leaf_survey.tcl);)
+
+# The listed sinks before and after, and a verdict: every one still meets
+# hold, and every base sink is found again
+$(R3_CHECKS)/hold_compare.summary: $(R3_CHECKS)/survey_func.rpt $(R3_CHECKS)/survey_shift.rpt scripts/hold_compare.py
+	python3 scripts/hold_compare.py --before $(R3_TOP)/survey_func.rpt $(R3_TOP)/survey_shift.rpt \
+	  --after $(R3_CHECKS)/survey_func.rpt $(R3_CHECKS)/survey_shift.rpt --output $(R3_CHECKS)/hold_compare.tsv > $@ \
+	  || { cat $@; exit 1; }
+$(Q6R3_CHECKS)/hold_compare.summary: $(Q6R3_CHECKS)/survey_func.rpt $(Q6R3_CHECKS)/survey_shift.rpt scripts/hold_compare.py
+	python3 scripts/hold_compare.py --before $(Q6R3_TOP)/survey_func.rpt $(Q6R3_TOP)/survey_shift.rpt \
+	  --after $(Q6R3_CHECKS)/survey_func.rpt $(Q6R3_CHECKS)/survey_shift.rpt --output $(Q6R3_CHECKS)/hold_compare.tsv > $@ \
+	  || { cat $@; exit 1; }
