@@ -1058,3 +1058,4 @@ include flow/q6/checks.mk
 # -----------------------------------------------------------------------------
 
 include flow/r3/r3.mk
+include tests/transfer/r3_transfer.mk

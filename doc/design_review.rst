@@ -372,7 +372,8 @@ with E4 found afterwards in the change's own simulation.
      - The bring-up of the integration notes (section 3) holds
        ``core_rst_n`` low until ``cfg_rst_n`` has been low for its minimum
        length, and writes the wait counters to 0 before they are used. The
-       RTL is unchanged.
+       RTL is unchanged. Register map revision 3 removes the fault in the
+       RTL and lifts the order for its own levels (section 10).
      - not covered by a test: the four-state reset check starts both
        resets together and holds each for its minimum length
 
@@ -758,7 +759,121 @@ table. Their results stand in the run records q6_first_pass and q6_power.
        (run record q6_power).
      - Flat timing of the derivative at SS and FF in both modes
 
-10 Runs
+10 Revision 3 review
+====================
+
+Register map revision 3 (Specification, section 7.8) was reviewed on its
+plan, before the metal-only changes were made. The review worked through
+power-up from random start states, the release of the cfg pin, each reset
+alone and both at their minimum lengths, a cfg reset in each cycle of a
+transfer, scan shift and the return to functional mode, and the budgets of
+the pin path, hold, scan and the spare island. It found that the fix
+removes the fault in every start state worked and adds no deadlock or
+double access. Its six findings are listed in the following table. Where
+an entry of the last column is marked "result to be added", it names the
+run that covers the finding, and the result is added from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A spurious write that the read-back can see needs ``cfg_req`` at 1,
+       ``core_ack`` at 0, ``cfg_write`` at 1 and the word address of one of
+       the four writable registers, about 1 in 128 start states. 200
+       random seeds then miss a faulty base about one time in five, and a
+       mutant of the new term (held released) survives the two-state
+       testbench as often.
+     - minor
+     - A directed case sets that start state (``cfg_req``, both stages of
+       the request synchronizer and ``cfg_write`` at 1, ``core_ack`` at 0,
+       the address of each writable register in turn, data unlike its
+       reset value) and expects every register at its reset value. The 200
+       seeds stand beside it, and the four-state case stays the
+       deterministic one. The directed case is a test of revision 3's
+       testbench, so that sign-off's mutants see it.
+     - make powerup-released (the directed and four-state cases must fail
+       on the RTL of revision 2 and of q6), make powerup-r3 (every case
+       and seed on revision 3's RTL of both tops), make powerup-netlists
+       on both changed netlists, and the sign-off of mushroom_attn-r3 and
+       mushroom_attn-q6r3 with their mutants and the faults
+       r3_released_held, r3_access_unqualified and their q6r3 twins
+       (result to be added)
+   * - V2
+     - The nearest leaf of the core tree can be a gated leaf, such as a
+       K/V bank's (Specification, section 7.5). Released with the cfg pin
+       low, the synchronizer samples 0 and its clock stops, so after the
+       cfg reset a write of NODES is never performed and ``reg_ack`` never
+       rises. In the other order it freezes at 1 and a later cfg reset is
+       not seen. An SRAM leaf also runs about 40 ps early.
+     - minor
+     - Both flops are clocked from the ungated leaf that clocks
+       ``u_req_sync`` and ``core_ack``, or from an ungated leaf of the
+       same arrival.
+     - Revision 3's testbench and make powerup-netlists on both changed
+       netlists, and the crossing and clock-gating checks of the sign-off
+       of mushroom_attn-r3 and mushroom_attn-q6r3 (result to be added)
+   * - V3
+     - Two flops whose D pins both sit on the pin's net are two parallel
+       samples, not a synchronizer, and the spare scan flop has a QN output
+       only.
+     - minor
+     - Stage 1 takes the pin, stage 2 takes stage 1's output, and the
+       access term takes stage 2 with the polarity that the two inversions
+       give.
+     - make r3-lp-equiv and make r3-q6-equiv, the proof of each changed
+       top's routed netlist against its revision 3 RTL (result to be
+       added)
+   * - V4
+     - The leaf that gains two clock pins and about 15 um of wire carries
+       2.5 to 4 fF more, so its driver's other sinks capture about 1.5 to
+       2.5 ps later at FF, against the top's +6.5 to +6.7 ps of hold. The
+       chain neighbour whose scan net is rerouted moves too.
+     - minor
+     - The leaf is chosen where its sinks have the most hold slack. Those
+       endpoints are listed before the change and timed at FF in both
+       modes after it, and a hold repair uses spare buffers only.
+     - Sign-off hold at FF in both modes of mushroom_attn-r3 and
+       mushroom_attn-q6r3, and the comparison of the listed leaf sinks
+       before and after each change (result to be added)
+   * - V5
+     - The ID's new bit 4 enters the read cone of word 0, which needs a
+       word decode that may not exist as a net in the base. A six-input
+       decode needs more NOR2 cells than one island holds.
+     - minor
+     - The ID's cells and nets are counted in the island plan before the
+       first run, with a second island beside the register block if one
+       is not enough. The ceiling on rerouted nets is set from that count.
+     - The goals of mushroom_attn-r3 and mushroom_attn-q6r3 at sign-off
+       (cells added, removed, moved and resized 0, nets rerouted within
+       the ceiling) and the equivalence proof of each changed top (result
+       to be added)
+   * - V6
+     - A write whose request level rises after the cfg pin falls (the
+       cfg_rst_n rows of the Interface specification, section 6.4) is
+       performed by revision 2 and dropped by revision 3, so the outcomes
+       change. The locked testbenches accept a write caught by a cfg reset
+       as performed once or not at all, so they are not broken by it.
+     - minor
+     - The rows of revision 3 are simulated and written into the
+       interface, and the integration notes (section 3) say that releases
+       1.0.1 to 1.5 keep the old rows and the bring-up order.
+     - make r3-transfer and make q6r3-transfer at 1176 ps pass on the
+       revision 3 RTL of both tops with the new rows (cfg_rst_n alone not
+       performed at rel 0 to 4 against 0 to 2 in revision 2, and performed
+       without acknowledge at rel 5 only) and fail with the rows of
+       revision 2. The sweep of make r3-transfer on revision 2's RTL gives
+       the old rows, with core_rst_n outcomes equal at every rel. The
+       locked testbenches' cfg reset and both-resets runs on revision 3
+       (make both-resets-100 and the sign-off testbench runs): result to be
+       added.
+
+11 Runs
 =======
 
 The covering runs are the runs of the top-level testbench and the flow runs
@@ -821,3 +936,14 @@ first bench run, and claims none of the others.
    * - make r2-equiv
      - The changed top's routed netlist proved equal to the revision 2 RTL,
        and make r2-equiv-probe, in which the top base must fail that proof
+   * - make r3-transfer, make q6r3-transfer
+     - V6, outcomes of a register transfer caught by each reset on the RTL
+       of revision 3 of each top at 1176 ps, checked against the rows of
+       the Interface specification, section 6.4
+   * - make powerup-released, make powerup-r3, make powerup-netlists
+     - V1 and V2, the power-up test of the register port (directed start
+       state, random start states, four-state) on the released RTL of both
+       bases, on revision 3's RTL and on the changed netlists
+   * - make both-resets-100
+     - V6, the locked testbench's both-resets run of revision 3 at 100
+       seeds

@@ -596,7 +596,10 @@ Revision 0 has no LOAD_WAITS and OUTPUT_WAITS, and its ID reads 0x4D410004.
 There, addresses 0x18 and 0x1C read 0 and ignore writes like the other
 unused addresses, so a host reads ID bits 7:4 before it uses them. Revision
 1 reads 0x4D410014, and its STATUS bits 7:6 read 0. The derivative q6 has
-register map revision 2 at ROWS = 6, and its ID reads 0x4D410026.
+register map revision 2 at ROWS = 6, and its ID reads 0x4D410026. Revision
+3 adds no register and changes only the register port's behaviour at
+power-up and in a cfg reset (section 6.3). Its ID reads 0x4D410034 in the
+product and 0x4D410036 in q6.
 
 The STATUS bits are listed in the following table.
 
@@ -797,6 +800,16 @@ without an error. While the cfg side is in reset no request is taken and
 that the core performed before the reset (section 6.4). In the first cycle
 after a reset ends the ports work normally.
 
+From register map revision 3, no register request is performed while
+``cfg_rst_n`` reads low in core_clk. The core reads the pin through a
+two-stage synchronizer of its own, so it sees each edge two to three
+core_clk cycles after the pin, from power-up on and before the cfg reset
+has acted inside the block. A request that the core has not performed when
+it sees the pin low is not performed. Revisions 0 to 2 (releases 1.0.1 to
+1.5) lack this rule. Their core performs any request that it sees outside
+a core reset, including the power-up state of the cfg side, and the
+Integration Notes, section 3, give the bring-up order that they need.
+
 6.4 Register transfer caught by a reset
 ---------------------------------------
 
@@ -806,11 +819,11 @@ had gone. It is counted as rel, the number of cycles from the cycle in which
 that reset's own clock. A write that the core performed before a core reset is
 returned to its reset value by that reset.
 
-The outcomes are listed in the following table for the 850 MHz product,
-for a host that drives ``reg_req`` and samples ``reg_ack`` at rising
-cfg_clk edges and drops ``reg_req`` before a cfg reset ends. Neighbouring
-ranges share their end values, because the exact boundary moves with the
-phase between the two clocks.
+The outcomes of register map revisions 0 to 2 (releases 1.0.1 to 1.5) are
+listed in the following table, for a host that drives ``reg_req`` and
+samples ``reg_ack`` at rising cfg_clk edges and drops ``reg_req`` before a
+cfg reset ends. Neighbouring ranges share their end values, because the
+exact boundary moves with the phase between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -872,7 +885,62 @@ rel 5 on it is performed before the core reset and cleared by it. A host
 that acts at falling cfg_clk edges moves the core_rst_n rows by about half
 a cfg_clk cycle (0 to 10, 10 to 15, 15 to 43 and 43 and later). The
 figures at the 950 MHz grade's clock ratio are given in the Integration
-Notes, section 10.
+Notes, section 10. The RTL of revision 2 and that of q6 give the same
+ranges in the same sweep at 1176 ps (the sweep of ``make r3-transfer`` on
+the RTL of revision 2, and ``make q6-transfer``).
+
+From revision 3 the core performs no request while it sees ``cfg_rst_n``
+low (section 6.3). A request that it has not performed by then is dropped,
+so the cfg_rst_n rows and those of both resets change. The core_rst_n rows
+stay as above. The outcomes of revision 3 are listed in the following
+table, for the same host.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 40
+
+   * - Reset
+     - rel
+     - State of the transfer
+     - Outcome
+   * - core_rst_n alone
+     - As above
+     - As above
+     - As above
+   * - cfg_rst_n alone
+     - 0 to 4
+     - Not yet performed when the core sees the pin low
+     - Not performed, no acknowledge
+   * -
+     - 5
+     - Performed, ``reg_ack`` not yet at the host
+     - Performed once, no acknowledge
+   * -
+     - 6 and later
+     - ``reg_ack`` has reached the host
+     - Performed once, acknowledged, then ``reg_ack`` falls with the reset
+   * - Both, at minimum length
+     - 0 to 5
+     - As for cfg_rst_n alone
+     - Not performed, no acknowledge
+   * -
+     - 5
+     - As for cfg_rst_n alone
+     - Performed once before the core reset, no acknowledge
+   * -
+     - 6 and later
+     - As for cfg_rst_n alone
+     - Performed once before the core reset, acknowledged
+
+The table comes from ``make r3-transfer`` on the RTL of revision 3 of the
+850 MHz product and ``make q6r3-transfer`` on that of q6, with the
+testbench of the table above at 1176 ps. Both give the same ranges for a
+write and a read, and their core_rst_n runs have the same outcomes as those
+of revision 2 at every rel. With both resets, an access at rel 5 is
+performed before the core reset at most phases and not at all at the
+others (48 of 1,248 runs), and a write performed before the core reset is
+cleared by it. No access is performed after the core reset, because the
+core still sees the cfg pin low when it leaves its reset.
 
 A ``reg_req`` that is still high when a cfg reset ends is a new request. It
 is taken in the first cfg_clk cycle after the reset, but its request level

@@ -972,6 +972,80 @@ specification.
 In the 850 MHz product the change is made in metal alone, on spare cells of
 the base layouts (section 13). The 950 MHz grade stays at revision 1.
 
+7.8 Register port at power-up
+-----------------------------
+
+Register map revision 3 closes a hazard of the register crossing at
+power-up. The cfg side's request level ``u_reg_cfg.cfg_req`` is cleared by
+the cfg reset, which acts two to three cfg_clk cycles (20 to 30 ns) after
+its pin. The core side's request synchronizer ``u_regs.u_req_sync`` and
+``u_regs.core_ack`` have no reset, and in revisions 0 to 2 the core performs
+an access whenever the synchronized request is high, ``core_ack`` is low and
+the core is out of reset. At power-up both pins are low, and a core reset of
+its minimum length (4 core_clk cycles, 4.7 ns) can end before the cfg reset
+has acted. The core can then perform the power-up value of ``cfg_req`` as an
+access, with the power-up values of the held write, address and data
+buses, which no reset clears. Such an access can write any writable
+register. Releases 1.0.1 to 1.5 avoid it only by the bring-up order of the
+Integration Notes, section 3.
+
+In revision 3 the core performs a request only while the ``cfg_rst_n`` pin
+reads released in core_clk. The pin itself is sampled, because the cfg
+domain's synchronized reset has an unknown power-up value too. It passes a
+two-stage synchronizer of its own (``u_regs.u_cfg_pin_sync``, an
+``attn_sync`` without reset, output ``cfg_released``), which holds the pin's
+level two core_clk edges after power-up, within the core reset's minimum
+length. The access term gains one input, as follows::
+
+   access = request_seen & ~core_ack & ~core_rst & cfg_released
+
+Nothing else in the handshake changes. ``core_ack`` still falls once the
+synchronized request falls, and a request that the core has not performed
+when it sees the pin low is not performed. By the time the core sees the pin
+rise, the cfg side has cleared ``cfg_req``, and it keeps it clear for two to
+three more cfg_clk cycles, so the core sees no request until the host makes
+a new one. The two resets can therefore be released in any order. A
+transfer caught by a cfg reset is performed in fewer cases than in
+revision 2, and the outcomes of a core reset do not change (Interface
+specification, sections 6.3 and 6.4). The pin's constraint of section 10
+(maximum delay of one core_clk period, no hold check) covers the new first
+stage as it covers that of the cfg domain's synchronizer.
+
+The ID register reads revision 3 in bits 7:4, as listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Design
+     - ID in revision 2
+     - ID in revision 3
+   * - 850 MHz product (ROWS = 4)
+     - 0x4D410024
+     - 0x4D410034
+   * - Derivative q6 (ROWS = 6)
+     - 0x4D410026
+     - 0x4D410036
+
+Revision 3 is made in metal alone on the two top bases that are handed
+off, and the tiles do not change. The low-power top ``mushroom_attn-lp``
+(release 1.4) becomes ``mushroom_attn-r3``, and the q6 top
+``mushroom_attn-q6`` (release 1.5) becomes ``mushroom_attn-q6r3``. The
+synchronizer takes the two spare scan flops of one island beside the
+register block (section 13.1). The first samples the pin's net and the
+second samples the first. The scan flop has a QN output only, so the access
+term takes the second stage with the polarity that the two inversions give.
+Both flops are clocked from an ungated leaf of the core tree, either the
+one that clocks ``u_req_sync`` and ``core_ack`` or one of the same arrival,
+chosen for the hold slack of its sinks. A gated leaf (section 7.5) stops
+its clock and would freeze the synchronizer. The flops are stitched into
+the nearest core_clk chain of the top, which grows by two flops. The ID's new bit and
+the access term are made of spare gates. PLACEHOLDER (layout figures): the
+islands and spare cells used, the nets rerouted, the chain that takes the
+two flops with its new length, and hold at FF before and after the change,
+for each changed top.
+
 8 Power
 =======
 
@@ -1385,6 +1459,13 @@ in both modes after the reroute. A hold miss is repaired with spare buffers.
 Revision 2 is the first such change (section 7.7). It takes seven spare
 gates from the three islands beside the register block and reroutes 20 nets.
 
+Revision 3 (section 7.8) is the first change that uses spare flops. Each
+flop's clock pin leaves its tie net for a leaf of the core tree, and the
+flop is stitched into a scan chain, so the leaf's clock net and the chain's
+scan nets are routed again with the changed nets. PLACEHOLDER (layout
+figures): the spare flops and gates used and the nets rerouted in
+``mushroom_attn-r3`` and ``mushroom_attn-q6r3``.
+
 14 Derivative q6
 ================
 
@@ -1404,6 +1485,10 @@ the waits and protocol errors, the resets, the register transfers, the wait
 counters and the live wait bits are those of revision 2. The ID register
 reads 0x4D410026, with ROWS = 6 in bits 3:0 and revision 2 in bits 7:4. The
 sections below give what differs from the product.
+
+Under register map revision 3 (section 7.8, level ``mushroom_attn-q6r3``)
+the ID reads 0x4D410036, and the register port takes the product's
+revision 3 rule at power-up.
 
 14.1 Code word and codes beats
 ------------------------------
