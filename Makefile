@@ -918,7 +918,7 @@ handoff-readback:
 # Every level is built first, one after the other: the tile and top of
 # release 1.0.1, the ECO top of release 1.1, the g950 grade's tile, the
 # revision 2 tile base, the low-power tile and the q6 tile, with the patched
-# sources that the chains share. The sign-off of each
+# sources that the chains share (revision 3's included). The sign-off of each
 # configuration then runs in chains side by side (SIGNOFF_JOBS of them),
 # each top built on its tile's sign-off views once that tile has passed,
 # and each pair of levels followed by its checks and probes. Only SIGNOFF
@@ -928,7 +928,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950 mushroom_attn_g950 \
   attn_tile_r2 mushroom_attn_r2base mushroom_attn_r2 attn_tile_lp mushroom_attn_lp \
-  attn_tile_q6 mushroom_attn_q6
+  attn_tile_q6 mushroom_attn_q6 mushroom_attn_r3 mushroom_attn_q6r3
 CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
   CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
   CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
@@ -939,7 +939,7 @@ signoff_config = signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(1).toml > 
 
 .PHONY: signoff release signoff-chains release-checks level-checks
 signoff:
-	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile lp-tile r2-sources q6-sources q6-tile
+	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile lp-tile r2-sources q6-sources q6-tile r3-sources
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-chains
 
 release:
@@ -950,9 +950,9 @@ release:
 
 # One target a configuration, with the levels that its layout reads
 SIGNED := $(addprefix signed-,$(SIGNOFF_CONFIGS))
-.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6
+.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3
 $(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2base signed-mushroom_attn_r2 \
-    signed-mushroom_attn_lp signed-mushroom_attn_q6,$(SIGNED)):
+    signed-mushroom_attn_lp signed-mushroom_attn_q6 signed-mushroom_attn_r3 signed-mushroom_attn_q6r3,$(SIGNED)):
 	$(call signoff_config,$(patsubst signed-%,%,$@))
 # A top's power, drop and level checks read its tile's sign-off report.
 signed-mushroom_attn signed-mushroom_attn_eco: signed-attn_tile
@@ -974,6 +974,14 @@ signed-mushroom_attn_q6: signed-attn_tile_q6
 	$(MAKE) --no-print-directory q6-tile-views
 	$(MAKE) --no-print-directory q6-top
 	$(call signoff_config,mushroom_attn_q6)
+# Revision 3 is changed on each top base once it has passed: its leaf survey
+# reads the base's sign-off parasitics.
+signed-mushroom_attn_r3: signed-mushroom_attn_lp
+	$(MAKE) --no-print-directory r3-lp-change
+	$(call signoff_config,mushroom_attn_r3)
+signed-mushroom_attn_q6r3: signed-mushroom_attn_q6
+	$(MAKE) --no-print-directory r3-q6-change
+	$(call signoff_config,mushroom_attn_q6r3)
 
 # The checks after sign-off: on the ECO top with the released tile, on the
 # grade, on revision 2 and on the low-power base
@@ -992,7 +1000,12 @@ checked-q6: signed-attn_tile_q6 signed-mushroom_attn_q6
 	done; \
 	exit $$status
 
-signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6
+# The checks of revision 3 run after those of both bases, whose copies and
+# probe inputs they share.
+checked-r3: signed-mushroom_attn_r3 signed-mushroom_attn_q6r3 checked-lp checked-q6
+	$(MAKE) --no-print-directory r3-release-checks
+
+signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3
 
 # The hand-off and the checks after sign-off of one top with its tile
 level-checks:

@@ -275,3 +275,12 @@ puts "change.tcl: [dict size $taken] spares used, [dict size $changed] nets chan
 
 write_db  $build_dir/change.odb
 write_def $build_dir/patched.def
+
+# The changed netlist before routing, without taps and fill: the netlist of
+# the change that routing must keep
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [[$inst getMaster] isFiller]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $build_dir/change.v

@@ -104,7 +104,7 @@ $(1)/survey_func.rpt $(1)/survey_shift.rpt &: $(1)/survey.inputs
 $(1)/change.inputs: $(2)/final.odb $(1)/survey_func.rpt $(1)/survey_shift.rpt $(5) flow/r3/change.tcl $(4) \
     flow/top/settings.tcl flow/eco/scan.tcl $(SPARE_SCRIPTS) FORCE
 	$$(stamp)
-$(1)/change.odb $(1)/patched.def $(1)/route_nets.txt $(1)/scan_chains.log &: $(1)/change.inputs
+$(1)/change.odb $(1)/patched.def $(1)/route_nets.txt $(1)/scan_chains.log $(1)/change.v &: $(1)/change.inputs
 	START=$(2)/final.odb BUILD_DIR=$(1) EDITS=$(4) SURVEY="$(1)/survey_func.rpt $(1)/survey_shift.rpt" \
 	  CHAINS_IN=$(5) $$(call layout,$(1)/change.log,flow/r3/change.tcl)
 	@grep -h "^change.tcl:" $(1)/change.log
@@ -226,3 +226,78 @@ $(Q6R3_CHECKS)/hold_compare.summary: $(Q6R3_CHECKS)/survey_func.rpt $(Q6R3_CHECK
 	python3 scripts/hold_compare.py --before $(Q6R3_TOP)/survey_func.rpt $(Q6R3_TOP)/survey_shift.rpt \
 	  --after $(Q6R3_CHECKS)/survey_func.rpt $(Q6R3_CHECKS)/survey_shift.rpt --output $(Q6R3_CHECKS)/hold_compare.tsv > $@ \
 	  || { cat $@; exit 1; }
+
+# $(call r3_step,NAME,COMMAND,SUMMARY): as q6_step
+r3_step = $(call q6_step,$(1),$(2),$(3))
+
+# The hand-off views and their read-back, flat timing, the path comparison,
+# the own checks and the probes of each changed top, as for its base
+R3_LP_STEPS := handoff handoff-readback flat-timing path-compare own-checks probes
+
+.PHONY: r3-lp-checks r3-q6-checks
+r3-lp-checks: r3-sources
+	mkdir -p $(R3_CHECKS)
+	rm -f $(R3_CHECKS)/r3_checks.summary
+	failed=0; \
+	for step in $(R3_LP_STEPS); do \
+	  $(call r3_step,$$step,$(call r3_lp_check,$$step),$(R3_CHECKS)/r3_checks.summary); \
+	done; \
+	echo "r3 checks: $$failed of $(words $(R3_LP_STEPS)) failed" >> $(R3_CHECKS)/r3_checks.summary; \
+	cat $(R3_CHECKS)/r3_checks.summary; \
+	[ $$failed = 0 ]
+
+r3-q6-checks: r3-sources q6-sources $(Q6_COPY_FILES) $(Q6_ADDER_NET_FILE)
+	mkdir -p $(Q6R3_CHECKS)/handoff_logs
+	rm -f $(Q6R3_CHECKS)/q6r3_checks.summary
+	failed=0; \
+	for step in $(Q6_CHECK_STEPS); do \
+	  $(call r3_step,$$step,$(call r3_q6_check,$$step),$(Q6R3_CHECKS)/q6r3_checks.summary); \
+	done; \
+	echo "q6r3 checks: $$failed of $(words $(Q6_CHECK_STEPS)) failed" >> $(Q6R3_CHECKS)/q6r3_checks.summary; \
+	cat $(Q6R3_CHECKS)/q6r3_checks.summary; \
+	[ $$failed = 0 ]
+
+# Any one check on a changed top, such as make r3-lp-check-scan-shift
+r3-lp-check-%: r3-sources
+	$(call r3_lp_check,$*)
+r3-q6-check-%: r3-sources q6-sources $(Q6_COPY_FILES) $(Q6_ADDER_NET_FILE)
+	mkdir -p $(Q6R3_CHECKS)/handoff_logs
+	$(call r3_q6_check,$*)
+
+# -----------------------------------------------------------------------------
+# Release checks
+# -----------------------------------------------------------------------------
+
+# The changed netlists of both tops, with their bases' tiles, for the
+# power-up cases on gates; the access net is the access term's output in
+# each change (the complement of access in q6r3)
+R3_POWERUP_NETLISTS = R3_NETLISTS="$(R3_SIGNOFF)/layout/final.v $(LP_TILE_SIGNOFF)/layout/final.v" \
+  Q6R3_NETLISTS="$(Q6R3_SIGNOFF)/layout/final.v $(Q6_TILE_SIGNOFF)/layout/final.v"
+
+# Every check of both changed tops, the proofs, the hold of the listed leaf
+# sinks, the power-up cases on the released and revision 3 RTL and on both
+# changed netlists, the locked benches' both-resets run in 100 seeds and
+# the transfers caught by a reset. Each is counted in the summary, and a
+# missing summary counts as a failure.
+R3_RELEASE_SUMMARY := $(R3_CHECKS)/r3_release_checks.summary
+
+.PHONY: r3-release-checks
+r3-release-checks: r3-sources
+	mkdir -p $(R3_CHECKS)
+	rm -f $(R3_RELEASE_SUMMARY) $(R3_CHECKS)/hold_compare.summary $(Q6R3_CHECKS)/hold_compare.summary
+	failed=0; \
+	$(call r3_step,mushroom_attn-r3 checks,$(MAKE) --no-print-directory r3-lp-checks,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,mushroom_attn-q6r3 checks,$(MAKE) --no-print-directory r3-q6-checks,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,mushroom_attn-r3 equivalence,$(MAKE) --no-print-directory r3-lp-equiv,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,mushroom_attn-q6r3 equivalence,$(MAKE) --no-print-directory r3-q6-equiv,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,mushroom_attn-r3 leaf hold,$(MAKE) --no-print-directory $(R3_CHECKS)/hold_compare.summary,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,mushroom_attn-q6r3 leaf hold,$(MAKE) --no-print-directory $(Q6R3_CHECKS)/hold_compare.summary,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,power-up on the released RTL (must fail),$(MAKE) --no-print-directory powerup-released,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,power-up on revision 3 RTL,$(MAKE) --no-print-directory powerup-r3,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,power-up on the changed netlists,$(MAKE) --no-print-directory powerup-netlists $(R3_POWERUP_NETLISTS),$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,both resets in 100 seeds,$(MAKE) --no-print-directory both-resets-100,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,transfer caught by a reset (product),$(MAKE) --no-print-directory r3-transfer,$(R3_RELEASE_SUMMARY)); \
+	$(call r3_step,transfer caught by a reset (q6),$(MAKE) --no-print-directory q6r3-transfer,$(R3_RELEASE_SUMMARY)); \
+	echo "r3 release checks: $$failed of $$(grep -c ': \(PASS\|FAIL\) in ' $(R3_RELEASE_SUMMARY)) failed" >> $(R3_RELEASE_SUMMARY); \
+	cat $(R3_RELEASE_SUMMARY); \
+	[ $$failed = 0 ]
