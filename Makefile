@@ -398,11 +398,13 @@ ci:
 # checks in the second, after the checks of the model and generated files.
 # The flows and early checks fill both lanes so that they end at about the
 # same time. A step that reads results of the other lane waits for them.
-CI_LANE_1 := ci-r2-sources ci-q6-sources ci-q6-tile-flow ci-q6-function \
-  ci-q6-top-synthesis ci-q6-top-early ci-q6-tile-early ci-tile-base-early ci-lp-tile-early
+CI_LANE_1 := ci-r2-sources ci-q6-sources ci-q6-tile-flow ci-q6-function ci-r3-sources ci-q6r3-bench \
+  ci-q6-top-synthesis ci-q6r3-synthesis ci-q6-top-early ci-q6r3-early ci-q6-tile-early ci-tile-base-early \
+  ci-lp-tile-early
 CI_LANE_2 := ci-model ci-generated-files ci-top-function ci-tile-function \
   ci-tile-flow ci-top-synthesis ci-grade-tile-flow ci-r2-synthesis ci-grade-top-synthesis ci-grade-top-early \
-  ci-grade-tile-early ci-r2-early ci-top-base-early ci-lp-top-early ci-top-early ci-tile-early ci-tile-equivalence
+  ci-grade-tile-early ci-r2-early ci-top-base-early ci-lp-top-early ci-r3-bench ci-r3-synthesis ci-r3-early \
+  ci-top-early ci-tile-early ci-tile-equivalence
 
 # $(call ci_lane,STEPS): each step after the one before it
 ci_lane = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call ci_lane,$(wordlist 2,$(words $(1)),$(1))))
@@ -460,6 +462,29 @@ ci-lp-tile-early: ci-tile-flow
 ci-lp-top-early: ci-r2-synthesis
 	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_TOP)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/lp_top_early)
+
+# Revision 3: the bench of each change with its directed power-up case, on
+# revision 3's RTL, and the early checks of both changed tops on revision 3
+# synthesized with the flow's tile views
+ci-r3-sources: ci-r2-sources ci-q6-sources
+	@$(call timed,revision 3 sources,$(MAKE) --no-print-directory r3-sources)
+ci-r3-bench: ci-r3-sources
+	@$(call timed,revision 3 bench,signoff run -j $(THREADS) signoff/mushroom_attn_r3.toml --only bench \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r3_bench)
+ci-q6r3-bench: ci-r3-sources ci-q6-tile-flow
+	@$(call timed,q6 revision 3 bench,signoff run -j $(THREADS) signoff/mushroom_attn_q6r3.toml --only bench \
+	  -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6r3_bench)
+ci-r3-synthesis: ci-r3-sources ci-top-synthesis
+	@$(call timed,revision 3 synthesis,$(MAKE) --no-print-directory $(R3_TOP)/synth.v \
+	  R3_BOXLIB=$(TILE)/views/attn_tile_SS.lib)
+ci-r3-early: ci-r3-synthesis
+	@$(call timed,revision 3 early,signoff run -j $(THREADS) signoff/mushroom_attn_r3.toml --early $(R3_TOP)/synth.v \
+	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r3_early)
+ci-q6r3-synthesis: ci-r3-sources ci-q6-top-synthesis
+	@$(call timed,q6 revision 3 synthesis,$(MAKE) --no-print-directory $(Q6R3_TOP)/synth.v)
+ci-q6r3-early: ci-q6r3-synthesis
+	@$(call timed,q6 revision 3 early,signoff run -j $(THREADS) signoff/mushroom_attn_q6r3.toml \
+	  --early $(Q6R3_TOP)/synth.v -D tile_views=$(Q6_TILE)/views --out $(CI_OUT)/q6r3_early)
 
 # Six-row derivative q6
 ci-q6-sources: ci-r2-sources
@@ -950,7 +975,7 @@ release:
 
 # One target a configuration, with the levels that its layout reads
 SIGNED := $(addprefix signed-,$(SIGNOFF_CONFIGS))
-.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3
+.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3-rtl checked-r3 checked-q6r3
 $(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2base signed-mushroom_attn_r2 \
     signed-mushroom_attn_lp signed-mushroom_attn_q6 signed-mushroom_attn_r3 signed-mushroom_attn_q6r3,$(SIGNED)):
 	$(call signoff_config,$(patsubst signed-%,%,$@))
@@ -1000,12 +1025,16 @@ checked-q6: signed-attn_tile_q6 signed-mushroom_attn_q6
 	done; \
 	exit $$status
 
-# The checks of revision 3 run after those of both bases, whose copies and
-# probe inputs they share.
-checked-r3: signed-mushroom_attn_r3 signed-mushroom_attn_q6r3 checked-lp checked-q6
-	$(MAKE) --no-print-directory r3-release-checks
+# Revision 3's RTL cases need no layout. The checks of each changed top run
+# after those of its base, whose copies and probe inputs they share.
+checked-r3-rtl:
+	$(MAKE) --no-print-directory r3-rtl-checks
+checked-r3: signed-mushroom_attn_r3 checked-lp
+	$(MAKE) --no-print-directory r3-lp-release-checks
+checked-q6r3: signed-mushroom_attn_q6r3 checked-q6
+	$(MAKE) --no-print-directory r3-q6-release-checks
 
-signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3
+signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3-rtl checked-r3 checked-q6r3
 
 # The hand-off and the checks after sign-off of one top with its tile
 level-checks:
@@ -1072,3 +1101,4 @@ include flow/q6/checks.mk
 
 include flow/r3/r3.mk
 include tests/transfer/r3_transfer.mk
+include tests/powerup/powerup.mk

@@ -15,6 +15,9 @@ parser.add_argument("--base", default="",
                          "(build/q6 for the derivative); its paths move to the new copy too")
 parser.add_argument("--run", action="append", default=[],
                     help="plusargs of a bench run that the copy's bench adds to the base's runs")
+parser.add_argument("--extend", action="append", default=[], metavar="TEST:PLUSARGS",
+                    help="plusargs added to the base's run of +test=TEST, for a case of the copy's "
+                         "bench that runs ahead of that test")
 args = parser.parse_args()
 
 with open(args.design) as handle:
@@ -43,7 +46,14 @@ try:
     bench["data"] = [moved(path) for path in bench.get("data", [])]
     cases = f"{args.copy.rstrip('/')}/tests/cases/"
     runs = [" ".join(word for word in run.split() if not word.startswith("+cases="))
-            for run in bench["plusargs"]] + args.run
+            for run in bench["plusargs"]]
+    for extension in args.extend:
+        test, _, words = extension.partition(":")
+        matches = [index for index, run in enumerate(runs) if f"+test={test}" in run.split()]
+        if len(matches) != 1 or not words:
+            sys.exit(f"eco_design.py: --extend {extension} matches {len(matches)} runs")
+        runs[matches[0]] += f" {words}"
+    runs += args.run
     bench["plusargs"] = [f"{run} +cases={cases}" for run in runs]
     design["model"] = moved(design["model"])
 except (KeyError, TypeError) as error:

@@ -46,13 +46,15 @@ endef
 $(eval $(call r3_cases,$(R3_SRC)))
 $(eval $(call r3_cases,$(Q6R3_SRC)))
 
-$(R3_DESIGN): design.json scripts/eco_design.py $(R3_SRC)/rtl/PATCHED $(R3_SRC)/tb/PATCHED \
+# Each design list runs the bench's directed power-up case ahead of its
+# base's registers run, since a bench has at most twelve runs.
+$(R3_DESIGN): design.json scripts/eco_design.py flow/r3/r3.mk $(R3_SRC)/rtl/PATCHED $(R3_SRC)/tb/PATCHED \
     $(R3_SRC)/tests/cases/GENERATED
-	python3 scripts/eco_design.py design.json $(R3_SRC) --output $@
+	python3 scripts/eco_design.py design.json $(R3_SRC) --extend "registers:+powerup_write" --output $@
 
-$(Q6R3_DESIGN): $(Q6_DESIGN) scripts/eco_design.py $(Q6R3_SRC)/rtl/PATCHED $(Q6R3_SRC)/tb/PATCHED \
+$(Q6R3_DESIGN): $(Q6_DESIGN) scripts/eco_design.py flow/r3/r3.mk $(Q6R3_SRC)/rtl/PATCHED $(Q6R3_SRC)/tb/PATCHED \
     $(Q6R3_SRC)/tests/cases/GENERATED
-	python3 scripts/eco_design.py $(Q6_DESIGN) $(Q6R3_SRC) --base $(Q6_SRC) --output $@
+	python3 scripts/eco_design.py $(Q6_DESIGN) $(Q6R3_SRC) --base $(Q6_SRC) --extend "registers:+powerup_write" --output $@
 
 .PHONY: r3-sources
 r3-sources: $(R3_DESIGN) $(Q6R3_DESIGN)
@@ -72,12 +74,15 @@ $(Q6R3_TOP)/% r3-q6-%:   export TILE_VIEWS = $(Q6_VIEWS)
 
 # Revision 3 synthesized afresh as each change's reference netlist, with
 # the script, words and tile view of its base's own synthesis
+# CI, which builds no low-power tile, gives the product tile's view.
+R3_BOXLIB ?= $(LP_TILE)/views/attn_tile_SS.lib
+
 $(R3_TOP)/synth.inputs: $(R3_DESIGN) $(R3_SRC)/rtl/PATCHED constraints/mushroom_attn.func.sdc tools/synth.tcl \
-    $(LP_TILE)/views/attn_tile_SS.lib FORCE
+    $(R3_BOXLIB) FORCE
 	$(stamp)
 $(R3_TOP)/synth.v: $(R3_TOP)/synth.inputs
 	$(call synthesize,$(R3_TOP)/synth.log,design=$(R3_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
-	  out=$(R3_TOP) blackbox=attn_tile boxlib=$(LP_TILE)/views/attn_tile_SS.lib)
+	  out=$(R3_TOP) blackbox=attn_tile boxlib=$(R3_BOXLIB))
 
 $(Q6R3_TOP)/synth.inputs: $(Q6R3_DESIGN) $(Q6R3_SRC)/rtl/PATCHED constraints/mushroom_attn_q6.func.sdc tools/synth.tcl \
     flow/grades/q6.top.synth $(Q6_TILE)/views/attn_tile_q6_SS.lib FORCE
@@ -268,36 +273,65 @@ r3-q6-check-%: r3-sources q6-sources $(Q6_COPY_FILES) $(Q6_ADDER_NET_FILE)
 # Release checks
 # -----------------------------------------------------------------------------
 
-# The changed netlists of both tops, with their bases' tiles, for the
-# power-up cases on gates; the access net is the access term's output in
-# each change (the complement of access in q6r3)
-R3_POWERUP_NETLISTS = R3_NETLISTS="$(R3_SIGNOFF)/layout/final.v $(LP_TILE_SIGNOFF)/layout/final.v" \
-  Q6R3_NETLISTS="$(Q6R3_SIGNOFF)/layout/final.v $(Q6_TILE_SIGNOFF)/layout/final.v"
+# The changed netlist of each top with its base's tile, for the power-up
+# cases on gates, and the access term's output in each change (in q6r3 its
+# complement)
+R3_POWERUP_lp = R3_NETLISTS="$(R3_SIGNOFF)/layout/final.v $(LP_TILE_SIGNOFF)/layout/final.v" \
+  R3_ACCESS_NET=_22290_
+R3_POWERUP_q6 = Q6R3_NETLISTS="$(Q6R3_SIGNOFF)/layout/final.v $(Q6_TILE_SIGNOFF)/layout/final.v" \
+  Q6R3_ACCESS_NET=_30157_ Q6R3_ACCESS_LOW=1
 
-# Every check of both changed tops, the proofs, the hold of the listed leaf
-# sinks, the power-up cases on the released and revision 3 RTL and on both
-# changed netlists, the locked benches' both-resets run in 100 seeds and
-# the transfers caught by a reset. Each is counted in the summary, and a
-# missing summary counts as a failure.
-R3_RELEASE_SUMMARY := $(R3_CHECKS)/r3_release_checks.summary
+# Three groups, each counted in its own summary, where a missing summary
+# counts as a failure: the RTL cases of revision 3 (the power-up cases on the
+# released and revision 3 RTL, the locked benches' both-resets run in 100
+# seeds, the transfers caught by a reset), and for each changed top its
+# level checks, its proof, the hold of the listed leaf sinks and the
+# power-up cases on its netlist.
+R3_RTL_SUMMARY := $(R3_CHECKS)/r3_rtl_checks.summary
+R3_LP_SUMMARY  := $(R3_CHECKS)/r3_release_checks.summary
+R3_Q6_SUMMARY  := $(Q6R3_CHECKS)/q6r3_release_checks.summary
 
-.PHONY: r3-release-checks
-r3-release-checks: r3-sources
+.PHONY: r3-rtl-checks r3-lp-release-checks r3-q6-release-checks r3-release-checks
+r3-rtl-checks: r3-sources
 	mkdir -p $(R3_CHECKS)
-	rm -f $(R3_RELEASE_SUMMARY) $(R3_CHECKS)/hold_compare.summary $(Q6R3_CHECKS)/hold_compare.summary
+	rm -f $(R3_RTL_SUMMARY)
 	failed=0; \
-	$(call r3_step,mushroom_attn-r3 checks,$(MAKE) --no-print-directory r3-lp-checks,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,mushroom_attn-q6r3 checks,$(MAKE) --no-print-directory r3-q6-checks,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,mushroom_attn-r3 equivalence,$(MAKE) --no-print-directory r3-lp-equiv,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,mushroom_attn-q6r3 equivalence,$(MAKE) --no-print-directory r3-q6-equiv,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,mushroom_attn-r3 leaf hold,$(MAKE) --no-print-directory $(R3_CHECKS)/hold_compare.summary,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,mushroom_attn-q6r3 leaf hold,$(MAKE) --no-print-directory $(Q6R3_CHECKS)/hold_compare.summary,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,power-up on the released RTL (must fail),$(MAKE) --no-print-directory powerup-released,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,power-up on revision 3 RTL,$(MAKE) --no-print-directory powerup-r3,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,power-up on the changed netlists,$(MAKE) --no-print-directory powerup-netlists $(R3_POWERUP_NETLISTS),$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,both resets in 100 seeds,$(MAKE) --no-print-directory both-resets-100,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,transfer caught by a reset (product),$(MAKE) --no-print-directory r3-transfer,$(R3_RELEASE_SUMMARY)); \
-	$(call r3_step,transfer caught by a reset (q6),$(MAKE) --no-print-directory q6r3-transfer,$(R3_RELEASE_SUMMARY)); \
-	echo "r3 release checks: $$failed of $$(grep -c ': \(PASS\|FAIL\) in ' $(R3_RELEASE_SUMMARY)) failed" >> $(R3_RELEASE_SUMMARY); \
-	cat $(R3_RELEASE_SUMMARY); \
+	$(call r3_step,power-up on the released RTL (must fail),$(MAKE) --no-print-directory powerup-released,$(R3_RTL_SUMMARY)); \
+	$(call r3_step,power-up on revision 3 RTL,$(MAKE) --no-print-directory powerup-r3,$(R3_RTL_SUMMARY)); \
+	$(call r3_step,both resets in 100 seeds,$(MAKE) --no-print-directory both-resets-100,$(R3_RTL_SUMMARY)); \
+	$(call r3_step,transfer caught by a reset (product),$(MAKE) --no-print-directory r3-transfer,$(R3_RTL_SUMMARY)); \
+	$(call r3_step,transfer caught by a reset (q6),$(MAKE) --no-print-directory q6r3-transfer,$(R3_RTL_SUMMARY)); \
+	echo "r3 RTL checks: $$failed failed" >> $(R3_RTL_SUMMARY); \
+	cat $(R3_RTL_SUMMARY); \
 	[ $$failed = 0 ]
+
+r3-lp-release-checks: r3-sources
+	mkdir -p $(R3_CHECKS)
+	rm -f $(R3_LP_SUMMARY) $(R3_CHECKS)/hold_compare.summary
+	failed=0; \
+	$(call r3_step,level checks,$(MAKE) --no-print-directory r3-lp-checks,$(R3_LP_SUMMARY)); \
+	$(call r3_step,equivalence,$(MAKE) --no-print-directory r3-lp-equiv,$(R3_LP_SUMMARY)); \
+	$(call r3_step,leaf hold,$(MAKE) --no-print-directory $(R3_CHECKS)/hold_compare.summary,$(R3_LP_SUMMARY)); \
+	$(call r3_step,power-up on the changed netlist,$(MAKE) --no-print-directory powerup-netlists-r3 $(R3_POWERUP_lp),$(R3_LP_SUMMARY)); \
+	echo "mushroom_attn-r3 release checks: $$failed failed" >> $(R3_LP_SUMMARY); \
+	cat $(R3_LP_SUMMARY); \
+	[ $$failed = 0 ]
+
+r3-q6-release-checks: r3-sources
+	mkdir -p $(Q6R3_CHECKS)
+	rm -f $(R3_Q6_SUMMARY) $(Q6R3_CHECKS)/hold_compare.summary
+	failed=0; \
+	$(call r3_step,level checks,$(MAKE) --no-print-directory r3-q6-checks,$(R3_Q6_SUMMARY)); \
+	$(call r3_step,equivalence,$(MAKE) --no-print-directory r3-q6-equiv,$(R3_Q6_SUMMARY)); \
+	$(call r3_step,leaf hold,$(MAKE) --no-print-directory $(Q6R3_CHECKS)/hold_compare.summary,$(R3_Q6_SUMMARY)); \
+	$(call r3_step,power-up on the changed netlist,$(MAKE) --no-print-directory powerup-netlists-q6r3 $(R3_POWERUP_q6),$(R3_Q6_SUMMARY)); \
+	echo "mushroom_attn-q6r3 release checks: $$failed failed" >> $(R3_Q6_SUMMARY); \
+	cat $(R3_Q6_SUMMARY); \
+	[ $$failed = 0 ]
+
+r3-release-checks:
+	status=0; \
+	for target in r3-rtl-checks r3-lp-release-checks r3-q6-release-checks; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
