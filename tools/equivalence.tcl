@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Words: design=JSON netlist=FILE ports=FILE stages=DIR out=DIR threads=N
-#        budget=SECONDS [blackbox=MODULE macros=NAME,NAME stage_boxes=1]
+#        budget=SECONDS [blackbox=MODULE macros=NAME,NAME stage_boxes=1
+#        base_stages=DIR]
 
 package require json
 
@@ -63,6 +64,15 @@ while {[file type $work] eq "link"} {
 file copy $arg(netlist) $work/in/netlist.v
 file copy $arg(stages) $work/in/stages
 
+# A metal-only change keeps its base's structure, which the stages of its
+# own synthesis do not show. base_stages= adds the base's stages as a second
+# set of hints beside them.
+set hints {'in/stages'}
+if {[info exists arg(base_stages)]} {
+  file copy $arg(base_stages) $work/in/stages_base
+  lappend hints 'in/stages_base'
+}
+
 # -----------------------------------------------------------------------------
 # Reference
 # -----------------------------------------------------------------------------
@@ -84,7 +94,7 @@ if {[info exists arg(stage_boxes)] && $arg(stage_boxes)} {
   set handle [open $work/in/ref.v.boxes]
   set boxes [read $handle]
   close $handle
-  foreach stage [glob -nocomplain $work/in/stages/*.v] {
+  foreach stage [glob -nocomplain $work/in/stages/*.v $work/in/stages_base/*.v] {
     set handle [open $stage a]
     puts -nonewline $handle \n$boxes
     close $handle
@@ -111,7 +121,8 @@ set job [string map [list \
   @CLOCKS@       $quoted_clocks \
   @CONTROL_RULE@ $control_rule \
   @THREADS@      $arg(threads) \
-  @BUDGET@       $arg(budget)] $template]
+  @BUDGET@       $arg(budget) \
+  @HINTS@        [join $hints {, }]] $template]
 set handle [open $work/job.yaml w]
 puts -nonewline $handle $job
 close $handle
