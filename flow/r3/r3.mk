@@ -138,7 +138,11 @@ r3-changes: r3-lp-change r3-q6-change
 # Each changed netlist, written without its scan outputs, proved equal to
 # its revision 3 RTL with scan_en held low, the tile a black box compared
 # at its pins. The q6 top reads the SRAM models of its synthesis words and
-# gives its synthesis stages the box, as for its base.
+# gives its synthesis stages the box, as for its base. Its proof also takes
+# its base's synthesis stages as hints, and an hour's budget, whose share
+# for the search of a register relation the proof needs: with revision 3's
+# stages alone, or at 1,200 s, the checker found no relation (run record
+# revision_3).
 $(R3_TOP)/final_noscan.v $(R3_TOP)/final_noscan.ports &: $(R3_TOP)/final.odb flow/common/write_netlist.tcl
 	LEVEL=top STAGE=final BUILD_DIR=$(R3_TOP) $(call layout,$(R3_TOP)/netlist.log,flow/common/write_netlist.tcl)
 $(Q6R3_TOP)/final_noscan.v $(Q6R3_TOP)/final_noscan.ports &: $(Q6R3_TOP)/final.odb flow/common/write_netlist.tcl
@@ -147,7 +151,8 @@ $(Q6R3_TOP)/final_noscan.v $(Q6R3_TOP)/final_noscan.ports &: $(Q6R3_TOP)/final.o
 R3_EQUIV_lp = design=$(R3_DESIGN) netlist=$(R3_TOP)/final_noscan.v ports=$(R3_TOP)/final_noscan.ports \
   stages=$(R3_TOP)/synth_stages out=$(R3_TOP)/equiv blackbox=attn_tile
 R3_EQUIV_q6 = design=$(Q6R3_DESIGN) netlist=$(Q6R3_TOP)/final_noscan.v ports=$(Q6R3_TOP)/final_noscan.ports \
-  stages=$(Q6R3_TOP)/synth_stages out=$(Q6R3_TOP)/equiv blackbox=attn_tile_q6 $(Q6_TOP_MACROS) stage_boxes=1
+  stages=$(Q6R3_TOP)/synth_stages out=$(Q6R3_TOP)/equiv blackbox=attn_tile_q6 $(Q6_TOP_MACROS) stage_boxes=1 \
+  base_stages=$(Q6_TOP)/synth_stages budget=3600
 
 .PHONY: r3-lp-equiv r3-q6-equiv
 r3-lp-equiv: $(R3_TOP)/final_noscan.v $(R3_TOP)/synth.v
@@ -161,8 +166,9 @@ r3-q6-equiv: $(Q6R3_TOP)/final_noscan.v $(Q6R3_TOP)/synth.v
 # Pictures
 # -----------------------------------------------------------------------------
 
-# A close-up of each change beside the register block: the rerouted nets in
-# black and the spares that it took in red
+# A close-up of each change beside the register block, with the rerouted
+# nets in black and the spares that it took in red, and the whole q6r3 top,
+# the README's picture of the current release
 r3_used = $(shell paste -sd'|' $(1)/spares_used.txt)
 
 .PHONY: r3-pictures
@@ -173,6 +179,8 @@ r3-pictures: $(R3_TOP)/final.def $(Q6R3_TOP)/final.def $(LP_VIEWS)/attn_tile.lef
 	$(GDS_PYTHON) scripts/layout_picture.py $(Q6R3_TOP)/final.def doc/images/mushroom_attn_q6r3_change.png \
 	  --lef $(Q6_VIEWS)/attn_tile_q6.lef --width 700 --window 0 180 45 218 --cells-only \
 	  --nets $(Q6R3_TOP)/route_nets.txt --mark '^($(call r3_used,$(Q6R3_TOP)))$$'
+	$(GDS_PYTHON) scripts/layout_picture.py $(Q6R3_TOP)/final.def doc/images/mushroom_attn_q6r3_final.png \
+	  --lef $(Q6_VIEWS)/attn_tile_q6.lef --width 800 --cells-only
 
 # -----------------------------------------------------------------------------
 # Checks after sign-off
