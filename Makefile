@@ -57,6 +57,9 @@ CHECK_TOP         ?= $(TOP)
 CHECK_TOP_SYNTH   ?= $(CHECK_TOP)/synth.v
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn
 CHECK_TOP_CHAINS  ?= $(TOP)/gplace.log
+# The stitching log of a metal-only change whose chains it lengthened, which
+# the floorplan check then reads for the top's chain lengths
+CHECK_CHAIN_LOG   ?=
 CHECK_TOP_RTL     ?= $(TOP_RTL)
 CHECK_TB          ?= tb/mushroom_attn_tb.sv
 CHECK_CASES       ?=
@@ -679,7 +682,7 @@ floorplan-targets:
 	  $(if $(filter-out $(TILE),$(TILE_ROUTED)),SPARES_ON_PLACED=$(CHECKS)/floorplan_tile_place.rpt) \
 	  REPORT=$(CHECKS)/floorplan_tile.rpt \
 	  $(call layout,$(CHECKS)/floorplan/tile.log,flow/check_floorplan.tcl) || status=1; \
-	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	LEVEL=top STAGE=$(CHECK_STAGE) BUILD_DIR=$(CHECK_TOP) TILE_VIEWS=$(TOP_TILE_VIEWS) CHAIN_LOG=$(CHECK_CHAIN_LOG) \
 	  TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(CHECKS)/floorplan_top.rpt \
 	  $(call layout,$(CHECKS)/floorplan/top.log,flow/check_floorplan.tcl) || status=1; \
 	for level in tile_place tile top; do \
@@ -787,7 +790,8 @@ damaged_floorplan = LEVEL=$(1) STAGE=$(2) BREAK=$(3) BUILD_DIR=$(4) OUT=$(PROBES
 
 # $(call floorplan_probe,LEVEL,STAGE,FOLDER[,SETTINGS]): the floorplan check
 # on a folder
-floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) $(4) \
+floorplan_probe = LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(3) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+  $(if $(filter top,$(1)),CHAIN_LOG=$(CHECK_CHAIN_LOG)) $(4) \
   TILE_REPORT=$(CHECKS)/floorplan_tile.rpt REPORT=$(3)/report.rpt \
   $(call layout,$(3)/check.log,flow/check_floorplan.tcl); code=$$?; cat $(3)/report.rpt; exit $$code
 

@@ -1036,15 +1036,42 @@ synchronizer takes the two spare scan flops of one island beside the
 register block (section 13.1). The first samples the pin's net and the
 second samples the first. The scan flop has a QN output only, so the access
 term takes the second stage with the polarity that the two inversions give.
-Both flops are clocked from an ungated leaf of the core tree, either the
-one that clocks ``u_req_sync`` and ``core_ack`` or one of the same arrival,
-chosen for the hold slack of its sinks. A gated leaf (section 7.5) stops
-its clock and would freeze the synchronizer. The flops are stitched into
-the nearest core_clk chain of the top, which grows by two flops. The ID's new bit and
-the access term are made of spare gates. PLACEHOLDER (layout figures): the
-islands and spare cells used, the nets rerouted, the chain that takes the
-two flops with its new length, and hold at FF before and after the change,
-for each changed top.
+Both flops are clocked from the ungated leaf that clocks ``u_req_sync``
+or ``core_ack``, whichever has the more hold slack at its sinks. A gated
+leaf (section 7.5) stops its clock and would freeze the synchronizer. The
+flops are stitched into the nearest link of a core_clk chain whose two ends
+sit on that leaf, so the chain grows by two flops and keeps its clock order.
+The access term takes the synchronized pin through a NAND2 of it and the
+core's out-of-reset term (with an inverter in the product, whose term is an
+AND3), and ID bit 4 through a NAND2 of its other words' term and the
+complement of the word 0 decode, which bit 5 of revision 2 already reads.
+The figures of both changes are listed in the following table (run record
+``revision_3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - mushroom_attn-r3
+     - mushroom_attn-q6r3
+   * - Island and spares used
+     - spare_00: 2 SDFHx1, 2 NAND2x1, 1 INVx1
+     - spare_02: 2 SDFHx1, 2 NAND2x1
+   * - Nets rerouted
+     - 14
+     - 14
+   * - Leaf that takes the flops
+     - clknet_leaf_44 (request synchronizer), worst sink hold 15.4 ps at
+       FF against 14.8 ps on core_ack's leaf
+     - clknet_leaf_69 (request synchronizer's second stage), 15.0 ps
+       against 13.1 and 12.5 ps
+   * - Chain that takes the flops
+     - scan_in[32], 1,859 to 1,861 flops
+     - scan_in[32], 2,441 to 2,443 flops
+   * - Hold at FF of the leaves' sinks, both modes
+     - 81 sinks, worst 14.8 ps before and after, largest loss 1.4 ps
+     - 99 sinks, worst 12.5 ps before and after, largest loss 3.0 ps
 
 8 Power
 =======
@@ -1425,9 +1452,17 @@ the flavor that both levels use most. Every island has its own tie cells.
 An island takes 1.82 um\ :sup:`2`. The small xp cells are not used, since
 the flow bars them for pin access. Spare instances are named
 ``spare_NN_ROLE``, with NN the island's number, and their outputs are open.
-The spare flops hold no state and are on no scan chain. A change that uses
-one connects its clock to the nearest leaf of the tree and stitches it into
-the nearest chain.
+The spare flops hold no state and are on no scan chain. The scan flop has
+a QN output only, so each flop that a change uses inverts. Its clock goes
+to an ungated leaf that clocks the logic it joins, chosen where the leaf's
+sinks have the most hold slack at FF, never to a gated or SRAM leaf, whose
+clock stops or runs early. It is stitched into the nearest link of a chain
+of its clock whose two ends sit on that leaf, takes its scan enable from
+that link, and the chain's length in the stitching log that the scan checks
+read grows by one (``flow/r3/change.tcl``). Revision 3 is the first change
+that used this procedure. The rule in release 1.3 of this document, the
+nearest leaf and the nearest chain, could give a gated leaf and a hop out
+of the chain's clock order.
 
 The tile base has 15 islands on a grid of 3 by 5 over the core (210 cells,
 0.9% of the tile's cells), so that every register lies within 14 um of an
@@ -1462,9 +1497,9 @@ gates from the three islands beside the register block and reroutes 20 nets.
 Revision 3 (section 7.8) is the first change that uses spare flops. Each
 flop's clock pin leaves its tie net for a leaf of the core tree, and the
 flop is stitched into a scan chain, so the leaf's clock net and the chain's
-scan nets are routed again with the changed nets. PLACEHOLDER (layout
-figures): the spare flops and gates used and the nets rerouted in
-``mushroom_attn-r3`` and ``mushroom_attn-q6r3``.
+scan nets are routed again with the changed nets. It takes one island
+beside the register block in each top (five spares in ``mushroom_attn-r3``,
+four in ``mushroom_attn-q6r3``) and reroutes 14 nets in each.
 
 14 Derivative q6
 ================

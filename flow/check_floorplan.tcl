@@ -268,9 +268,31 @@ foreach chain $scan_chains {
     }
   }
 }
-dict for {clock counts} $lengths {
-  set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
-  if {$spread > 1} { fail "chains of $clock hold $counts flops, not within one" }
+# The flow stitches the chains of a clock within one flop of each other. A
+# metal-only change that stitches spare flops into one chain gives its
+# stitching log (CHAIN_LOG), and each chain must then hold what the log says.
+if {[info exists ::env(CHAIN_LOG)] && $::env(CHAIN_LOG) ne ""} {
+  set handle [open $::env(CHAIN_LOG)]
+  set logged [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {chain (\S+) to \S+ holds (\d+) flops of \w+} $line -> scan_in length]} {
+      dict set logged $scan_in $length
+    }
+  }
+  close $handle
+  foreach chain $scan_chains {
+    set scan_in [lindex $chain 0]
+    if {![dict exists $logged $scan_in]} { fail "chain $scan_in is not in $::env(CHAIN_LOG)"; continue }
+    set count [llength [lmap {name chain_in} $on_chain { expr {$chain_in eq $scan_in ? $name : [continue]} }]]
+    if {$count != [dict get $logged $scan_in]} {
+      fail "chain $scan_in holds $count flops, $::env(CHAIN_LOG) gives [dict get $logged $scan_in]"
+    }
+  }
+} else {
+  dict for {clock counts} $lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+    if {$spread > 1} { fail "chains of $clock hold $counts flops, not within one" }
+  }
 }
 # A spare flop stays off the chains while it holds no state: it carries the
 # spare prefix, and its clock, data, scan input and scan enable sit on tie

@@ -78,8 +78,12 @@ foreach port [concat [all_inputs] [all_outputs]] {
   lappend ports [list $name $clock]
 }
 
-# The resets have no hold check, as in the constraints.
+# The resets have no hold check, as in the constraints. Paths between the
+# two clocks are no port's arc, so that a port timed on one clock reads only
+# the flops of that clock.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
 # -----------------------------------------------------------------------------
 # Arcs
@@ -95,18 +99,42 @@ proc arc {value} {
 }
 
 set period [dict create core_clk $core_period cfg_clk 10000.0]
-set handle [open $::env(OUT) w]
-puts $handle "port\tdirection\tclock\tlate\tearly\tclock_slew"
-foreach entry $ports {
-  lassign $entry name clock
+proc port_row {name clock} {
   set port [get_ports $name]
   set direction [get_property $port direction]
   set setup_slack [get_property $port slack_max]
   set hold_slack  [get_property $port slack_min]
-  set late [expr {abs($setup_slack) > 1e20 ? 1e30 : [dict get $period $clock] - $setup_slack}]
+  set late [expr {abs($setup_slack) > 1e20 ? 1e30 : [dict get $::period $clock] - $setup_slack}]
   set early [expr {$direction eq "input" && abs($hold_slack) < 1e20 ? -$hold_slack : $hold_slack}]
   set slew [get_property [get_ports $clock] slew_max]
-  puts $handle "$name\t$direction\t$clock\t[arc $late]\t[arc $early]\t[format %.2f $slew]"
+  return "$name\t$direction\t$clock\t[arc $late]\t[arc $early]\t[format %.2f $slew]"
+}
+
+set handle [open $::env(OUT) w]
+puts $handle "port\tdirection\tclock\tlate\tearly\tclock_slew"
+foreach entry $ports {
+  puts $handle [port_row {*}$entry]
+}
+
+# Each port timed again on the other clock. A port with a path there (the
+# cfg_rst_n pin of register map revision 3, whose synchronizer in core_clk
+# it feeds) has an arc to both clocks, and a row for each.
+set extra 0
+foreach entry $ports {
+  lassign $entry name clock
+  set other [expr {$clock eq "core_clk" ? "cfg_clk" : "core_clk"}]
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    unset_input_delay $port
+    set_input_delay 0 -clock $other $port
+  } else {
+    unset_output_delay $port
+    set_output_delay 0 -clock $other $port
+  }
+  if {abs([get_property $port slack_max]) < 1e20 || abs([get_property $port slack_min]) < 1e20} {
+    puts $handle [port_row $name $other]
+    incr extra
+  }
 }
 close $handle
-puts "handoff_ports.tcl: [llength $ports] ports written to $::env(OUT)"
+puts "handoff_ports.tcl: [llength $ports] ports and $extra second clocks written to $::env(OUT)"

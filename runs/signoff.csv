@@ -135,6 +135,20 @@ mushroom_attn-q6,setup_slack_ns,0.051436
 mushroom_attn-q6,synth_cells,30677
 mushroom_attn-q6,timed_endpoints,46880
 mushroom_attn-q6,wire_length_um,812106
+mushroom_attn-q6r3,bench_block_cycles,256
+mushroom_attn-q6r3,cell_area_um2,6853.24
+mushroom_attn-q6r3,core_area_um2,109503
+mushroom_attn-q6r3,die_area_um2,112380
+mushroom_attn-q6r3,excepted_endpoints,656
+mushroom_attn-q6r3,exceptions,7
+mushroom_attn-q6r3,hold_slack_ns,0.006795
+mushroom_attn-q6r3,max_delays_ns,1.176
+mushroom_attn-q6r3,period_ns,1.176
+mushroom_attn-q6r3,power_mw,161.61
+mushroom_attn-q6r3,setup_slack_ns,0.051436
+mushroom_attn-q6r3,synth_cells,41479
+mushroom_attn-q6r3,timed_endpoints,46888
+mushroom_attn-q6r3,wire_length_um,812362
 mushroom_attn-r2,bench_block_cycles,256
 mushroom_attn-r2,cell_area_um2,5636.61
 mushroom_attn-r2,core_area_um2,79399.2
@@ -163,3 +177,18 @@ mushroom_attn-r2base,setup_slack_ns,0.057262
 mushroom_attn-r2base,synth_cells,23646
 mushroom_attn-r2base,timed_endpoints,36586
 mushroom_attn-r2base,wire_length_um,676112
+mushroom_attn-r3,bench_block_cycles,256
+mushroom_attn-r3,cell_area_um2,5230.17
+mushroom_attn-r3,core_area_um2,79399.2
+mushroom_attn-r3,die_area_um2,81853.3
+mushroom_attn-r3,excepted_endpoints,656
+mushroom_attn-r3,exceptions,7
+mushroom_attn-r3,hold_slack_ns,0.007145
+mushroom_attn-r3,max_delays_ns,1.176
+mushroom_attn-r3,own_cells_mw,14.6115
+mushroom_attn-r3,period_ns,1.176
+mushroom_attn-r3,power_mw,111.613
+mushroom_attn-r3,setup_slack_ns,0.043185
+mushroom_attn-r3,synth_cells,23680
+mushroom_attn-r3,timed_endpoints,36594
+mushroom_attn-r3,wire_length_um,593304

@@ -374,7 +374,9 @@ def model_arcs(library, load, derate):
         own = float(pin.attributes.get("capacitance", 0.0)) if direction == "output" else 0.0
         point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
                  "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
-        entry = {"direction": direction, "clocks": set(), "late": None, "early": None}
+        # One entry for each related clock; a pin with no arc keeps one
+        # without a clock
+        entries = {}
         for timing in pin.find("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin")
@@ -392,11 +394,11 @@ def model_arcs(library, load, derate):
             else:
                 fail(f"{name}: arc {kind} not understood")
                 continue
+            entry = entries.setdefault(clock, {"direction": direction, "clock": clock, "late": None, "early": None})
             if entry[slot] is not None:
-                fail(f"{name}: two {slot} arcs")
+                fail(f"{name}: two {slot} arcs to {clock}")
             entry[slot] = value
-            entry["clocks"].add(clock)
-        arcs[name] = entry
+        arcs[name] = entries or {None: {"direction": direction, "clock": None, "late": None, "early": None}}
     return arcs
 
 
@@ -419,17 +421,24 @@ def check_arcs(args):
     names = {"input": ("setup", "hold"), "output": ("clock-to-output late", "clock-to-output early")}
     worst = {}
     rows = []
+    timed = {}
+    for row in flat:
+        timed.setdefault(row["port"], set()).add(row["clock"])
     for row in flat:
         port, direction, clock = row["port"], row["direction"], row["clock"]
-        model = arcs.get(port)
-        if model is None:
+        entries = arcs.get(port)
+        if entries is None:
             fail(f"{port}: not in the Liberty")
             continue
+        related = {name for name in entries if name is not None}
+        if related - timed[port]:
+            fail(f"{port}: related to {sorted(related)} in the Liberty, timed on {sorted(timed[port])}")
+        model = entries.get(clock) or next(iter(entries.values()))
+        if related and clock not in related:
+            model = {"direction": model["direction"], "late": None, "early": None}
         if model["direction"] != direction:
             fail(f"{port}: {model['direction']} in the Liberty, {direction} in the netlist")
             continue
-        if model["clocks"] - {clock}:
-            fail(f"{port}: related to {sorted(model['clocks'])} in the Liberty, timed on {clock}")
         if float(row["clock_slew"]) != 0.0:
             fail(f"{port}: clock slew {row['clock_slew']} ps at the clock pin, the comparison assumes 0")
         for slot, label in zip(("late", "early"), names[direction]):
@@ -438,7 +447,8 @@ def check_arcs(args):
             if flat_value is None and model_value is None:
                 continue
             if flat_value is None or model_value is None:
-                fail(f"{port}: {label} " + ("missing in the Liberty" if model_value is None else "has no flat path"))
+                fail(f"{port}: {label} on {clock} "
+                     + ("missing in the Liberty" if model_value is None else "has no flat path"))
                 continue
             difference = model_value - flat_value
             optimism = -difference if slot == "late" or direction == "input" else difference
@@ -449,7 +459,7 @@ def check_arcs(args):
             if key not in worst or abs(difference) > abs(worst[key][3]):
                 worst[key] = (port, model_value, flat_value, difference)
     for port in sorted(set(arcs) - {row["port"] for row in flat} - {"core_clk", "cfg_clk", "scan_en"}):
-        if arcs[port]["late"] is not None or arcs[port]["early"] is not None:
+        if any(entry["late"] is not None or entry["early"] is not None for entry in arcs[port].values()):
             fail(f"{port}: arcs in the Liberty but no port in the flat table")
 
     with open(args.table, "w") as handle:

@@ -66,11 +66,14 @@ r3-sources: $(R3_DESIGN) $(Q6R3_DESIGN)
 R3_TOP   := build/mushroom_attn_r3
 Q6R3_TOP := build/mushroom_attn_q6r3
 
-$(R3_TOP)/% r3-lp-%:     export GRADE = lp
-$(R3_TOP)/% r3-lp-%:     export TILE_VIEWS = $(LP_VIEWS)
-$(Q6R3_TOP)/% r3-q6-%:   export GRADE = q6
-$(Q6R3_TOP)/% r3-q6-%:   export TILE_MODULE = attn_tile_q6
-$(Q6R3_TOP)/% r3-q6-%:   export TILE_VIEWS = $(Q6_VIEWS)
+# The layout steps of each change read its base's settings and tile views.
+# Only the change's own files take them: the check calls below pass their
+# own.
+$(R3_TOP)/%:   export GRADE = lp
+$(R3_TOP)/%:   export TILE_VIEWS = $(LP_VIEWS)
+$(Q6R3_TOP)/%: export GRADE = q6
+$(Q6R3_TOP)/%: export TILE_MODULE = attn_tile_q6
+$(Q6R3_TOP)/%: export TILE_VIEWS = $(Q6_VIEWS)
 
 # Revision 3 synthesized afresh as each change's reference netlist, with
 # the script, words and tile view of its base's own synthesis
@@ -203,10 +206,12 @@ Q6R3_LAYOUTS := $(addprefix -o ,$(Q6_LAYOUTS) $(addprefix $(Q6R3_TOP)/,final.odb
 # run reads the changed netlist in place of the synthesized one.
 r3_lp_check = $(call lp_make,$(R3_LAYOUTS) CHECK_TOP=$(R3_TOP) CHECK_TOP_SIGNOFF=$(R3_SIGNOFF) \
   CHECK_TOP_SYNTH=$(R3_SIGNOFF)/layout/final.v CHECK_TOP_CHAINS=$(R3_TOP)/scan_chains.log \
+  CHECK_CHAIN_LOG=$(R3_TOP)/scan_chains.log \
   CHECK_TOP_RTL='$$(R3_RTL)' CHECK_TB=$(R3_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(R3_SRC)/tests/cases/ \
   CHECKS=$(R3_CHECKS) HANDOFF=build/handoff_r3 $(1))
 r3_q6_check = $(call q6_check,$(Q6R3_LAYOUTS) CHECK_TOP=$(Q6R3_TOP) CHECK_TOP_SIGNOFF=$(Q6R3_SIGNOFF) \
   CHECK_TOP_SYNTH=$(Q6R3_SIGNOFF)/layout/final.v CHECK_TOP_CHAINS=$(Q6R3_TOP)/scan_chains.log \
+  CHECK_CHAIN_LOG=$(Q6R3_TOP)/scan_chains.log \
   CHECK_TOP_RTL='$$(call design_files,$(Q6R3_DESIGN))' CHECK_TB=$(Q6R3_SRC)/tb/mushroom_attn_tb.sv \
   CHECK_CASES=+cases=$(Q6R3_SRC)/tests/cases/ CHECKS=$(Q6R3_CHECKS) HANDOFF=build/handoff_q6r3 \
   HANDOFF_LOGS=$(Q6R3_CHECKS)/handoff_logs $(1))
@@ -277,6 +282,23 @@ r3-q6-check-%: r3-sources q6-sources $(Q6_COPY_FILES) $(Q6_ADDER_NET_FILE)
 	mkdir -p $(Q6R3_CHECKS)/handoff_logs
 	$(call r3_q6_check,$*)
 
+# The floorplan check of a changed top must fail when it is given its
+# base's stitching log, which lacks the two flops
+# $(call r3_chain_probe,TOP,BASE_LOG,SETTINGS,OUT)
+r3_chain_probe = mkdir -p $(4); \
+  if LEVEL=top STAGE=final BUILD_DIR=$(1) CHAIN_LOG=$(2) $(3) REPORT=$(4)/chain_probe.rpt \
+    $(call layout,$(4)/chain_probe.log,flow/check_floorplan.tcl); then \
+    echo "chain probe: PASSED with the base's log, see $(4)/chain_probe.log"; exit 1; \
+  elif grep -q "^FAIL chain .* holds [0-9]* flops, .* gives [0-9]*" $(4)/chain_probe.rpt; then \
+    echo "chain probe: failed as it must ($$(grep -m1 '^FAIL chain' $(4)/chain_probe.rpt))"; \
+  else echo "chain probe: failed, but not on the chain length, see $(4)/chain_probe.log"; exit 1; fi
+
+.PHONY: r3-lp-chain-probe r3-q6-chain-probe
+r3-lp-chain-probe:
+	$(call r3_chain_probe,$(R3_TOP),$(LP_TOP)/gplace.log,GRADE=lp TILE_VIEWS=$(LP_VIEWS),$(R3_CHECKS)/probes_r3)
+r3-q6-chain-probe:
+	$(call r3_chain_probe,$(Q6R3_TOP),$(Q6_TOP)/gplace.log,GRADE=q6 TILE_MODULE=attn_tile_q6 TILE_VIEWS=$(Q6_VIEWS),$(Q6R3_CHECKS)/probes_r3)
+
 # -----------------------------------------------------------------------------
 # Release checks
 # -----------------------------------------------------------------------------
@@ -321,6 +343,7 @@ r3-lp-release-checks: r3-sources
 	$(call r3_step,equivalence,$(MAKE) --no-print-directory r3-lp-equiv,$(R3_LP_SUMMARY)); \
 	$(call r3_step,leaf hold,$(MAKE) --no-print-directory $(R3_CHECKS)/hold_compare.summary,$(R3_LP_SUMMARY)); \
 	$(call r3_step,power-up on the changed netlist,$(MAKE) --no-print-directory powerup-netlists-r3 $(R3_POWERUP_lp),$(R3_LP_SUMMARY)); \
+	$(call r3_step,chain length probe,$(MAKE) --no-print-directory r3-lp-chain-probe,$(R3_LP_SUMMARY)); \
 	echo "mushroom_attn-r3 release checks: $$failed failed" >> $(R3_LP_SUMMARY); \
 	cat $(R3_LP_SUMMARY); \
 	[ $$failed = 0 ]
@@ -333,6 +356,7 @@ r3-q6-release-checks: r3-sources
 	$(call r3_step,equivalence,$(MAKE) --no-print-directory r3-q6-equiv,$(R3_Q6_SUMMARY)); \
 	$(call r3_step,leaf hold,$(MAKE) --no-print-directory $(Q6R3_CHECKS)/hold_compare.summary,$(R3_Q6_SUMMARY)); \
 	$(call r3_step,power-up on the changed netlist,$(MAKE) --no-print-directory powerup-netlists-q6r3 $(R3_POWERUP_q6),$(R3_Q6_SUMMARY)); \
+	$(call r3_step,chain length probe,$(MAKE) --no-print-directory r3-q6-chain-probe,$(R3_Q6_SUMMARY)); \
 	echo "mushroom_attn-q6r3 release checks: $$failed failed" >> $(R3_Q6_SUMMARY); \
 	cat $(R3_Q6_SUMMARY); \
 	[ $$failed = 0 ]
