@@ -880,3 +880,33 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `revision_3 <revision_3.rst>`__ (partial)
+     - 786cf62
+     - tops (r3, q6r3)
+     - --only logic,layout,timing,goals: every layout and timing check passed on both; q6r3 equivalence against revision 3 synthesized afresh left 1 of 9,901 registers undecided (also at three times the patience); led to the change's own netlist as its synthesized one
+     - 0 (worst +43.2, +51.4)
+     - 0
+     - +7.1, +6.8
+     - 0
+     - 0
+     - 5,230.2, 6,853.2
+   * - `revision_3 <revision_3.rst>`__ (first full runs)
+     - 1452c14
+     - tops (r3, q6r3)
+     - FAIL on design (13 bench runs, at most 12), then on bench (power-up writes ahead of the registers test broke its reset); led to +powerup_write after the registers test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `revision_3 <revision_3.rst>`__
+     - 0f5c614
+     - tops (r3, q6r3)
+     - whole sign-off with --record: SIGNOFF PASS on both, 0 cells added, removed, moved or resized, 14 nets rerouted each; checks after it (read-back on both clocks of cfg_rst_n, chain log) pass
+     - 0 (worst +43.2, +51.4)
+     - 0
+     - +7.1, +6.8
+     - 0
+     - 0
+     - 5,230.2, 6,853.2

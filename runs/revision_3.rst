@@ -190,8 +190,9 @@ checks did not serve a change that uses spare flops, and were extended:
   failed with "two late arcs". ``flow/handoff_ports.tcl`` now times every
   port on the other clock too, with the paths between the clocks false,
   and writes a row where a path exists. ``scripts/handoff_readback.py``
-  compares each row with the arcs of its clock. With the Liberty's core_clk
-  arc of cfg_rst_n removed, the comparison fails.
+  compares each row with the arcs of its clock. Run by hand on a copy of
+  the SS Liberty without the core_clk arc of cfg_rst_n, the comparison
+  fails ("cfg_rst_n: setup on core_clk missing in the Liberty").
 - The floorplan check required the chains of a clock to hold within one
   flop of each other, and the change's chain holds two more. Given the
   change's stitching log (``CHAIN_LOG``), it now requires each chain to
