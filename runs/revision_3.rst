@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Revision 3: the register port at power-up on spares
-==================================================
+===================================================
 
 Register map revision 3 (Specification, section 7.8) makes the core take a
 register request only while the cfg_rst_n pin reads released in core_clk.
