@@ -6,10 +6,163 @@
 mushroom-attn Release Notes
 ===========================
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Build
+---------
+
+Release 1.6 hands off register map revision 3 (Specification, section 7.8)
+on the two tops that releases 1.4 and 1.5 handed off, made in metal alone:
+``mushroom_attn-r3`` on the low-power top and ``mushroom_attn-q6r3`` on the
+q6 top. At power-up both reset pins are low, and a core released after its
+minimum length could perform the cfg side's power-up request as a write to
+any register before the cfg reset had acted (design review E4). In
+revision 3 the core takes a request only while the cfg_rst_n pin, read in
+core_clk through a synchronizer of its own, reads released, so the resets
+may be released in any order. The tiles do not change, and every earlier
+level is handed off unchanged.
+
+Release 1.6 is commit 1514db6. It was built from a clean clone of that
+commit beside the locked limits, with an empty build folder, in one ``make
+release THREADS=4 SIGNOFF_JOBS=4``. Every level was built from its sources,
+the fourteen configurations were signed off under the release bars in
+chains side by side, and every check, test and probe after them ran. It
+passed in 116 min 48 s, and the layouts of releases 1.0.1 to 1.5 came out
+identical to theirs (run record ``release_1_6``). CI passed on a clean
+clone of the release commit in 944 s, run beside the release (run record
+``release_1_6``).
+
+1.2 Changes from release 1.5
+----------------------------
+
+- Revision 3 of the product and of q6, as patches after revision 2's and
+  q6's (``r3/``, ``q6r3/``): RTL, model (the ID) and testbench, whose new
+  case holds a write pending at power-up and runs after the registers test.
+  The q6 testbench's both-resets sweep now expects no write kept after the
+  core reset, as revision 3's rows give (Interface specification, section
+  6.4).
+- The power-up test of the register port (``tests/powerup``), the
+  transfer sweeps of revision 3 (``tests/transfer/r3_transfer.mk``) and the
+  faults that sign-off plants on the new logic.
+- The change script for spare flops (``flow/r3``): leaf chosen for hold,
+  chain link on that leaf, the base's structure checked before each edit.
+- ``mushroom_attn-r3`` and ``mushroom_attn-q6r3`` join ``make signoff`` and
+  ``make release``, with the release checks of revision 3 after their
+  bases'. CI adds both testbenches and both early checks.
+- Own checks that follow a change with spare flops: the hand-off read-back
+  times a port on both clocks where it has arcs to both, and the floorplan
+  check reads a change's stitching log for its chain lengths. The
+  equivalence script takes a base's synthesis stages as extra hints.
+
+1.3 The change and its figures
+------------------------------
+
+The figures of both changes are listed in the following table. Each comes
+from the sign-off runs with ``--record`` and the checks of run record
+``revision_3`` (commit 0f5c614), unless the row names another run. The
+release run gave the same figures under the release bars (run record
+``release_1_6``).
+
+.. image:: images/mushroom_attn_r3_change.png
+   :width: 400
+   :alt: Close-up of the low-power top beside the register block, the 14
+         rerouted nets in black and the five spares of island 00 in red
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit or goal
+     - mushroom_attn-r3
+     - mushroom_attn-q6r3
+   * - Cells added, removed, moved, resized
+     - 0 (goals)
+     - 0
+     - 0
+   * - Nets rerouted
+     - at most 20 (goal, from the island plan)
+     - 14
+     - 14
+   * - Spares used
+     - one island, a second if needed
+     - spare_00: 2 SDFHx1, 2 NAND2x1, 1 INVx1
+     - spare_02: 2 SDFHx1, 2 NAND2x1
+   * - Setup at SS, hold at SS and FF
+     - WNS 0, hold 0
+     - +43.2 ps, +7.1 ps (base +43.2, +7.2)
+     - +51.4 ps, +6.8 ps (base +51.4, +6.7)
+   * - Hold at FF of the clock leaves' sinks, both modes
+     - 0, listed before and after
+     - 81 sinks, worst 14.8 ps before and after, largest loss 1.4 ps
+     - 99 sinks, worst 12.5 ps before and after, largest loss 3.0 ps
+   * - Power at the workload
+     - base goals 114.0 and 166 mW
+     - 111.61 mW (own cells 14.612 mW)
+     - 161.61 mW
+   * - Static drop, VDD
+     - 2.0% (top)
+     - 1.507%
+     - 1.882%
+   * - Equivalence with revision 3's RTL
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT (base's stages as hints)
+   * - Power-up test on the changed netlist
+     - every case passes
+     - directed, four-state and 200 seeds pass
+     - directed, four-state and 200 seeds pass
+   * - Hand-off read-back
+     - 2 ps
+     - pass, cfg_rst_n compared on both clocks
+     - pass, cfg_rst_n compared on both clocks
+   * - Mutants, all and control
+     - 85% and 70%
+     - 30 of 30, 19 of 20
+     - 28 of 30, 17 of 20
+
+On the released RTL of both bases the power-up test fails as it must: the
+directed case changes NODES, BLOCKS, LOAD_WAITS and OUTPUT_WAITS by an
+access in core cycle 7, the four-state run finds the access unknown in that
+cycle, and seed 11 of 200 changes LOAD_WAITS (run record ``revision_3``).
+
+The new reset rows, the lifted bring-up order and the port timing of
+cfg_rst_n are given in the Interface specification, section 6.4, and the
+Integration Notes, sections 3 and 14.
+
+1.4 Signed off
+--------------
+
+The following table lists what release 1.6 signed off and by which run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - The twelve configurations of release 1.5, whole sign-off and release
+       bars
+     - SIGNOFF PASS, final DEFs identical to release 1.5
+     - release_1_6
+   * - mushroom_attn-r3 and mushroom_attn-q6r3, whole sign-off and release
+       bars (metal-only and power goals, faults on the new logic)
+     - SIGNOFF PASS
+     - release_1_6
+   * - Revision 3 checks: power-up test on the released and revision 3 RTL,
+       both-resets runs in 100 seeds, transfer sweeps; each change's level
+       checks, proof, leaf hold, power-up test on its netlist and chain
+       probe
+     - pass
+     - release_1_6
+   * - Checks of every earlier level, as in release 1.5
+     - pass
+     - release_1_6
+
+2 Release 1.5
+=============
+
+2.1 Build
 ---------
 
 Release 1.5 hands off the six-row derivative q6 (Specification, section 14)
@@ -34,7 +187,7 @@ stopped after 52 minutes, because its sign-offs could not count the lock
 check. CI passed apart from the release on a clean clone of 83cacc3 in
 798 s (run records ``ci_lanes`` and ``release_1_5``).
 
-1.2 Changes from release 1.4
+2.2 Changes from release 1.4
 ----------------------------
 
 - The derivative q6 and its two configurations, ``signoff/attn_tile_q6.toml``
@@ -54,7 +207,7 @@ check. CI passed apart from the release on a clean clone of 83cacc3 in
 - CI runs its steps in two lanes of four threads and passed in 801 s
   (run record ``ci_lanes``).
 
-1.3 Targets and figures of the derivative
+2.3 Targets and figures of the derivative
 -----------------------------------------
 
 The targets of the derivative and its measured figures after the closure
@@ -143,7 +296,7 @@ release bars (run record ``release_1_5``).
        1,161)
      - q6 release checks, spare reach
 
-1.4 First pass of the derivative
+2.4 First pass of the derivative
 --------------------------------
 
 The derivative has its own limits, locked with the product's targets and
@@ -153,7 +306,7 @@ the tile gave SIGNOFF PASS, and the top passed every check but its goal
 power_mw. The figures of that pass are listed in the following table. Every
 figure comes from the sign-off runs with ``--record`` of run record
 ``q6_first_pass`` (on the working copies of 7a57c24 and e761a17) and its own
-checks, unless the row names another run. Section 1.3 gives the figures
+checks, unless the row names another run. Section 2.3 gives the figures
 after the closure.
 
 .. image:: images/mushroom_attn_q6_spares.png
@@ -233,7 +386,7 @@ gave SIGNOFF PASS and every check and probe passed, and the final DEFs equal
 those of release 1.4 (run record ``q6_first_pass``, section 6).
 
 
-1.5 Signed off
+2.5 Signed off
 --------------
 
 The following table lists what release 1.5 signed off and by which run.
@@ -268,10 +421,10 @@ The following table lists what release 1.5 signed off and by which run.
      - pass
      - release_1_5
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 1.4 of mushroom-attn adds the low-power base of the 850 MHz
@@ -295,7 +448,7 @@ clone was stopped because two tops were signed off before their tile's
 report existed, and the fix is in d407c50. CI passed apart from the release
 on a clean clone of 272440f in 938 s.
 
-2.2 Changes from release 1.3
+3.2 Changes from release 1.3
 ----------------------------
 
 The accelerator carries sixteen engines, so every milliwatt of the engine
@@ -333,7 +486,7 @@ held (``make lp-reach``), and the comparison of the tile's FF view with
 revision 2's arc by arc (``make lp-arcs``), each with probes that must
 fail. CI adds the early checks of both low-power levels.
 
-2.3 Targets and figures
+3.3 Targets and figures
 -----------------------
 
 The low-power base keeps the function, spare islands and limits of
@@ -453,7 +606,7 @@ hold in both modes, and the power breakdown beside revision 2 with the
 probes of the breakdown and the arc comparison. The low-power base
 review's findings (design review, section 8) are closed in ``lp_power``.
 
-2.4 Signed off
+3.4 Signed off
 --------------
 
 The following table lists what release 1.4 signed off and by which run.
@@ -527,7 +680,7 @@ The following table lists what release 1.4 signed off and by which run.
 The figures of the specification's targets for each release are given in
 its own section, with the runs that made them.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is revision 2 of the 850 MHz product (commit 17681c9, run
@@ -653,7 +806,7 @@ unless the row names another run.
      - 828 arcs within the bar, slacks within 0.5 ps
      - rev2_spares, ae8751e
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 The cluster's faster parts clock the engine at 950 MHz. Release 1.2
@@ -762,7 +915,7 @@ follow from it (Specification, section 12).
      - 828 arcs at SS and FF within the bar, slacks within 0.1 ps
      - release_1_2, fe16068
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 The cluster's performance monitor needs to see where each engine waits.
@@ -874,7 +1027,7 @@ the synthesized top to the locked ceiling of 32,000 cells and passes at
 both tops. The closure review's findings (design review, section 3) are
 closed in ``buffer_classes``.
 
-6 Release 1.0.1
+7 Release 1.0.1
 ===============
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
@@ -901,9 +1054,9 @@ whose findings are closed there).
   ps.
 - The hand-off's tile views are now written on the tile's sign-off
   parasitics, so they are no longer the flow's views that sign-off of the
-  top reads (section 9).
+  top reads (section 10).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit e717fa6, the first layout of the 850 MHz product.
@@ -920,13 +1073,13 @@ at SS and +13.5 ps of hold at FF, the top +57.3 ps and +6.5 ps, and the
 static drop on VDD was 0.195% in the tile and 1.582% in the top. The tile
 drew 4.90 mW and the top 117.3 mW (estimate) at the sustained workload,
 with 21,012 and 23,178 cells after synthesis. Release 1.0.1 keeps these
-layouts, and section 5 gives the figures that later releases hand off.
+layouts, and section 6 gives the figures that later releases hand off.
 
 .. image:: images/attn_tile_final.png
    :width: 240
    :alt: Routed tile of release 1.0
 
-8 Hand-off views
+9 Hand-off views
 ================
 
 ``make signoff`` writes the views of the ECO top to ``build/handoff``,
@@ -967,11 +1120,11 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-9 Open items and weaknesses
-===========================
+10 Open items and weaknesses
+============================
 
-Nothing of the released levels or of the q6 derivative fails, and the
-pending list is empty. The weaknesses of the released levels, and the
+Nothing of the released levels, of the q6 derivative or of revision 3
+fails, and the pending list is empty. The weaknesses of the released levels, and the
 figures that rest on estimates, are listed below. Those of the derivative
 are listed in the README, section 5.
 
@@ -1008,9 +1161,11 @@ are listed in the README, section 5.
   timing-only sessions turn that model off.
 - The ECO met its goal on rerouted nets with 14 nets to spare, in attempt
   3 of 3 (run record ``eco_wait_counters``).
-- A core reset released before the cfg reset acts at power-up can perform
-  a stale register request (design review E4). The integration notes'
-  bring-up avoids it, and no test covers it.
+- In every level but the two revision 3 tops, a core reset released
+  before the cfg reset acts at power-up can perform a stale register
+  request (design review E4). The integration notes' bring-up avoids it.
+  The power-up test (``make powerup-released``) shows it on the RTL of
+  revision 2 and q6, and revision 3 removes it.
 - The table of register transfers caught by a reset (Interface
   specification, section 6.4) comes from a kept simulation (``make
   reset-transfer``, run record ``reset_transfer``). Its cfg_rst_n rows came
@@ -1024,10 +1179,10 @@ are listed in the README, section 5.
   utilization bar. Its north mouth registers are clocked about 60 ps before
   the mean arrival from which the output port's budget counts, and no
   useful skew was added (run record ``g950_closure``).
-- No spare flop has been used yet, so the procedure for clocking and
-  stitching one (Specification, section 13.1) is untested. Some of the
-  top's islands at the band's edges spread over up to 9 um, because fill
-  runs clear of M2 wires are scarce there.
+- The procedure for clocking and stitching a spare flop (Specification,
+  section 13.1) was first used by revision 3 and corrected there. Some of
+  the top's islands at the band's edges spread over up to 9 um, because
+  fill runs clear of M2 wires are scarce there.
 - In the revision 2 bench only the registers run can catch bit 6 tied to 0,
   since no case stream holds ``ld_ready`` low for a whole register
   transfer, and the random runs never require a wait bit to read 1.
@@ -1056,7 +1211,7 @@ are listed in the README, section 5.
   wrongly, and every decision of the run record rests on sign-off's power
   check.
 
-10 Tools
+11 Tools
 ========
 
 The tools and their versions are listed in the README of the ``tools``

@@ -910,3 +910,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 5,230.2, 6,853.2
+   * - `release_1_6 <release_1_6.rst>`__
+     - 1514db6
+     - all fourteen
+     - make release in a clean clone beside the limits, 7,008 s: fourteen SIGNOFF PASS under the release bars, every check, test and probe; DEFs of releases 1.0.1 to 1.5 unchanged, revision 3 as the working copy
+     - 0
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+   * - `release_1_6 <release_1_6.rst>`__ (CI)
+     - 1514db6
+     - all
+     - .ci/run on a clean clone of the release commit, empty HOME, THREADS=8, beside the release run: passed in 944 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
