@@ -30,7 +30,8 @@ the fourteen configurations were signed off under the release bars in
 chains side by side, and every check, test and probe after them ran. It
 passed in 116 min 48 s, and the layouts of releases 1.0.1 to 1.5 came out
 identical to theirs (run record ``release_1_6``). CI passed on a clean
-clone of the release commit in 944 s, run beside the release (run record
+clone of the release commit in 944 s, run beside the release, and in 890
+s on a clean clone of the commit that records it (run record
 ``release_1_6``).
 
 1.2 Changes from release 1.5

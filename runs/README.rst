@@ -930,3 +930,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `release_1_6 <release_1_6.rst>`__ (CI again)
+     - a0c4d8d
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, idle machine: passed in 890 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -158,6 +158,11 @@ while the release's first builds and sign-offs ran beside it, and passed in
 (18 s), the bench of each change on revision 3's RTL with the power-up
 case in the registers run (45 s and 50 s), revision 3's synthesis of each
 top (3 s and 2 s), and the early checks of both changed tops (25 s and
-47 s). The q6 function step took 565 s against 394 s in the run of record
-``ci_lanes``, since the release shared the cores; CI was not run again on
-a quiet machine.
+47 s).
+
+CI ran again on a clean clone of a0c4d8d, the commit that adds this record,
+on an otherwise idle machine, and passed in 890 s. Revision 3's steps took
+20, 52, 55, 2, 3, 22 and 26 s there. The q6 function step took 571 s there
+and 565 s beside the release, against 394 s in the run of record
+``ci_lanes``; its configuration and bench did not change, and the cause was
+not traced. It is the longest step of lane 1, which ends last.
