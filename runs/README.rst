@@ -900,6 +900,16 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `revision_3 <revision_3.rst>`__ (first checks)
+     - 1514db6 (working copy before)
+     - top (r3)
+     - first call of the checks after sign-off: FAIL on hand-off read-back (cfg_rst_n related to cfg_clk and core_clk, two late arcs) and floorplan targets (chain 32 two flops over the others); led to the read-back on both clocks and the change's chain log; the leaked grade rebuilt the lp tile base, DEF identical
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `revision_3 <revision_3.rst>`__
      - 0f5c614
      - tops (r3, q6r3)

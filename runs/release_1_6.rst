@@ -47,6 +47,18 @@ The figures of both changes under the release bars were these::
     mushroom_attn-q6r3: power_mw=161.61 setup_slack_ns=0.051436 hold_slack_ns=0.006795
                         nets_rerouted=14, mutants 28 of 30, control 17 of 20
 
+The metal-only items of both changes' reports (``report.json``) read as
+follows, the same in both::
+
+    frozen    base_layers, clock_tree, ports, pins, pin_order, outline: 0 changes
+    frozen    listed: 0 frozen.except names that match no change
+    goals     cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0 (at most 0)
+    goals     nets_rerouted 14 (at most 20)
+    faults    r3_released_held, r3_access_unqualified (q6r3_ twins): caught by
+              bench:run/test=registers,powerup_write: BENCH FAIL power-up write of NODES:
+              register 04 read 0000005a, expected 000000ff
+    crossings unlisted/func: 0 crossings with no [[crossing]] entry
+
 The rebuilt final DEF files are identical to those of the working copy,
 and those of the earlier releases to their releases, as listed in the
 following table.
