@@ -950,3 +950,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `release_1_6 <release_1_6.rst>`__ (CI, last record)
+     - e9c10a8
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8: passed in 854 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

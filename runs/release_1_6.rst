@@ -177,4 +177,6 @@ on an otherwise idle machine, and passed in 890 s. Revision 3's steps took
 20, 52, 55, 2, 3, 22 and 26 s there. The q6 function step took 571 s there
 and 565 s beside the release, against 394 s in the run of record
 ``ci_lanes``; its configuration and bench did not change, and the cause was
-not traced. It is the longest step of lane 1, which ends last.
+not traced. It is the longest step of lane 1, which ends last. A third
+run on a clean clone of e9c10a8, the last commit of records, passed in
+854 s.
