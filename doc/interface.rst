@@ -306,10 +306,11 @@ ROWS = 6 (Specification, section 14.7).
 -------------
 
 A beat is taken at a rising core_clk edge at which ``ld_valid`` and
-``ld_ready`` are both high. Each tag keeps its own beat counter, so beats of
-one tag come in the fixed order of section 3.2 while beats of different tags
-may interleave freely. A beat that is dropped as a protocol error does not
-advance any counter.
+``ld_ready`` are both high. ``ld_valid``, ``ld_tag`` and ``ld_data`` may
+change in any cycle in which no beat is taken. Each tag keeps its own beat
+counter, so beats of one tag come in the fixed order of section 3.2 while
+beats of different tags may interleave freely. A beat that is dropped as a
+protocol error does not advance any counter.
 
 3.2 Tags, beat order and lanes
 ------------------------------
@@ -380,10 +381,13 @@ and 128 at ROWS = 6.
 3.3 Waits
 ---------
 
-Behind the pin registers the port has a buffer of three beats. A beat that
-waits holds the head of this buffer, and ``ld_ready`` falls once the beats
-behind it have filled the buffer. While ``ld_ready`` is low no beat of any
-tag is taken.
+Behind the pin registers the port has a buffer of three beats. A beat
+enters the buffer at the edge after the one that takes it and leaves it at
+the end of its first cycle at the head, or of its last cycle there if it
+waits. After each core_clk edge outside reset, ``ld_ready`` is high exactly
+when the buffer then holds at most one beat, or at most two if ``ld_ready``
+was low at that edge. A beat that the pin registers took at that edge is not
+counted. While ``ld_ready`` is low no beat of any tag is taken.
 
 The next block to start is ready by itself when its job is queued by
 ``ctl_start``, its K/V bank is full, its Q is complete in the idle Q set and
@@ -486,8 +490,22 @@ The control outputs are defined in the following table.
    * - ctl_stall
      - High in a cycle when no block is issuing keys, a job in the queue has
        blocks left to start, and the start rule fails. It does not rise while
-       a block is issuing keys, even if the next block's codes are still
-       arriving. It is low in the sustained workload.
+       a block is issuing keys (cycles t to t + N - 1, below), even if the
+       next block's codes are still arriving. It is low in the sustained
+       workload.
+
+A block issues key j (0 to N-1) in cycle t + j. Cycle t is the latest of
+the second cycle after the edge that takes its job's ``ctl_start``, the
+fourth after the edge that takes the last K/V beat of its bank, the third
+after its last Q beat, the fourth (third at ROWS = 6) after its last codes
+beat, and the cycle after the last key of the block ahead. The figures for
+beats are for a beat that does not wait and finds no beat waiting ahead of
+it (section 3.3). A block starts later only while the codes fill has not
+caught up with its codes beats (Specification, section 4.3), or while the
+shadow copy is busy (Specification, section 5.3). With ``out_ready`` high
+its first result beat is offered in cycle t + N + 40, or in the 17th cycle
+after the edge that takes the last result beat of the block ahead if that
+is later.
 
 4.3 Output port
 ---------------
@@ -1000,6 +1018,9 @@ given in the following table.
        code read.
    * - bias beat while a job is in the queue
      - Dropped, ERRORS.BIAS
+   * - bias beat taken before the cycle of ``ctl_start``, with the queue
+       empty and no beat waiting ahead of it
+     - Written, and the job uses it
    * - bias beat in the cycle of ``ctl_start``
      - Dropped, ERRORS.BIAS, because the job is in the queue before the
        beat reaches the head of the buffer

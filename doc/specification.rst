@@ -1596,15 +1596,21 @@ shadow's 192 reads follow, so this ``ctl_done`` comes more than 200 cycles
 into the running job's first block.
 A job of n blocks therefore leaves about 116 (n - 1) load cycles for the
 next tile's 1,024 K/V beats. This needs n - 1 >= 1,024 / 116 = 8.8, so
-10 blocks are the least by this count, with about 60 cycles to spare: the
-testbench's host, which starts the next tile's load 78 cycles after the
-``ctl_done``, measured 270 cycles between blocks at the boundary of 10-block
-jobs and 256 at 11 blocks. The smallest job that hides the next tile's load
-is therefore 11 blocks, and 10 blocks serve only a host that starts the
-load within about 60 cycles of the ``ctl_done``. A shorter job is allowed,
-but the next job's first block then starts late. A job of 8 blocks leaves
-about 7 x 116 = 812 load cycles, and the testbench's probe of such jobs
-measured 610 cycles between blocks at the boundary.
+10 blocks are the least by this count, with about 60 cycles to spare. The
+q6 limit cases (``make q6-limits`` and ``q6-limit-probes``) measured 270
+cycles between blocks at the boundary of 10-block jobs (job10_late) and 256
+at 11 blocks (job11). Their DMA puts one K, V or Q beat before each codes
+beat, with a block's Q beats first after its last codes beat, and offers
+the next tile's first K/V beat 77 cycles after the ``ctl_done`` (91 at the
+second boundary of job10_late). The smallest job that hides the next
+tile's load is therefore 11 blocks, and 10 blocks serve only a host that
+starts the load within about 60 cycles of the ``ctl_done``. A shorter job
+is allowed, but the next job's first block then starts late. A job of 8
+blocks leaves about 7 x 116 = 812 load cycles, and the testbench's probe of
+such jobs (``make q6-short-job-probe``) measured 610 cycles between blocks
+at the boundary. Its DMA follows the same schedule until the codes of the
+second job run out, and then offers the third tile's last 124 K/V beats in
+one burst, beyond the burst rule.
 
 14.4 Last block of a job
 ------------------------

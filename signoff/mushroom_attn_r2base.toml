@@ -1,252 +1,0 @@
-# -----------------------------------------------------------------------------
-# mushroom_attn_r2base.toml : sign-off configuration of the revision 2 top base
-# -----------------------------------------------------------------------------
-
-# The ECO top of release 1.1 (register map revision 1) with spare islands
-# where fill stood, on the base tile. Its function, synthesis and bench are
-# those of revision 1.
-include = "signoff/mushroom_attn.limits.toml"
-name    = "mushroom_attn-r2base"
-design  = "build/eco/design.json"
-
-# The base tile's views on its sign-off parasitics. CI's early checks, which
-# run before any tile is signed off, pass the flow's views by -D.
-[vars]
-tile_views = "build/attn_tile_r2/signoff_views"
-
-[files]
-synth = "build/mushroom_attn_eco/synth.v"
-def   = "build/mushroom_attn_r2base/final.def"
-gds   = "build/mushroom_attn_r2base/final.gds"
-
-# Bounds set before the first run: 22 islands of 14 cells and no hold cell,
-# since the base tile's views called for none (hold at FF +6.5 ps in both
-# modes on the ECO top, make r2-base-hold-survey); not one released cell
-# moved, resized or removed
-[[goal]]
-figure = "cells_added"
-max    = 308
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-# The base starts from the ECO top of release 1.1. Not kept:
-#   netlist, logic  the spares and their tie nets are new cells and nets
-#   base_layers     the spares stand where fill stood
-# The spare flops are new cells with their clock pins on tie cells, so they
-# join no tree; the clock_tree table counts every added flop and leaves
-# them out by name.
-[frozen]
-start  = "build/mushroom_attn_eco/final.def"
-keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*_sdfh_*"]
-reason = "spare cells are added in the space of fill, and their tie nets are routed around the released wires"
-
-# -----------------------------------------------------------------------------
-# Modes and scan
-# -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/mushroom_attn.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mushroom_attn.shift.sdc"]
-
-# Scan ports carry no data in func mode; their chain ends keep the control
-# budget on core_clk
-[[timing.port]]
-name      = ["scan_in", "scan_out"]
-modes     = ["func"]
-input_ns  = [0.0, 0.450]
-output_ns = [0.0, 0.450]
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement, and the ECO of revision 1 stitched its new flops into them"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.v"]
-
-# The base tile, through views written on its sign-off parasitics, one
-# corner a session (design review T5)
-[[macro]]
-name = "attn_tile"
-lef  = "$tile_views/attn_tile.lef"
-gds  = "build/attn_tile_r2/final.gds"
-lib  = { slow = "$tile_views/attn_tile_SS.lib", typical = "$tile_views/attn_tile_TT.lib", fast = "$tile_views/attn_tile_FF.lib" }
-report = "build/signoff/attn_tile-r2/report.json"
-
-# -----------------------------------------------------------------------------
-# Supply feed points
-# -----------------------------------------------------------------------------
-
-# The cluster feeds the engine through bumps on the M9 straps, on a 43.2 um
-# grid for each net: VDD on every second VDD strap from x = 6.76 um, VSS on
-# every second VSS strap from x = 25.76 um, both in rows from y = 21.6 um.
-# A bump's 16 um pad lands along its strap, so each bump is five points on
-# the strap's center line, 4 um apart, one line a bump.
-[power]
-sources.VDD = [
-  ["M9", 6.76, 13.6], ["M9", 6.76, 17.6], ["M9", 6.76, 21.6], ["M9", 6.76, 25.6], ["M9", 6.76, 29.6],
-  ["M9", 49.96, 13.6], ["M9", 49.96, 17.6], ["M9", 49.96, 21.6], ["M9", 49.96, 25.6], ["M9", 49.96, 29.6],
-  ["M9", 93.16, 13.6], ["M9", 93.16, 17.6], ["M9", 93.16, 21.6], ["M9", 93.16, 25.6], ["M9", 93.16, 29.6],
-  ["M9", 136.36, 13.6], ["M9", 136.36, 17.6], ["M9", 136.36, 21.6], ["M9", 136.36, 25.6], ["M9", 136.36, 29.6],
-  ["M9", 179.56, 13.6], ["M9", 179.56, 17.6], ["M9", 179.56, 21.6], ["M9", 179.56, 25.6], ["M9", 179.56, 29.6],
-  ["M9", 222.76, 13.6], ["M9", 222.76, 17.6], ["M9", 222.76, 21.6], ["M9", 222.76, 25.6], ["M9", 222.76, 29.6],
-  ["M9", 265.96, 13.6], ["M9", 265.96, 17.6], ["M9", 265.96, 21.6], ["M9", 265.96, 25.6], ["M9", 265.96, 29.6],
-  ["M9", 6.76, 56.8], ["M9", 6.76, 60.8], ["M9", 6.76, 64.8], ["M9", 6.76, 68.8], ["M9", 6.76, 72.8],
-  ["M9", 49.96, 56.8], ["M9", 49.96, 60.8], ["M9", 49.96, 64.8], ["M9", 49.96, 68.8], ["M9", 49.96, 72.8],
-  ["M9", 93.16, 56.8], ["M9", 93.16, 60.8], ["M9", 93.16, 64.8], ["M9", 93.16, 68.8], ["M9", 93.16, 72.8],
-  ["M9", 136.36, 56.8], ["M9", 136.36, 60.8], ["M9", 136.36, 64.8], ["M9", 136.36, 68.8], ["M9", 136.36, 72.8],
-  ["M9", 179.56, 56.8], ["M9", 179.56, 60.8], ["M9", 179.56, 64.8], ["M9", 179.56, 68.8], ["M9", 179.56, 72.8],
-  ["M9", 222.76, 56.8], ["M9", 222.76, 60.8], ["M9", 222.76, 64.8], ["M9", 222.76, 68.8], ["M9", 222.76, 72.8],
-  ["M9", 265.96, 56.8], ["M9", 265.96, 60.8], ["M9", 265.96, 64.8], ["M9", 265.96, 68.8], ["M9", 265.96, 72.8],
-  ["M9", 6.76, 100.0], ["M9", 6.76, 104.0], ["M9", 6.76, 108.0], ["M9", 6.76, 112.0], ["M9", 6.76, 116.0],
-  ["M9", 49.96, 100.0], ["M9", 49.96, 104.0], ["M9", 49.96, 108.0], ["M9", 49.96, 112.0], ["M9", 49.96, 116.0],
-  ["M9", 93.16, 100.0], ["M9", 93.16, 104.0], ["M9", 93.16, 108.0], ["M9", 93.16, 112.0], ["M9", 93.16, 116.0],
-  ["M9", 136.36, 100.0], ["M9", 136.36, 104.0], ["M9", 136.36, 108.0], ["M9", 136.36, 112.0], ["M9", 136.36, 116.0],
-  ["M9", 179.56, 100.0], ["M9", 179.56, 104.0], ["M9", 179.56, 108.0], ["M9", 179.56, 112.0], ["M9", 179.56, 116.0],
-  ["M9", 222.76, 100.0], ["M9", 222.76, 104.0], ["M9", 222.76, 108.0], ["M9", 222.76, 112.0], ["M9", 222.76, 116.0],
-  ["M9", 265.96, 100.0], ["M9", 265.96, 104.0], ["M9", 265.96, 108.0], ["M9", 265.96, 112.0], ["M9", 265.96, 116.0],
-  ["M9", 6.76, 143.2], ["M9", 6.76, 147.2], ["M9", 6.76, 151.2], ["M9", 6.76, 155.2], ["M9", 6.76, 159.2],
-  ["M9", 49.96, 143.2], ["M9", 49.96, 147.2], ["M9", 49.96, 151.2], ["M9", 49.96, 155.2], ["M9", 49.96, 159.2],
-  ["M9", 93.16, 143.2], ["M9", 93.16, 147.2], ["M9", 93.16, 151.2], ["M9", 93.16, 155.2], ["M9", 93.16, 159.2],
-  ["M9", 136.36, 143.2], ["M9", 136.36, 147.2], ["M9", 136.36, 151.2], ["M9", 136.36, 155.2], ["M9", 136.36, 159.2],
-  ["M9", 179.56, 143.2], ["M9", 179.56, 147.2], ["M9", 179.56, 151.2], ["M9", 179.56, 155.2], ["M9", 179.56, 159.2],
-  ["M9", 222.76, 143.2], ["M9", 222.76, 147.2], ["M9", 222.76, 151.2], ["M9", 222.76, 155.2], ["M9", 222.76, 159.2],
-  ["M9", 265.96, 143.2], ["M9", 265.96, 147.2], ["M9", 265.96, 151.2], ["M9", 265.96, 155.2], ["M9", 265.96, 159.2],
-  ["M9", 6.76, 186.4], ["M9", 6.76, 190.4], ["M9", 6.76, 194.4], ["M9", 6.76, 198.4], ["M9", 6.76, 202.4],
-  ["M9", 49.96, 186.4], ["M9", 49.96, 190.4], ["M9", 49.96, 194.4], ["M9", 49.96, 198.4], ["M9", 49.96, 202.4],
-  ["M9", 93.16, 186.4], ["M9", 93.16, 190.4], ["M9", 93.16, 194.4], ["M9", 93.16, 198.4], ["M9", 93.16, 202.4],
-  ["M9", 136.36, 186.4], ["M9", 136.36, 190.4], ["M9", 136.36, 194.4], ["M9", 136.36, 198.4], ["M9", 136.36, 202.4],
-  ["M9", 179.56, 186.4], ["M9", 179.56, 190.4], ["M9", 179.56, 194.4], ["M9", 179.56, 198.4], ["M9", 179.56, 202.4],
-  ["M9", 222.76, 186.4], ["M9", 222.76, 190.4], ["M9", 222.76, 194.4], ["M9", 222.76, 198.4], ["M9", 222.76, 202.4],
-  ["M9", 265.96, 186.4], ["M9", 265.96, 190.4], ["M9", 265.96, 194.4], ["M9", 265.96, 198.4], ["M9", 265.96, 202.4],
-  ["M9", 6.76, 229.6], ["M9", 6.76, 233.6], ["M9", 6.76, 237.6], ["M9", 6.76, 241.6], ["M9", 6.76, 245.6],
-  ["M9", 49.96, 229.6], ["M9", 49.96, 233.6], ["M9", 49.96, 237.6], ["M9", 49.96, 241.6], ["M9", 49.96, 245.6],
-  ["M9", 93.16, 229.6], ["M9", 93.16, 233.6], ["M9", 93.16, 237.6], ["M9", 93.16, 241.6], ["M9", 93.16, 245.6],
-  ["M9", 136.36, 229.6], ["M9", 136.36, 233.6], ["M9", 136.36, 237.6], ["M9", 136.36, 241.6], ["M9", 136.36, 245.6],
-  ["M9", 179.56, 229.6], ["M9", 179.56, 233.6], ["M9", 179.56, 237.6], ["M9", 179.56, 241.6], ["M9", 179.56, 245.6],
-  ["M9", 222.76, 229.6], ["M9", 222.76, 233.6], ["M9", 222.76, 237.6], ["M9", 222.76, 241.6], ["M9", 222.76, 245.6],
-  ["M9", 265.96, 229.6], ["M9", 265.96, 233.6], ["M9", 265.96, 237.6], ["M9", 265.96, 241.6], ["M9", 265.96, 245.6],
-  ["M9", 6.76, 272.8], ["M9", 6.76, 276.8], ["M9", 6.76, 280.8], ["M9", 6.76, 284.8], ["M9", 6.76, 288.8],
-  ["M9", 49.96, 272.8], ["M9", 49.96, 276.8], ["M9", 49.96, 280.8], ["M9", 49.96, 284.8], ["M9", 49.96, 288.8],
-  ["M9", 93.16, 272.8], ["M9", 93.16, 276.8], ["M9", 93.16, 280.8], ["M9", 93.16, 284.8], ["M9", 93.16, 288.8],
-  ["M9", 136.36, 272.8], ["M9", 136.36, 276.8], ["M9", 136.36, 280.8], ["M9", 136.36, 284.8], ["M9", 136.36, 288.8],
-  ["M9", 179.56, 272.8], ["M9", 179.56, 276.8], ["M9", 179.56, 280.8], ["M9", 179.56, 284.8], ["M9", 179.56, 288.8],
-  ["M9", 222.76, 272.8], ["M9", 222.76, 276.8], ["M9", 222.76, 280.8], ["M9", 222.76, 284.8], ["M9", 222.76, 288.8],
-  ["M9", 265.96, 272.8], ["M9", 265.96, 276.8], ["M9", 265.96, 280.8], ["M9", 265.96, 284.8], ["M9", 265.96, 288.8],
-]
-sources.VSS = [
-  ["M9", 25.76, 13.6], ["M9", 25.76, 17.6], ["M9", 25.76, 21.6], ["M9", 25.76, 25.6], ["M9", 25.76, 29.6],
-  ["M9", 68.96, 13.6], ["M9", 68.96, 17.6], ["M9", 68.96, 21.6], ["M9", 68.96, 25.6], ["M9", 68.96, 29.6],
-  ["M9", 112.16, 13.6], ["M9", 112.16, 17.6], ["M9", 112.16, 21.6], ["M9", 112.16, 25.6], ["M9", 112.16, 29.6],
-  ["M9", 155.36, 13.6], ["M9", 155.36, 17.6], ["M9", 155.36, 21.6], ["M9", 155.36, 25.6], ["M9", 155.36, 29.6],
-  ["M9", 198.56, 13.6], ["M9", 198.56, 17.6], ["M9", 198.56, 21.6], ["M9", 198.56, 25.6], ["M9", 198.56, 29.6],
-  ["M9", 241.76, 13.6], ["M9", 241.76, 17.6], ["M9", 241.76, 21.6], ["M9", 241.76, 25.6], ["M9", 241.76, 29.6],
-  ["M9", 25.76, 56.8], ["M9", 25.76, 60.8], ["M9", 25.76, 64.8], ["M9", 25.76, 68.8], ["M9", 25.76, 72.8],
-  ["M9", 68.96, 56.8], ["M9", 68.96, 60.8], ["M9", 68.96, 64.8], ["M9", 68.96, 68.8], ["M9", 68.96, 72.8],
-  ["M9", 112.16, 56.8], ["M9", 112.16, 60.8], ["M9", 112.16, 64.8], ["M9", 112.16, 68.8], ["M9", 112.16, 72.8],
-  ["M9", 155.36, 56.8], ["M9", 155.36, 60.8], ["M9", 155.36, 64.8], ["M9", 155.36, 68.8], ["M9", 155.36, 72.8],
-  ["M9", 198.56, 56.8], ["M9", 198.56, 60.8], ["M9", 198.56, 64.8], ["M9", 198.56, 68.8], ["M9", 198.56, 72.8],
-  ["M9", 241.76, 56.8], ["M9", 241.76, 60.8], ["M9", 241.76, 64.8], ["M9", 241.76, 68.8], ["M9", 241.76, 72.8],
-  ["M9", 25.76, 100.0], ["M9", 25.76, 104.0], ["M9", 25.76, 108.0], ["M9", 25.76, 112.0], ["M9", 25.76, 116.0],
-  ["M9", 68.96, 100.0], ["M9", 68.96, 104.0], ["M9", 68.96, 108.0], ["M9", 68.96, 112.0], ["M9", 68.96, 116.0],
-  ["M9", 112.16, 100.0], ["M9", 112.16, 104.0], ["M9", 112.16, 108.0], ["M9", 112.16, 112.0], ["M9", 112.16, 116.0],
-  ["M9", 155.36, 100.0], ["M9", 155.36, 104.0], ["M9", 155.36, 108.0], ["M9", 155.36, 112.0], ["M9", 155.36, 116.0],
-  ["M9", 198.56, 100.0], ["M9", 198.56, 104.0], ["M9", 198.56, 108.0], ["M9", 198.56, 112.0], ["M9", 198.56, 116.0],
-  ["M9", 241.76, 100.0], ["M9", 241.76, 104.0], ["M9", 241.76, 108.0], ["M9", 241.76, 112.0], ["M9", 241.76, 116.0],
-  ["M9", 25.76, 143.2], ["M9", 25.76, 147.2], ["M9", 25.76, 151.2], ["M9", 25.76, 155.2], ["M9", 25.76, 159.2],
-  ["M9", 68.96, 143.2], ["M9", 68.96, 147.2], ["M9", 68.96, 151.2], ["M9", 68.96, 155.2], ["M9", 68.96, 159.2],
-  ["M9", 112.16, 143.2], ["M9", 112.16, 147.2], ["M9", 112.16, 151.2], ["M9", 112.16, 155.2], ["M9", 112.16, 159.2],
-  ["M9", 155.36, 143.2], ["M9", 155.36, 147.2], ["M9", 155.36, 151.2], ["M9", 155.36, 155.2], ["M9", 155.36, 159.2],
-  ["M9", 198.56, 143.2], ["M9", 198.56, 147.2], ["M9", 198.56, 151.2], ["M9", 198.56, 155.2], ["M9", 198.56, 159.2],
-  ["M9", 241.76, 143.2], ["M9", 241.76, 147.2], ["M9", 241.76, 151.2], ["M9", 241.76, 155.2], ["M9", 241.76, 159.2],
-  ["M9", 25.76, 186.4], ["M9", 25.76, 190.4], ["M9", 25.76, 194.4], ["M9", 25.76, 198.4], ["M9", 25.76, 202.4],
-  ["M9", 68.96, 186.4], ["M9", 68.96, 190.4], ["M9", 68.96, 194.4], ["M9", 68.96, 198.4], ["M9", 68.96, 202.4],
-  ["M9", 112.16, 186.4], ["M9", 112.16, 190.4], ["M9", 112.16, 194.4], ["M9", 112.16, 198.4], ["M9", 112.16, 202.4],
-  ["M9", 155.36, 186.4], ["M9", 155.36, 190.4], ["M9", 155.36, 194.4], ["M9", 155.36, 198.4], ["M9", 155.36, 202.4],
-  ["M9", 198.56, 186.4], ["M9", 198.56, 190.4], ["M9", 198.56, 194.4], ["M9", 198.56, 198.4], ["M9", 198.56, 202.4],
-  ["M9", 241.76, 186.4], ["M9", 241.76, 190.4], ["M9", 241.76, 194.4], ["M9", 241.76, 198.4], ["M9", 241.76, 202.4],
-  ["M9", 25.76, 229.6], ["M9", 25.76, 233.6], ["M9", 25.76, 237.6], ["M9", 25.76, 241.6], ["M9", 25.76, 245.6],
-  ["M9", 68.96, 229.6], ["M9", 68.96, 233.6], ["M9", 68.96, 237.6], ["M9", 68.96, 241.6], ["M9", 68.96, 245.6],
-  ["M9", 112.16, 229.6], ["M9", 112.16, 233.6], ["M9", 112.16, 237.6], ["M9", 112.16, 241.6], ["M9", 112.16, 245.6],
-  ["M9", 155.36, 229.6], ["M9", 155.36, 233.6], ["M9", 155.36, 237.6], ["M9", 155.36, 241.6], ["M9", 155.36, 245.6],
-  ["M9", 198.56, 229.6], ["M9", 198.56, 233.6], ["M9", 198.56, 237.6], ["M9", 198.56, 241.6], ["M9", 198.56, 245.6],
-  ["M9", 241.76, 229.6], ["M9", 241.76, 233.6], ["M9", 241.76, 237.6], ["M9", 241.76, 241.6], ["M9", 241.76, 245.6],
-  ["M9", 25.76, 272.8], ["M9", 25.76, 276.8], ["M9", 25.76, 280.8], ["M9", 25.76, 284.8], ["M9", 25.76, 288.8],
-  ["M9", 68.96, 272.8], ["M9", 68.96, 276.8], ["M9", 68.96, 280.8], ["M9", 68.96, 284.8], ["M9", 68.96, 288.8],
-  ["M9", 112.16, 272.8], ["M9", 112.16, 276.8], ["M9", 112.16, 280.8], ["M9", 112.16, 284.8], ["M9", 112.16, 288.8],
-  ["M9", 155.36, 272.8], ["M9", 155.36, 276.8], ["M9", 155.36, 280.8], ["M9", 155.36, 284.8], ["M9", 155.36, 288.8],
-  ["M9", 198.56, 272.8], ["M9", 198.56, 276.8], ["M9", 198.56, 280.8], ["M9", 198.56, 284.8], ["M9", 198.56, 288.8],
-  ["M9", 241.76, 272.8], ["M9", 241.76, 276.8], ["M9", 241.76, 280.8], ["M9", 241.76, 284.8], ["M9", 241.76, 288.8],
-]
-
-# -----------------------------------------------------------------------------
-# Clock domain crossings
-# -----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["func"]
-reason = "each reset pin reaches only the first stage of the two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_reg_cfg.cfg_req"]
-reason = "request level of the cfg side, taken into core_clk by the two-stage synchronizer u_regs.u_req_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.core_ack"]
-reason = "acknowledge level of the core side, taken into cfg_clk by the two-stage synchronizer u_reg_cfg.u_ack_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_reg_cfg.cfg_write", "u_reg_cfg.cfg_addr", "u_reg_cfg.cfg_wdata"]
-reason = "held by the cfg side from the request until the acknowledge, and read in core_clk only in an access, which follows the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.core_rdata"]
-reason = "held by the core side while the acknowledge is high, and captured in cfg_clk only once the synchronized acknowledge has arrived"
-
-# -----------------------------------------------------------------------------
-# Structure
-# -----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_addr[0]", "reg_addr[1]"]
-reason = "registers are word aligned, so address bits 1:0 are never read"
-
-# -----------------------------------------------------------------------------
-# Registers moved by synthesis
-# -----------------------------------------------------------------------------
-
-[[retimed]]
-registers = ["u_norm.u_divide.*"]
-reason    = "synthesis restructured the divider's sticky and result stages, so 31 of its registers have no one-to-one twin in the RTL; the placed netlist is proved equal to the RTL with registers free by the project's equivalence check (make equiv-top)"
