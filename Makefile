@@ -50,9 +50,8 @@ export TILE_FUNC_SDC TOP_FUNC_SDC TOP_SHIFT_SDC CORE_PERIOD
 
 # The top that the hand-off and the checks after sign-off read: its build
 # folder, synthesized netlist, sign-off folder, scan chain log, RTL,
-# testbench and test cases.
-# By default the released top; make signoff passes the ECO top of release
-# 1.1 (flow/eco/eco.mk).
+# testbench and test cases. By default mushroom_attn; make signoff passes
+# mushroom_attn-eco (flow/eco/eco.mk).
 CHECK_TOP         ?= $(TOP)
 CHECK_TOP_SYNTH   ?= $(CHECK_TOP)/synth.v
 CHECK_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn
@@ -64,8 +63,10 @@ CHECK_TOP_RTL     ?= $(TOP_RTL)
 CHECK_TB          ?= tb/mushroom_attn_tb.sv
 CHECK_CASES       ?=
 
+# The top's default design is register map revision 0 with the cfg pin
+# guard (flow/guard/guard.mk), whose design list make guard-sources writes.
 TILE_DESIGN ?= designs/attn_tile.json
-TOP_DESIGN  ?= design.json
+TOP_DESIGN  ?= build/rev0g/design.json
 
 # The stage scripts take their build folder from the environment.
 $(TILE)/% check-tile: export BUILD_DIR = $(TILE)
@@ -205,9 +206,30 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	$(call synthesize,$(TOP)/synth.log,design=$(TOP_DESIGN) sdc=$(TOP_SYNTH_SDC) \
 	  out=$(TOP) blackbox=$(TILE_MODULE) boxlib=$(TILE)/views/$(TILE_MODULE)_SS.lib $(call synth_words,$(TOP_SYNTH_WORDS)))
 
+# The pins of the released block: the floorplan of register map revision 0
+# without the guard, made again from its RTL (design.json) on the released
+# tile. Every product top reads its die and signal pins (flow/top/settings.tcl),
+# and takes the floorplan as it stands once built; make pin-plan, which the
+# levels' targets call first, builds it again when its inputs change.
+PIN_PLAN            ?= build/mushroom_attn_pins
+RELEASED_TOP_LAYOUT ?= $(PIN_PLAN)/floorplan.def
+export RELEASED_TOP_LAYOUT
+released_pins = $(if $(and $(filter mushroom_attn,$(TOP_MODULE)),$(RELEASED_TOP_LAYOUT)),$(RELEASED_TOP_LAYOUT))
+pin_plan_make = $(MAKE) --no-print-directory $(addprefix -o build/attn_tile/,final.odb final.def final.gds \
+    views/attn_tile.lef views/attn_tile_SS.lib views/attn_tile_TT.lib views/attn_tile_FF.lib) \
+  TILE=build/attn_tile TOP=$(PIN_PLAN) TILE_MODULE=attn_tile TOP_MODULE=mushroom_attn TOP_DESIGN=design.json \
+  TOP_TILE_VIEWS=build/attn_tile/views GRADE= GRADE_SDC= RELEASED_TOP_LAYOUT= $(PIN_PLAN)/floorplan.odb
+
+.PHONY: pin-plan
+pin-plan:
+	$(pin_plan_make)
+
+$(PIN_PLAN)/floorplan.def:
+	$(pin_plan_make)
+
 $(TOP)/floorplan.inputs: $(TOP)/synth.v $(TILE_VIEWS) flow/top/floorplan.tcl flow/top/settings.tcl \
-    flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TOP_SDC) FORCE
-	$(stamp)
+    flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TOP_SDC) $(call built_once,$(released_pins)) FORCE
+	$(call stamp_with,$(released_pins))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 	$(call layout,$(TOP)/floorplan.log,flow/top/floorplan.tcl)
 
@@ -401,12 +423,12 @@ ci:
 # checks in the second, after the checks of the model and generated files.
 # The flows and early checks fill both lanes so that they end at about the
 # same time. A step that reads results of the other lane waits for them.
-CI_LANE_1 := ci-r2-sources ci-q6-sources ci-q6-tile-flow ci-q6-function ci-r3-sources ci-q6r3-bench \
+CI_LANE_1 := ci-r2-sources ci-q6-sources ci-r3-sources ci-q6-tile-flow ci-q6-function ci-q6r3-bench \
   ci-q6-top-synthesis ci-q6r3-synthesis ci-q6-top-early ci-q6r3-early ci-q6-tile-early ci-tile-base-early \
-  ci-lp-tile-early
-CI_LANE_2 := ci-model ci-generated-files ci-top-function ci-tile-function \
+  ci-lp-tile-early ci-eco-synthesis ci-eco-early
+CI_LANE_2 := ci-model ci-generated-files ci-guard-sources ci-top-function ci-tile-function \
   ci-tile-flow ci-top-synthesis ci-grade-tile-flow ci-r2-synthesis ci-grade-top-synthesis ci-grade-top-early \
-  ci-grade-tile-early ci-r2-early ci-top-base-early ci-lp-top-early ci-r3-bench ci-r3-synthesis ci-r3-early \
+  ci-grade-tile-early ci-r2-early ci-lp-top-early ci-r3-bench ci-r3-synthesis ci-r3-early \
   ci-top-early ci-tile-early ci-tile-equivalence
 
 # $(call ci_lane,STEPS): each step after the one before it
@@ -423,8 +445,10 @@ ci-model:
 ci-generated-files:
 	@$(call timed,generated files,$(MAKE) --no-print-directory ci-generated)
 
-# Function checks
-ci-top-function:
+# Function checks, the top's on revision 0 with the cfg pin guard
+ci-guard-sources: ci-r2-sources
+	@$(call timed,guarded sources,$(MAKE) --no-print-directory guard-sources)
+ci-top-function: ci-guard-sources
 	@$(call timed,top function,signoff run -j $(THREADS) signoff/mushroom_attn.toml --only $(CI_CHECKS) \
 	  --out $(CI_OUT)/top_function)
 ci-tile-function:
@@ -439,31 +463,35 @@ ci-tile-equivalence: ci-tile-flow
 ci-tile-early: ci-tile-flow
 	@$(call timed,tile early,signoff run -j $(THREADS) signoff/attn_tile.toml --early $(TILE)/place.def \
 	  --out $(CI_OUT)/tile_early)
-ci-top-synthesis: ci-tile-flow
+ci-top-synthesis: ci-tile-flow ci-guard-sources
 	@$(call timed,top synthesis,$(MAKE) --no-print-directory $(TOP)/synth.v)
 ci-top-early: ci-top-synthesis
 	@$(call timed,top early,signoff run -j $(THREADS) signoff/mushroom_attn.toml --early $(TOP)/synth.v \
 	  --out $(CI_OUT)/top_early)
 
-# Revision 2 and the low-power base
+# Revision 1's top, on revision 1 with the cfg pin guard
+ci-eco-synthesis: ci-guard-sources ci-top-synthesis
+	@$(call timed,revision 1 top synthesis,$(MAKE) --no-print-directory eco-synth)
+ci-eco-early: ci-eco-synthesis
+	@$(call timed,revision 1 top early,signoff run -j $(THREADS) signoff/mushroom_attn_eco.toml \
+	  --early $(ECO)/synth.v --out $(CI_OUT)/eco_early)
+
+# Revision 2, its spare tile and top (on revision 3) and the low-power base
 ci-r2-sources:
 	@$(call timed,revision 2 sources,$(MAKE) --no-print-directory eco-sources r2-sources)
-ci-r2-synthesis: ci-r2-sources ci-top-synthesis
-	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth)
+ci-r2-synthesis: ci-r3-sources ci-top-synthesis
+	@$(call timed,revision 2 synthesis,$(MAKE) --no-print-directory r2-synth r2-top-synth)
 ci-r2-early: ci-r2-synthesis
-	@$(call timed,revision 2 early,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --early $(R2_TOP)/synth.v \
+	@$(call timed,revision 2 early,signoff run -j $(THREADS) signoff/mushroom_attn_r2.toml --early $(R2_FLOW)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_early)
 ci-tile-base-early: ci-tile-flow
 	@$(call timed,tile base early,signoff run -j $(THREADS) signoff/attn_tile_r2.toml --early $(TILE)/place.def \
 	  --out $(CI_OUT)/r2_tile_early)
-ci-top-base-early: ci-r2-synthesis
-	@$(call timed,top base early,signoff run -j $(THREADS) signoff/mushroom_attn_r2base.toml --early $(R2_TOP)/synth.v \
-	  -D tile_views=$(TILE)/views --out $(CI_OUT)/r2_base_early)
 ci-lp-tile-early: ci-tile-flow
 	@$(call timed,low-power tile early,signoff run -j $(THREADS) signoff/attn_tile_lp.toml --early $(TILE)/place.def \
 	  --out $(CI_OUT)/lp_tile_early)
 ci-lp-top-early: ci-r2-synthesis
-	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_TOP)/synth.v \
+	@$(call timed,low-power top early,signoff run -j $(THREADS) signoff/mushroom_attn_lp.toml --early $(R2_SYNTH)/synth.v \
 	  -D tile_views=$(TILE)/views --out $(CI_OUT)/lp_top_early)
 
 # Revision 3: the bench of each change with its directed power-up case, on
@@ -534,10 +562,10 @@ tile-cts:   $(TILE)/cts.odb
 tile-route: $(TILE)/final.odb
 tile-gds:   $(TILE)/final.gds
 tile:       $(TILE)/final.gds $(FLOW_TILE_VIEWS)
-top:        $(TOP)/place.odb
-top-cts:    $(TOP)/cts.odb
-top-route:  $(TOP)/final.odb
-top-gds:    $(TOP)/final.gds
+top:        pin-plan $(TOP)/place.odb
+top-cts:    pin-plan $(TOP)/cts.odb
+top-route:  pin-plan $(TOP)/final.odb
+top-gds:    pin-plan $(TOP)/final.gds
 
 # The tile flow through placement, held to its constraints and targets
 ci-flow: check-tile
@@ -944,10 +972,10 @@ handoff-readback:
 # Sign-off of every level
 # -----------------------------------------------------------------------------
 
-# Every level is built first, one after the other: the tile and top of
-# release 1.0.1, the ECO top of release 1.1, the g950 grade's tile, the
-# revision 2 tile base, the low-power tile and the q6 tile, with the patched
-# sources that the chains share (revision 3's included). The sign-off of each
+# Every level is built first, one after the other: the tile and the top of
+# revision 0, the top of revision 1, the g950 grade's tile, revision 2's
+# spare tile, the low-power tile and the q6 tile, with the patched sources
+# that the chains share. The sign-off of each
 # configuration then runs in chains side by side (SIGNOFF_JOBS of them),
 # each top built on its tile's sign-off views once that tile has passed,
 # and each pair of levels followed by its checks and probes. Only SIGNOFF
@@ -956,11 +984,9 @@ handoff-readback:
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 SIGNOFF_CONFIGS := attn_tile mushroom_attn mushroom_attn_eco attn_tile_g950 mushroom_attn_g950 \
-  attn_tile_r2 mushroom_attn_r2base mushroom_attn_r2 attn_tile_lp mushroom_attn_lp \
+  attn_tile_r2 mushroom_attn_r2 attn_tile_lp mushroom_attn_lp \
   attn_tile_q6 mushroom_attn_q6 mushroom_attn_r3 mushroom_attn_q6r3
-CHECK_ECO = CHECK_TOP=$(ECO) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
-  CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(ECO_RTL)' \
-  CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(ECO_SRC)/tests/cases/
+CHECK_ECO = $(ECO_VARS)
 
 # $(call signoff_config,CONFIG): its whole sign-off, logged; 1 unless it passes
 signoff_config = signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(1).toml > build/signoff_$(1).log 2>&1; \
@@ -968,7 +994,8 @@ signoff_config = signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(1).toml > 
 
 .PHONY: signoff release signoff-chains release-checks level-checks
 signoff:
-	$(MAKE) --no-print-directory tile top-gds eco g950-tile r2-tile lp-tile r2-sources q6-sources q6-tile r3-sources
+	$(MAKE) --no-print-directory guard-sources tile pin-plan top-gds eco g950-tile r2-tile lp-tile r2-sources \
+	  q6-sources q6-tile r3-sources
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-chains
 
 release:
@@ -979,8 +1006,8 @@ release:
 
 # One target a configuration, with the levels that its layout reads
 SIGNED := $(addprefix signed-,$(SIGNOFF_CONFIGS))
-.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3-rtl checked-r3 checked-q6r3
-$(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2base signed-mushroom_attn_r2 \
+.PHONY: $(SIGNED) checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-guard-rtl checked-r3 checked-q6r3
+$(filter-out signed-mushroom_attn_g950 signed-mushroom_attn_r2 \
     signed-mushroom_attn_lp signed-mushroom_attn_q6 signed-mushroom_attn_r3 signed-mushroom_attn_q6r3,$(SIGNED)):
 	$(call signoff_config,$(patsubst signed-%,%,$@))
 # A top's power, drop and level checks read its tile's sign-off report.
@@ -988,14 +1015,11 @@ signed-mushroom_attn signed-mushroom_attn_eco: signed-attn_tile
 signed-mushroom_attn_g950: signed-attn_tile_g950
 	$(MAKE) --no-print-directory g950-top
 	$(call signoff_config,mushroom_attn_g950)
-signed-mushroom_attn_r2base: signed-attn_tile_r2 signed-mushroom_attn_eco
-	$(MAKE) --no-print-directory r2-base
-	$(call signoff_config,mushroom_attn_r2base)
-signed-mushroom_attn_r2: signed-mushroom_attn_r2base
-	$(MAKE) --no-print-directory r2-change r2-synth
+# The top of revision 2's spare tile is built on that tile's sign-off views.
+signed-mushroom_attn_r2: signed-attn_tile_r2
+	$(MAKE) --no-print-directory r2-top
 	$(call signoff_config,mushroom_attn_r2)
-# The low-power top's frozen table starts from the revision 2 top base.
-signed-mushroom_attn_lp: signed-attn_tile_lp signed-mushroom_attn_r2base
+signed-mushroom_attn_lp: signed-attn_tile_lp
 	$(MAKE) --no-print-directory lp-top
 	$(call signoff_config,mushroom_attn_lp)
 # The q6 top is built on views of the q6 tile's sign-off parasitics.
@@ -1012,14 +1036,14 @@ signed-mushroom_attn_q6r3: signed-mushroom_attn_q6
 	$(MAKE) --no-print-directory r3-q6-change
 	$(call signoff_config,mushroom_attn_q6r3)
 
-# The checks after sign-off: on the ECO top with the released tile, on the
-# grade, on revision 2 and on the low-power base
+# The checks after sign-off: on the revision 1 top with the released tile,
+# on the grade, on the top of the spare tile and on the low-power base
 checked-released: signed-attn_tile signed-mushroom_attn signed-mushroom_attn_eco
 	$(MAKE) --no-print-directory release-checks
 checked-g950: signed-attn_tile_g950 signed-mushroom_attn_g950
 	$(MAKE) --no-print-directory g950-checks
 checked-r2: signed-attn_tile_r2 signed-mushroom_attn_r2
-	$(MAKE) --no-print-directory r2-checks r2-equiv r2-equiv-probe
+	$(MAKE) --no-print-directory r2-checks
 checked-lp: signed-attn_tile_r2 signed-mushroom_attn_r2 signed-attn_tile_lp signed-mushroom_attn_lp
 	$(MAKE) --no-print-directory lp-release-checks
 checked-q6: signed-attn_tile_q6 signed-mushroom_attn_q6
@@ -1029,16 +1053,17 @@ checked-q6: signed-attn_tile_q6 signed-mushroom_attn_q6
 	done; \
 	exit $$status
 
-# Revision 3's RTL cases need no layout. The checks of each changed top run
-# after those of its base, whose copies and probe inputs they share.
-checked-r3-rtl:
-	$(MAKE) --no-print-directory r3-rtl-checks
+# The RTL cases of the cfg pin guard need no layout. The checks of each
+# changed top run after those of its base, whose copies and probe inputs
+# they share.
+checked-guard-rtl:
+	$(MAKE) --no-print-directory guard-rtl-checks
 checked-r3: signed-mushroom_attn_r3 checked-lp
 	$(MAKE) --no-print-directory r3-lp-release-checks
 checked-q6r3: signed-mushroom_attn_q6r3 checked-q6
 	$(MAKE) --no-print-directory r3-q6-release-checks
 
-signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-r3-rtl checked-r3 checked-q6r3
+signoff-chains: checked-released checked-g950 checked-r2 checked-lp checked-q6 checked-guard-rtl checked-r3 checked-q6r3
 
 # The hand-off and the checks after sign-off of one top with its tile
 level-checks:
@@ -1048,31 +1073,35 @@ level-checks:
 	done; \
 	exit $$status
 
-# The same on the ECO top. The name stays clear of eco-%, whose targets
-# take the ECO's build folder.
+# The same on the revision 1 top, and the power-up cases on the synthesized
+# netlists of both product tops (tests/powerup)
 release-checks:
-	$(MAKE) --no-print-directory level-checks $(CHECK_ECO)
+	status=0; \
+	$(MAKE) --no-print-directory level-checks $(CHECK_ECO) || status=1; \
+	$(MAKE) --no-print-directory powerup-netlists-r0g powerup-netlists-r1g || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
-# Wait-counter ECO of release 1.1
+# Revision 1 with the wait counters, and the cfg pin guard
 # -----------------------------------------------------------------------------
 
 include flow/eco/eco.mk
+include flow/guard/guard.mk
 
 # -----------------------------------------------------------------------------
-# 950 MHz speed grade of release 1.2
+# 950 MHz speed grade
 # -----------------------------------------------------------------------------
 
 include flow/grades/grades.mk
 
 # -----------------------------------------------------------------------------
-# Revision 2 of release 1.3: spare cells and a metal-only change
+# Revision 2: spare tile and its top
 # -----------------------------------------------------------------------------
 
 include flow/rev2/rev2.mk
 
 # -----------------------------------------------------------------------------
-# Low-power base of release 1.4
+# Low-power base
 # -----------------------------------------------------------------------------
 
 include flow/lp/lp.mk

@@ -15,7 +15,7 @@ parser.add_argument("--csv", required=True, help="folder for the cell lists")
 parser.add_argument("--update", help="document whose generated block is replaced with the tables")
 parser.add_argument("--prefix", default="spare_")
 parser.add_argument("--tile-csv", default="attn_tile_r2.csv", help="name of the tile's cell list")
-parser.add_argument("--top-csv", default="mushroom_attn_r2base.csv", help="name of the top's cell list")
+parser.add_argument("--top-csv", default="mushroom_attn_r2.csv", help="name of the top's cell list")
 parser.add_argument("--label", default="", help="name of the generated block, for a document with several")
 arguments = parser.parse_args()
 

@@ -2,13 +2,42 @@
 # mushroom_attn.toml : sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
+# Register map revision 0 with the cfg pin guard (make guard-sources writes
+# its design list).
+
 include = "signoff/mushroom_attn.limits.toml"
-design  = "design.json"
+design  = "build/rev0g/design.json"
 
 [files]
 synth = "build/mushroom_attn/synth.v"
 def   = "build/mushroom_attn/final.def"
 gds   = "build/mushroom_attn/final.gds"
+
+# Laid out afresh with the guard, in the die and with the pins of the
+# released block: the floorplan of revision 0 without the guard, made again
+# from its RTL (make pin-plan).
+[frozen]
+start  = "build/mushroom_attn_pins/floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is a new implementation with the guard that keeps the released die and pins"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Each is planted in the patched copy of the RTL, and the testbench must fail
+# on it.
+[[fault]]
+patch = "tests/faults/rev0g_released_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev0g_access_unqualified.patch"
+fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Modes and scan
+# -----------------------------------------------------------------------------
 
 [[mode]]
 name = "func"
@@ -162,7 +191,7 @@ sources.VSS = [
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset pin reaches only the first stage of the two-stage synchronizer of its own domain"
+reason = "each reset pin reaches only first stages of two-stage synchronizers: core_rst_n that of its own domain, cfg_rst_n that of its own domain and u_regs.u_cfg_pin_sync in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

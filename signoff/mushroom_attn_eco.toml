@@ -1,81 +1,49 @@
 # -----------------------------------------------------------------------------
-# mushroom_attn_eco.toml : sign-off configuration of the wait counter ECO
+# mushroom_attn_eco.toml : sign-off configuration of the revision 1 top
 # -----------------------------------------------------------------------------
 
+# Register map revision 1 with the cfg pin guard, laid out afresh in the
+# floorplan of mushroom_attn on the released tile.
 include = "signoff/mushroom_attn.limits.toml"
 name    = "mushroom_attn-eco"
-design  = "build/eco/design.json"
+design  = "build/rev1g/design.json"
 
 [files]
 synth = "build/mushroom_attn_eco/synth.v"
 def   = "build/mushroom_attn_eco/final.def"
 gds   = "build/mushroom_attn_eco/final.gds"
 
-# -----------------------------------------------------------------------------
-# Released layout
-# -----------------------------------------------------------------------------
-
-# The ECO starts from the routed top of release 1.0. Not kept:
-#   netlist      the change adds 100 registers with their logic and replaces
-#                the read multiplexer of u_regs.core_rdata
-#   logic        the new registers and their cones are more than sizes,
-#                buffers and swaps
-#   clock_tree   the new flops are sinks of released leaves
-#   base_layers  the new cells stand where fill stood
+# A new implementation in the die of mushroom_attn, so only the die, ports
+# and pins are kept.
 [frozen]
 start  = "build/mushroom_attn/final.def"
-keep   = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["_38196_", "_38197_", "_38211_", "_38212_", "_38215_", "_38220_", "_38221_",
-           "_38222_", "_38224_", "_38225_", "_38226_", "_38231_", "_38232_", "_38237_",
-           "_38241_", "_38247_", "_38248_", "_38251_", "_38252_", "_38255_", "_38256_",
-           "_38259_", "_38260_", "_38263_", "_38264_", "_38267_", "_38268_", "_38271_",
-           "_38272_", "_38275_", "_38276_", "_38279_", "_38280_", "_38282_", "_38294_",
-           "_38302_", "_38310_"]
-reason = "the released read multiplexer of u_regs.core_rdata, with the constant of the ID register; the new multiplexer of revision 1 replaces these cells"
-
-# Bounds from the size of the change, set before the first run. Each new
-# register (64 counter bits, 2 wait flops, 2 carriers and the 32 write data
-# bits of the cfg side that are now read) comes with an inverter for its
-# output, about 4 cells a bit make the two saturating incrementers with
-# their load, about 3 a bit the wider read multiplexer, and repair adds
-# buffers on the long new nets and hold cells: about 650 cells, within the
-# 800 that the plan gives. Only the read multiplexer of 32 bits, at up to 3
-# cells a bit, is replaced. The nets of the new cells, the released nets
-# that gain or lose a pin and the clock, enable and scan nets of the new
-# flops come to about 900, and the router may move as many neighbours again
-# to make way.
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 800
-
-[[goal]]
-figure = "cells_removed"
-max    = 100
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 1800
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the revision 1 top is a new implementation inside the die of mushroom_attn"
 
 # -----------------------------------------------------------------------------
-# Faults of the change
+# Faults
 # -----------------------------------------------------------------------------
 
 # Each is planted in the patched copy of the RTL, and the testbench must fail
 # on it.
 [[fault]]
-patch = "tests/faults/eco_wrapping_counter.patch"
+patch = "tests/faults/rev1g_wrapping_counter.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco_taken_beats.patch"
+patch = "tests/faults/rev1g_taken_beats.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/eco_ready_ignored.patch"
+patch = "tests/faults/rev1g_ready_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1g_released_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1g_access_unqualified.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
@@ -102,7 +70,7 @@ output_ns = [0.0, 0.450]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement, and the ECO stitches its new flops into them"
+reason = "scan chains are stitched by location after the first global placement"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -237,7 +205,7 @@ sources.VSS = [
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset pin reaches only the first stage of the two-stage synchronizer of its own domain"
+reason = "each reset pin reaches only first stages of two-stage synchronizers: core_rst_n that of its own domain, cfg_rst_n that of its own domain and u_regs.u_cfg_pin_sync in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

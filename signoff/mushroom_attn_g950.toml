@@ -2,9 +2,9 @@
 # mushroom_attn_g950.toml : sign-off configuration of the top in the 950 MHz grade
 # -----------------------------------------------------------------------------
 
-# The grade implements the top of release 1.1 (register map revision 1) with
+# The grade implements register map revision 1 with the cfg pin guard with
 # core_clk at 1050 ps, in the released outline. Its design list (made by make
-# g950-sources) takes the patched sources of release 1.1, and every bench run
+# g950-sources) takes the sources of build/rev1g, and every bench run
 # +period_ns=1.05.
 include = "signoff/mushroom_attn.limits.toml"
 name    = "mushroom_attn-g950"
@@ -34,6 +34,20 @@ max    = 1.050
 start  = "build/mushroom_attn/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "a speed grade is a new implementation inside the released outline"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# Each is planted in the patched copy of the RTL, and the testbench must fail
+# on it.
+[[fault]]
+patch = "tests/faults/rev1g_released_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev1g_access_unqualified.patch"
+fails = "bench"
 
 # -----------------------------------------------------------------------------
 # Modes and scan
@@ -195,7 +209,7 @@ sources.VSS = [
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset pin reaches only the first stage of the two-stage synchronizer of its own domain"
+reason = "each reset pin reaches only first stages of two-stage synchronizers: core_rst_n that of its own domain, cfg_rst_n that of its own domain and u_regs.u_cfg_pin_sync in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -31,12 +31,12 @@ figure = "own_cells_mw"
 value  = "power_mw - macro_power_mw"
 max    = 16.1
 
-# A new implementation inside revision 2's die, so only the die, ports and
-# pins are kept.
+# A new implementation inside the die of mushroom_attn, so only the die,
+# ports and pins are kept.
 [frozen]
-start  = "build/mushroom_attn_r2base/final.def"
+start  = "build/mushroom_attn/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the low-power base is a new implementation inside revision 2's die"
+reason = "the low-power base is a new implementation inside the die of mushroom_attn"
 
 # -----------------------------------------------------------------------------
 # Modes and scan

@@ -1,73 +1,52 @@
 # -----------------------------------------------------------------------------
-# mushroom_attn_r2.toml : sign-off configuration of revision 2, metal only
+# mushroom_attn_r2.toml : sign-off configuration of the top on the spare tile
 # -----------------------------------------------------------------------------
 
-# Register map revision 2 (STATUS bits 6 and 7 read the wait carriers, the
-# ID reads 0x4D410024), made on the top base in metal alone. Its design list
-# (make r2-sources) takes the sources of revision 1 with the patches of
-# rev2/ applied, and synth is revision 2 synthesized afresh for the
-# comparison.
+# Register map revision 3 (revision 2 with the cfg pin guard: STATUS bits 6
+# and 7 read the wait carriers, the ID reads 0x4D410034), laid out afresh on
+# revision 2's spare tile in the floorplan of mushroom_attn, with spare
+# islands as in the tile. Its design list is revision 3's (make r3-sources).
 include = "signoff/mushroom_attn.limits.toml"
 name    = "mushroom_attn-r2"
-design  = "build/r2/design.json"
+design  = "build/r3/design.json"
 
-# The base tile's views on its sign-off parasitics. CI's early checks, which
-# run before any tile is signed off, pass the flow's views by -D.
+# The spare tile's views on its sign-off parasitics. CI's early check, which
+# runs before any tile is signed off, passes the flow's views by -D.
 [vars]
 tile_views = "build/attn_tile_r2/signoff_views"
 
 [files]
-synth = "build/mushroom_attn_r2/synth.v"
+synth = "build/mushroom_attn_r2_flow/synth.v"
 def   = "build/mushroom_attn_r2/final.def"
 gds   = "build/mushroom_attn_r2/final.gds"
 
-# Bounds set before the first run. The change takes 7 spare gates (5 NOR2,
-# 1 NAND2, 1 inverter) from three islands and adds no cell. Its edits touch
-# 20 nets: 4 new ones, 12 whose pins change and 4 tie nets of the islands
-# used. The ceiling of 40 leaves room for a hold repair from spare buffers
-# (about 3 nets each) and no more.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 40
-
-# The change starts from the top base and keeps its cells, places and fill.
-# Not kept:
-#   netlist, logic  spare gates join the read multiplexer of
-#                   u_regs.core_rdata bits 7:4
-#   placement       implied by base_layers
+# A new implementation in the die of mushroom_attn, so only the die, ports
+# and pins are kept.
 [frozen]
-start  = "build/mushroom_attn_r2base/final.def"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change rewires spare gates and reroutes only the changed nets"
+start  = "build/mushroom_attn/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the top on the spare tile is a new implementation inside the die of mushroom_attn"
 
 # -----------------------------------------------------------------------------
-# Faults of the change
+# Faults
 # -----------------------------------------------------------------------------
 
 # Each is planted in the patched copy of the RTL, and the testbench must fail
 # on it.
 [[fault]]
-patch = "tests/faults/r2_status_swapped.patch"
+patch = "tests/faults/r3_status_swapped.patch"
 fails = "bench"
 
 [[fault]]
-patch = "tests/faults/r2_bit6_tied.patch"
+patch = "tests/faults/r3_bit6_tied.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_released_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r3_access_unqualified.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
@@ -94,7 +73,7 @@ output_ns = [0.0, 0.450]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched by location after the first global placement, and the ECO of revision 1 stitched its new flops into them"
+reason = "scan chains are stitched by location after the first global placement"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -108,7 +87,7 @@ model = ["tb/macros/fakeram_256x128.v"]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
-# The base tile, through views written on its sign-off parasitics, one
+# The spare tile, through views written on its sign-off parasitics, one
 # corner a session (design review T5)
 [[macro]]
 name = "attn_tile"
@@ -231,7 +210,7 @@ sources.VSS = [
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset pin reaches only the first stage of the two-stage synchronizer of its own domain"
+reason = "each reset pin reaches only first stages of two-stage synchronizers: core_rst_n that of its own domain, cfg_rst_n that of its own domain and u_regs.u_cfg_pin_sync in core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

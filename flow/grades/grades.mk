@@ -2,9 +2,10 @@
 # grades.mk : the 950 MHz speed grade g950
 # -----------------------------------------------------------------------------
 
-# Included by the Makefile after flow/eco/eco.mk. The grade implements the
-# function of release 1.1 (register map revision 1, the patched sources of
-# the ECO) with core_clk at 1050 ps, in the released outlines. Its levels are
+# Included by the Makefile after flow/guard/guard.mk. The grade implements
+# register map revision 1 with core_clk at 1050 ps, in the released
+# outlines: its tile takes revision 1's sources (build/eco), and its top
+# revision 1 with the cfg pin guard (build/rev1g). Its levels are
 # built by the Makefile's own rules, called with the grade's folders, design
 # lists and constraints, and they read the released tile view and top layout
 # for their outlines.
@@ -30,12 +31,12 @@ G950_RELEASED_TILE := $(TILE)/views/attn_tile.lef
 G950_RELEASED_TOP  := $(TOP)/final.def
 
 # $(call g950_make,TARGETS): the Makefile's rules on the grade's folders
-g950_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(TOP)/final.def \
+g950_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef \
   $(MAKE) --no-print-directory GRADE=g950 GRADE_PERIOD=$(G950_PERIOD) \
   TILE=$(G950_TILE) TOP=$(G950_TOP) TILE_DESIGN=$(G950)/attn_tile.json TOP_DESIGN=$(G950)/design.json \
   TILE_SIGNOFF=$(G950_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(G950_TOP_SIGNOFF) TOP_TILE_VIEWS=$(G950_VIEWS) \
-  CHECKS=$(G950_CHECKS) HANDOFF=$(G950_HANDOFF) CHECK_TB=$(ECO_SRC)/tb/mushroom_attn_tb.sv \
-  CHECK_CASES='+cases=$(ECO_SRC)/tests/cases/ +period_ns=$(G950_PERIOD_NS)' \
+  CHECKS=$(G950_CHECKS) HANDOFF=$(G950_HANDOFF) CHECK_TB=$(REV1G_SRC)/tb/mushroom_attn_tb.sv \
+  CHECK_CASES='+cases=$(REV1G_SRC)/tests/cases/ +period_ns=$(G950_PERIOD_NS)' \
   PROBE_ADDER_NET=$(G950_ADDER_NET) $(1)
 
 # The carry net of an adder cell on the grade tile's worst setup path at
@@ -57,9 +58,9 @@ $(G950)/attn_tile.json: designs/attn_tile.json scripts/eco_design.py scripts/gra
 	python3 scripts/grade_design.py $(G950)/attn_tile_revision1.json $(grade_words) \
 	  --sdc constraints/attn_tile_g950.func.sdc --output $@
 
-$(G950)/design.json: $(ECO_DESIGN) scripts/grade_design.py
+$(G950)/design.json: $(REV1G_DESIGN) scripts/grade_design.py
 	mkdir -p $(G950)
-	python3 scripts/grade_design.py $(ECO_DESIGN) $(grade_words) \
+	python3 scripts/grade_design.py $(REV1G_DESIGN) $(grade_words) \
 	  --sdc constraints/mushroom_attn_g950.func.sdc --output $@
 
 .PHONY: g950-sources
@@ -93,10 +94,10 @@ g950-tile-views: $(G950_VIEWS)/attn_tile.lef
 g950-top-synth: g950-sources $(call built_once,$(G950_RELEASED_TILE))
 	$(call g950_make,$(G950_TOP)/synth.v)
 
-g950-top-place: g950-sources $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
+g950-top-place: g950-sources pin-plan $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
 	$(call g950_make,$(G950_TOP)/place.odb)
 
-g950-top: g950-sources $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
+g950-top: g950-sources pin-plan $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_TOP)) $(G950_VIEWS)/attn_tile.lef
 	$(call g950_make,top-gds)
 
 # -----------------------------------------------------------------------------
@@ -105,7 +106,8 @@ g950-top: g950-sources $(call built_once,$(G950_RELEASED_TILE) $(G950_RELEASED_T
 
 # The hand-off, read-back, flat timing, path comparison, own checks and
 # probes of the Makefile on the grade's levels, with the grade's bench, test
-# cases and period
+# cases and period, then the drop-in comparison, the proofs, the transfer
+# sweeps and the power-up cases on the grade's synthesized netlists
 .PHONY: g950-checks
 g950-checks: g950-sources
 	status=0; \
@@ -113,6 +115,7 @@ g950-checks: g950-sources
 	$(MAKE) --no-print-directory g950-dropin || status=1; \
 	$(MAKE) --no-print-directory g950-equiv || status=1; \
 	$(MAKE) --no-print-directory g950-transfer || status=1; \
+	$(MAKE) --no-print-directory powerup-netlists-g950 || status=1; \
 	exit $$status
 
 # Register transfers caught by a reset at the grade's clock ratio and at the

@@ -28,7 +28,7 @@ LP_VIEWS ?= $(LP_TILE_BASE)/signoff_views
 LP_ADDER_NET ?= _16706_
 
 # $(call lp_make,TARGETS): the Makefile's rules on the base's folders
-lp_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef RELEASED_TOP_LAYOUT=$(TOP)/final.def \
+lp_make = RELEASED_TILE_VIEW=$(TILE)/views/attn_tile.lef \
   $(MAKE) --no-print-directory GRADE=lp GRADE_SDC= GRADE_PERIOD=1176 \
   TILE=$(LP_TILE) TOP=$(LP_TOP) TILE_DESIGN=designs/attn_tile.json TOP_DESIGN=$(R2_DESIGN) \
   TILE_SIGNOFF=$(LP_TILE_SIGNOFF) CHECK_TOP_SIGNOFF=$(LP_TOP_SIGNOFF) TOP_TILE_VIEWS=$(LP_VIEWS) \
@@ -81,10 +81,10 @@ lp-tile-views: $(LP_VIEWS)/attn_tile.lef
 lp-top-synth: r2-sources $(call built_once,$(LP_RELEASED))
 	$(call lp_make,$(LP_TOP)/synth.v)
 
-lp-top-place: r2-sources $(call built_once,$(LP_RELEASED)) $(LP_VIEWS)/attn_tile.lef
+lp-top-place: r2-sources pin-plan $(call built_once,$(LP_RELEASED)) $(LP_VIEWS)/attn_tile.lef
 	$(call lp_make,$(LP_TOP)/place.odb)
 
-lp-top-flow: r2-sources $(call built_once,$(LP_RELEASED)) $(LP_VIEWS)/attn_tile.lef
+lp-top-flow: r2-sources pin-plan $(call built_once,$(LP_RELEASED)) $(LP_VIEWS)/attn_tile.lef
 	$(call lp_make,$(LP_TOP)/final.odb)
 
 # Spare islands in the routed top, whose stages read the tile base's views

@@ -17,7 +17,7 @@ power_script = python3 scripts/power_breakdown.py
 # -----------------------------------------------------------------------------
 
 # POWER_COMPARE takes OLD:NEW pairs of folders, such as
-# build/signoff/mushroom_attn-r2base:build/signoff/mushroom_attn-r2.
+# build/signoff/mushroom_attn-r2:build/signoff/mushroom_attn-lp.
 .PHONY: power-breakdown power-breakdown-probe
 power-breakdown:
 	mkdir -p $(POWER_OUT)

@@ -311,30 +311,15 @@ R3_POWERUP_lp = R3_NETLISTS="$(R3_SIGNOFF)/layout/final.v $(LP_TILE_SIGNOFF)/lay
 R3_POWERUP_q6 = Q6R3_NETLISTS="$(Q6R3_SIGNOFF)/layout/final.v $(Q6_TILE_SIGNOFF)/layout/final.v" \
   Q6R3_ACCESS_NET=_30157_ Q6R3_ACCESS_LOW=1
 
-# Three groups, each counted in its own summary, where a missing summary
-# counts as a failure: the RTL cases of revision 3 (the power-up cases on the
-# released and revision 3 RTL, the locked benches' both-resets run in 100
-# seeds, the transfers caught by a reset), and for each changed top its
-# level checks, its proof, the hold of the listed leaf sinks and the
-# power-up cases on its netlist.
-R3_RTL_SUMMARY := $(R3_CHECKS)/r3_rtl_checks.summary
+# Two groups, each counted in its own summary, where a missing summary
+# counts as a failure: for each changed top its level checks, its proof, the
+# hold of the listed leaf sinks and the power-up cases on its netlist. The
+# RTL cases of every revision with the cfg pin guard are in
+# flow/guard/guard.mk.
 R3_LP_SUMMARY  := $(R3_CHECKS)/r3_release_checks.summary
 R3_Q6_SUMMARY  := $(Q6R3_CHECKS)/q6r3_release_checks.summary
 
-.PHONY: r3-rtl-checks r3-lp-release-checks r3-q6-release-checks r3-release-checks
-r3-rtl-checks: r3-sources
-	mkdir -p $(R3_CHECKS)
-	rm -f $(R3_RTL_SUMMARY)
-	failed=0; \
-	$(call r3_step,power-up on the released RTL (must fail),$(MAKE) --no-print-directory powerup-released,$(R3_RTL_SUMMARY)); \
-	$(call r3_step,power-up on revision 3 RTL,$(MAKE) --no-print-directory powerup-r3,$(R3_RTL_SUMMARY)); \
-	$(call r3_step,both resets in 100 seeds,$(MAKE) --no-print-directory both-resets-100,$(R3_RTL_SUMMARY)); \
-	$(call r3_step,transfer caught by a reset (product),$(MAKE) --no-print-directory r3-transfer,$(R3_RTL_SUMMARY)); \
-	$(call r3_step,transfer caught by a reset (q6),$(MAKE) --no-print-directory q6r3-transfer,$(R3_RTL_SUMMARY)); \
-	echo "r3 RTL checks: $$failed failed" >> $(R3_RTL_SUMMARY); \
-	cat $(R3_RTL_SUMMARY); \
-	[ $$failed = 0 ]
-
+.PHONY: r3-lp-release-checks r3-q6-release-checks r3-release-checks
 r3-lp-release-checks: r3-sources
 	mkdir -p $(R3_CHECKS)
 	rm -f $(R3_LP_SUMMARY) $(R3_CHECKS)/hold_compare.summary
@@ -363,7 +348,7 @@ r3-q6-release-checks: r3-sources
 
 r3-release-checks:
 	status=0; \
-	for target in r3-rtl-checks r3-lp-release-checks r3-q6-release-checks; do \
+	for target in guard-rtl-checks r3-lp-release-checks r3-q6-release-checks; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

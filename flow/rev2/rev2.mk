@@ -1,9 +1,12 @@
 # -----------------------------------------------------------------------------
-# rev2.mk : revision 2 of the 850 MHz product, spare cells and a metal change
+# rev2.mk : revision 2 of the 850 MHz product, its spare tile and its top
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile after flow/eco/eco.mk, whose patched copies of
-# revision 1 it starts from.
+# revision 1 it starts from. The top mushroom_attn-r2 lays revision 3
+# (revision 2 with the cfg pin guard, flow/r3/r3.mk) out afresh on the
+# spare tile, in the floorplan of mushroom_attn, with spare islands as in
+# the tile.
 
 R2_SRC    ?= build/r2
 R2_DESIGN := $(R2_SRC)/design.json
@@ -48,7 +51,7 @@ r2-sources: $(R2_DESIGN)
 # -----------------------------------------------------------------------------
 
 R2_TILE := build/attn_tile_r2
-R2_BASE := build/mushroom_attn_r2base
+R2_FLOW := build/mushroom_attn_r2_flow
 R2_TOP  := build/mushroom_attn_r2
 
 SPARE_SCRIPTS := flow/spares/settings.tcl flow/spares/centers.tcl $(LIBRARIES)
@@ -114,95 +117,62 @@ $(R2_VIEWS)/attn_tile.lef: $(R2_VIEWS).inputs
 r2-tile-views: $(R2_VIEWS)/attn_tile.lef
 
 # -----------------------------------------------------------------------------
-# Top base
+# Top
 # -----------------------------------------------------------------------------
 
-# The ECO top of release 1.1 on the base tile's sign-off views
-$(R2_BASE)/% r2-base%: export TILE_VIEWS = $(R2_VIEWS)
+R2_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn-r2
 
-R2_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/mushroom_attn-eco
+# $(call r2_make,TARGETS): the Makefile's rules on the top's folders, with
+# revision 3's design list, the spare tile's views, and the settings of the
+# tops with wait counters (flow/grades/waits.tcl) with the product's mode
+# files. The released tile, whose views its synthesis reads, and the spare
+# tile with its views, which the parent call builds, are taken as they
+# stand, as for the revision 1 top: their stamps do not list these settings.
+R2_KEEP := $(addprefix -o ,$(R2_TILE)/final.odb $(R2_TILE)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef \
+  $(foreach corner,SS TT FF,$(R2_VIEWS)/attn_tile_$(corner).lib))
+r2_make = $(MAKE) --no-print-directory $(ECO_KEEP) $(R2_KEEP) GRADE=waits GRADE_SDC= GRADE_PERIOD=1176 \
+  TOP=$(R2_FLOW) TOP_DESIGN=$(R3_DESIGN) TOP_TILE_VIEWS=$(R2_VIEWS) \
+  TILE_SIGNOFF=$(R2_TILE_SIGNOFF) TILE_ROUTED=$(R2_TILE) CHECK_TOP=$(R2_TOP) CHECK_TOP_SYNTH=$(R2_FLOW)/synth.v \
+  CHECK_TOP_SIGNOFF=$(R2_TOP_SIGNOFF) CHECK_TOP_CHAINS=$(R2_FLOW)/gplace.log CHECK_TOP_RTL='$$(R3_RTL)' \
+  CHECK_TB=$(R3_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(R3_SRC)/tests/cases/ \
+  CHECKS=$(R2_CHECKS) HANDOFF=$(R2_HANDOFF) SPARE_PROBES=1 $(1)
 
-# Hold of the ECO top at FF in both modes, on sign-off's parasitics of that
-# top and the base tile's views: the misses that call for hold cells
-$(R2_BASE)/hold_survey.inputs: $(R2_VIEWS)/attn_tile.lef $(R2_ECO_SIGNOFF)/parasitics/FF.spef \
-    flow/spares/hold_survey.tcl flow/top/settings.tcl $(TIMER_HOOK_FILES) $(LIBRARIES) $(TOP_SDC) \
-    $(call built_once,$(ECO)/final.odb) FORCE
-	$(call stamp_with,$(ECO)/final.odb)
-$(R2_BASE)/hold_survey_func.rpt $(R2_BASE)/hold_survey_shift.rpt &: $(R2_BASE)/hold_survey.inputs
-	$(foreach mode,func shift,\
-	  CORNER=FF MODE=$(mode) START=$(ECO)/final.odb SPEF=$(R2_ECO_SIGNOFF)/parasitics/FF.spef \
-	  REPORT=$(R2_BASE)/hold_survey_$(mode).rpt \
-	  $(call layout,$(R2_BASE)/hold_survey_$(mode).log,flow/spares/hold_survey.tcl);)
-	@grep -h "^hold" $(R2_BASE)/hold_survey_func.rpt $(R2_BASE)/hold_survey_shift.rpt
+.PHONY: r2-top-synth r2-top-place r2-top-flow r2-top
+r2-top-synth: r3-sources
+	$(call r2_make,$(R2_FLOW)/synth.v)
 
-.PHONY: r2-base-hold-survey
-r2-base-hold-survey: $(R2_BASE)/hold_survey_func.rpt
+r2-top-place: r3-sources pin-plan $(R2_VIEWS)/attn_tile.lef
+	$(call r2_make,$(R2_FLOW)/place.odb)
 
-# No hold cell was called for (hold_survey_*.rpt), so the islands go straight
-# into the ECO top. Its stages read the base tile's views.
-$(eval $(call spare_base,top,$(R2_BASE),$(ECO)/final.odb,$(ECO)/final.odb))
-$(R2_BASE)/spares.inputs $(R2_BASE)/held_route.inputs $(R2_BASE)/final.inputs: $(R2_VIEWS)/attn_tile.lef
+r2-top-flow: r3-sources pin-plan $(R2_VIEWS)/attn_tile.lef
+	$(call r2_make,$(R2_FLOW)/final.odb)
 
-$(R2_BASE)/gds.inputs: $(R2_BASE)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef flow/top/gds.py FORCE
-	$(stamp)
-$(R2_BASE)/final.gds: $(R2_BASE)/gds.inputs
-	$(GDS_PYTHON) flow/top/gds.py $(R2_BASE)/final.def $(R2_TILE)/final.gds $@ > $(R2_BASE)/gds.log 2>&1
-
-.PHONY: r2-base
-r2-base: $(R2_BASE)/final.gds $(R2_BASE)/hold_survey_func.rpt
-
-# -----------------------------------------------------------------------------
-# Metal-only change
-# -----------------------------------------------------------------------------
-
-# Revision 2 synthesized afresh, as the change's reference netlist, with the
-# same script, options and tile view as the ECO's, so that CI can build it
-# before any tile is signed off
-$(R2_TOP)/synth.inputs: $(R2_DESIGN) $(R2_SRC)/rtl/PATCHED $(TOP_SDC) tools/synth.tcl \
-    $(call built_once,$(TILE_FILES)) FORCE
-	$(call stamp_with,$(TILE)/views/attn_tile_SS.lib)
-$(R2_TOP)/synth.v: $(R2_TOP)/synth.inputs
-	$(call synthesize,$(R2_TOP)/synth.log,design=$(R2_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
-	  out=$(R2_TOP) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib)
-
-$(R2_TOP)/% r2-change%: export TILE_VIEWS = $(R2_VIEWS)
-
-# Spare gates connected on the top base, then the changed nets routed
-# around every held wire
-$(R2_TOP)/change.inputs: $(R2_BASE)/final.odb flow/spares/change.tcl flow/top/settings.tcl $(SPARE_SCRIPTS) FORCE
-	$(stamp)
-$(R2_TOP)/change.odb $(R2_TOP)/patched.def $(R2_TOP)/route_nets.txt &: $(R2_TOP)/change.inputs
-	START=$(R2_BASE)/final.odb BUILD_DIR=$(R2_TOP) $(call layout,$(R2_TOP)/change.log,flow/spares/change.tcl)
-$(eval $(call held_route,top,$(R2_TOP)))
-$(R2_TOP)/change.inputs $(R2_TOP)/held_route.inputs $(R2_TOP)/final.inputs: $(R2_VIEWS)/attn_tile.lef
+# Spare islands in the routed top, whose stages read the tile's views
+$(R2_TOP)/%: export TILE_VIEWS = $(R2_VIEWS)
+$(eval $(call spare_base,top,$(R2_TOP),$(R2_FLOW)/final.odb,$(R2_FLOW)/final.odb))
+$(R2_TOP)/spares.inputs $(R2_TOP)/held_route.inputs $(R2_TOP)/final.inputs: $(R2_VIEWS)/attn_tile.lef
 
 $(R2_TOP)/gds.inputs: $(R2_TOP)/final.def $(R2_TILE)/final.gds $(R2_VIEWS)/attn_tile.lef flow/top/gds.py FORCE
 	$(stamp)
 $(R2_TOP)/final.gds: $(R2_TOP)/gds.inputs
 	$(GDS_PYTHON) flow/top/gds.py $(R2_TOP)/final.def $(R2_TILE)/final.gds $@ > $(R2_TOP)/gds.log 2>&1
 
-# The changed netlist proved equal to the revision 2 RTL, with scan_en held
-# low and the scan outputs left out
-$(R2_TOP)/final_noscan.v $(R2_TOP)/final_noscan.ports &: $(R2_TOP)/final.odb flow/common/write_netlist.tcl
-	LEVEL=top STAGE=final BUILD_DIR=$(R2_TOP) $(call layout,$(R2_TOP)/netlist.log,flow/common/write_netlist.tcl)
+r2-top: r2-top-flow
+	$(MAKE) --no-print-directory $(R2_TOP)/final.gds
 
-.PHONY: r2-equiv
-r2-equiv: $(R2_TOP)/final_noscan.v $(R2_TOP)/synth.v
-	$(call equivalence,design=$(R2_DESIGN) netlist=$(R2_TOP)/final_noscan.v \
-	  ports=$(R2_TOP)/final_noscan.ports stages=$(R2_TOP)/synth_stages out=$(R2_TOP)/equiv blackbox=attn_tile)
+# Revision 2 synthesized with the flow's tile view, for the early check of
+# the low-power top in CI, which builds no low-power tile
+R2_SYNTH ?= build/r2_synth
 
-# Hold after the reroute at FF in both modes, on the layout tool's
-# extraction; a miss would call for a repair from spare buffers.
-$(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt &: $(R2_TOP)/final.odb flow/spares/hold_survey.tcl
-	$(foreach mode,func shift,\
-	  CORNER=FF MODE=$(mode) START=$(R2_TOP)/final.odb SPEF= REPORT=$(R2_TOP)/hold_$(mode).rpt \
-	  $(call layout,$(R2_TOP)/hold_$(mode).log,flow/spares/hold_survey.tcl);)
-	@grep -h "^hold" $(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt
-	@! grep -q "^miss" $(R2_TOP)/hold_func.rpt $(R2_TOP)/hold_shift.rpt
+$(R2_SYNTH)/synth.inputs: $(R2_DESIGN) $(R2_SRC)/rtl/PATCHED $(TOP_SDC) tools/synth.tcl \
+    $(call built_once,$(TILE_FILES)) FORCE
+	$(call stamp_with,$(TILE)/views/attn_tile_SS.lib)
+$(R2_SYNTH)/synth.v: $(R2_SYNTH)/synth.inputs
+	$(call synthesize,$(R2_SYNTH)/synth.log,design=$(R2_DESIGN) sdc=constraints/mushroom_attn.func.sdc \
+	  out=$(R2_SYNTH) blackbox=attn_tile boxlib=$(TILE)/views/attn_tile_SS.lib)
 
-.PHONY: r2-change r2-synth
-r2-change: $(R2_TOP)/final.gds $(R2_TOP)/hold_func.rpt
-r2-synth: $(R2_TOP)/synth.v
+.PHONY: r2-synth
+r2-synth: $(R2_SYNTH)/synth.v
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -211,63 +181,43 @@ r2-synth: $(R2_TOP)/synth.v
 R2_CHECKS  ?= build/checks_r2
 R2_HANDOFF ?= build/handoff_r2
 
-# The level checks on the changed top and the base tile; the floorplan and
-# scan check on the top base as well
-CHECK_R2 = CHECK_TOP=$(R2_TOP) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-r2 \
-  CHECK_TOP_CHAINS=$(ECO)/scan_chains.log CHECK_TOP_RTL='$$(R2_RTL)' \
-  CHECK_TB=$(R2_SRC)/tb/mushroom_attn_tb.sv CHECK_CASES=+cases=$(R2_SRC)/tests/cases/ \
-  TILE_ROUTED=$(R2_TILE) TILE_SIGNOFF=$(R2_TILE_SIGNOFF) TOP_TILE_VIEWS=$(R2_VIEWS) \
-  CHECKS=$(R2_CHECKS) HANDOFF=$(R2_HANDOFF) SPARE_PROBES=1
-
-.PHONY: r2-checks
-r2-checks:
+# The level checks on the top with spares and its tile, then the
+# equivalence of the placed top with its RTL and the power-up cases on the
+# synthesized netlist
+.PHONY: r2-checks r2-equiv
+r2-checks: r3-sources
 	status=0; \
-	$(MAKE) --no-print-directory level-checks $(CHECK_R2) || status=1; \
-	$(MAKE) --no-print-directory floorplan-targets $(CHECK_R2) CHECK_TOP=$(R2_BASE) \
-	  CHECKS=$(R2_CHECKS)/base || status=1; \
+	$(call r2_make,level-checks) || status=1; \
+	$(MAKE) --no-print-directory r2-equiv || status=1; \
+	$(MAKE) --no-print-directory powerup-netlists-r2 || status=1; \
 	exit $$status
 
-# The equivalence check must fail on the top base, which still reads
-# revision 1.
-$(R2_BASE)/final_noscan.v $(R2_BASE)/final_noscan.ports &: $(R2_BASE)/final.odb flow/common/write_netlist.tcl
-	LEVEL=top STAGE=final BUILD_DIR=$(R2_BASE) $(call layout,$(R2_BASE)/netlist.log,flow/common/write_netlist.tcl)
+r2-equiv: r3-sources
+	$(call r2_make,equiv-top)
 
-.PHONY: r2-equiv-probe
-r2-equiv-probe: $(R2_BASE)/final_noscan.v $(R2_TOP)/synth.v
-	mkdir -p $(R2_CHECKS)
-	if $(call equivalence,design=$(R2_DESIGN) netlist=$(R2_BASE)/final_noscan.v \
-	  ports=$(R2_BASE)/final_noscan.ports stages=$(R2_TOP)/synth_stages out=$(R2_CHECKS)/equiv_probe \
-	  blackbox=attn_tile) > $(R2_CHECKS)/equiv_probe.log 2>&1; then \
-	  echo "r2-equiv-probe: the revision 1 base PASSED against revision 2, see $(R2_CHECKS)/equiv_probe.log"; exit 1; \
-	elif grep -q "^NOT-EQUIVALENT" $(R2_CHECKS)/equiv_probe.log; then \
-	  echo "r2-equiv-probe: the revision 1 base failed against revision 2 as it must"; \
-	else echo "r2-equiv-probe: no verdict, see $(R2_CHECKS)/equiv_probe.log"; exit 1; fi
+# Any one check of the Makefile on the top's folders, such as
+# make r2-check-own-checks
+r2-check-%: r3-sources
+	$(call r2_make,$*)
 
 # -----------------------------------------------------------------------------
 # Pictures and tables
 # -----------------------------------------------------------------------------
 
-# Both bases with their spares in red, and a close-up of the change at the
-# register block with its rerouted nets in black and the spare gates that it
-# took in red
-R2_USED = $(shell sed -n 's/^change.tcl: \(spare_[0-9]*_[a-z0-9]*_[0-9]*\), .*/\1/p' $(R2_TOP)/change.log | paste -sd'|')
-
+# The spare tile and the top with their spares in red
 .PHONY: r2-pictures r2-integration-tables
-r2-pictures: $(R2_TILE)/final.def $(R2_BASE)/final.def $(R2_TOP)/final.def $(R2_VIEWS)/attn_tile.lef
+r2-pictures: $(R2_TILE)/final.def $(R2_TOP)/final.def $(R2_VIEWS)/attn_tile.lef
 	$(GDS_PYTHON) scripts/layout_picture.py $(R2_TILE)/final.def doc/images/attn_tile_r2_spares.png \
 	  --width 500 --mark '^spare_'
-	$(GDS_PYTHON) scripts/layout_picture.py $(R2_BASE)/final.def doc/images/mushroom_attn_r2base_spares.png \
+	$(GDS_PYTHON) scripts/layout_picture.py $(R2_TOP)/final.def doc/images/mushroom_attn_r2_spares.png \
 	  --lef $(R2_VIEWS)/attn_tile.lef --width 800 --mark '^spare_' --cells-only
-	$(GDS_PYTHON) scripts/layout_picture.py $(R2_TOP)/final.def doc/images/mushroom_attn_r2_change.png \
-	  --lef $(R2_VIEWS)/attn_tile.lef --width 700 --window 0 160 45 200 --cells-only \
-	  --nets $(R2_TOP)/route_nets.txt --mark '^($(R2_USED))$$'
 
 # Spare map of the integration notes, and the cell lists beside it
-r2-integration-tables: $(R2_TILE)/final.def $(R2_BASE)/final.def
-	python3 scripts/spare_map.py --tile $(R2_TILE)/final.def --top $(R2_BASE)/final.def \
+r2-integration-tables: $(R2_TILE)/final.def $(R2_TOP)/final.def
+	python3 scripts/spare_map.py --tile $(R2_TILE)/final.def --top $(R2_TOP)/final.def \
 	  --csv doc/spares --update doc/integration.rst
 
-# The probes alone, on revision 2
+# The probes alone, on the top
 .PHONY: r2-probes
 r2-probes:
-	$(MAKE) --no-print-directory probes $(CHECK_R2)
+	$(call r2_make,probes)

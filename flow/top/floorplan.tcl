@@ -187,6 +187,7 @@ if {[info exists released_layout]} {
   set handle [open $released_layout]
   set text [read $handle]
   close $handle
+  # The first entry follows the PINS line, whose newline the match takes.
   if {![regexp {\nPINS (\d+) ;\n(.*?)\nEND PINS\n} $text -> declared pins_text]} {
     error "floorplan.tcl: no PINS in $released_layout"
   }
@@ -194,9 +195,9 @@ if {[info exists released_layout]} {
   set copied 0
   foreach {all name layer x0 y0 x1 y1 px py} [regexp -all -inline \
       {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;} \
-      $pins_text] {
+      "\n$pins_text"] {
     set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { error "floorplan.tcl: released pin $name is not a port of the grade" }
+    if {$bterm eq "NULL"} { error "floorplan.tcl: released pin $name is not a port of the top" }
     foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \

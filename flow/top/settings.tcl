@@ -212,3 +212,15 @@ set scan_arrival_band 8.0
 # -----------------------------------------------------------------------------
 
 if {$grade ne ""} { source flow/grades/$grade.tcl }
+
+# -----------------------------------------------------------------------------
+# Released pins
+# -----------------------------------------------------------------------------
+
+# The pin placer's choice follows the netlist, so a top laid out afresh
+# takes its die and every signal pin from the released layout that
+# RELEASED_TOP_LAYOUT names, and keeps the pins of the released block (make
+# sets it for every product top).
+if {$design eq "mushroom_attn" && [info exists ::env(RELEASED_TOP_LAYOUT)] && $::env(RELEASED_TOP_LAYOUT) ne ""} {
+  set released_layout $::env(RELEASED_TOP_LAYOUT)
+}

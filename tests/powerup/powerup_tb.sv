@@ -54,7 +54,8 @@ module powerup_tb;
 
   // Written data of the directed case, unlike each reset value. A write of
   // ERRORS clears bits that the core reset has already cleared, so it shows
-  // only at the access itself and never in the read-back.
+  // only at the access itself and never in the read-back. Revision 0 has no
+  // wait counters, so there 0x18 and 0x1C are unused addresses.
   logic [31:0] register_data  [REGISTERS] = '{32'h0, 32'h0000_005A, 32'h0000_1234, 32'h0, 32'h0000_007F, 32'h0,
                                               32'h2468_ACE1, 32'h1357_9BDF};
 
@@ -317,7 +318,7 @@ module powerup_tb;
     dut.u_reset.u_cfg_sync.stage1    = 1'b1;
     dut.u_reset.u_cfg_sync.q         = 1'b1;
     dut.u_reset.cfg_rst              = 1'b0;
-    // Revision 3's pin synchronizer starts at its worst, reading released.
+    // The guard's pin synchronizer starts at its worst, reading released.
 `ifdef POWERUP_PIN_SYNC
     dut.u_regs.u_cfg_pin_sync.stage1 = 1'b1;
     dut.u_regs.u_cfg_pin_sync.q      = 1'b1;
@@ -388,9 +389,13 @@ module powerup_tb;
       abort($sformatf("bench: %s read %08h after a clean power-up", register_name[address[7:2]], data));
   endtask
 
+  function automatic bit writable(input int index);
+    return register_data[index] != '0 && (revision >= 1 || register_addr[index] < ADDR_LOAD_WAITS);
+  endfunction
+
   // Every register of the map against its reset value. A known change of a
   // writable register names the spurious write, ahead of unknown values and
-  // of read-only registers.
+  // of read-only registers and unused addresses.
   task automatic read_back();
     logic [31:0] data;
     string       found [3];
@@ -404,7 +409,7 @@ module powerup_tb;
                  data, register_reset[index],
                  access_cycle >= 0 ? $sformatf(", access in core cycle %0d", access_cycle) : "");
         if ($isunknown(data))                 kind = 1;
-        else if (register_data[index] != '0)  kind = 0;
+        else if (writable(index))             kind = 0;
         else                                  kind = 2;
         if (found[kind] == "")
           found[kind] = $sformatf("%s read %08h, expected %08h", register_name[index], data, register_reset[index]);
@@ -440,7 +445,15 @@ module powerup_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+
+    // revision of the register map
+    if (revision < 0 || revision > 3) abort($sformatf("bench: no register map revision %0d", revision));
+    if (ROWS != 4 && revision < 2) abort($sformatf("bench: q6 has no register map revision %0d", revision));
     register_reset[0] = 32'h4D41_0000 | (revision << 4) | ROWS;
+    if (revision == 0) begin
+      register_name[6] = "unused";
+      register_name[7] = "unused";
+    end
 
     // The random case draws the cfg_clk phase from its seed.
     random_state = seed * 32'h9E37_79B9 + 32'h6D2B_79F5;
@@ -451,8 +464,8 @@ module powerup_tb;
     target = -1;
     for (int index = 0; index < REGISTERS; index++)
       if (register_name[index] == target_name) target = index;
-    if (case_name == "directed" && (target < 0 || register_data[target] == register_reset[target]))
-      abort($sformatf("bench: %s is no writable register", target_name));
+    if (case_name == "directed" && (target < 0 || !writable(target)))
+      abort($sformatf("bench: %s is no writable register of revision %0d", target_name, revision));
     if (case_name != "directed" && case_name != "random" && case_name != "unknown")
       abort($sformatf("bench: unknown case %s", case_name));
     if (start_name != "deposit" && start_name != "ports") abort($sformatf("bench: unknown start %s", start_name));

@@ -65,3 +65,12 @@ q6r3-transfer: $(R3_TRANSFER_CELLS) $(Q6R3_TRANSFER_DESIGN)
 	grep -q "^module mushroom_attn #(" $(R3_TRANSFER_OUT)/q6r3/mushroom_attn.sv
 	$(call r3_transfer_sweep,q6r3_transfer,$(filter-out %/mushroom_attn_q6.sv,$(call design_files,$(Q6R3_TRANSFER_DESIGN))),\
 	  $(R3_TRANSFER_OUT)/q6r3/mushroom_attn.sv $(Q6_TESTS_MACROS),$(Q6R3_TRANSFER_EXPECT))
+
+# Revisions 0 and 1 with the cfg pin guard, on their RTL, with revision 3's
+# ranges
+.PHONY: rev0g-transfer rev1g-transfer
+rev0g-transfer: $(R3_TRANSFER_CELLS) $(REV0G_DESIGN)
+	$(call r3_transfer_sweep,rev0g_transfer,$(call design_files,$(REV0G_DESIGN)),$(MACRO_MODELS),$(R3_TRANSFER_EXPECT))
+
+rev1g-transfer: $(R3_TRANSFER_CELLS) $(REV1G_DESIGN)
+	$(call r3_transfer_sweep,rev1g_transfer,$(call design_files,$(REV1G_DESIGN)),$(MACRO_MODELS),$(R3_TRANSFER_EXPECT))

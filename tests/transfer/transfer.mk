@@ -3,8 +3,8 @@
 # -----------------------------------------------------------------------------
 
 # Included by the Makefile. The testbench runs on the RTL of register map
-# revision 1 (the ECO sources of flow/eco/eco.mk) and on the run-time cell
-# models of the checks.
+# revision 1 with the cfg pin guard (flow/guard/guard.mk) and on the
+# run-time cell models of the checks.
 
 TRANSFER_PERIOD  ?= 1176
 TRANSFER_ARGS    ?=
@@ -14,16 +14,16 @@ TRANSFER_BENCH   := tests/transfer/reset_transfer_tb.sv
 TRANSFER_REPORT   = $(TRANSFER_OUT)/reset_transfer_$(TRANSFER_PERIOD).rpt
 TRANSFER_LOG      = $(TRANSFER_OUT)/reset_transfer_$(TRANSFER_PERIOD).log
 
-# $(call transfer_run,LOG,REPORT,WORDS): the testbench on the revision 1 RTL
+# $(call transfer_run,LOG,REPORT,WORDS): the testbench on that RTL
 transfer_run = timeout $(TRANSFER_TIMEOUT) $(call simulate,$(1),reset_transfer_tb,$(CHECKS)/cells.v \
-  $(ECO_RTL) $(MACRO_MODELS) $(TRANSFER_BENCH) +report=$(2) $(3))
+  $(REV1G_RTL) $(MACRO_MODELS) $(TRANSFER_BENCH) +report=$(2) $(3))
 
 .PHONY: transfer-sources reset-transfer reset-transfer-probe
 
 # The sources are made in a second call, so that the RTL list is read only
 # once they exist.
 transfer-sources:
-	$(MAKE) --no-print-directory eco-sources $(CHECKS)/cells.v
+	$(MAKE) --no-print-directory guard-sources $(CHECKS)/cells.v
 
 # Outcome of a transfer caught by each reset at every rel, for core_clk at
 # TRANSFER_PERIOD ps. The report holds the testbench's verdict, and a run that
@@ -33,7 +33,7 @@ reset-transfer: transfer-sources
 	rm -f $(TRANSFER_REPORT) $(TRANSFER_LOG)
 	status=0; code=0; \
 	[[ "$(TRANSFER_PERIOD)" =~ ^[1-9][0-9]*$$ ]] || { echo "FAIL TRANSFER_PERIOD '$(TRANSFER_PERIOD)' is no period in ps"; exit 1; }; \
-	[ -n "$(strip $(ECO_RTL))" ] || { echo "FAIL no RTL listed in $(ECO_DESIGN)"; exit 1; }; \
+	[ -n "$(strip $(REV1G_RTL))" ] || { echo "FAIL no RTL listed in $(REV1G_DESIGN)"; exit 1; }; \
 	$(call transfer_run,$(TRANSFER_LOG),$(TRANSFER_REPORT),+period_ps=$(TRANSFER_PERIOD) $(TRANSFER_ARGS)) \
 	  || { code=$$?; status=1; }; \
 	if ! grep -q "^reset_transfer_tb: PASS$$" $(TRANSFER_REPORT) 2>/dev/null; then \
