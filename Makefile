@@ -81,6 +81,11 @@ TOP_RTL  := $(call design_files,$(TOP_DESIGN))
 
 LIBRARIES := flow/common/libraries.tcl $(GRADE_FILES)
 
+# flow/grades/waits.tcl holds settings of the top alone, so the tile's
+# stages do not list it and a top laid out with it takes the tile as built.
+TILE_GRADE_FILES := $(filter-out flow/grades/waits.tcl,$(GRADE_FILES))
+TILE_LIBRARIES   := flow/common/libraries.tcl $(TILE_GRADE_FILES)
+
 # Python with the KLayout module, for the GDS merge
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -110,7 +115,7 @@ TILE_SYNTH_SDC ?= $(TILE_FUNC_SDC)
 TOP_SYNTH_SDC  ?= $(TOP_FUNC_SDC)
 
 TILE_SDC := constraints/attn_tile.sdc $(foreach mode,func shift,constraints/attn_tile$(grade_suffix).$(mode).sdc) \
-  $(GRADE_FILES)
+  $(TILE_GRADE_FILES)
 
 $(TILE)/synth.inputs: $(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) $(TILE_SYNTH_SDC) $(TILE_SYNTH_WORDS) tools/synth.tcl FORCE
 	$(stamp)
@@ -118,32 +123,32 @@ $(TILE)/synth.v: $(TILE)/synth.inputs
 	$(call synthesize,$(TILE)/synth.log,design=$(TILE_DESIGN) sdc=$(TILE_SYNTH_SDC) out=$(TILE) $(call synth_words,$(TILE_SYNTH_WORDS)))
 
 $(TILE)/floorplan.inputs: $(TILE)/synth.v flow/tile/floorplan.tcl flow/tile/settings.tcl \
-    flow/common/pins.tcl flow/common/scan_swap.tcl $(LIBRARIES) $(TILE_SDC) FORCE
+    flow/common/pins.tcl flow/common/scan_swap.tcl $(TILE_LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/floorplan.odb: $(TILE)/floorplan.inputs
 	$(call layout,$(TILE)/floorplan.log,flow/tile/floorplan.tcl)
 
 SPARE_RESERVE := flow/spares/reserve.tcl flow/spares/centers.tcl flow/spares/settings.tcl
 
-$(TILE)/pdn.inputs: $(TILE)/floorplan.odb flow/tile/pdn.tcl flow/tile/settings.tcl $(SPARE_RESERVE) $(LIBRARIES) FORCE
+$(TILE)/pdn.inputs: $(TILE)/floorplan.odb flow/tile/pdn.tcl flow/tile/settings.tcl $(SPARE_RESERVE) $(TILE_LIBRARIES) FORCE
 	$(stamp)
 $(TILE)/pdn.odb: $(TILE)/pdn.inputs
 	$(call layout,$(TILE)/pdn.log,flow/tile/pdn.tcl)
 
 $(TILE)/gplace.inputs: $(TILE)/pdn.odb flow/common/gplace.tcl flow/tile/settings.tcl \
-    flow/common/scan_stitch.tcl $(LIBRARIES) $(TILE_SDC) FORCE
+    flow/common/scan_stitch.tcl $(TILE_LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/gplace.odb: $(TILE)/gplace.inputs
 	LEVEL=tile $(call layout,$(TILE)/gplace.log,flow/common/gplace.tcl)
 
 $(TILE)/place.inputs: $(TILE)/gplace.odb $(FLOW_HOOK_FILES) flow/common/place.tcl flow/tile/settings.tcl \
-    flow/common/placed_report.tcl $(LIBRARIES) $(TILE_SDC) FORCE
+    flow/common/placed_report.tcl $(TILE_LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/place.odb: $(TILE)/place.inputs
 	LEVEL=tile $(call layout,$(TILE)/place.log,flow/common/place.tcl)
 
 $(TILE)/netlist.inputs: $(TILE)/place.odb flow/common/write_netlist.tcl flow/tile/settings.tcl \
-    $(LIBRARIES) FORCE
+    $(TILE_LIBRARIES) FORCE
 	$(stamp)
 $(TILE)/place.v $(TILE)/place_noscan.v $(TILE)/place_noscan.ports &: $(TILE)/netlist.inputs
 	LEVEL=tile $(call layout,$(TILE)/netlist.log,flow/common/write_netlist.tcl)
@@ -178,7 +183,7 @@ TILE_VIEW_STAGE ?= final
 TILE_CORNERS    := SS TT FF
 
 $(TILE)/views.inputs: $(TILE)/$(TILE_VIEW_STAGE).odb $(FLOW_HOOK_FILES) flow/tile/views.tcl flow/tile/settings.tcl \
-    $(LIBRARIES) $(TILE_SDC) FORCE
+    $(TILE_LIBRARIES) $(TILE_SDC) FORCE
 	$(stamp)
 $(TILE)/views/$(TILE_MODULE).lef: $(TILE)/views.inputs
 	rm -rf $(TILE)/views

@@ -68,9 +68,10 @@ eco-sources: $(ECO_DESIGN)
 # The Makefile's rules on the top's folder, design list and checks, for its
 # layout and for the checks after sign-off, with the settings of the tops
 # with wait counters (flow/grades/waits.tcl) and the product's mode files
-# The released tile is taken as it stands (make -o): its stamps do not list
-# these settings.
-ECO_KEEP := $(addprefix -o ,$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.gds $(TILE)/views/attn_tile.lef \
+# The released tile is taken as it stands (make -o), in every stage that a
+# layout step or a check reads: its stamps do not list these settings.
+ECO_KEEP := $(addprefix -o ,$(addprefix $(TILE)/,synth.v floorplan.odb pdn.odb gplace.odb place.odb place.def \
+  cts.odb grt.odb route.odb final.odb final.def final.v final.gds) $(TILE)/views/attn_tile.lef \
   $(TILE)/views/attn_tile_SS.lib $(TILE)/views/attn_tile_TT.lib $(TILE)/views/attn_tile_FF.lib)
 ECO_VARS = $(ECO_KEEP) GRADE=waits GRADE_SDC= GRADE_PERIOD=1176 \
   TOP=$(ECO) TOP_DESIGN=$(REV1G_DESIGN) CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/mushroom_attn-eco \
