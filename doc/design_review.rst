@@ -369,13 +369,14 @@ with E4 found afterwards in the change's own simulation.
        of the change showed the access unknown for 7 core cycles after the
        testbench's first reset.
      - minor
-     - The bring-up of the integration notes (section 3) holds
-       ``core_rst_n`` low until ``cfg_rst_n`` has been low for its minimum
-       length, and writes the wait counters to 0 before they are used. The
-       RTL is unchanged. Register map revision 3 removes the fault in the
-       RTL and lifts the order for its own levels (section 10).
-     - not covered by a test: the four-state reset check starts both
-       resets together and holds each for its minimum length
+     - The cfg pin guard (Specification, section 7.8) removes the fault in
+       the RTL of every top that is handed off, revision 3 and revisions 0
+       and 1 with the guard, and lifts the bring-up order (sections 10 and
+       11). The integration notes (section 3) keep the order for the
+       levels without the guard.
+     - The power-up tests of rows V1 and of section 11. The four-state
+       reset check starts both resets together and holds each for its
+       minimum length, so it does not cover the case.
 
 6 Speed grade review
 ====================
@@ -486,10 +487,10 @@ following table.
        with CLK, D, SI and SE on tie cells, and the check accepts a flop off
        the chains only with the prefix and all four pins tied. A change that
        uses one stitches it into the nearest chain.
-     - make r2-checks: the scan check on the tile base, the top base and
-       the changed top, and the probes spare_clocked (a spare flop's clock
-       on a leaf of the tree) and spare_renamed (an ordinary flop off its
-       chain with the prefix)
+     - make r2-checks: the scan check on attn_tile-r2 and mushroom_attn-r2,
+       and the probes spare_clocked (a spare flop's clock on a leaf of the
+       tree) and spare_renamed (an ordinary flop off its chain with the
+       prefix)
    * - S2
      - The utilization check judged only placed stages. A base has none, so
        it would read the released placed tile (58.25%) however many spares
@@ -499,7 +500,7 @@ following table.
      - The tile's utilization is the released placed cells plus the spares,
        over the core: 58.72% with 27.3 um2 of spares, against the bar of
        59.0%, which caps the spares at 40 um2.
-     - make r2-checks: the floorplan check on the tile base with the judged
+     - make r2-checks: the floorplan check on attn_tile-r2 with the judged
        figure, and the probe spare_area (20 um2 more spares)
    * - S3
      - An access is performed 15 to 20 core cycles after ``reg_req`` rises,
@@ -511,10 +512,10 @@ following table.
        cycle from ``reg_req`` rising to ``reg_ack`` rising, 0 if in none,
        either otherwise), and the specification gives the exact lag of two
        core cycles.
-     - The revision 2 bench (rev2/tb.patch): every STATUS read against the
-       bound, reads in long output backpressure and a long load wait; the
-       faults r2_status_swapped and r2_bit6_tied planted in the sign-off of
-       mushroom_attn-r2
+     - The revision 2 bench (rev2/tb.patch), which revision 3's copy
+       carries: every STATUS read against the bound, reads in long output
+       backpressure and a long load wait; the faults r3_status_swapped and
+       r3_bit6_tied planted in the sign-off of mushroom_attn-r2
    * - S4
      - Sign-off's placement item and removed-cell figure count cells with
        signal pins only, so fill listed under the frozen table's exceptions
@@ -525,18 +526,19 @@ following table.
      - No fill is listed under the exceptions; the run record names the fill
        that the spares replaced. Goals bound cells moved, resized and
        removed to 0 and cells added to the planned spares.
-     - The frozen and goal checks of attn_tile-r2 and mushroom_attn-r2base
+     - The frozen and goal checks of attn_tile-r2. mushroom_attn-r2 is laid
+       out afresh, and its sign-off freezes only its die, ports and pins.
    * - S5
      - CI took 879 s on 8 threads at release 1.2, and the copy of revision 1
        added about 310 s, so a second patched copy with its bench, mutants,
        synthesis and early checks, and early checks of both bases, would
        reach about 1,200 s.
      - minor
-     - One patched copy, that of revision 2, serves the bench, the mutants
-       and every early check in CI, in place of the copy of revision 1,
-       whose bench runs in the sign-off of mushroom_attn-eco. The bases'
-       early checks run on the placed tile and on the synthesized revision
-       2 top, which CI builds anyway.
+     - The bench of revision 1 runs in the sign-off of mushroom_attn-eco
+       and not in CI, and row Q6 moves revision 2's out of CI as well. The
+       early checks of the spare tile and of the low-power top run on the
+       placed tile and on revision 2 synthesized with the flow's tile view,
+       which CI builds anyway.
      - CI's elapsed time on a clean clone at 8 threads
 
 8 Low-power base review
@@ -876,8 +878,8 @@ an entry of the last column gives a result, it names the run that gave it.
        revision 3 never does.
      - minor
      - The rows of revision 3 are simulated and written into the
-       interface, and the integration notes (section 3) say that releases
-       1.0.1 to 1.5 keep the old rows and the bring-up order.
+       interface, and the integration notes (section 3) give the bring-up
+       order for the levels without the guard.
      - make r3-transfer and make q6r3-transfer at 1176 ps pass on the
        revision 3 RTL of both tops with the new rows (cfg_rst_n alone not
        performed at rel 0 to 4 against 0 to 2 in revision 2, and performed
@@ -889,7 +891,91 @@ an entry of the last column gives a result, it names the run that gave it.
        (make both-resets-100), after revision 3's q6 testbench turned that
        one requirement round to expect no write kept.
 
-11 Runs
+11 Guard in revisions 0 and 1
+=============================
+
+Revisions 0 and 1 with the cfg pin guard (Specification, section 7.8) are
+the designs of ``mushroom_attn``, ``mushroom_attn-eco`` and
+``mushroom_attn-g950``. Their guard is the same access term and
+synchronizer as that of revision 3, and the flow lays it out with the rest
+of the RTL instead of making it in metal, as it does for revision 3 in
+``mushroom_attn-r2``. The rows of section 10 apply to these four tops as
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Row
+     - Applies
+     - Reason or covering run
+   * - V1
+     - yes
+     - make powerup-guarded (every case and seed on the RTL of revisions 0
+       and 1 with the guard), make powerup-netlists-r0g, -r1g, -g950 and
+       -r2 on the synthesized netlists, make powerup-write-released and
+       powerup-write-guarded (the guarded testbenches' powerup_write test
+       on the RTL without and with the guard), the faults
+       rev0g_released_held and rev0g_access_unqualified planted in the
+       sign-off of mushroom_attn, their rev1g twins in those of
+       mushroom_attn-eco and mushroom_attn-g950, and r3_released_held and
+       r3_access_unqualified in that of mushroom_attn-r2
+   * - V2
+     - no
+     - No spare flop is used. The RTL clocks the synchronizer from the
+       register block's ungated core_clk, and the flow builds its tree.
+   * - V3
+     - no
+     - The synchronizer's stages are those of the RTL's ``attn_sync``, and
+       no spare scan flop with a QN output is wired by hand.
+   * - V4
+     - no
+     - No leaf gains sinks after the layout. The flow places, clocks and
+       repairs the synchronizer with the rest of the top.
+   * - V5
+     - no
+     - The IDs of revisions 0 and 1 do not change, and revision 3's ID bit
+       in mushroom_attn-r2 is synthesized with the rest of the RTL, so no
+       ID bit is made from spares.
+   * - V6
+     - yes
+     - make rev0g-transfer and make rev1g-transfer at 1176 ps pass on the
+       RTL of revisions 0 and 1 with the guard against revision 3's rows
+       (Interface specification, section 6.4), and make reset-transfer at
+       1050 ps gives the same cfg_rst_n rows on revision 1 with the guard
+       at the 950 MHz grade's ratio (Integration Notes, section 10.3).
+
+On the RTL of revisions 0 and 1 with the guard every case and seed passed
+(207 runs for revision 0, 211 for revision 1), on the synthesized netlists
+of ``mushroom_attn`` and ``mushroom_attn-eco`` 204 and 206 runs passed, the
+locked testbenches' both-resets run passed in 100 of 100 seeds on each
+guarded copy, and the testbench's power-up write failed on the released RTL
+of both revisions and passed on the guarded RTL. Both transfer sweeps of
+row V6 passed. The runs are in run record ``cfg_pin_guard``.
+
+The finding is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The ID of revisions 0 and 1 does not change with the guard, so a
+       host cannot tell from the ID whether a revision 0 or 1 part carries
+       it, and it may leave out the bring-up order on a part without the
+       guard, which needs it.
+     - minor
+     - The Integration Notes give the releases that lack the guard
+       (section 3), and the Interface specification states beside the IDs
+       that only revision 3's ID shows the guard (section 5.2).
+     - No test, documents only
+
+12 Runs
 =======
 
 The covering runs are the runs of the top-level testbench and the flow runs
@@ -946,20 +1032,32 @@ first bench run, and claims none of the others.
      - G4, outcomes of a register transfer caught by each reset at a given
        core_clk period
    * - make r2-checks
-     - S1 and S2: the floorplan and scan check on both bases and the
-       changed top with its probes, with flat timing, the path comparison,
-       the hand-off read-back and the own checks of revision 2
+     - S1 and S2: the level checks of mushroom_attn-r2 and attn_tile-r2
+       with the spare probes (floorplan and scan checks, flat timing, the
+       path comparison, the hand-off read-back and the own checks), then
+       make r2-equiv
    * - make r2-equiv
-     - The changed top's routed netlist proved equal to the revision 2 RTL,
-       and make r2-equiv-probe, in which the top base must fail that proof
+     - The placed netlist of mushroom_attn-r2 proved equal to the RTL of
+       revision 3
    * - make r3-transfer, make q6r3-transfer
      - V6, outcomes of a register transfer caught by each reset on the RTL
        of revision 3 of each top at 1176 ps, checked against the rows of
        the Interface specification, section 6.4
+   * - make rev0g-transfer, make rev1g-transfer
+     - V6 on revisions 0 and 1 with the guard (section 11), the same sweep
+       against the same rows
    * - make powerup-released, make powerup-r3, make powerup-netlists
      - V1 and V2, the power-up test of the register port (directed start
-       state, random start states, four-state) on the released RTL of both
-       bases, on revision 3's RTL and on the changed netlists
+       state, random start states, four-state) on the RTL of revisions 0
+       to 2 and of q6 without the guard, on revision 3's RTL and on the
+       changed netlists
+   * - make powerup-guarded, make powerup-netlists-SET
+     - V1 on the guarded RTL of revisions 0, 1 and 3 (section 11), and on
+       the synthesized or changed netlists of one set
+   * - make powerup-write-released, make powerup-write-guarded
+     - V1, the powerup_write test of the guarded testbenches of revisions
+       0 and 1, which must fail on the RTL without the guard and pass on
+       the RTL with it
    * - make both-resets-100
      - V6, the locked testbench's both-resets run of revision 3 at 100
        seeds

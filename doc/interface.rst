@@ -564,7 +564,7 @@ listed in the following table.
    * - 0x00
      - ID
      - RO
-     - 0x4D410024
+     - By top (below)
      - 0x4D41_0000 with the register map revision in bits 7:4 and ROWS in
        bits 3:0
    * - 0x04
@@ -596,28 +596,65 @@ listed in the following table.
      - LOAD_WAITS
      - RW
      - 0x00000000
-     - Load port wait cycles, saturating (section 5.4). From revision 1
-       (release 1.1).
+     - Load port wait cycles, saturating (section 5.4). From revision 1.
    * - 0x1C
      - OUTPUT_WAITS
      - RW
      - 0x00000000
-     - Output port wait cycles, saturating (section 5.4). From revision 1
-       (release 1.1).
+     - Output port wait cycles, saturating (section 5.4). From revision 1.
 
 Bits that are not listed read 0 and ignore writes. Addresses 0x20 to 0xFF
 read 0 and ignore writes, and a write to a read-only register is ignored.
 
-The register map revision is 0 in release 1.0, 1 in releases 1.1 and 1.2
-and in the 950 MHz grade, and 2 in the 850 MHz product from release 1.3 on.
-Revision 0 has no LOAD_WAITS and OUTPUT_WAITS, and its ID reads 0x4D410004.
-There, addresses 0x18 and 0x1C read 0 and ignore writes like the other
-unused addresses, so a host reads ID bits 7:4 before it uses them. Revision
-1 reads 0x4D410014, and its STATUS bits 7:6 read 0. The derivative q6 has
-register map revision 2 at ROWS = 6, and its ID reads 0x4D410026. Revision
-3 adds no register and changes only the register port's behaviour at
-power-up and in a cfg reset (section 6.3). Its ID reads 0x4D410034 in the
-product and 0x4D410036 in q6.
+The register map revision and the ID of each top that is handed off are
+listed in the following table. Every one of these tops carries the cfg pin
+guard of section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - Top
+     - Revision
+     - ID
+     - Note
+   * - ``mushroom_attn``
+     - 0
+     - 0x4D410004
+     - ID as without the guard
+   * - ``mushroom_attn-eco``
+     - 1
+     - 0x4D410014
+     - ID as without the guard
+   * - ``mushroom_attn-g950``
+     - 1
+     - 0x4D410014
+     - ID as without the guard
+   * - ``mushroom_attn-r2``
+     - 3
+     - 0x4D410034
+     -
+   * - ``mushroom_attn-r3``
+     - 3
+     - 0x4D410034
+     -
+   * - ``mushroom_attn-q6r3``
+     - 3
+     - 0x4D410036
+     - Derivative q6, ROWS = 6
+
+Revision 0 has no LOAD_WAITS and OUTPUT_WAITS. There, addresses 0x18 and
+0x1C read 0 and ignore writes like the other unused addresses, so a host
+reads ID bits 7:4 before it uses them. In revision 1 STATUS bits 7:6 read
+0. Revision 2 has the map of this section without the guard, and its ID
+reads 0x4D410024, or 0x4D410026 at ROWS = 6. Revision 3 is revision 2 with
+the guard. It adds no register and changes only the register port's
+behaviour at power-up and in a cfg reset (section 6.3).
+
+Revisions 0 and 1 take the guard with their register maps and IDs
+unchanged. The ID of a revision 0 or 1 part therefore does not show
+whether it carries the guard, and the Integration Notes, section 3, give
+the releases that lack it. Revision 3's ID shows the guard.
 
 The STATUS bits are listed in the following table.
 
@@ -818,15 +855,15 @@ without an error. While the cfg side is in reset no request is taken and
 that the core performed before the reset (section 6.4). In the first cycle
 after a reset ends the ports work normally.
 
-From register map revision 3, no register request is performed while
-``cfg_rst_n`` reads low in core_clk. The core reads the pin through a
-two-stage synchronizer of its own, so it sees each edge two to three
-core_clk cycles after the pin, from power-up on and before the cfg reset
-has acted inside the block. A request that the core has not performed when
-it sees the pin low is not performed. Revisions 0 to 2 (releases 1.0.1 to
-1.5) lack this rule. Their core performs any request that it sees outside
-a core reset, including the power-up state of the cfg side, and the
-Integration Notes, section 3, give the bring-up order that they need.
+Every top that is handed off carries the cfg pin guard (Specification,
+section 7.8), so no register request is performed while ``cfg_rst_n`` reads
+low in core_clk. The core reads the pin through a two-stage synchronizer of
+its own, so it sees each edge two to three core_clk cycles after the pin,
+from power-up on and before the cfg reset has acted inside the block. A
+request that the core has not performed when it sees the pin low is not
+performed. A top without the guard performs any request that it sees
+outside a core reset, including the power-up state of the cfg side, and
+needs the bring-up order of the Integration Notes, section 3.
 
 6.4 Register transfer caught by a reset
 ---------------------------------------
@@ -835,13 +872,15 @@ The outcome of a transfer caught by a reset depends on how far the transfer
 had gone. It is counted as rel, the number of cycles from the cycle in which
 ``reg_req`` rose to the first cycle of the internal reset (section 6.1), in
 that reset's own clock. A write that the core performed before a core reset is
-returned to its reset value by that reset.
+returned to its reset value by that reset. The core performs no request
+while it sees ``cfg_rst_n`` low (section 6.3), so a request that it has not
+performed by then is dropped.
 
-The outcomes of register map revisions 0 to 2 (releases 1.0.1 to 1.5) are
-listed in the following table, for a host that drives ``reg_req`` and
-samples ``reg_ack`` at rising cfg_clk edges and drops ``reg_req`` before a
-cfg reset ends. Neighbouring ranges share their end values, because the
-exact boundary moves with the phase between the two clocks.
+The outcomes are listed in the following table, for a host that drives
+``reg_req`` and samples ``reg_ack`` at rising cfg_clk edges and drops
+``reg_req`` before a cfg reset ends. Neighbouring ranges share their end
+values, because the exact boundary moves with the phase between the two
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -870,62 +909,6 @@ exact boundary moves with the phase between the two clocks.
      - Acknowledged or ended
      - Performed once, acknowledged
    * - cfg_rst_n alone
-     - 0 to 2
-     - Request level not yet raised
-     - Not performed, no acknowledge
-   * -
-     - 3 to 5
-     - Request level raised
-     - Performed once, no acknowledge
-   * -
-     - 6 and later
-     - ``reg_ack`` has reached the host
-     - Performed once, acknowledged, then ``reg_ack`` falls with the reset
-   * - Both, at minimum length
-     - 0 to 2
-     - As for cfg_rst_n alone
-     - Not performed, no acknowledge
-   * -
-     - 3 to 5
-     - As for cfg_rst_n alone
-     - Performed once, no acknowledge
-   * -
-     - 6 and later
-     - As for cfg_rst_n alone
-     - Performed once, acknowledged
-
-The table comes from the simulation ``make reset-transfer`` of the RTL of
-register map revision 1 at 1176 ps, with the phases of the two clocks
-drifting against each other, and not from a proof. Its ranges are the same
-for a write and a read. With both resets, a write caught at rel 3, and at
-most phases at rel 4, is performed after the core reset and kept, and from
-rel 5 on it is performed before the core reset and cleared by it. A host
-that acts at falling cfg_clk edges moves the core_rst_n rows by about half
-a cfg_clk cycle (0 to 10, 10 to 15, 15 to 43 and 43 and later). The
-figures at the 950 MHz grade's clock ratio are given in the Integration
-Notes, section 10. The RTL of revision 2 and that of q6 give the same
-ranges in the same sweep at 1176 ps (the sweep of ``make r3-transfer`` on
-the RTL of revision 2, and ``make q6-transfer``).
-
-From revision 3 the core performs no request while it sees ``cfg_rst_n``
-low (section 6.3). A request that it has not performed by then is dropped,
-so the cfg_rst_n rows and those of both resets change. The core_rst_n rows
-stay as above. The outcomes of revision 3 are listed in the following
-table, for the same host.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 34 40
-
-   * - Reset
-     - rel
-     - State of the transfer
-     - Outcome
-   * - core_rst_n alone
-     - As above
-     - As above
-     - As above
-   * - cfg_rst_n alone
      - 0 to 4
      - Not yet performed when the core sees the pin low
      - Not performed, no acknowledge
@@ -950,15 +933,27 @@ table, for the same host.
      - As for cfg_rst_n alone
      - Performed once before the core reset, acknowledged
 
-The table comes from ``make r3-transfer`` on the RTL of revision 3 of the
-850 MHz product and ``make q6r3-transfer`` on that of q6, with the
-testbench of the table above at 1176 ps. Both give the same ranges for a
-write and a read, and their core_rst_n runs have the same outcomes as those
-of revision 2 at every rel. With both resets, an access at rel 5 is
-performed before the core reset at most phases and not at all at the
-others (48 of 1,248 runs), and a write performed before the core reset is
-cleared by it. No access is performed after the core reset, because the
-core still sees the cfg pin low when it leaves its reset.
+The table comes from the sweeps at 1176 ps of ``make rev0g-transfer`` and
+``make rev1g-transfer`` on the RTL of revisions 0 and 1 with the guard, and
+of ``make r3-transfer`` and ``make q6r3-transfer`` on the RTL of revision 3
+of the product and of q6, with the phases of the two clocks drifting
+against each other, and not from a proof. Each sweep gives the same ranges
+for a write and a read. With both resets, an access at rel 5 is performed
+before the core reset at most phases and not at all at the others (48 of
+1,248 runs in the sweep of ``make r3-transfer``), and a write performed
+before the core reset is cleared by it. No access is performed after the
+core reset, because the core still sees the cfg pin low when it leaves its
+reset.
+
+The guard does not move the core_rst_n rows, since the sweep of ``make
+r3-transfer`` gives the same core_rst_n outcome at every rel on the RTL of
+revision 2 as on that of revision 3. A host that acts at falling cfg_clk
+edges moves these rows by about half a cfg_clk cycle (0 to 10, 10 to 15, 15
+to 43 and 43 and later), a figure of the sweep of ``make reset-transfer``
+on the RTL of revision 1 without the guard, which was not repeated for a
+host at falling edges with it. The core_rst_n
+rows at the 950 MHz grade's clock ratio are given in the Integration Notes,
+section 10.3.
 
 A ``reg_req`` that is still high when a cfg reset ends is a new request. It
 is taken in the first cfg_clk cycle after the reset, but its request level

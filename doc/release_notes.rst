@@ -6,10 +6,124 @@
 mushroom-attn Release Notes
 ===========================
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Build
+---------
+
+Release 1.7 hands off every top with the cfg pin guard (Specification,
+section 7.8). At power-up both reset pins are low, and a core reset of its
+minimum length ends before the cfg reset has acted, so a top without the
+guard could perform the cfg side's power-up request as a write to any
+writable register (design review E4). Revision 3 had mended this on
+``mushroom_attn-r3`` and ``mushroom_attn-q6r3`` alone. The tops of revisions
+0 and 1 have no spare cells, and revision 2's top stood on a revision 1
+base, so release 1.7 lays them out afresh with the guard in the RTL:
+``mushroom_attn`` (revision 0), ``mushroom_attn-eco`` (revision 1),
+``mushroom_attn-g950`` (revision 1 at 952 MHz) and ``mushroom_attn-r2``
+(revision 3 on the spare tile). Every product top keeps the die, pins and
+pin order of release 1.0.1, and the IDs of revisions 0 and 1 do not change.
+The low-power base and the q6 base are no longer handed off: their
+metal-only changes of release 1.6 are. The tiles do not change.
+
+Release 1.7 was built in the working copy from an empty build folder, at
+the commit that lands it, and every configuration but the q6 pair was
+signed off there: the five tiles in runs of their own, the tops in one
+``make -k -j5 signoff-chains SIGNOFF_FLAGS=--record``, with the runs that
+ran out of memory there repeated alone (run record ``cfg_pin_guard``). The
+release bars were applied to ``attn_tile`` and to a first sign-off of
+``mushroom_attn``, which failed only the comparison with the record of
+the layout that it replaces; the other runs used the normal bars and wrote
+the new figures to ``runs/signoff.csv``. A ``make release`` in a clean
+clone was not run for release 1.7.
+
+1.2 Changes from release 1.6
+----------------------------
+
+- Revisions 0 and 1 with the cfg pin guard, as patches (``rev0g/``,
+  ``rev1g/``) of the checkout's folders and of revision 1's copy: the RTL
+  and the testbench, whose new case holds a write pending at power-up and
+  runs after the registers test (``make guard-sources``).
+- ``mushroom_attn`` and ``mushroom_attn-eco`` are laid out afresh from
+  these sources, ``mushroom_attn-g950`` from revision 1 with the guard, and
+  ``mushroom_attn-r2`` from revision 3 on the spare tile with spare islands
+  in its fill. The tops with wait counters at 850 MHz hold the wait flops
+  at the port mouths (``flow/grades/waits.tcl``). Every product top takes
+  its die and signal pins from the pin plan, the floorplan of revision 0
+  without the guard made again from its RTL (``make pin-plan``).
+- The layout ECO of revision 1, the metal-only change of revision 2 on the
+  revision 1 top with spares (``mushroom_attn-r2base``) and their hooks are
+  no longer built; they run at commit 96b0f4c. The sign-off configuration
+  of ``mushroom_attn-r2base`` is gone, and ``make signoff`` signs off
+  thirteen configurations.
+- The power-up test of the register port covers revisions 0 to 3 and q6,
+  released and guarded, on the RTL and on the synthesized netlists of the
+  new tops, and the bench's power-up write on the released and guarded RTL
+  of revisions 0 and 1 (``make guard-rtl-checks``). The transfer sweeps run
+  on revisions 0 and 1 with the guard, and the grade's sweep on revision 1
+  with the guard.
+- The faults of the sign-off configurations follow the new sources:
+  ``rev0g_*`` and ``rev1g_*`` on the guard, the wait-counter faults on
+  revision 1 with the guard, and revision 2's faults on revision 3.
+- The floorplan script reads the first entry of a released PINS section,
+  which it had missed where a floorplan, and not a routed layout, gave it.
+- CI builds the guarded sources, runs the product top's bench, coverage
+  and mutants on revision 0 with the guard, and adds the early check of
+  ``mushroom_attn-eco``; the early check of ``mushroom_attn-r2base`` is
+  gone.
+
+1.3 Figures
+-----------
+
+The figures of the four tops laid out afresh are listed in the README,
+section 1, and in run record ``cfg_pin_guard``. Their setup slack at SS is
++84.4, +75.9, +52.2 and +137.6 ps and their hold slack +6.4, +9.8,
++10.0 and +9.9 ps (``mushroom_attn``, ``-eco``, ``-g950``, ``-r2``). Their
+static drop on VDD is 1.600%, 1.975%, 1.824% and 1.578% of the top's 2.0%
+share, and every level meets the throughput of 256 cycles a block.
+
+1.4 Signed off
+--------------
+
+The following table lists what release 1.7 signed off and by which run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Run
+   * - ``mushroom_attn``, ``mushroom_attn-eco``, ``mushroom_attn-g950``,
+       ``mushroom_attn-r2``, whole sign-off, new figures recorded
+     - SIGNOFF PASS
+     - cfg_pin_guard
+   * - The five tiles, ``mushroom_attn-lp`` and ``mushroom_attn-r3``, whole
+       sign-off, DEFs identical to release 1.6
+     - SIGNOFF PASS
+     - cfg_pin_guard
+   * - ``mushroom_attn-q6`` and ``mushroom_attn-q6r3``
+     - not signed off again in release 1.7; the q6 base's DEF equals
+       release 1.6's
+     - release_1_6
+   * - Guard checks on the RTL: power-up test on the released and guarded
+       RTL, the bench's power-up write, both-resets runs in 100 seeds,
+       transfer sweeps
+     - pass
+     - cfg_pin_guard
+   * - Checks after sign-off of the new tops and of the low-power base and
+       its change: hand-off and read-back, flat timing, path comparison,
+       own checks, probes, proofs, power-up test on the netlists
+     - pass, but for one slack of the hand-off read-back of
+       ``mushroom_attn-eco``, 2.3 ps off where 2 ps are allowed (pending
+       list); not run for the q6 levels, the low-power base and
+       ``mushroom_attn-r3``
+     - cfg_pin_guard
+
+2 Release 1.6
+=============
+
+2.1 Build
 ---------
 
 Release 1.6 hands off register map revision 3 (Specification, section 7.8)
@@ -34,7 +148,7 @@ clone of the release commit in 944 s, run beside the release, and in 890
 s on a clean clone of the commit that records it (run record
 ``release_1_6``).
 
-1.2 Changes from release 1.5
+2.2 Changes from release 1.5
 ----------------------------
 
 - Revision 3 of the product and of q6, as patches after revision 2's and
@@ -56,7 +170,7 @@ s on a clean clone of the commit that records it (run record
   check reads a change's stitching log for its chain lengths. The
   equivalence script takes a base's synthesis stages as extra hints.
 
-1.3 The change and its figures
+2.3 The change and its figures
 ------------------------------
 
 The figures of both changes are listed in the following table. Each comes
@@ -131,7 +245,7 @@ The new reset rows, the lifted bring-up order and the port timing of
 cfg_rst_n are given in the Interface specification, section 6.4, and the
 Integration Notes, sections 3 and 14.
 
-1.4 Signed off
+2.4 Signed off
 --------------
 
 The following table lists what release 1.6 signed off and by which run.
@@ -160,10 +274,10 @@ The following table lists what release 1.6 signed off and by which run.
      - pass
      - release_1_6
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Build
+3.1 Build
 ---------
 
 Release 1.5 hands off the six-row derivative q6 (Specification, section 14)
@@ -188,7 +302,7 @@ stopped after 52 minutes, because its sign-offs could not count the lock
 check. CI passed apart from the release on a clean clone of 83cacc3 in
 798 s (run records ``ci_lanes`` and ``release_1_5``).
 
-2.2 Changes from release 1.4
+3.2 Changes from release 1.4
 ----------------------------
 
 - The derivative q6 and its two configurations, ``signoff/attn_tile_q6.toml``
@@ -208,7 +322,7 @@ check. CI passed apart from the release on a clean clone of 83cacc3 in
 - CI runs its steps in two lanes of four threads and passed in 801 s
   (run record ``ci_lanes``).
 
-2.3 Targets and figures of the derivative
+3.3 Targets and figures of the derivative
 -----------------------------------------
 
 The targets of the derivative and its measured figures after the closure
@@ -297,7 +411,7 @@ release bars (run record ``release_1_5``).
        1,161)
      - q6 release checks, spare reach
 
-2.4 First pass of the derivative
+3.4 First pass of the derivative
 --------------------------------
 
 The derivative has its own limits, locked with the product's targets and
@@ -387,7 +501,7 @@ gave SIGNOFF PASS and every check and probe passed, and the final DEFs equal
 those of release 1.4 (run record ``q6_first_pass``, section 6).
 
 
-2.5 Signed off
+3.5 Signed off
 --------------
 
 The following table lists what release 1.5 signed off and by which run.
@@ -422,10 +536,10 @@ The following table lists what release 1.5 signed off and by which run.
      - pass
      - release_1_5
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Build
+4.1 Build
 ---------
 
 Release 1.4 of mushroom-attn adds the low-power base of the 850 MHz
@@ -449,7 +563,7 @@ clone was stopped because two tops were signed off before their tile's
 report existed, and the fix is in d407c50. CI passed apart from the release
 on a clean clone of 272440f in 938 s.
 
-3.2 Changes from release 1.3
+4.2 Changes from release 1.3
 ----------------------------
 
 The accelerator carries sixteen engines, so every milliwatt of the engine
@@ -487,7 +601,7 @@ held (``make lp-reach``), and the comparison of the tile's FF view with
 revision 2's arc by arc (``make lp-arcs``), each with probes that must
 fail. CI adds the early checks of both low-power levels.
 
-3.3 Targets and figures
+4.3 Targets and figures
 -----------------------
 
 The low-power base keeps the function, spare islands and limits of
@@ -607,7 +721,7 @@ hold in both modes, and the power breakdown beside revision 2 with the
 probes of the breakdown and the arc comparison. The low-power base
 review's findings (design review, section 8) are closed in ``lp_power``.
 
-3.4 Signed off
+4.4 Signed off
 --------------
 
 The following table lists what release 1.4 signed off and by which run.
@@ -681,7 +795,7 @@ The following table lists what release 1.4 signed off and by which run.
 The figures of the specification's targets for each release are given in
 its own section, with the runs that made them.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is revision 2 of the 850 MHz product (commit 17681c9, run
@@ -807,7 +921,7 @@ unless the row names another run.
      - 828 arcs within the bar, slacks within 0.5 ps
      - rev2_spares, ae8751e
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 The cluster's faster parts clock the engine at 950 MHz. Release 1.2
@@ -916,7 +1030,7 @@ follow from it (Specification, section 12).
      - 828 arcs at SS and FF within the bar, slacks within 0.1 ps
      - release_1_2, fe16068
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 The cluster's performance monitor needs to see where each engine waits.
@@ -1028,7 +1142,7 @@ the synthesized top to the locked ceiling of 32,000 cells and passes at
 both tops. The closure review's findings (design review, section 3) are
 closed in ``buffer_classes``.
 
-7 Release 1.0.1
+8 Release 1.0.1
 ===============
 
 Release 1.0.1 (commit 8354ee0, run record ``release_1_0_1``) kept the
@@ -1057,7 +1171,7 @@ whose findings are closed there).
   parasitics, so they are no longer the flow's views that sign-off of the
   top reads (section 10).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit e717fa6, the first layout of the 850 MHz product.
@@ -1080,8 +1194,8 @@ layouts, and section 6 gives the figures that later releases hand off.
    :width: 240
    :alt: Routed tile of release 1.0
 
-9 Hand-off views
-================
+10 Hand-off views
+=================
 
 ``make signoff`` writes the views of the ECO top to ``build/handoff``,
 those of the g950 grade to ``build/handoff_g950``, those of revision 2 to
@@ -1121,11 +1235,14 @@ The views are listed in the following table. The integration notes
    * - Manifest: size, SHA-256 and commit of every file
      - ``MANIFEST``
 
-10 Open items and weaknesses
+11 Open items and weaknesses
 ============================
 
-Nothing of the released levels, of the q6 derivative or of revision 3
-fails, and the pending list is empty. The weaknesses of the released levels, and the
+Every level that release 1.7 hands off has passed sign-off, and all but
+``mushroom_attn-q6r3`` (release 1.6) again in release 1.7. The pending
+list holds one miss of the project's own checks, a slack of the hand-off
+read-back of ``mushroom_attn-eco`` 2.3 ps off sign-off's where 2 ps are
+allowed (README, section 2). The weaknesses of the released levels, and the
 figures that rest on estimates, are listed below. Those of the derivative
 are listed in the README, section 5.
 
@@ -1146,13 +1263,13 @@ are listed in the README, section 5.
 - Tile utilization is judged on the placed tile (58.25%), as the CI check
   of the requirements reads it. The routed tile is at 60.33% (release_1_1,
   a91e324).
-- Sign-off of the tops of releases 1.0.1 and 1.1 reads the tile through the
-  flow's tile views, written on the tile's own extraction, whose arcs differ
-  from views on the tile's sign-off parasitics by up to 8.6 ps, 7.8 ps of it
-  on the unsafe side for hold at one tile output. Flat timing covers every
-  path across the tile's edge (run record ``timing_agreement``, section 3).
-  The grade's top and both revision 2 tops are signed off on views of their
-  tile's sign-off parasitics, where the top's hold stayed at +6.5 ps.
+- Sign-off of ``mushroom_attn`` and ``mushroom_attn-eco`` reads the tile
+  through the flow's tile views, written on the tile's own extraction,
+  whose arcs differ from views on the tile's sign-off parasitics by up to
+  8.6 ps, 7.8 ps of it on the unsafe side for hold at one tile output
+  (run record ``timing_agreement``, section 3). Flat timing covers every
+  path across the tile's edge. The other tops are signed off on views of
+  their tile's sign-off parasitics.
 - The views' latency of core_clk lies 24.3 ps under the latest arrival of
   flat timing at SS. About 18 ps of it is the variation that the views'
   clock tree paths do not carry, and the rest was not traced. The
@@ -1160,13 +1277,12 @@ are listed in the README, section 5.
 - The layout tool's timer took a joint-input delay in two of eight tile
   instances only, for a reason inside the tool that was not traced. The
   timing-only sessions turn that model off.
-- The ECO met its goal on rerouted nets with 14 nets to spare, in attempt
-  3 of 3 (run record ``eco_wait_counters``).
-- In every level but the two revision 3 tops, a core reset released
-  before the cfg reset acts at power-up can perform a stale register
-  request (design review E4). The integration notes' bring-up avoids it.
-  The power-up test (``make powerup-released``) shows it on the RTL of
-  revision 2 and q6, and revision 3 removes it.
+- The tops of releases 1.0.1 to 1.5, and the bases ``mushroom_attn-lp``
+  and ``mushroom_attn-q6`` that release 1.7 still builds, lack the cfg pin
+  guard: a core reset released before the cfg reset acts at power-up can
+  perform a stale register request there (design review E4). The
+  integration notes' bring-up order avoids it. The power-up test (``make
+  powerup-released``) shows it on the RTL of revisions 0 to 2 and q6.
 - The table of register transfers caught by a reset (Interface
   specification, section 6.4) comes from a kept simulation (``make
   reset-transfer``, run record ``reset_transfer``). Its cfg_rst_n rows came
@@ -1203,7 +1319,8 @@ are listed in the README, section 5.
 - The low-power tile's FF view asks for up to 21 ps more hold at its inputs
   and gives outputs up to 41 ps earlier than revision 2's (``make
   lp-arcs``). The low-power top meets hold with it, at +7.2 ps, with 1,571
-  hold cells against 620, which cost 0.16 mW of the saving. A top built on
+  hold cells against the 620 of revision 2's top of release 1.3, which cost
+  0.16 mW of the saving (run record ``lp_power``). A top built on
   revision 2's tile would need its own check before it takes the low-power
   tile.
 - Trial layouts of the low-power base were judged partly by the layout
@@ -1212,7 +1329,7 @@ are listed in the README, section 5.
   wrongly, and every decision of the run record rests on sign-off's power
   check.
 
-11 Tools
+12 Tools
 ========
 
 The tools and their versions are listed in the README of the ``tools``

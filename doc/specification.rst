@@ -52,7 +52,9 @@ first placement.
        port, reset logic and 14 SRAMs
 
 With the tiles included the design holds 191,381 cells after synthesis,
-against the plan's estimate of 224,000. The top's own logic lies above the
+against the plan's estimate of 224,000. With the cfg pin guard of section
+7.8 the top synthesizes to 23,208 cells of its own (run record
+``cfg_pin_guard``). The top's own logic lies above the
 plan's estimate of 16,000, as discussed in the run record first placement.
 One tile master serves all eight places, and the lower row uses mirrored
 instances.
@@ -660,6 +662,12 @@ their pins. The wait flops of section 7.6 stand there as well. All tile pins
 stand on the inner edge, with the score and broadcast pins in its middle and
 the ``kv_``, ``q_``, ``acc_``, scan and remaining pins beside them.
 
+The pin placer's choice follows the netlist, so the places of the pins are
+fixed once, by the floorplan of register map revision 0 without the cfg pin
+guard, which the flow builds again from its RTL (``make pin-plan``). Every
+top of the 850 MHz product takes its die and every signal pin from that
+floorplan, shape for shape, so all of them keep the pins of release 1.0.1.
+
 7 Clocks and resets
 ===================
 
@@ -896,7 +904,7 @@ table.
      - Register block
      - As ``u_regs.load_waits``, from ``output_wait_carrier``
 
-The mouth registers of release 1.0 hold only taken beats, so the wait is
+The mouth registers of revision 0 hold only taken beats, so the wait is
 formed afresh from the pin and the handshake flop at each mouth. At the load
 mouth ``ld_valid`` is a pin and ``ld_ready`` a flop, and at the output mouth
 ``out_valid`` is a flop and ``out_ready`` a pin. Each wait flop is one gate
@@ -922,8 +930,8 @@ it stays at 0xFFFFFFFF once there, so it never wraps.
 
 Because the counters take all 32 written bits, bits 31:16 of the register
 port's input and held write data registers (``u_reg_cfg.host_wdata`` and
-``u_reg_cfg.cfg_wdata``) are read for the first time. Release 1.0 has no
-flops for these bits, because synthesis removed them while nothing read
+``u_reg_cfg.cfg_wdata``) are read for the first time. Revision 0 has no
+flops for these bits, because synthesis removes them while nothing reads
 them.
 
 A wait seen at the pins in the cycle that ends at edge E reaches the
@@ -969,27 +977,26 @@ cycles after ``reg_req`` rises and before ``reg_ack`` rises, so the sampled
 cycle lies between the two, which gives the bound of the Interface
 specification.
 
-In the 850 MHz product the change is made in metal alone, on spare cells of
-the base layouts (section 13). The 950 MHz grade stays at revision 1.
+Revision 2 is handed off only with the cfg pin guard, as revision 3
+(section 7.8). The 950 MHz grade is at revision 1.
 
 7.8 Register port at power-up
 -----------------------------
 
-Register map revision 3 closes a hazard of the register crossing at
-power-up. The cfg side's request level ``u_reg_cfg.cfg_req`` is cleared by
-the cfg reset, which acts two to three cfg_clk cycles (20 to 30 ns) after
-its pin. The core side's request synchronizer ``u_regs.u_req_sync`` and
-``u_regs.core_ack`` have no reset, and in revisions 0 to 2 the core performs
-an access whenever the synchronized request is high, ``core_ack`` is low and
-the core is out of reset. At power-up both pins are low, and a core reset of
-its minimum length (4 core_clk cycles, 4.7 ns) can end before the cfg reset
-has acted. The core can then perform the power-up value of ``cfg_req`` as an
-access, with the power-up values of the held write, address and data
-buses, which no reset clears. Such an access can write any writable
-register. Releases 1.0.1 to 1.5 avoid it only by the bring-up order of the
-Integration Notes, section 3.
+The cfg pin guard closes a hazard of the register crossing at power-up.
+The cfg side's request level ``u_reg_cfg.cfg_req`` is cleared by the cfg
+reset, which acts two to three cfg_clk cycles (20 to 30 ns) after its pin.
+The core side's request synchronizer ``u_regs.u_req_sync`` and
+``u_regs.core_ack`` have no reset, and without the guard the core performs
+an access whenever the synchronized request is high, ``core_ack`` is low
+and the core is out of reset. At power-up both pins are low, and a core
+reset of its minimum length (4 core_clk cycles, 4.7 ns) can end before the
+cfg reset has acted. The core can then perform the power-up value of
+``cfg_req`` as an access, with the power-up values of the held write,
+address and data buses, which no reset clears. Such an access can write
+any writable register.
 
-In revision 3 the core performs a request only while the ``cfg_rst_n`` pin
+With the guard the core performs a request only while the ``cfg_rst_n`` pin
 reads released in core_clk. The pin itself is sampled, because the cfg
 domain's synchronized reset has an unknown power-up value too. It passes a
 two-stage synchronizer of its own (``u_regs.u_cfg_pin_sync``, an
@@ -1005,37 +1012,64 @@ when it sees the pin low is not performed. By the time the core sees the pin
 rise, the cfg side has cleared ``cfg_req``, and it keeps it clear for two to
 three more cfg_clk cycles, so the core sees no request until the host makes
 a new one. The two resets can therefore be released in any order. A
-transfer caught by a cfg reset is performed in fewer cases than in
-revision 2, and the outcomes of a core reset do not change (Interface
+transfer caught by a cfg reset is performed in fewer cases than without the
+guard, and the outcomes of a core reset do not change (Interface
 specification, sections 6.3 and 6.4). The pin's constraint of section 10
 (maximum delay of one core_clk period, no hold check) covers the new first
 stage as it covers that of the cfg domain's synchronizer.
 
-The ID register reads revision 3 in bits 7:4, as listed in the following
-table.
+Every top that is handed off carries the guard, as listed in the following
+table. Register map revision 3 is revision 2 with the guard. Revisions 0
+and 1 take the guard with their register maps and IDs unchanged, so only
+revision 3's ID shows it (Interface specification, section 5.2). The tiles
+do not change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 14 42 20
 
-   * - Design
-     - ID in revision 2
-     - ID in revision 3
-   * - 850 MHz product (ROWS = 4)
-     - 0x4D410024
-     - 0x4D410034
-   * - Derivative q6 (ROWS = 6)
-     - 0x4D410026
-     - 0x4D410036
+   * - Top
+     - Register map
+     - Guard
+     - Tile
+   * - ``mushroom_attn``
+     - 0
+     - In the RTL, laid out by the flow
+     - ``attn_tile``
+   * - ``mushroom_attn-eco``
+     - 1
+     - In the RTL, laid out by the flow in the die and floorplan of
+       ``mushroom_attn``
+     - ``attn_tile``
+   * - ``mushroom_attn-g950``
+     - 1
+     - In the RTL, laid out by the flow at 1.050 ns (section 12)
+     - ``attn_tile-g950``
+   * - ``mushroom_attn-r2``
+     - 3
+     - In the RTL, laid out by the flow in the die of ``mushroom_attn``,
+       with spare islands (section 13.1)
+     - ``attn_tile-r2``
+   * - ``mushroom_attn-r3``
+     - 3
+     - In metal alone, on the low-power base ``mushroom_attn-lp``
+     - ``attn_tile-lp``
+   * - ``mushroom_attn-q6r3``
+     - 3
+     - In metal alone, on the q6 base ``mushroom_attn-q6``
+     - ``attn_tile-q6``
 
-Revision 3 is made in metal alone on the two top bases that are handed
-off, and the tiles do not change. The low-power top ``mushroom_attn-lp``
-(release 1.4) becomes ``mushroom_attn-r3``, and the q6 top
-``mushroom_attn-q6`` (release 1.5) becomes ``mushroom_attn-q6r3``. The
-synchronizer takes the two spare scan flops of one island beside the
-register block (section 13.1). The first samples the pin's net and the
-second samples the first. The scan flop has a QN output only, so the access
-term takes the second stage with the polarity that the two inversions give.
+The bases ``mushroom_attn-lp`` and ``mushroom_attn-q6`` are register map
+revision 2 without the guard. They are signed off as the start of the
+metal-only changes and are not handed off. In the tops laid out by the flow
+the synchronizer is part of the RTL and is implemented like the register
+port's other synchronizers.
+
+In the two metal-only changes the synchronizer takes the two spare scan
+flops of one island beside the register block (section 13.1). The first
+samples the pin's net and the second samples the first. The scan flop has
+a QN output only, so the access term takes the second stage with the
+polarity that the two inversions give.
 Both flops are clocked from the ungated leaf that clocks ``u_req_sync``
 or ``core_ack``, whichever has the more hold slack at its sinks. A gated
 leaf (section 7.5) stops its clock and would freeze the synchronizer. The
@@ -1113,78 +1147,80 @@ from the sustained workload run of the testbench.
 
 Power is signed off at TT on the sustained workload of the testbench, at
 core_clk of 1.176 ns, with the activity of a run without cell delays. The
-power of revision 2 by cell class is listed in the following table, from
-the sign-off runs of ``attn_tile-r2`` and ``mushroom_attn-r2`` (run record
-``rev2_spares``), summed by ``make power-breakdown``
-(``scripts/power_breakdown.py``). The top's figure counts each tile at its
-own run's 4.897 mW and each SRAM at its Liberty power plus the power that
-section 8 states for the IR analysis.
+power of the spare tile and its top by cell class is listed in the
+following table, from the sign-off runs of ``attn_tile-r2`` and
+``mushroom_attn-r2`` (run record ``cfg_pin_guard``), summed by ``make
+power-breakdown`` (``scripts/power_breakdown.py``). The top's figure counts
+each tile at its own run's 4.897 mW and each SRAM at its Liberty power plus
+the power that section 8 states for the IR analysis.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Class
-     - attn_tile (mW)
-     - mushroom_attn, own cells (mW)
+     - attn_tile-r2 (mW)
+     - mushroom_attn-r2, own cells (mW)
      - Cells (tile, top)
    * - Clock tree buffers and inverters
      - 0.768
-     - 2.710
-     - 223, 408
+     - 2.783
+     - 223, 427
    * - Clock gates
      - 0.237
-     - 0.033
+     - 0.035
      - 48, 17
    * - Flops SDFHx1
      - 2.135
-     - 2.980
-     - 3,613, 4,432
+     - 2.702
+     - 3,613, 4,047
    * - Flops SDFHx2 to x4
      - 0.226
-     - 5.082
-     - 233, 3,123
+     - 5.399
+     - 233, 3,510
    * - Hold and delay cells
      - 0.059
-     - 0.082
-     - 916, 645
+     - 0.239
+     - 916, 1,739
    * - Repair buffers
      - 0.296
-     - 3.747
-     - 668, 6,783
+     - 3.878
+     - 668, 7,809
    * - Logic, LVT
      - 1.044
-     - 1.921
-     - 15,906, 13,904
+     - 2.185
+     - 15,906, 15,700
    * - Logic, SLVT
      - 0.132
-     - 0.643
-     - 1,161, 2,209
+     - 0.505
+     - 1,161, 1,763
    * - Spare and tie cells
      - 0.000
      - 0.000
      - 210, 316
    * - Total of the own cells
      - 4.897
-     - 17.197
+     - 17.725
      -
    * - Internal, switching, leakage
      - 3.050, 1.805, 0.042
-     - 9.671, 7.430, 0.097
+     - 10.090, 7.548, 0.087
      -
 
-The top's power_mw of 116.873 mW adds to its own cells the eight tiles
-(39.176 mW), the SRAMs' Liberty power (23.500 mW) and the stated SRAM power
+The top's power_mw of 117.399 mW adds to its own cells the eight tiles
+(39.176 mW), the SRAMs' Liberty power (23.498 mW) and the stated SRAM power
 (37.000 mW). Leakage is under 1% of the own cells at TT, so the threshold
 voltage of a cell is chosen for speed and not for power. Every flop of the
 tile is clocked in every cycle of the workload, since its registers are
 gated only where they hold data, so the tile's 2.36 mW of flops is set by
 the RTL.
 
-The low-power base of the 850 MHz product (release 1.4) keeps revision 2's
-function, outlines, pins, macro places and grid, and lays both levels out
-afresh to spend setup slack on power. Scan flops stay at SDFHx1 and clock
-gates at ICGx1 and ICGx2, the tile is synthesized with power weighed
+The low-power base ``mushroom_attn-lp`` keeps revision 2's function and the
+outlines, pins, macro places and grid of the released block, and lays both
+levels out afresh to spend setup slack on power. It lacks the cfg pin guard
+and is handed off only as ``mushroom_attn-r3``, with the guard in metal
+(section 7.8). Scan flops stay at SDFHx1 and clock gates at ICGx1 and
+ICGx2, the tile is synthesized with power weighed
 against area, placement and repair price power, cells are placed at 88%
 density, the tile's leaf clusters take up to 30 sinks, and only its scan
 outputs keep port buffers. It draws 4.563 mW a tile and 111.61 mW in total
@@ -1356,13 +1392,13 @@ derivative q6 uses, is given in section 14.1, and ROWS = 5 has none.
 12 Speed grade g950
 ===================
 
-The g950 grade implements the function of register map revision 1 (section
-7.6) with core_clk at 1.050 ns (952 MHz). It comes from the same RTL and
-fits the released outlines, so it drops into the cluster's floorplan
-unchanged. The tile and die outlines, the pins with their places and order,
-the places of the tiles and SRAMs and the power grid are those of the 850
-MHz product. Inside the outlines the grade has its own synthesis, cell mix,
-placement, clock trees, scan order and routing.
+The g950 grade implements the function of register map revision 1 with the
+cfg pin guard (sections 7.6 and 7.8) with core_clk at 1.050 ns (952 MHz). It
+comes from the same RTL and fits the released outlines, so it drops into the
+cluster's floorplan unchanged. The tile and die outlines, the pins with
+their places and order, the places of the tiles and SRAMs and the power grid
+are those of the 850 MHz product. Inside the outlines the grade has its own
+synthesis, cell mix, placement, clock trees, scan order and routing.
 
 Every target of section 10 holds at the grade except the period of
 core_clk, which is given with the other values that follow from it in the
@@ -1409,10 +1445,12 @@ tile's sign-off parasitics.
 13.1 Spare islands
 ------------------
 
-From revision 2 the 850 MHz product carries spare cells in the base layers
-of both levels, so that a later fix can be made in metal alone. The spares
-stand in islands of 14 cells each, listed in the following table, in LVT,
-the flavor that both levels use most. Every island has its own tie cells.
+The spare tile ``attn_tile-r2`` and its top ``mushroom_attn-r2`` carry spare
+cells in their base layers, so that a later fix can be made in metal alone.
+The low-power base (Integration Notes, section 12.3) and the derivative q6
+(section 14.9) carry islands of the same recipe. The spares stand in
+islands of 14 cells each, listed in the following table, in LVT, the flavor
+that both levels use most. Every island has its own tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -1459,21 +1497,21 @@ sinks have the most hold slack at FF, never to a gated or SRAM leaf, whose
 clock stops or runs early. It is stitched into the nearest link of a chain
 of its clock whose two ends sit on that leaf, takes its scan enable from
 that link, and the chain's length in the stitching log that the scan checks
-read grows by one (``flow/r3/change.tcl``). Revision 3 is the first change
-that used this procedure. The rule in release 1.3 of this document, the
-nearest leaf and the nearest chain, could give a gated leaf and a hop out
-of the chain's clock order.
+read grows by one (``flow/r3/change.tcl``). The metal-only changes of
+revision 3 follow this procedure.
 
-The tile base has 15 islands on a grid of 3 by 5 over the core (210 cells,
+The spare tile has 15 islands on a grid of 3 by 5 over the core (210 cells,
 0.9% of the tile's cells), so that every register lies within 14 um of an
-island's centre. The top base has 22 islands in the band (308 cells, 1.0%):
-three within 20 um of the register block, one at each channel mouth, where
-the changes of revision 1 were made, and the rest along the band's edges
-and between its macros. The islands stand in the space that fill held in
-release 1.1, and no released cell moved, changed size or was removed. A spare
-is placed only where no signal wire of the released layout crosses it on
-M2, so that its pins can be reached later around the held wires. The spare
-map is given in the Integration notes, section 11.
+island's centre. The top has 22 islands in the band (308 cells, 0.9% of
+the top's cells): three within 20 um of the register block, one at each
+channel mouth beside the wait flops, and the rest along the band's edges
+and between its macros.
+The islands go into the routed layout of each level where fill stood, the
+tile's into that of ``attn_tile`` and the top's into the layout of
+``mushroom_attn-r2`` itself, and no cell of that layout is moved, resized
+or removed. A spare is placed only where no signal wire of the routed
+layout crosses it on M2, so that its pins can be reached later around the
+held wires. The spare map is given in the Integration Notes, section 11.
 
 The tile's utilization is judged as the placed cells of the released tile
 plus the spares, over the core. It comes to 58.72%, within the one point
@@ -1491,15 +1529,14 @@ net keeps its wires, the clock nets included, so that hold is not moved by
 the router. A change is proved equal to its RTL, and its hold is read at FF
 in both modes after the reroute. A hold miss is repaired with spare buffers.
 
-Revision 2 is the first such change (section 7.7). It takes seven spare
-gates from the three islands beside the register block and reroutes 20 nets.
-
-Revision 3 (section 7.8) is the first change that uses spare flops. Each
-flop's clock pin leaves its tie net for a leaf of the core tree, and the
-flop is stitched into a scan chain, so the leaf's clock net and the chain's
-scan nets are routed again with the changed nets. It takes one island
-beside the register block in each top (five spares in ``mushroom_attn-r3``,
-four in ``mushroom_attn-q6r3``) and reroutes 14 nets in each.
+The metal-only changes that are handed off are those of revision 3 on the
+bases ``mushroom_attn-lp`` and ``mushroom_attn-q6`` (section 7.8). They use
+spare flops as well as gates. Each flop's clock pin leaves its tie net for
+a leaf of the core tree, and the flop is stitched into a scan chain, so the
+leaf's clock net and the chain's scan nets are routed again with the
+changed nets. Each change takes one island beside the register block (five
+spares in ``mushroom_attn-r3``, four in ``mushroom_attn-q6r3``) and reroutes
+14 nets.
 
 14 Derivative q6
 ================
@@ -1521,9 +1558,10 @@ counters and the live wait bits are those of revision 2. The ID register
 reads 0x4D410026, with ROWS = 6 in bits 3:0 and revision 2 in bits 7:4. The
 sections below give what differs from the product.
 
-Under register map revision 3 (section 7.8, level ``mushroom_attn-q6r3``)
-the ID reads 0x4D410036, and the register port takes the product's
-revision 3 rule at power-up.
+The derivative is handed off as ``mushroom_attn-q6r3``, register map
+revision 3 made in metal alone on the base ``mushroom_attn-q6``
+(section 7.8), and its ID then reads 0x4D410036. The base lacks the cfg pin
+guard and is not handed off.
 
 14.1 Code word and codes beats
 ------------------------------

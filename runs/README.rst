@@ -960,3 +960,83 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (first revision 1 top)
+     - 1103873
+     - mushroom_attn-eco
+     - detailed route without the mouth settings: 19 to 197 violations in iteration 17 after 29 min, stopped
+     - -
+     - -
+     - -
+     - -
+     - 19 to 197
+     - -
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (pins moved)
+     - 1103873
+     - four new tops
+     - routed with the pin placer's own pins, which moved; not used
+     - 0 (worst +82.2 to +115.6)
+     - 0
+     - +8.1 to +10.3
+     - -
+     - 0
+     - -
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (release bars)
+     - 1103873
+     - mushroom_attn
+     - whole sign-off under the release bars: every check passed but the record of the replaced layout
+     - 0 (worst +84.4)
+     - 0
+     - +6.4
+     - -
+     - 0
+     - -
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__
+     - 1103873
+     - mushroom_attn
+     - SIGNOFF PASS, figures recorded
+     - 0 (worst +84.4)
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 5,738.6
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__
+     - 1103873
+     - mushroom_attn-eco
+     - SIGNOFF PASS, figures recorded
+     - 0 (worst +75.9)
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 5,846.2
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__
+     - 1103873
+     - mushroom_attn-g950
+     - SIGNOFF PASS, figures recorded
+     - 0 (worst +52.2)
+     - 0
+     - +10.0
+     - -
+     - 0
+     - 5,700.9
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__
+     - 1103873
+     - mushroom_attn-r2
+     - SIGNOFF PASS, figures recorded
+     - 0 (worst +137.6)
+     - 0
+     - +9.9
+     - -
+     - 0
+     - 6,010.7
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (CI)
+     - ac4c21e
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, beside the sign-off runs: passed in 2,377 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

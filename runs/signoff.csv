@@ -65,47 +65,47 @@ attn_tile-r2,synth_cells,21012
 attn_tile-r2,timed_endpoints,15890
 attn_tile-r2,wire_length_um,117017
 mushroom_attn,bench_block_cycles,256
-mushroom_attn,cell_area_um2,5512.38
+mushroom_attn,cell_area_um2,5738.57
 mushroom_attn,core_area_um2,79399.2
 mushroom_attn,die_area_um2,81853.3
-mushroom_attn,excepted_endpoints,396
+mushroom_attn,excepted_endpoints,400
 mushroom_attn,exceptions,7
-mushroom_attn,hold_slack_ns,0.006533
+mushroom_attn,hold_slack_ns,0.006365
 mushroom_attn,max_delays_ns,1.176
 mushroom_attn,period_ns,1.176
-mushroom_attn,power_mw,117.295
-mushroom_attn,setup_slack_ns,0.057269
-mushroom_attn,synth_cells,23178
-mushroom_attn,timed_endpoints,36186
-mushroom_attn,wire_length_um,663865
+mushroom_attn,power_mw,118.105
+mushroom_attn,setup_slack_ns,0.084445
+mushroom_attn,synth_cells,23208
+mushroom_attn,timed_endpoints,36194
+mushroom_attn,wire_length_um,693584
 mushroom_attn-eco,bench_block_cycles,256
-mushroom_attn-eco,cell_area_um2,5596.52
+mushroom_attn-eco,cell_area_um2,5846.24
 mushroom_attn-eco,core_area_um2,79399.2
 mushroom_attn-eco,die_area_um2,81853.3
-mushroom_attn-eco,excepted_endpoints,652
+mushroom_attn-eco,excepted_endpoints,656
 mushroom_attn-eco,exceptions,7
-mushroom_attn-eco,hold_slack_ns,0.00653
+mushroom_attn-eco,hold_slack_ns,0.009777
 mushroom_attn-eco,max_delays_ns,1.176
 mushroom_attn-eco,period_ns,1.176
-mushroom_attn-eco,power_mw,116.351
-mushroom_attn-eco,setup_slack_ns,0.057269
-mushroom_attn-eco,synth_cells,23646
-mushroom_attn-eco,timed_endpoints,36586
-mushroom_attn-eco,wire_length_um,675690
+mushroom_attn-eco,power_mw,116.588
+mushroom_attn-eco,setup_slack_ns,0.075894
+mushroom_attn-eco,synth_cells,23643
+mushroom_attn-eco,timed_endpoints,36594
+mushroom_attn-eco,wire_length_um,666866
 mushroom_attn-g950,bench_block_cycles,256
-mushroom_attn-g950,cell_area_um2,5854.93
+mushroom_attn-g950,cell_area_um2,5700.88
 mushroom_attn-g950,core_area_um2,79399.2
 mushroom_attn-g950,die_area_um2,81853.3
-mushroom_attn-g950,excepted_endpoints,652
+mushroom_attn-g950,excepted_endpoints,656
 mushroom_attn-g950,exceptions,7
-mushroom_attn-g950,hold_slack_ns,0.010202
+mushroom_attn-g950,hold_slack_ns,0.00998
 mushroom_attn-g950,max_delays_ns,1.05
 mushroom_attn-g950,period_ns,1.05
-mushroom_attn-g950,power_mw,122.385
-mushroom_attn-g950,setup_slack_ns,0.075262
-mushroom_attn-g950,synth_cells,24207
-mushroom_attn-g950,timed_endpoints,36586
-mushroom_attn-g950,wire_length_um,650985
+mushroom_attn-g950,power_mw,122.318
+mushroom_attn-g950,setup_slack_ns,0.052224
+mushroom_attn-g950,synth_cells,23981
+mushroom_attn-g950,timed_endpoints,36594
+mushroom_attn-g950,wire_length_um,640841
 mushroom_attn-lp,bench_block_cycles,256
 mushroom_attn-lp,cell_area_um2,5230.17
 mushroom_attn-lp,core_area_um2,79399.2
@@ -150,19 +150,19 @@ mushroom_attn-q6r3,synth_cells,41479
 mushroom_attn-q6r3,timed_endpoints,46888
 mushroom_attn-q6r3,wire_length_um,812362
 mushroom_attn-r2,bench_block_cycles,256
-mushroom_attn-r2,cell_area_um2,5636.61
+mushroom_attn-r2,cell_area_um2,6010.66
 mushroom_attn-r2,core_area_um2,79399.2
 mushroom_attn-r2,die_area_um2,81853.3
-mushroom_attn-r2,excepted_endpoints,652
+mushroom_attn-r2,excepted_endpoints,656
 mushroom_attn-r2,exceptions,7
-mushroom_attn-r2,hold_slack_ns,0.006529
+mushroom_attn-r2,hold_slack_ns,0.009916
 mushroom_attn-r2,max_delays_ns,1.176
 mushroom_attn-r2,period_ns,1.176
-mushroom_attn-r2,power_mw,116.873
-mushroom_attn-r2,setup_slack_ns,0.057262
-mushroom_attn-r2,synth_cells,23666
-mushroom_attn-r2,timed_endpoints,36586
-mushroom_attn-r2,wire_length_um,676411
+mushroom_attn-r2,power_mw,117.399
+mushroom_attn-r2,setup_slack_ns,0.137641
+mushroom_attn-r2,synth_cells,23667
+mushroom_attn-r2,timed_endpoints,36594
+mushroom_attn-r2,wire_length_um,649708
 mushroom_attn-r2base,bench_block_cycles,256
 mushroom_attn-r2base,cell_area_um2,5636.61
 mushroom_attn-r2base,core_area_um2,79399.2
