@@ -28,8 +28,8 @@ The low-power base and the q6 base are no longer handed off: their
 metal-only changes of release 1.6 are. The tiles do not change.
 
 Release 1.7 was built in the working copy from an empty build folder, at
-the commit that lands it, and every configuration but the q6 pair was
-signed off there: the five tiles in runs of their own, the tops in one
+the commit that lands it, and every configuration but
+``mushroom_attn-q6r3`` was signed off there: the five tiles in runs of their own, the tops in one
 ``make -k -j5 signoff-chains SIGNOFF_FLAGS=--record``, with the runs that
 ran out of memory there repeated alone (run record ``cfg_pin_guard``). The
 release bars were applied to ``attn_tile`` and to a first sign-off of
@@ -102,10 +102,12 @@ The following table lists what release 1.7 signed off and by which run.
        sign-off, DEFs identical to release 1.6
      - SIGNOFF PASS
      - cfg_pin_guard
-   * - ``mushroom_attn-q6`` and ``mushroom_attn-q6r3``
-     - not signed off again in release 1.7; the q6 base's DEF equals
-       release 1.6's
-     - release_1_6
+   * - ``mushroom_attn-q6``, whole sign-off, DEF identical to release 1.6
+     - SIGNOFF PASS
+     - cfg_pin_guard
+   * - ``mushroom_attn-q6r3``, rebuilt on the q6 base's sign-off
+     - DEF identical to release 1.6's (d834096b), not signed off again
+     - cfg_pin_guard, release_1_6
    * - Guard checks on the RTL: power-up test on the released and guarded
        RTL, the bench's power-up write, both-resets runs in 100 seeds,
        transfer sweeps

@@ -1030,6 +1030,16 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 6,010.7
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (unchanged levels)
+     - 1103873
+     - five tiles, mushroom_attn-lp, mushroom_attn-q6, mushroom_attn-r3
+     - SIGNOFF PASS, DEFs identical to release 1.6; mushroom_attn-q6r3 rebuilt with its DEF, not signed off again
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
    * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (CI)
      - ac4c21e
      - all

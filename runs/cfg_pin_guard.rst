@@ -170,8 +170,8 @@ the following table.
      - 0265d11c..., 2b70dfbe...
    * - mushroom_attn-lp, mushroom_attn-q6 (bases)
      - 88cb350c..., 21a62917...
-   * - mushroom_attn-r3
-     - 5d76bf09...
+   * - mushroom_attn-r3, mushroom_attn-q6r3
+     - 5d76bf09..., d834096b...
 
 4 Sign-off
 ==========
@@ -285,6 +285,20 @@ caught of all and control).
      - 111.61 mW
      - 1.507%
      - 30/30, 19/20
+   * - mushroom_attn-r3
+     - SIGNOFF PASS
+     - +43.2 ps
+     - +7.1 ps
+     - 111.61 mW
+     - 1.507%
+     - 30/30, 19/20
+   * - mushroom_attn-q6
+     - SIGNOFF PASS
+     - +51.4 ps
+     - +6.7 ps
+     - 161.60 mW
+     - 1.882%
+     - 28/30, 17/20
 
 Five sign-offs side by side ran the machine out of memory: the runs of
 ``mushroom_attn-r2`` and ``mushroom_attn-q6`` were killed (exit 137), and
@@ -341,9 +355,10 @@ sign-off. Their results are listed in the following table.
 6 Not run
 =========
 
-- ``mushroom_attn-q6r3`` was not signed off again, and the checks after
-  sign-off of the q6 levels, of the low-power base and of
-  ``mushroom_attn-r3`` (``q6-release-checks``, ``q6-tests``,
+- ``mushroom_attn-q6r3`` was built again on the q6 base's new sign-off
+  (``make r3-q6-change``, DEF identical to release 1.6's) but not signed
+  off again, and the checks after sign-off of the q6 levels, of the
+  low-power base and of ``mushroom_attn-r3`` (``q6-release-checks``, ``q6-tests``,
   ``lp-release-checks``, ``r3-release-checks``) were not run in this
   session. These layouts came out identical to release 1.6's, whose
   release run signed them off and ran those checks (run record
