@@ -1050,3 +1050,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `cfg_pin_guard <cfg_pin_guard.rst>`__ (CI again)
+     - 72876ae
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, almost idle machine: passed in 1,573 s, over the bar of 1,080 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

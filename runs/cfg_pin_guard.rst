@@ -300,6 +300,21 @@ caught of all and control).
      - 1.882%
      - 28/30, 17/20
 
+The last lines of the sign-off logs (``build/signoff_*.log``) read::
+
+  SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS attn_tile-g950: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS attn_tile-lp: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS attn_tile-q6: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS attn_tile-r2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mushroom_attn: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS mushroom_attn-eco: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS mushroom_attn-g950: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS mushroom_attn-lp: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS mushroom_attn-q6: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS mushroom_attn-r2: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS mushroom_attn-r3: 31 passed; not applicable: antenna, rebuilt, record
+
 Five sign-offs side by side ran the machine out of memory: the runs of
 ``mushroom_attn-r2`` and ``mushroom_attn-q6`` were killed (exit 137), and
 each was run again alone beside three others. Each top's sign-off takes
@@ -351,6 +366,16 @@ sign-off. Their results are listed in the following table.
        EQUIVALENT. The power-up test passes on its synthesized netlist
        (206 of 206 runs).
 
+
+CI passed on clean clones with an empty HOME and 8 threads: in 2,377 s on
+ac4c21e beside the sign-off runs, and in 1,573 s on 72876ae on an almost
+idle machine, both over the bar of 1,080 s. In the second, the top's
+function step took 552 s (its registers run carries the power-up write)
+and the revision 2 synthesis waited for revision 3's sources in the other
+lane::
+
+  ci: top function passed in 552 s
+  ci: passed in 1573 s
 
 6 Not run
 =========
