@@ -1639,10 +1639,10 @@ q6 limit cases (``make q6-limits`` and ``q6-limit-probes``) measured 270
 cycles between blocks at the boundary of 10-block jobs (job10_late) and 256
 at 11 blocks (job11). Their DMA puts one K, V or Q beat before each codes
 beat, with a block's Q beats first after its last codes beat, and offers
-the next tile's first K/V beat 77 cycles after the ``ctl_done`` (91 at the
-second boundary of job10_late). The smallest job that hides the next
-tile's load is therefore 11 blocks, and 10 blocks serve only a host that
-starts the load within about 60 cycles of the ``ctl_done``. A shorter job
+the next tile's first K/V beat after the ``ctl_done`` at the times listed
+in the Integration Notes, section 13.2. The smallest job that hides the
+next tile's load is therefore 11 blocks, and 10 blocks serve only a host
+that starts the load within about 60 cycles of the ``ctl_done``. A shorter job
 is allowed, but the next job's first block then starts late. A job of 8
 blocks leaves about 7 x 116 = 812 load cycles, and the testbench's probe of
 such jobs (``make q6-short-job-probe``) measured 610 cycles between blocks
