@@ -1060,3 +1060,23 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `q6_load_start <q6_load_start.rst>`__
+     - 8d585bb
+     - q6 RTL
+     - make q6-limits and q6-limit-probes: verdicts as in release 1.7, load start figures read (77/91/93/47 cycles)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `q6_load_start <q6_load_start.rst>`__ (CI)
+     - 031ca16
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, idle machine: passed in 1,740 s, over the bar of 1,080 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
