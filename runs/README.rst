@@ -1080,3 +1080,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `q6_load_start <q6_load_start.rst>`__ (CI again)
+     - b84d381
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, idle machine: passed in 1,488 s, over the bar of 1,080 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -55,3 +55,9 @@ as in release 1.7. The longest steps were the q6 function (797 s, against
   ci: passed in 1740 s
 
 The cause of the q6 function step's spread between runs was not traced.
+
+A second run on a clean clone of b84d381 (the run record and README only
+changed) passed in 1,488 s, the q6 function step taking 803 s::
+
+  ci: q6 function passed in 803 s
+  ci: passed in 1488 s
