@@ -425,13 +425,14 @@ ci:
 
 # Each lane starts with its longest chain, the q6 function checks behind
 # their sources and tile in the first and the top's and tile's function
-# checks in the second, after the checks of the model and generated files.
+# checks in the second, after the checks of the model and generated files
+# and the reset test of ERRORS.
 # The flows and early checks fill both lanes so that they end at about the
 # same time. A step that reads results of the other lane waits for them.
 CI_LANE_1 := ci-r2-sources ci-q6-sources ci-r3-sources ci-q6-tile-flow ci-q6-function ci-q6r3-bench \
   ci-q6-top-synthesis ci-q6r3-synthesis ci-q6-top-early ci-q6r3-early ci-q6-tile-early ci-tile-base-early \
   ci-lp-tile-early ci-eco-synthesis ci-eco-early
-CI_LANE_2 := ci-model ci-generated-files ci-guard-sources ci-top-function ci-tile-function \
+CI_LANE_2 := ci-model ci-generated-files ci-guard-sources ci-reset-errors ci-top-function ci-tile-function \
   ci-tile-flow ci-top-synthesis ci-grade-tile-flow ci-r2-synthesis ci-grade-top-synthesis ci-grade-top-early \
   ci-grade-tile-early ci-r2-early ci-lp-top-early ci-r3-bench ci-r3-synthesis ci-r3-early \
   ci-top-early ci-tile-early ci-tile-equivalence
@@ -450,9 +451,12 @@ ci-model:
 ci-generated-files:
 	@$(call timed,generated files,$(MAKE) --no-print-directory ci-generated)
 
-# Function checks, the top's on revision 0 with the cfg pin guard
+# Function checks, the top's on revision 0 with the cfg pin guard, and the
+# reset test of ERRORS with its probe on the same RTL
 ci-guard-sources: ci-r2-sources
 	@$(call timed,guarded sources,$(MAKE) --no-print-directory guard-sources)
+ci-reset-errors: ci-guard-sources
+	@$(call timed,reset errors,$(MAKE) --no-print-directory reset-errors reset-errors-probe)
 ci-top-function: ci-guard-sources
 	@$(call timed,top function,signoff run -j $(THREADS) signoff/mushroom_attn.toml --only $(CI_CHECKS) \
 	  --out $(CI_OUT)/top_function)
@@ -1126,6 +1130,12 @@ include q6/tests/q6_tests.mk
 # -----------------------------------------------------------------------------
 
 include tests/transfer/transfer.mk
+
+# -----------------------------------------------------------------------------
+# Core reset and ERRORS
+# -----------------------------------------------------------------------------
+
+include tests/reset_errors/reset_errors.mk
 
 # -----------------------------------------------------------------------------
 # Checks of the six-row derivative after sign-off

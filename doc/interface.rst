@@ -829,8 +829,8 @@ registers return to their reset values.
      - Job queue, bank full flags and load pointer, beat counters, staging
        FIFO, pipeline valids and markers, Q set pointer, running maxima,
        shadow and output state, all registers (ERRORS, BLOCKS_DONE, NODES,
-       BLOCKS, LOAD_WAITS and OUTPUT_WAITS included) and the wait cycles on
-       their way to the wait counters
+       BLOCKS, LOAD_WAITS and OUTPUT_WAITS included), the errors on their way
+       to ERRORS and the wait cycles on their way to the wait counters
      - SRAM contents (the bias table stays usable, the K/V banks are marked
        empty), held read data and an acknowledge already raised (section
        6.4)

@@ -35,6 +35,24 @@ fails = "bench"
 patch = "tests/faults/rev0g_access_unqualified.patch"
 fails = "bench"
 
+# The testbench of the top runs only the design list's runs, so the reset
+# test of ERRORS is called as a test of its own.
+[[fault]]
+patch   = "tests/faults/error_kv_reset.patch"
+command = "make reset-errors"
+says    = "BENCH FAIL kv"
+
+# -----------------------------------------------------------------------------
+# Core reset and ERRORS
+# -----------------------------------------------------------------------------
+
+# Each protocol error raised just before a minimum-length core reset, at every
+# cycle of its way to ERRORS, and ERRORS read after the reset
+[[extra_bench]]
+top      = "reset_errors_tb"
+files    = ["tests/reset_errors/reset_errors_tb.sv"]
+plusargs = ["+case=tag", "+case=kv", "+case=q", "+case=codes", "+case=bias", "+case=start", "+case=nan"]
+
 # -----------------------------------------------------------------------------
 # Modes and scan
 # -----------------------------------------------------------------------------
