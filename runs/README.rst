@@ -1090,3 +1090,33 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `reset_errors <reset_errors.rst>`__
+     - 88f2f80
+     - top RTL
+     - make reset-errors PASS (519 resets after an error, ERRORS 0 after each), reset-errors-probe PASS (kv case fails on the fault)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `reset_errors <reset_errors.rst>`__ (sign-off)
+     - 88f2f80
+     - tile, top
+     - layouts built again, whole sign-off with the reset test as extra bench and fault: SIGNOFF PASS for both (top figures)
+     - 0 (worst +84.4)
+     - 0
+     - +6.4
+     - -
+     - 0
+     - 5,738.6
+   * - `reset_errors <reset_errors.rst>`__ (CI)
+     - 88f2f80
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, beside the sign-off runs: passed in 2,344 s, over the bar of 1,080 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
