@@ -1120,3 +1120,13 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `reset_errors <reset_errors.rst>`__ (CI again)
+     - 1dbc36d
+     - all
+     - .ci/run on a clean clone, empty HOME, THREADS=8, idle machine: passed in 2,078 s, over the bar of 1,080 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

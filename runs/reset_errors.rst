@@ -85,10 +85,22 @@ so the extra bench caught nothing that the design's testbench missed.
 3 Cost and open points
 ======================
 
-The CI step of the reset test took 23 s. The top's function step took
-664 s in the CI run above, against 535 to 552 s in earlier runs, but that
-run shared the machine with the sign-off, so the extra bench's share is not
-known from it.
+A second ``.ci/run`` on a clean clone of 1dbc36d (this record and the
+README only changed), with an empty HOME and 8 threads on an idle machine,
+passed in 2,078 s, over the bar of 1,080 s. The reset test's step took 17
+s. The top's function step took 626 s, against 535 s at 031ca16 (run
+record ``q6_load_start``). The extra bench, which coverage and mutants
+build and run besides the design's testbench, is the only change to that
+step's inputs, but step times also vary between runs: the q6 function
+step, which nothing here touched, took 916 s against 797 to 803 s there::
+
+  ci: reset errors passed in 17 s
+  ci: top function passed in 626 s
+  ci: q6 function passed in 916 s
+  ci: passed in 2078 s
+
+In the first CI run, beside the sign-off, the reset test's step took 23 s
+and the top's function step 664 s.
 
 The sign-off's bench check runs only the design list's runs, and its gate
 simulations do not run the extra bench, so the testbench has not run on a
