@@ -1090,6 +1090,26 @@ standard-cell area. A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - `reset_errors <reset_errors.rst>`__ (fault, design list)
+     - 88f2f80
+     - top RTL
+     - the error_kv reset fault planted: the design list's 12 runs pass, the fault is not caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `reset_errors <reset_errors.rst>`__ (first testbench)
+     - ded3386
+     - rtl/
+     - scratch testbench with the sweep from d = 0 on an idle port: passed on the fault, not caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `reset_errors <reset_errors.rst>`__
      - 88f2f80
      - top RTL

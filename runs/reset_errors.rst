@@ -23,6 +23,13 @@ error beats also wait behind a bias beat, so that the flag is still on its
 way when the reset starts. Its README gives the cases and the sweep. No
 RTL changed.
 
+A first version of the testbench swept the reset from d = 0 with the error
+beats on an idle port alone, and it passed on the faulty copy: there the
+bit reaches ERRORS about three cycles after its beat is taken, before a
+reset whose pin falls at that beat acts inside the block, so the reset
+clears ERRORS itself. The beats behind a bias beat and the points d = -2
+and -1 were added for that reason.
+
 ``make reset-errors`` runs it in the project's simulator on the top's RTL,
 and ``make reset-errors-probe`` on a copy with the fault
 (``tests/faults/error_kv_reset.patch``), where it must fail in the kv case.
@@ -42,6 +49,10 @@ The runs are listed in the following table.
    * - Run
      - Commit
      - Result
+   * - The design list's testbench (``--only design,bench``) with the
+       fault planted in build/rev0g
+     - 88f2f80
+     - 12 of 12 runs passed: the fault is not caught
    * - ``make reset-errors``
      - 88f2f80
      - PASS, 7 cases, 519 resets after an error, ERRORS 0 after each
@@ -76,6 +87,10 @@ passed its record check. Lines of the top's sign-off::
   PASS  record       16 of 16 items passed, 0 s
   figures: ... power_mw=118.11 period_ns=1.176 setup_slack_ns=0.084445 hold_slack_ns=0.006365 ...
   SIGNOFF PASS mushroom_attn: 32 passed; not applicable: antenna, rebuilt
+
+``make pictures`` on these layouts wrote the committed pictures of the
+top and tile again byte for byte (``doc/images/mushroom_attn_final.png``,
+``attn_tile_final.png``, ``attn_tile_pins.png``), so none changed.
 
 The faults check gave ``error_kv_reset``: "the command exited with 2 and
 printed 'BENCH FAIL kv'". The mutants caught 30 of 30 and 19 of 20 control
